@@ -1,0 +1,131 @@
+Violet-FDE design review
+========================
+
+The plan was reviewed before design work by reading it against the requirements. Each finding below gives the failing case, its
+severity, the fix now in the plan and the test or run that covers it. The last column says what has been run. A finding stays open
+until that test or run has passed on the current design.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - ``box_tready`` held low for thousands of cycles fills the output queue while the scorer cannot wait, so a box is lost. At a
+       level end the suppression flush is still pending when the next level overwrites the score words.
+     - The scorer stalls at a window boundary while the decision queue lacks room or suppression is flushing. Suppression takes a
+       decision only when the box queue has room for what it can release. The stall reaches ``pix_tready``.
+     - bench run ``stalls`` (long and random stalls, across a level end, every record compared with the model)
+   * - DR-2
+     - serious
+     - ``LANES`` chosen by cell count alone could pick 7 lanes for a slightly large netlist, or 28 lanes, which two 64-bit weight
+       SRAMs cannot feed.
+     - Legal values are 7 and 14 only. A move to 7 changes the throughput limits and goes back through review.
+     - first synthesis at 7 and 14 lanes, recorded in the run table with the choice
+   * - DR-3
+     - moderate
+     - With 13 levels of a 64x48 frame, level 8 is 11x8, so a window count wraps or a level with no windows never ends.
+     - Every level consumes its stream. A level under 14 in either direction has no windows and ends with its stream.
+     - bench run ``pyramid`` (13 levels of 64x48) and ``small`` (14x14, 13 levels)
+   * - DR-4
+     - moderate
+     - Level or stage count written during a frame makes the engine wait for a level that never comes or score a stage with unwritten
+       weights. Weight reads during a frame steal the weight SRAM port.
+     - Every configuration write and ``start`` during a frame is acknowledged with no effect and sets ``access_error``. A weight read
+       during a frame returns zero with the same error.
+     - bench run ``config``
+   * - DR-5
+     - moderate
+     - A core reset while the register port captures read data clears it between edges, so ``reg_rdata`` is a mix. A reset during a
+       weight write changes SRAM inputs inside the setup window.
+     - Registers that launch a crossing or drive an SRAM input take a synchronous reset or none. A transfer that meets a reset
+       completes with correct data or is never acknowledged.
+     - bench runs ``resets`` (each reset in each cycle of a read and a write transfer)
+   * - DR-6
+     - moderate
+     - Charging two cycles a beat on every used row of the scaler costs about 58,000 cycles a frame, the whole throughput margin.
+     - A line is written only if a later output row needs it and read only while an output row is formed. Two cycles a beat only
+       where a line needs both (levels 1 to 3).
+     - full-pyramid frame-rate run with cycles per level
+   * - DR-7
+     - moderate
+     - Level 2 is 153 rows high. With row slots restarting at zero per level, level 3's first rows overwrite rows still in use.
+     - The slot is the row count within the whole frame, modulo 16, for writer and reader alike.
+     - bench run ``pyramid`` (level heights 48, 38, 31, 25, 20, 16 of a 64x48 frame)
+   * - DR-8
+     - moderate
+     - A driver written from the requirements decodes x and y swapped if the record puts y above x.
+     - Level 63:60, x 56:48, y 40:32, score 23:0.
+     - every bench run compares whole records with the model, on cases where x differs from y
+   * - DR-9
+     - moderate
+     - The 112-bit column bus crosses the middle row through a 40 um gap with about 99 vertical tracks for about 128 nets.
+     - Weights A and B move about 80 um west, which leaves a channel of about 120 um.
+     - global-route congestion map of the channel in the first routed run
+   * - DR-10
+     - moderate
+     - Useful skew of 0.3 ns at the SRAM clock pins plus the flop arrival spread exceeds the 0.6 ns skew limit.
+     - No useful skew at SRAM clock pins, and skew is measured including them.
+     - own insertion-delay and skew script on the routed layout
+   * - DR-11
+     - moderate
+     - Core-wide Metal5 straps hit the 19 um ``VDDARRAY!`` band of a 64x64 SRAM only by chance.
+     - A macro grid for each SRAM with straps over its supply pin bands.
+     - sign-off grid and macros checks, and the drop per rail
+   * - DR-12
+     - moderate
+     - About 500 SRAM inputs need hold delay, and a delay on the shared weight address would cost the loop 0.65 ns.
+     - Budget the delay cells, tie unused mask inputs, and put the hold delay on the register-fed inputs of the address select.
+     - hold at both corners in sign-off, and the loop's routed slack
+
+Second review
+-------------
+
+These cases came from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-13
+     - serious
+     - A stall rule that counts only the windows in flight lets a window issue when the box queue is full. Its decision completes a
+       neighbourhood, and the box it releases meets a full queue.
+     - Decisions go into a queue of their own in front of suppression. A window issues only when that queue has room for every
+       undecided window and the new one, and suppression takes a decision only when the box queue has room for the two boxes it can
+       release.
+     - bench run ``stalls``, with ``box_tready`` held low until the queue is full while survivors keep coming
+   * - DR-14
+     - serious
+     - A core-only reset during a register access was allowed to leave it unacknowledged. The master then holds ``reg_req`` forever and
+       the port is dead until ``pclk`` is reset too.
+     - The ``pclk`` side holds the access as a request level, and a core reset clears only the acknowledge level, so the access is
+       performed and acknowledged once the core leaves reset. Only ``prst_n`` may abandon an access.
+     - bench runs ``resets`` (core reset in each cycle of a transfer, every access acknowledged exactly once)
+   * - DR-15
+     - moderate
+     - With asynchronous assertion, a reset edge just before a clock edge clears source registers at different times while the read
+       data register captures a mix and the acknowledge still rises.
+     - Each reset is synchronized for assertion as well as release, and that reset drives every register of its domain, so all clear
+       on one edge. The minimum reset length counts the two synchronizer cycles.
+     - bench runs ``resets``, recovery and removal checks in sign-off timing
+   * - DR-16
+     - moderate
+     - Port budgets count from each block's own mean clock arrival. A neighbour whose tree meets the same cap and skew but arrives
+       0.9 ns later takes 0.9 ns from the pixel input's setup and from ``pix_tready``'s hold at the DMA.
+     - The plan sets a target mean insertion delay and tolerance for the SoC, and the integration notes give the measured mean
+       arrival at each corner, so that the DMA and the ISP close to the same figure.
+     - own insertion-delay script on the routed layout, with the measured mean against the target

@@ -1,0 +1,279 @@
+Violet-FDE interface
+====================
+
+This is what you see at the ports and registers of ``fde``. The plan gives the arithmetic behind it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - west
+     - core clock, 118 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - core reset, active low
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - south
+     - register port clock, 50 MHz
+   * - ``prst_n``
+     - 1
+     - in
+     - async
+     - south
+     - register port reset, active low
+   * - ``pix_tdata``
+     - 16
+     - in
+     - ``clk``
+     - west
+     - two pixels, left pixel in bits 7:0
+   * - ``pix_tvalid``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - beat valid
+   * - ``pix_tready``
+     - 1
+     - out
+     - ``clk``
+     - west
+     - beat accepted
+   * - ``pix_tuser``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - start of level (first beat)
+   * - ``pix_tlast``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - end of line (last beat of a line)
+   * - ``box_tdata``
+     - 64
+     - out
+     - ``clk``
+     - east
+     - box record
+   * - ``box_tvalid``
+     - 1
+     - out
+     - ``clk``
+     - east
+     - record valid
+   * - ``box_tready``
+     - 1
+     - in
+     - ``clk``
+     - east
+     - record accepted
+   * - ``reg_req``
+     - 1
+     - in
+     - ``pclk``
+     - south
+     - access request
+   * - ``reg_we``
+     - 1
+     - in
+     - ``pclk``
+     - south
+     - write (1) or read (0)
+   * - ``reg_addr``
+     - 10
+     - in
+     - ``pclk``
+     - south
+     - word address
+   * - ``reg_wdata``
+     - 32
+     - in
+     - ``pclk``
+     - south
+     - write data
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``pclk``
+     - south
+     - access done, one cycle
+   * - ``reg_rdata``
+     - 32
+     - out
+     - ``pclk``
+     - south
+     - read data, valid with ``reg_ack``
+   * - ``irq``
+     - 1
+     - out
+     - ``pclk``
+     - south
+     - interrupt, level
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - west
+     - scan test mode
+   * - ``scan_en``
+     - 1
+     - in
+     - ``shift``
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - 8
+     - in
+     - ``shift``
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - ``shift``
+     - east
+     - chain outputs
+
+Both streams follow AXI4-Stream. A beat or record moves in a ``clk`` cycle in which valid and ready are both high. ``pix_tready``
+may depend on ``pix_tvalid`` being low or high only through registers, so the DMA sees no combinational path. ``box_tvalid`` stays
+high until the record is taken, except that ``rst_n`` withdraws it.
+
+Register port
+-------------
+
+The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req`` on a ``pclk`` edge. It holds all four until it
+sees ``reg_ack``, and then drops ``reg_req`` for at least one cycle before the next access. The engine raises ``reg_ack`` for exactly
+one ``pclk`` cycle, with ``reg_rdata`` valid in that cycle. ``reg_rdata`` is zero in the acknowledge of a write. An access takes about
+eight ``pclk`` cycles from request to acknowledge. Between acknowledges ``reg_rdata`` holds its last value.
+
+Registers
+~~~~~~~~~
+
+Addresses are word addresses. Every register resets to zero. An address that the table does not name reads zero and ignores writes,
+without an error. Bits that a register does not name read zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - function
+   * - 0x000
+     - ``CTRL``
+     - 3:0 levels, 6:4 stages, 8 irq_enable, 31 start
+     - read/write, start reads 0
+     - level count (1 to 13), stage count (1 to 4), interrupt enable; writing 1 to start begins a frame
+   * - 0x001
+     - ``STATUS``
+     - 0 busy, 1 frame_done, 2 access_error, 3 config_error, 4 stream_error, 31:16 box_count
+     - busy and box_count read only, flags write 1 to clear
+     - engine state, sticky flags, records sent in this frame (saturates at 65,535)
+   * - 0x002
+     - ``WIDTH``
+     - 8:0
+     - read/write
+     - frame width ``W`` in pixels
+   * - 0x003
+     - ``HEIGHT``
+     - 7:0
+     - read/write
+     - frame height ``H`` in lines
+   * - 0x004
+     - ``SHIFT``
+     - 3:0
+     - read/write
+     - gradient shift
+   * - 0x008 to 0x00B
+     - ``THRESHOLD0`` to ``THRESHOLD3``
+     - 23:0
+     - read/write
+     - stage thresholds ``T[s]``, two's complement
+   * - 0x010
+     - ``SCORE_CYCLES``
+     - 31:0
+     - read only
+     - scoring cycles of this frame
+   * - 0x011
+     - ``STAGE_EVALS``
+     - 31:0
+     - read only
+     - stage evaluations of this frame
+   * - 0x012
+     - ``STAGE_PASSES``
+     - 31:0
+     - read only
+     - stage passes of this frame
+   * - 0x013
+     - ``ROW_ENDS``
+     - 31:0
+     - read only
+     - row ends of this frame
+   * - 0x100 to 0x1DF
+     - ``WEIGHT``
+     - 31:0
+     - read/write
+     - weights, four lanes a word
+
+Weight word ``0x100 + 4 x (14 x s + c) + g`` holds the weights of stage ``s``, column ``c`` and lanes ``4g`` to ``4g + 3``, lane
+``4g + k`` in bits ``8k + 7`` to ``8k``, each a signed byte. Lanes 14 and 15 of group 3 do not exist: they read zero and ignore
+writes. The weights are held in SRAM and keep their values through either reset.
+
+The interrupt is ``irq_enable`` AND (``frame_done`` OR ``access_error`` OR ``config_error`` OR ``stream_error``), and it reaches ``irq``
+about three ``pclk`` cycles after the flag changes.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write to ``CTRL``, ``WIDTH``, ``HEIGHT``, ``SHIFT``, a threshold or a weight while ``busy``
+     - acknowledged, no effect, ``access_error`` set
+   * - read of a weight while ``busy``
+     - acknowledged with zero, ``access_error`` set, because the weight SRAMs are read every cycle
+   * - read of any other register while ``busy``
+     - returns the value
+   * - write to ``STATUS`` at any time
+     - clears the flags written with 1
+   * - start with a width, height, level or stage count out of range
+     - acknowledged, not started, ``config_error`` set
+   * - flag set and cleared in the same cycle
+     - the flag stays set
+   * - ``rst_n`` during a register access
+     - the access completes after ``rst_n`` ends: a write takes effect once, a read returns the value after reset
+   * - ``prst_n`` during a register access
+     - never acknowledged, and a write may or may not have taken effect
+   * - ``box_tready`` low for any time, within a level or across a level end
+     - the engine stalls, from scoring back to ``pix_tready``, and no record is lost or reordered
+   * - ``pix_tuser`` missing on the first beat of a level, or high on any other beat
+     - ``stream_error`` set, the beat is taken as data
+   * - ``pix_tlast`` missing on the last beat of a line, or high on any other beat
+     - ``stream_error`` set, the beat is taken as data and the engine keeps counting ``W / 2`` beats a line
+   * - ``pix_tvalid`` while the engine is idle
+     - not accepted (``pix_tready`` low)
+   * - more levels than the frame has windows for
+     - each level consumes its stream, a level under 14 in either direction sends no record

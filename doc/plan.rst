@@ -1,0 +1,531 @@
+Violet-FDE plan
+===============
+
+Violet-FDE is the face detection engine of the camera SoC. You program it through the register port, start a frame, and the frame
+DMA then streams the same QVGA luma frame once for each pyramid level. The engine scales each pass by 0.8 per level, forms a
+gradient feature map, scores every 14x14 window against a cascade of up to four linear stages, suppresses windows that are not
+local maxima and sends one 64-bit box record for each face it keeps. It is hardened as one flat macro, ``fde``, on IHP SG13G2 at
+118 MHz (``clk``, 8.474 ns), with a 50 MHz register port clock (``pclk``) that is asynchronous to it.
+
+This document is the specification. Ports, registers and the outcome of requests that meet are given in the interface
+specification. Every rule below is bit-exact, and the reference model under ``model/`` follows it.
+
+Units and data flow
+-------------------
+
+Data flows west to east through one module per unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - memory
+   * - top
+     - ``fde``
+     - ports, reset synchronizers, scan ports
+     -
+   * - register port
+     - ``fde_regs``
+     - request/acknowledge port on ``pclk``, handshake into ``clk``, registers, counters, interrupt
+     -
+   * - scaler
+     - ``fde_scaler``
+     - AXI4-Stream input, level sequencing, bilinear scaling
+     - 256x16
+   * - gradient
+     - ``fde_gradient``
+     - separable 7x7 smoothing and derivative, magnitude, shift, round, saturate
+     - 512x64
+   * - feature buffer
+     - ``fde_feature_buffer``
+     - 16 feature row slots, column reads rotated to window row order
+     - 2 x 512x64
+   * - column store
+     - ``fde_column_store``
+     - the window's 14 columns, staging, column select
+     -
+   * - scoring array
+     - ``fde_mac_array``
+     - ``LANES`` signed multipliers and the adder tree
+     -
+   * - cascade controller
+     - ``fde_cascade``
+     - window and stage sequencing, speculative issue, the accumulate and compare loop
+     -
+   * - weight store
+     - ``fde_weight_store``
+     - weight SRAMs, read every cycle, written from the register port
+     - 2 x 64x64
+   * - suppression
+     - ``fde_nms``
+     - 3x3 non-maximum suppression, raster-order tie break
+     - 512x64
+   * - box output
+     - ``fde_box_out``
+     - box records, output queue, AXI4-Stream output
+     -
+
+The wrappers ``fde_sram_256x16``, ``fde_sram_512x64``, ``fde_sram_64x64``, ``fde_clock_gate``, ``fde_sync`` and
+``fde_reset_sync`` hold every macro, clock gate and synchronizer cell.
+
+Frame and levels
+----------------
+
+A frame has a programmed width ``W`` (even, 14 to 320) and height ``H`` (14 to 240), and ``N`` levels (1 to 13). Level ``L``
+is the source image scaled by a fixed step ``step[L]``, an unsigned Q4.12 number equal to 4096 x 1.25^L rounded half up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - ``step``
+     - 4096
+     - 5120
+     - 6400
+     - 8000
+     - 10000
+     - 12500
+     - 15625
+     - 19531
+     - 24414
+     - 30518
+     - 38147
+     - 47684
+     - 59605
+
+The scaled size of level ``L`` is
+
+* ``w = floor((W - 1) x 4096 / step) + 1``
+* ``h = floor((H - 1) x 4096 / step) + 1``
+
+For a 320x240 frame this gives 320x240, 256x192, 205x153, 164x123, 131x98, 105x79, 84x63, 67x51, 54x41, 43x33, 35x26, 28x21
+and 22x17, and 180,570 windows in all. The level index, the box coordinates and the suppression all use the level's own scaled
+coordinates.
+
+Scaler
+------
+
+The DMA sends every level as a complete stream of ``H`` lines of ``W / 2`` beats. Beat ``k`` of a line carries pixels ``2k``
+(``pix_tdata[7:0]``) and ``2k + 1`` (``pix_tdata[15:8]``). For the source image ``P`` and output pixel (x, y) of level ``L``:
+
+* ``sx = x x step``, ``ix = sx >> 12``, ``fx = (sx >> 4) & 255``, and the right neighbour is ``jx = min(ix + 1, W - 1)``;
+* ``sy = y x step``, ``iy = sy >> 12``, ``fy = (sy >> 4) & 255``, and the lower neighbour is ``jy = min(iy + 1, H - 1)``;
+* ``top = (P[iy][ix] x (256 - fx) + P[iy][jx] x fx + 128) >> 8``;
+* ``bottom = (P[jy][ix] x (256 - fx) + P[jy][jx] x fx + 128) >> 8``;
+* ``S[y][x] = (top x (256 - fy) + bottom x fy + 128) >> 8``.
+
+Each product uses an 8-bit fraction, and each of the three divisions rounds half up. Note that ``fy = 0`` gives ``S = top``
+exactly, so such an output row needs one source line only.
+
+The line SRAM holds one source line, two pixels a word, at word ``k`` for beat ``k``. A source line is written into it only if a
+later output row uses it as ``iy`` with ``fy`` not zero. It is read only while such an output row is formed from it and the line
+that follows. An output row with ``fy = 0`` is formed from its own line alone. Only on a line that is both read and written does a
+beat take two cycles, because the macro does one access a cycle. Such lines occur only on levels 1 to 3. On every other line the
+scaler accepts one beat a cycle, and on a line that forms no output row it discards the beat at once.
+
+The scaler passes at most one scaled pixel a cycle to the gradient. A beat that yields two output pixels (level 0) therefore
+takes two cycles.
+
+Gradient
+--------
+
+The feature map ``F`` of a level has the level's scaled size. With the smoothing taps ``s = [1 6 15 20 15 6 1]`` and the
+derivative taps ``d = [-1 -4 -5 0 5 4 1]``, indexed by offsets -3 to +3, and with coordinates of ``S`` clamped to the level
+(``S[clamp(y + j)][clamp(x + i)]``, which repeats the edge pixel):
+
+* ``Gx = sum over i, j of s[j] x d[i] x S[y + j][x + i]``
+* ``Gy = sum over i, j of d[j] x s[i] x S[y + j][x + i]``
+* ``m = |Gx| + |Gy|``, at most 652,800, so 20 bits wide;
+* ``F[y][x] = min(255, m)`` for a shift of 0, and ``min(255, (m + 2^(shift - 1)) >> shift)`` for a shift of 1 to 15.
+
+The shift is the programmed ``SHIFT`` register. The filter is computed as a vertical pass (a smoothed and a differentiated sum of
+each column over seven lines) followed by a horizontal pass. Both passes are exact integer arithmetic, so the order does not
+change the result.
+
+The gradient line SRAM holds the six scaled lines before the current one. A 64-bit word holds four adjacent columns of two
+lines. Words ``3g``, ``3g + 1`` and ``3g + 2`` hold columns ``4g`` to ``4g + 3`` of the line slots 0 and 1, 2 and 3, and 4 and 5,
+where a line's slot is its row within the level modulo 6. Byte ``2c + b`` of a word holds column ``4g + c`` of the lower
+(``b = 0``) or upper slot of the pair. For every group of four columns the gradient reads the three words and then writes the four
+new pixels into the slot of the line that is six lines old, which was read in the same group. That is four accesses for four
+pixels, so the gradient keeps up with one scaled pixel a cycle. Output row ``y`` is produced while line ``y + 3`` arrives. The last
+three rows of a level are produced from the stored lines after the level's stream ends, with the lower edge repeated.
+
+Feature buffer
+--------------
+
+The feature buffer keeps 16 feature rows. Row ``r`` of level ``L`` is frame row ``R = r`` plus the heights ``h`` of all earlier
+levels of the frame, and it is kept in slot ``R mod 16``. The writer and the column reads both use the frame row, so slot ownership
+carries across a level boundary. Feature A holds slots 0 to 7 and feature B slots 8 to 15, byte ``slot mod 8`` of word ``x``
+for column ``x``. A feature is written with a byte mask. A read takes word ``x`` of both SRAMs at once, and the 16 bytes are rotated
+so that lane ``l`` (0 to 13) of the column holds row ``y + l`` of the window's top row ``y``.
+
+A row may be written only when its slot is no longer needed. The writer holds row ``R`` until every window that uses frame row
+``R - 16`` has been decided and no read-ahead still needs it. Reads have priority over writes.
+
+Windows and the cascade
+-----------------------
+
+A window is the 14x14 square of features whose top-left corner is (x, y), for ``0 <= x <= w - 14`` and ``0 <= y <= h - 14``.
+A level under 14 in either direction has no windows. Windows are taken in raster order (y, then x) and finish strictly in that
+order.
+
+The cascade has ``stages`` stages (1 to 4). Stage ``s`` has 196 signed 8-bit weights ``Wt[s][c][l]`` (column ``c``, lane ``l``)
+and a signed 24-bit threshold ``T[s]``. The window's running score ``acc`` is 0 when the window starts. For each stage in turn,
+and for each column ``c`` from 0 to 13:
+
+* the column sum is ``sum over l of F[y + l][x + c] x Wt[s][c][l]``, an unsigned 8-bit feature times a signed 8-bit weight;
+* ``acc = sat(acc + column sum)``, where ``sat`` clamps to -2^23 and 2^23 - 1.
+
+After column 13 the window passes the stage if ``acc >= T[s]``. A window that fails is rejected and scoring stops. A window that
+passes its last stage survives, and its score is ``acc``. The running score carries across the stages of a window and is cleared
+when the window is rejected or survives. A single stage reaches at most 196 x 255 x 128, which is below 2^23, so saturation is
+reached only over several stages.
+
+With ``LANES = 7`` each column is taken in two halves, lanes 0 to 6 and then 7 to 13, and ``acc`` is saturated after each half.
+The default and the planned build is ``LANES = 14``, with one column a cycle.
+
+Scoring pipeline
+~~~~~~~~~~~~~~~~
+
+The controller issues one column a cycle. A column issued in cycle t is scored as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - t
+     - weight address driven onto both weight SRAMs, column index registered
+   * - t+1
+     - weight words into capture registers, column selected from the store into a register
+   * - t+2
+     - 14 products
+   * - t+3
+     - adder tree to one column sum
+   * - t+4
+     - add to the running score, saturate, compare with the threshold on the stage's last column
+
+The add, saturation and compare form the only single-cycle loop. Its decision steers the column index and weight address of the
+next cycle.
+
+The controller speculates that every window is rejected. After a stage's last column it issues stage 0 of the next window at
+once, with the column store still holding the current window, so the next window's columns are selected one place further on. A
+reject therefore costs no cycle. A pass of a stage that is not the last kills the four columns in flight and issues the next stage
+of the same window, which costs four cycles. A pass of the last stage costs nothing. At a row end the next row's first columns have
+been read ahead into staging, so a row end costs no cycle when staging is full. In the worst case a stage evaluation takes 14
+cycles and a pass or row end adds at most six, which is the limit that the specification sets.
+
+Column store
+~~~~~~~~~~~~
+
+The column store holds the window's 14 columns of 112 bits. Each new column is read from the feature buffer into staging, and
+moves into the store only when the decision of the window that it would displace is final. When a window is rejected or survives,
+the store shifts by one column and takes the staged column. At a row end it takes the 14 read-ahead columns of the next row at
+once. The 14-way select of 112-bit columns is registered.
+
+Stalls
+~~~~~~
+
+The scorer stalls only at a window boundary, never inside the loop. It does not issue a new window while:
+
+* the decision queue toward suppression lacks room for every window in flight and the new one;
+* suppression is still flushing the previous level;
+* the feature buffer has not yet written the rows that the window needs, or staging does not hold its columns.
+
+Suppression takes a decision from its queue only when the box queue has room for every box that the decision can release (two).
+So a full box queue stops suppression, suppression stops the scorer, the scorer stops the feature buffer, and the stall reaches
+``pix_tready``. No box and no pixel is ever dropped.
+
+Suppression
+-----------
+
+Only survivors take part. A survivor at (x, y) is kept if, for every other survivor (x', y') with ``|x' - x| <= 1`` and
+``|y' - y| <= 1`` in the same level, its score is greater, or equal with (x, y) earlier in raster order (``y < y'``, or
+``y = y'`` and ``x < x'``). Rejected windows never suppress.
+
+The scores SRAM holds the decisions of the last two window rows, word ``x`` for window column ``x``: bits 24:0 the newer row and
+bits 49:25 the older row, each a valid bit (bit 24) over a 24-bit score. Candidate (x - 1, y - 1) is resolved when window (x, y)
+is decided, and the last candidate of row ``y - 1`` with it when (x, y) ends the row. After the level's last window the last window
+row is resolved by a flush that reads the SRAM once more. Boxes therefore leave in raster order within a level, and levels in
+order.
+
+Box records
+-----------
+
+A kept window leaves as one 64-bit record on the box stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - level (0 to 12)
+   * - 59:57
+     - zero
+   * - 56:48
+     - x, the window's left column
+   * - 47:41
+     - zero
+   * - 40:32
+     - y, the window's top row
+   * - 31:24
+     - zero
+   * - 23:0
+     - score, two's complement
+
+The output queue holds eight records.
+
+Frame sequence
+--------------
+
+Writing ``CTRL`` with ``start`` set while the engine is idle checks the configuration. If the width is even and 14 to 320, the
+height 14 to 240, the level count 1 to 13 and the stage count 1 to 4, the engine sets ``busy``, clears ``frame_done``, the box count
+and the four scoring counters, and starts with level 0. Otherwise it sets ``config_error`` and stays idle.
+
+Each level consumes exactly ``H x W / 2`` beats. The engine counts beats and lines itself. ``pix_tuser`` is expected on the first
+beat of each level and ``pix_tlast`` on the last beat of each line. Any other value of either flag sets ``stream_error`` and is
+otherwise ignored, so a short or long line shifts the data that follows but the frame still ends. A level with no windows ends when
+its stream ends.
+
+When the last level's stream is consumed, its last window decided, suppression flushed and the last box accepted, ``busy`` falls and
+``frame_done`` is set. ``pix_tready`` is low whenever the engine is idle.
+
+Scoring counters
+~~~~~~~~~~~~~~~~
+
+Four counters, cleared at start and readable at any time, measure the scorer over a frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - counts
+   * - ``SCORE_CYCLES``
+     - ``clk`` cycles of each level from the issue of its first window's first column to the decision of its last window,
+       both included, summed over levels
+   * - ``STAGE_EVALS``
+     - stage evaluations, each a pass or a fail
+   * - ``STAGE_PASSES``
+     - stage evaluations that passed, last stages included
+   * - ``ROW_ENDS``
+     - moves from the last window of a row to the first window of the next row in the same level
+
+Over a frame, ``SCORE_CYCLES - 14 x STAGE_EVALS - 6 x (STAGE_PASSES + ROW_ENDS)`` must not be above zero when the front end keeps up.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reset
+     - domain
+   * - ``clk``
+     - 8.474 ns
+     - ``rst_n``
+     - everything but the register port's ``pclk`` side
+   * - ``pclk``
+     - 20 ns
+     - ``prst_n``
+     - register port handshake, ``reg_ack``, ``reg_rdata``, ``irq``
+
+Each reset port is active low. ``fde_reset_sync`` passes it through two flip-flops of its own domain, for assertion and release
+alike, and the result drives the reset pins of that domain. Every register of a domain is therefore cleared in the same cycle, two
+edges after the port falls, and none changes between clock edges. This keeps the read data, the acknowledge and the SRAM inputs
+consistent when a reset meets a transfer. In ``shift`` mode (``test_mode`` high) the internal reset is taken straight from the port,
+so that shifting cannot reset the chains.
+
+``rst_n`` must stay low for at least four ``clk`` cycles and ``prst_n`` for at least four ``pclk`` cycles, with the clock running.
+The effect of each reset is as follows.
+
+* ``rst_n`` alone aborts the frame. Every ``clk`` register returns to its reset value (configuration, thresholds, status and
+  counters are cleared). ``pix_tready`` and ``box_tvalid`` are low from the second edge on and until two edges after release, and
+  a record on offer is withdrawn. The weight SRAMs are not cleared. A register access in progress is held on the ``pclk`` side and
+  completed after the reset ends: a write then takes effect once, and a read returns the value after the reset.
+* ``prst_n`` alone leaves the frame running. ``reg_ack`` and ``irq`` are low during the reset. An access in progress is abandoned:
+  it is never acknowledged, and a write may or may not have taken effect. ``irq`` follows the status again after the reset.
+* Both together return the engine to idle with every register at its reset value.
+
+The first access after a reset ends may start in the first ``pclk`` cycle after ``prst_n`` rises. It is acknowledged once the
+``clk`` side is out of reset.
+
+Register port handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``pclk`` side captures an access when ``reg_req`` is high and it is idle, holds the write enable, address and data in
+registers without reset, and raises a request level. The ``clk`` side sees the level through a two-stage synchronizer, performs the
+access once, loads the read data register and raises an acknowledge level in the same cycle. The ``pclk`` side sees that level
+through a two-stage synchronizer, takes the read data, raises ``reg_ack`` for one cycle and drops the request level. The ``clk`` side
+drops its level when it sees the request fall. The ``pclk`` side takes no new access until both ``reg_req`` and the synchronized
+acknowledge are low. A ``clk`` reset clears the acknowledge level, so a pending request is seen and performed again after the reset.
+The interrupt is a level from the ``clk`` side through a two-stage synchronizer and one more ``pclk`` register.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+   * - request level
+     - ``pclk`` to ``clk``
+     - two-stage synchronizer
+   * - held write enable, address and write data
+     - ``pclk`` to ``clk``
+     - qualified by the synchronized request
+   * - acknowledge level
+     - ``clk`` to ``pclk``
+     - two-stage synchronizer
+   * - read data
+     - ``clk`` to ``pclk``
+     - qualified by the synchronized acknowledge
+   * - interrupt level
+     - ``clk`` to ``pclk``
+     - two-stage synchronizer
+   * - ``rst_n``, ``prst_n``
+     - port to own domain
+     - reset synchronizer
+
+Each is bounded in the SDC by ``set_max_delay -ignore_clock_latency`` of 8.0 ns with ``set_false_path -hold``. The request level
+carries the reset state of the ``pclk`` side, and the acknowledge level that of the ``clk`` side, so no separate reset status
+crosses.
+
+Scan and clock gating
+---------------------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are low. In ``shift`` mode ``test_mode`` is high, ``scan_en`` is timed as an input,
+and both clocks run at 20 ns. Every flip-flop is a scan flip-flop, on eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` of at
+most 600 flip-flops each. No chain mixes ``clk`` and ``pclk`` or ends on a synchronizer's first stage. The scan ports stand in the
+RTL with ``scan_out`` tied low, and the flow stitches the chains.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``fde_clock_gate``, with the test enable on ``scan_en``. The column store, the weight
+capture registers, the feature staging, the configuration registers and the front end while idle are gated.
+
+Memories
+--------
+
+Every SRAM is a single-port IHP macro behind a wrapper. ``A_DLY`` is tied high and the BIST inputs low. Mask bits that a macro
+never uses are tied. Read data leaves the macro 5.0 to 6.5 ns after the clock edge at the slow corner, so each read port is
+captured by a register row at the macro's pin edge with no logic in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - organization
+   * - ``u_scaler/u_line``
+     - 256x16
+     - one source line, two pixels a word, 160 words
+   * - ``u_gradient/u_lines``
+     - 512x64
+     - six scaled lines, four columns of two lines a word, 240 words
+   * - ``u_feature/u_feature_a``, ``u_feature_b``
+     - 512x64
+     - 16 feature row slots of up to 320 features, word = column, byte = slot
+   * - ``u_weights/u_weights_a``, ``u_weights_b``
+     - 64x64
+     - word = stage x 14 + column, lanes 0 to 7 in A, lanes 8 to 13 in B, 56 words
+   * - ``u_nms/u_scores``
+     - 512x64
+     - decisions of the last two window rows, word = window column
+
+Floorplan
+---------
+
+The seven SRAMs are strips of 784.48 um (236.8 um for the scaler line) with their pins along one long edge on Metal2. They sit in
+three rows with their pins toward a logic band, and only Metal5 crosses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - orientation
+     - pins face
+   * - north edge
+     - scaler line, gradient lines, feature A
+     - R0
+     - north band
+   * - middle
+     - weights A, feature B (under feature A)
+     - R0, MX
+     - south band, north band
+   * - south edge
+     - weights B (under weights A), scores (under feature B)
+     - MX, MX
+     - south band
+
+The north band holds the scaler and gradient in the west and the feature buffer logic between feature A and feature B in the east.
+The south band holds the column store, the scoring array and the cascade controller between the two weight SRAMs, and suppression and
+box output above the scores SRAM. Weights A and B sit about 80 um west of the gradient lines, which leaves a channel of about 120 um
+between weights A and feature B for the 112-bit column bus, its control and the clock. The register port sits in the south-west
+corner. Channels between macros are at least 40 um.
+
+The die is a 3:2 rectangle sized so that cells and macros fill 53% of the core at the start, with a 20 um margin for the ring. The
+macros take 0.73 mm2 (four 150,100 um2, two 50,489 um2 and one 28,127 um2). The die follows from the first synthesis's area, with
+scan flops in, and is recorded with the flow runs.
+
+The clock enters at the middle of the west edge. Its trunk runs east along the middle row, feeds both bands through the channels and
+reaches each SRAM's clock pin at the middle of its pin edge. Insertion delay must stay at or below 2.7 ns at every flip-flop and SRAM
+clock pin and skew within 0.6 ns, with no useful skew at the SRAM clock pins.
+
+Port budgets count from the mean clock arrival at the port registers, which holds only if the DMA and the ISP close their trees to
+the same mean. The target for all three blocks is a mean insertion delay of 2.2 ns at the slow corner, within 0.25 ns, and the
+integration notes give the measured mean at each corner.
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps that carry the supply pins. Each SRAM has its own
+Metal5 straps over its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pin bands. TopMetal2 is left to the SoC, and signals use Metal1 to
+Metal5.
+
+Budgets
+-------
+
+Throughput at 14 lanes for one QVGA frame of 180,570 windows over 13 levels, when 10% pass the first stage and all of those pass
+every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - first stage of every window, 180,570 x 14
+     - 2,528,000
+   * - later stages of survivors, 18,057 x 3 x 14
+     - 758,000
+   * - passes that are not the last stage, 18,057 x 3 x 4
+     - 217,000
+   * - row ends, 955 (no cost with staging full)
+     - 0
+   * - level starts and the small levels, where the stream outlasts the scoring
+     - 250,000
+   * - total
+     - 3,753,000
+
+That is 31.4 frames a second at 118 MHz against the 30 required. The pass cost uses this design's four cycles, not the limit of
+six.
+
+Timing at the slow corner, with 5% OCV and 0.25 ns uncertainty: a 512x64 read leaves about 1.1 ns to its capture register and a
+weight read about 2.4 ns. About 500 register-driven SRAM inputs need about 0.7 ns of hold delay each, and that delay sits on the
+register-fed inputs of the weight address select, never on the loop's own path. The loop has a 24-bit add, saturation, compare and
+a fanout of about 30 in one cycle.

@@ -1,0 +1,22 @@
+// Reset synchronizer
+module fde_reset_sync (
+    input  wire clk,
+    input  wire reset_in_n,
+    input  wire test_mode,
+    output wire reset_out_n
+);
+
+    reg stage1;
+    reg stage2;
+
+    // Synchronize assertion as well as release, so that every register of the domain clears on the same edge
+    // and none changes between edges while a transfer or an SRAM access is under way.
+    always @(posedge clk) begin
+        stage1 <= reset_in_n;
+        stage2 <= stage1;
+    end
+
+    // Take the port directly in test mode, so that shifting cannot reset the chains.
+    assign reset_out_n = test_mode ? reset_in_n : stage2;
+
+endmodule
