@@ -1,0 +1,113 @@
+# Violet-FDE timing constraints
+
+# Pick the mode
+# signoff names the mode in SIGNOFF_MODE and reads func.sdc or shift.sdc ahead of this file. The flow sets
+# neither, so it times the functional clocks with scan_en and test_mode left free.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+
+# Core clock
+if {$mode eq "shift"} {
+    set clk_period 20.0
+} else {
+    set clk_period 8.474
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Register port clock
+create_clock -name pclk -period 20.0 [get_ports pclk]
+
+# Propagate clocks once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Uncertainty and derates
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set periph [at_mean_arrival pclk]
+
+# Pixel stream
+set pixel_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tuser pix_tlast}]
+set_input_delay {*}$core -max 3.4 $pixel_inputs
+set_input_delay {*}$core -min 0.0 $pixel_inputs
+set_output_delay {*}$core -max 3.4 [get_ports pix_tready]
+set_output_delay {*}$core -min 0.0 [get_ports pix_tready]
+
+# Box stream
+set box_outputs [get_ports {box_tdata[*] box_tvalid}]
+set_output_delay {*}$core -max 4.2 $box_outputs
+set_output_delay {*}$core -min 0.0 $box_outputs
+set_input_delay {*}$core -max 4.2 [get_ports box_tready]
+set_input_delay {*}$core -min 0.0 [get_ports box_tready]
+
+# Register port and interrupt
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*] irq}]
+set_input_delay {*}$periph -max 9.0 $register_inputs
+set_input_delay {*}$periph -min 0.0 $register_inputs
+set_output_delay {*}$periph -max 9.0 $register_outputs
+set_output_delay {*}$periph -min 0.0 $register_outputs
+
+# Scan ports
+# Every chain but the last runs on clk. scan_en reaches both domains, so it is timed against both clocks.
+if {$mode eq "shift"} {
+    set scan_budget 8.0
+} else {
+    set scan_budget 3.4
+}
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max $scan_budget $core_chains
+set_input_delay {*}$core -min 0.0 $core_chains
+set_output_delay {*}$core -max $scan_budget $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+set_input_delay {*}$periph -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$periph -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$periph -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$periph -min 0.0 -add_delay [get_ports scan_en]
+set_output_delay {*}$periph -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$periph -min 0.0 [get_ports {scan_out[7]}]
+
+# Crossings between clk and pclk
+# The request, acknowledge, reset status and interrupt pass two-stage synchronizers, and the held request and
+# read data are qualified by them. Bound each path to 8 ns, counted without clock latency.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
+# The crossings are asynchronous, so no hold relation exists between the clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Asynchronous resets
+# rst_n and prst_n are asserted asynchronously and released through fde_reset_sync. Bound their paths to 8 ns.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n prst_n}]
+
+# The resets have no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n prst_n}]
+
+# Static test control
+# test_mode is held by case analysis in func and shift. The flow leaves it free, so bound its paths like a reset's.
+if {$mode eq "flow"} {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports test_mode]
+
+    # test_mode changes only while both clocks are stopped, so it has no hold relation to them.
+    set_false_path -hold -from [get_ports test_mode]
+}

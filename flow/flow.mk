@@ -1,0 +1,34 @@
+# Physical flow for fde
+
+FDE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+LANES ?= 14
+FLOW_VARIANT ?= base
+FLOW_WORK = $(FDE_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fde/$(FLOW_VARIANT)
+
+# Source files from design.json, else every file in rtl/
+FDE_VERILOG_FILES ?= $(abspath $(if $(wildcard $(FDE_ROOT)/design.json),\
+	$(addprefix $(FDE_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FDE_ROOT)/design.json"))["files"]))')),\
+	$(wildcard $(FDE_ROOT)/rtl/*.v)))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FDE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	FDE_ROOT=$(FDE_ROOT) LANES=$(LANES) FDE_VERILOG_FILES="$(FDE_VERILOG_FILES)" $(FLOW_ARGS)
+
+.PHONY: synth floorplan place flow-ci
+
+# Rerun a stage whose scripts or constraints changed
+FLOW_SOURCES = $(FDE_ROOT)/flow $(FDE_ROOT)/constraints
+stale = [ -n "$$(find $(FLOW_SOURCES) -newer $(FLOW_RESULTS)/$(1) 2>/dev/null)" ]
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	if $(call stale,2_1_floorplan.odb); then $(ORFS) clean_floorplan; fi
+	$(ORFS) floorplan
+
+place: floorplan
+	if $(call stale,3_1_place_gp_skip_io.odb); then $(ORFS) clean_place; fi
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=3_report

@@ -1,0 +1,36 @@
+# Pin edges
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+lassign [fde_box [$block getDieArea]] die_left die_bottom die_right die_top
+set macros [fde_macros]
+set halo $::env(FDE_HALO)
+lassign [fde_box [[dict get $macros line] getBBox]] line_x0 line_y0
+lassign [fde_box [[dict get $macros weights_a] getBBox]] weights_x0 weights_y0 weights_x1 weights_y1
+lassign [fde_box [[dict get $macros scores] getBBox]] scores_x0 scores_y0 scores_x1 scores_y1
+lassign [fde_box [[dict get $macros feature_b] getBBox]] feature_x0 feature_y0
+
+# Enter the clock at the middle of the west edge
+set middle [expr {($die_bottom + $die_top) / 2.0}]
+set_io_pin_constraint -pin_names {clk} -region [format "left:%.2f-%.2f" [expr {$middle - 10}] [expr {$middle + 10}]]
+
+# Bring the pixel stream in beside the scaler
+set pixel_pins {pix_tdata[*] pix_tvalid pix_tready pix_tuser pix_tlast}
+set_io_pin_constraint -pin_names [get_ports $pixel_pins] \
+    -region [format "left:%.2f-%.2f" [expr {$weights_y1 + 2 * $halo}] [expr {$line_y0 - $halo}]]
+
+# Put reset and test inputs on the lower west edge
+set test_pins {rst_n test_mode scan_en scan_in[*]}
+set_io_pin_constraint -pin_names [get_ports $test_pins] \
+    -region [format "left:%.2f-%.2f" [expr {$die_bottom + $halo}] [expr {$middle - 2 * $halo}]]
+
+# Send boxes and scan data out on the east edge above the scores SRAM
+set box_pins {box_tdata[*] box_tvalid box_tready scan_out[*]}
+set_io_pin_constraint -pin_names [get_ports $box_pins] \
+    -region [format "right:%.2f-%.2f" [expr {$scores_y1 + $halo}] [expr {$feature_y0 - $halo}]]
+
+# Put the register port in the south-west corner, west of weights B
+set register_pins {reg_* irq pclk prst_n}
+set_io_pin_constraint -pin_names [get_ports $register_pins] \
+    -region [format "bottom:%.2f-%.2f" [expr {$die_left + $halo}] [expr {$weights_x0 - $halo}]]

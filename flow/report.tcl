@@ -1,0 +1,48 @@
+# Placed timing report
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] setup.tcl]
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+set out $::env(REPORTS_DIR)
+
+# Write the worst paths at the slow corner
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+    > $out/3_setup_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -format end -digits 3 \
+    > $out/3_setup_endpoints.rpt
+report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $out/3_hold_endpoints.rpt
+
+# Write the weight address paths
+set macros [fde_macros]
+set weight_address {}
+foreach role {weights_a weights_b} {
+    lappend weight_address {*}[get_pins "[[dict get $macros $role] getName]/A_ADDR*"]
+}
+report_checks -path_delay max -corner slow -to $weight_address -group_path_count 4 -fields {fanout} -digits 3 \
+    > $out/3_weight_address.rpt
+
+# Report the figures
+set setup_wns [sta::worst_slack_cmd max]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set block [ord::get_db_block]
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set figures [format "setup_wns %.3f setup_tns %.2f hold_wns %.3f cells %d cell_area %.0f" \
+    [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold_wns] $cells $cell_area]
+puts "fde placed: $figures"
+set file [open $out/3_figures.txt w]
+puts $file $figures
+close $file
+
+# Count unconstrained endpoints
+check_setup -verbose -unconstrained_endpoints
