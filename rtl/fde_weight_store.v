@@ -1,0 +1,148 @@
+// Weight store
+module fde_weight_store (
+    input  wire         clk,
+    input  wire         reset_n,
+    input  wire         scan_en,
+    input  wire         busy,
+
+    // scoring address, read every cycle of a frame
+    input  wire         weight_restart,
+    input  wire [5:0]   weight_restart_address,
+    input  wire [5:0]   weight_next_address,
+    output wire [111:0] weights,                // lane l in bits 8l+7:8l, one cycle after the read
+
+    // register port, used while not busy
+    input  wire         weight_request,
+    input  wire         weight_write,
+    input  wire [7:0]   weight_address,         // 4 x (14 x stage + column) + lane group
+    input  wire [31:0]  weight_write_data,
+    output reg  [31:0]  weight_read_data,
+    output reg          weight_done
+);
+
+    // Hold a register access for one SRAM cycle
+    reg          access;
+    reg          access_write;
+    reg  [5:0]   access_word;
+    reg  [1:0]   access_group;
+    reg  [31:0]  access_data;
+    reg          read_issued;
+    reg          read_captured;
+    reg  [1:0]   read_group;
+    reg  [1:0]   captured_group;
+    reg          write_issued;
+    reg          write_finished;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            access <= 1'b0;
+        else
+            access <= weight_request;
+    end
+
+    always @(posedge clk) begin
+        if (weight_request) begin
+            access_write <= weight_write;
+            access_word <= weight_address[7:2];
+            access_group <= weight_address[1:0];
+            access_data <= weight_write_data;
+        end
+    end
+
+    // Select the address. The decision reaches the pins through the last select only, so the hold delay
+    // needed on the SRAM address goes on the register-fed inputs and never on the loop.
+    wire [5:0] quiet_address = access ? access_word : weight_next_address;
+    wire [5:0] address = weight_restart ? weight_restart_address : quiet_address;
+
+    // Place lanes 0-7 in A and lanes 8-13 in B
+    wire write_a = access & access_write & ~access_group[1];
+    wire write_b = access & access_write & access_group[1];
+    wire select_a = busy | (access & ~(access_write & access_group[1]));
+    wire select_b = busy | (access & ~(access_write & ~access_group[1]));
+    wire [63:0] mask_a = access_group[0] ? 64'hffffffff_00000000 : 64'h00000000_ffffffff;
+    wire [47:0] mask_b = access_group[0] ? 48'hffff_00000000 : 48'h0000_ffffffff;
+    wire [63:0] word_a;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] word_b;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    fde_sram_64x64 u_weights_a (
+        .clk(clk),
+        .select(select_a),
+        .write(write_a),
+        .address(address),
+        .write_data({access_data, access_data}),
+        .write_mask(mask_a),
+        .read_data(word_a)
+    );
+
+    // Lanes 14 and 15 do not exist, so the top 16 bits of B are never written.
+    fde_sram_64x64 u_weights_b (
+        .clk(clk),
+        .select(select_b),
+        .write(write_b),
+        .address(address),
+        .write_data({16'd0, access_data[15:0], access_data}),
+        .write_mask({16'd0, mask_b}),
+        .read_data(word_b)
+    );
+
+    // Capture the read words at the macro pins
+    reg  [63:0]  captured_a;
+    reg  [47:0]  captured_b;
+    wire         capture_clk;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            read_issued <= 1'b0;
+            read_captured <= 1'b0;
+            write_issued <= 1'b0;
+            write_finished <= 1'b0;
+        end else begin
+            read_issued <= access & ~access_write;
+            read_captured <= read_issued;
+            write_issued <= access & access_write;
+            write_finished <= write_issued;
+        end
+    end
+
+    always @(posedge clk) begin
+        read_group <= access_group;
+        captured_group <= read_group;
+    end
+
+    fde_clock_gate u_gate_weights (
+        .clk(clk),
+        .enable(busy | read_issued),
+        .test_enable(scan_en),
+        .gated_clk(capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        captured_a <= word_a;
+        captured_b <= word_b[47:0];
+    end
+
+    assign weights = {captured_b, captured_a};
+
+    // Return the lane group of a read, with lanes 14 and 15 as zero
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            weight_read_data <= 32'd0;
+            weight_done <= 1'b0;
+        end else begin
+            weight_done <= read_captured | write_finished;
+            if (read_captured) begin
+                case (captured_group)
+                    2'd0:    weight_read_data <= captured_a[31:0];
+                    2'd1:    weight_read_data <= captured_a[63:32];
+                    2'd2:    weight_read_data <= captured_b[31:0];
+                    default: weight_read_data <= {16'd0, captured_b[47:32]};
+                endcase
+            end else if (write_finished) begin
+                weight_read_data <= 32'd0;
+            end
+        end
+    end
+
+endmodule
