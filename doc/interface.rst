@@ -166,6 +166,10 @@ sees ``reg_ack``, and then drops ``reg_req`` for at least one cycle before the n
 one ``pclk`` cycle, with ``reg_rdata`` valid in that cycle. ``reg_rdata`` is zero in the acknowledge of a write. An access takes about
 eight ``pclk`` cycles from request to acknowledge. Between acknowledges ``reg_rdata`` holds its last value.
 
+After an acknowledge the port takes the next access only once ``reg_req`` has been low for a cycle and at least four ``pclk`` cycles
+have passed. The pause lets the acknowledge level of the finished access clear through both synchronizers, so that a core reset
+at that moment cannot let a repeat of the old access acknowledge the new one. A request that arrives earlier simply waits.
+
 Registers
 ~~~~~~~~~
 
@@ -260,7 +264,9 @@ Requests that meet
    * - write to ``STATUS`` at any time
      - clears the flags written with 1
    * - start with a width, height, level or stage count out of range
-     - acknowledged, not started, ``config_error`` set
+     - acknowledged, not started, ``config_error`` set; the level, stage and interrupt fields of that ``CTRL`` write are stored
+   * - ``CTRL`` write with ``start`` set
+     - the check uses the level and stage counts of that same write with the stored width and height
    * - flag set and cleared in the same cycle
      - the flag stays set
    * - ``rst_n`` during a register access

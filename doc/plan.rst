@@ -138,8 +138,8 @@ that follows. An output row with ``fy = 0`` is formed from its own line alone. O
 beat take two cycles, because the macro does one access a cycle. Such lines occur only on levels 1 to 3. On every other line the
 scaler accepts one beat a cycle, and on a line that forms no output row it discards the beat at once.
 
-The scaler passes at most one scaled pixel a cycle to the gradient. A beat that yields two output pixels (level 0) therefore
-takes two cycles.
+The scaler passes at most one scaled pixel a cycle to the gradient. A beat that yields two output pixels (always on level 0,
+and on some beats of levels 1 to 3) therefore takes two cycles.
 
 Gradient
 --------
@@ -162,7 +162,7 @@ lines. Words ``3g``, ``3g + 1`` and ``3g + 2`` hold columns ``4g`` to ``4g + 3``
 where a line's slot is its row within the level modulo 6. Byte ``2c + b`` of a word holds column ``4g + c`` of the lower
 (``b = 0``) or upper slot of the pair. For every group of four columns the gradient reads the three words and then writes the four
 new pixels into the slot of the line that is six lines old, which was read in the same group. That is four accesses for four
-pixels, so the gradient keeps up with one scaled pixel a cycle. Output row ``y`` is produced while line ``y + 3`` arrives. The last
+pixels, so the gradient keeps up with one scaled pixel a cycle, plus four cycles at the end of each row. Output row ``y`` is produced while line ``y + 3`` arrives. The last
 three rows of a level are produced from the stored lines after the level's stream ends, with the lower edge repeated.
 
 Feature buffer
@@ -247,7 +247,9 @@ The scorer stalls only at a window boundary, never inside the loop. It does not 
 * suppression is still flushing the previous level;
 * the feature buffer has not yet written the rows that the window needs, or staging does not hold its columns.
 
-Suppression takes a decision from its queue only when the box queue has room for every box that the decision can release (two).
+Suppression takes a decision from its queue only when the box queue has room for two records. A decision releases at most one
+box, because the two candidates that a row end resolves are neighbours and one always suppresses the other, so the second place is
+margin.
 So a full box queue stops suppression, suppression stops the scorer, the scorer stops the feature buffer, and the stall reaches
 ``pix_tready``. No box and no pixel is ever dropped.
 
