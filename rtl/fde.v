@@ -224,6 +224,7 @@ module fde #(
     wire         ahead_valid;
     wire         store_shift;
     wire         store_load;
+    wire         column_valid;
     wire [4:0]   column_index;
     wire         column_half;
     wire [8*LANES-1:0] column;
@@ -248,6 +249,7 @@ module fde #(
         .read_column(read_column),
         .read_rotate(read_rotate),
         .read_data(read_data),
+        .column_valid(column_valid),
         .column_index(column_index),
         .column_half(column_half),
         .column(column),
@@ -325,6 +327,7 @@ module fde #(
         .store_shift(store_shift),
         .store_load(store_load),
         .free_row(free_row),
+        .column_valid(column_valid),
         .column_index(column_index),
         .column_half(column_half),
         .weight_restart(weight_restart),

@@ -30,13 +30,14 @@ module fde_cascade #(
     output reg  [10:0]  free_row,               // feature rows below this frame row are no longer read
 
     // column issue
-    output reg  [4:0]   column_index,           // select in t+1: store column 0-13, read-ahead column 0-2 as 14-16
-    output reg          column_half,            // select in t+1: lanes 7-13 (LANES = 7 only)
+    output wire         column_valid,           // a column was issued, and column_index selects it
+    output reg  [4:0]   column_index,           // store column 0-13, or read-ahead column 0-2 as 14-16
+    output reg          column_half,            // lanes 7-13 of the column (LANES = 7 only)
     output wire         weight_restart,         // the decision of this cycle restarts its window, so the
     output reg  [5:0]   weight_restart_address, // weight SRAMs take weight_restart_address,
     output reg  [5:0]   weight_next_address,    // and otherwise weight_next_address
 
-    // column sum of the column issued in t, valid in t+4
+    // column sum, three cycles after column_valid of its column
     input  wire [19:0]  column_sum,
 
     // decisions to suppression
@@ -414,6 +415,7 @@ module fde_cascade #(
     end
 
     assign weight_restart = restart;
+    assign column_valid = tag_valid[1];
 
     // Register the column select of the issued unit
     always @(posedge clk or negedge reset_n) begin

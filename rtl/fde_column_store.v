@@ -24,6 +24,7 @@ module fde_column_store #(
     input  wire [111:0]         read_data,
 
     // column select
+    input  wire                 column_valid,
     input  wire [4:0]           column_index,
     input  wire                 column_half,
     output reg  [8*LANES-1:0]   column,
@@ -214,14 +215,23 @@ module fde_column_store #(
     end
 
     // Register the selected column, or the selected half of it
+    wire select_clk;
+
+    fde_clock_gate u_gate_select (
+        .clk(clk),
+        .enable(column_valid),
+        .test_enable(scan_en),
+        .gated_clk(select_clk)
+    );
+
     generate
         if (LANES == 14) begin : full_column
-            always @(posedge clk) begin
+            always @(posedge select_clk) begin
                 column <= selected;
                 column_half_selected <= column_half;
             end
         end else begin : half_column
-            always @(posedge clk) begin
+            always @(posedge select_clk) begin
                 column <= column_half ? selected[COLUMN_BITS-1:COLUMN_BITS/2] : selected[COLUMN_BITS/2-1:0];
                 column_half_selected <= column_half;
             end
