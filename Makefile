@@ -1,0 +1,37 @@
+# Violet-FDE build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/fde.toml
+
+.PHONY: all model model-check bench mutants coverage scenario ci signoff clean
+
+all: bench
+
+# Reference model and bench cases
+model:
+	$(PYTHON) model/gen_cases.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# Sign-off checks of the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff-mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff-coverage
+
+include flow/flow.mk
+-include tests/tests.mk
+
+# Continuous integration
+ci: model-check bench mutants scenario flow-ci
+
+clean:
+	rm -rf build/*
