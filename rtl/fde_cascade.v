@@ -178,8 +178,9 @@ module fde_cascade #(
     wire unit_last = (column == 4'd13) & ((LANES == 14) | half);
     wire [2:0] final_stage = cfg_stages - 3'd1;
 
-    // Replace the store's window once it is decided and the columns of its successor are in
-    wire successor_waiting = (offset != OFFSET_STORE) &
+    // Replace the store's window once it is decided and the columns of its successor are in.
+    // Every control below is qualified by the legal decode, so an unknown state drives none of them.
+    wire successor_waiting = legal & (offset != OFFSET_STORE) &
                              ((state == STATE_START) | (state == STATE_WINDOW) | (state == STATE_ISSUE));
     wire replace_wanted = (finish | store_stale) & successor_waiting;
     wire shift_now = replace_wanted & (offset == OFFSET_NEXT) & staging_valid;
@@ -192,9 +193,9 @@ module fde_cascade #(
                          ((offset == OFFSET_AHEAD) & ahead_valid);
     wire room = (decision_free > outstanding);
     wire level_clear = nms_idle & (outstanding == 3'd0);
-    wire window_go = columns_ready & room &
+    wire window_go = legal & columns_ready & room &
                      ((state == STATE_WINDOW) | ((state == STATE_START) & level_clear));
-    wire issue = ~restart & ((state == STATE_ISSUE) | window_go);
+    wire issue = legal & ~restart & ((state == STATE_ISSUE) | window_go);
     wire first_issue = ~restart & window_go;
 
     // A restart in the issue state kills a successor that has started, and so its decision
@@ -202,7 +203,7 @@ module fde_cascade #(
 
     // Classify the queued level
     wire queued_windows = (queued_width >= 9'd14) & (queued_height >= 8'd14);
-    wire take_level = (state == STATE_LEVEL) & ~frame_start & (levels_done != cfg_levels) & level_full;
+    wire take_level = legal & (state == STATE_LEVEL) & ~frame_start & (levels_done != cfg_levels) & level_full;
 
     // Next state
     always @* begin
@@ -415,7 +416,7 @@ module fde_cascade #(
     end
 
     assign weight_restart = restart;
-    assign column_valid = tag_valid[1];
+    assign column_valid = legal & tag_valid[1];
 
     // Register the column select of the issued unit
     always @(posedge clk or negedge reset_n) begin
