@@ -34,6 +34,7 @@ module cascade_recovery_tb;
     wire          store_shift;
     wire          store_load;
     wire  [10:0]  free_row;
+    wire          column_valid;
     wire  [4:0]   column_index;
     wire          column_half;
     wire          weight_restart;
@@ -77,6 +78,7 @@ module cascade_recovery_tb;
         .store_shift(store_shift),
         .store_load(store_load),
         .free_row(free_row),
+        .column_valid(column_valid),
         .column_index(column_index),
         .column_half(column_half),
         .weight_restart(weight_restart),
@@ -119,6 +121,7 @@ module cascade_recovery_tb;
         if (level_start !== 1'b0) text = {text, $sformatf(" level_start=%b", level_start)};
         if (store_shift !== 1'b0) text = {text, $sformatf(" store_shift=%b", store_shift)};
         if (store_load !== 1'b0) text = {text, $sformatf(" store_load=%b", store_load)};
+        if (column_valid !== 1'b0) text = {text, $sformatf(" column_valid=%b", column_valid)};
         if (weight_restart !== 1'b0) text = {text, $sformatf(" weight_restart=%b", weight_restart)};
         if (decision_valid !== 1'b0) text = {text, $sformatf(" decision_valid=%b", decision_valid)};
         if (count_cycle !== 1'b0) text = {text, $sformatf(" count_cycle=%b", count_cycle)};

@@ -77,6 +77,7 @@ module cascade_tb;
     wire          store_shift;
     wire          store_load;
     wire  [10:0]  free_row;
+    wire          column_valid;
     wire  [4:0]   column_index;
     wire          column_half;
     wire          weight_restart;
@@ -120,6 +121,7 @@ module cascade_tb;
         .store_shift(store_shift),
         .store_load(store_load),
         .free_row(free_row),
+        .column_valid(column_valid),
         .column_index(column_index),
         .column_half(column_half),
         .weight_restart(weight_restart),
@@ -154,6 +156,7 @@ module cascade_tb;
     int          cycle = -1;
     logic [2:0]  state_h [HISTORY];
     int          address_h [HISTORY];
+    bit          valid_h [HISTORY];
     bit          restart_h [HISTORY];
     int          restart_address_h [HISTORY];
     bit          ready_h [HISTORY];
@@ -347,6 +350,7 @@ module cascade_tb;
         k = cycle;
         state_h[k] = dut.state;
         address_h[k] = weight_restart ? weight_restart_address : weight_next_address;
+        valid_h[k] = column_valid;
         restart_h[k] = weight_restart;
         restart_address_h[k] = weight_restart_address;
         ready_h[k] = level_ready;
@@ -530,7 +534,7 @@ module cascade_tb;
         run_active = 1'b0;
     endtask
 
-    // Follow issued units from the weight address, and kills and restarts from weight_restart
+    // Follow issued units from column_valid, and kills and restarts from weight_restart
     task automatic track_issue();
         int t;
         int k;
@@ -538,34 +542,36 @@ module cascade_tb;
         int column;
         int window;
         bit issued;
-        bit state_open;
+        bit inferred;
+        bit ambiguous;
         k = cycle;
         t = k - 1;
         if (t < 0 || !level_active)
             return;
-        issued = 1'b0;
+        issued = valid_h[k];
         stage = address_h[t] / 14;
         column = address_h[t] % 14;
         window = unit_window[t];
+
+        // Infer the same from the weight address, which tells a window start from a held window by the
+        // address of the next cycle, except before a restart
+        inferred = 1'b0;
+        ambiguous = 1'b0;
         if (restart_h[t]) begin
-            issued = 1'b1;
+            inferred = 1'b1;
         end else if (column != 0) begin
-            issued = 1'b1;
+            inferred = 1'b1;
         end else if (stage != 0) begin
             check(CHECK_ORDER, 1'b0, $sformatf("address %0d without a restart at cycle %0d", address_h[t], t));
         end else if (restart_h[k]) begin
-            if (last_window + 1 < across * down)
-                ambiguous_starts++;
+            ambiguous = last_window + 1 < across * down;
         end else if (address_h[k] == 1) begin
-            issued = 1'b1;
+            inferred = 1'b1;
         end
-
-        // Compare the inferred window starts with the state register
-        state_open = (state_h[t] == STATE_START || state_h[t] == STATE_WINDOW) && state_h[k] == STATE_ISSUE &&
-                     !restart_h[t];
-        check(CHECK_INFERENCE, state_open == (issued && !restart_h[t] && column == 0) || (state_open && restart_h[k]),
-              $sformatf("window start at cycle %0d: ports say %0d, state register says %0d", t,
-                        issued && column == 0, state_open));
+        if (ambiguous)
+            ambiguous_starts++;
+        check(CHECK_INFERENCE, ambiguous || inferred == issued,
+              $sformatf("unit at cycle %0d: weight address says %0d, column_valid says %0d", t, inferred, issued));
         if (!issued)
             return;
 
@@ -1033,7 +1039,7 @@ module cascade_tb;
             $display("CHECK %s passed=%0d failed=%0d", check_name[kind], check_passed[kind], check_failed[kind]);
             failures += check_failed[kind];
         end
-        $display("NOTE cycles in which the ports cannot tell a window start from a held window: %0d", ambiguous_starts);
+        $display("NOTE units before a restart that only column_valid tells from a held window: %0d", ambiguous_starts);
         $display("trace: %0d segments, %0d cycles", segment, cycle);
         if (failures == 0)
             $display("BENCH PASS");
