@@ -225,8 +225,9 @@ next cycle.
 
 The controller speculates that every window is rejected. After a stage's last column it issues stage 0 of the next window at
 once, with the column store still holding the current window, so the next window's columns are selected one place further on. A
-reject therefore costs no cycle. A pass of a stage that is not the last kills the four columns in flight and issues the next stage
-of the same window, which costs four cycles. A pass of the last stage costs nothing. At a row end the next row's first columns have
+reject therefore costs no cycle. The decision in t+4 already steers the unit issued in that cycle, so a pass of a stage that is not
+the last kills the three columns issued in t+1 to t+3 and issues the next stage of the same window at once, which costs three
+cycles. A pass of the last stage costs nothing. At a row end the next row's first columns have
 been read ahead into staging, so a row end costs no cycle when staging is full. In the worst case a stage evaluation takes 14
 cycles and a pass or row end adds at most six, which is the limit that the specification sets.
 
@@ -515,16 +516,16 @@ every stage:
      - 2,528,000
    * - later stages of survivors, 18,057 x 3 x 14
      - 758,000
-   * - passes that are not the last stage, 18,057 x 3 x 4
-     - 217,000
+   * - passes that are not the last stage, 18,057 x 3 x 3
+     - 163,000
    * - row ends, 955 (no cost with staging full)
      - 0
    * - level starts and the small levels, where the stream outlasts the scoring
      - 250,000
    * - total
-     - 3,753,000
+     - 3,699,000
 
-That is 31.4 frames a second at 118 MHz against the 30 required. The pass cost uses this design's four cycles, not the limit of
+That is 31.9 frames a second at 118 MHz against the 30 required. The pass cost uses this design's three cycles, not the limit of
 six.
 
 Timing at the slow corner, with 5% OCV and 0.25 ns uncertainty: a 512x64 read leaves about 1.1 ns to its capture register and a

@@ -511,7 +511,7 @@ def case_statistics(config, result):
     # Estimate the scoring cycles from the plan's costs, with the pipeline's four cycles at each level's end
     stage_cycles = fde.WINDOW * (fde.WINDOW // config.lanes)
     busy_levels = sum(1 for level in result.levels if level.windows)
-    stats["planned_cycles"] = stage_cycles * result.stage_evals + 4 * result.nonfinal_passes + 4 * busy_levels
+    stats["planned_cycles"] = stage_cycles * result.stage_evals + 3 * result.nonfinal_passes + 4 * busy_levels
     return stats
 
 

@@ -7,7 +7,7 @@ module cascade_tb;
 
     // Plan costs and bench limits
     localparam int PERIOD = 10;
-    localparam int PASS_COST = 4;
+    localparam int PASS_COST = 3;
     localparam int HISTORY = 16384;
     localparam int NEVER = 1 << 30;
     localparam int SERVICE = 2;
