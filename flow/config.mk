@@ -49,6 +49,7 @@ export MAKE_TRACKS = $(FDE_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(FDE_ROOT)/flow/fastroute.tcl
 
 # Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FDE_ROOT)/flow/stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FDE_ROOT)/flow/pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

@@ -32,3 +32,14 @@ place: floorplan
 	if $(call stale,3_1_place_gp_skip_io.odb); then $(ORFS) clean_place; fi
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=3_report
+
+# Continuous integration: synthesis to global placement, then the gate, the early sign-off and the floorplan check
+flow-ci: FLOW_VARIANT = ci
+flow-ci:
+	$(ORFS) synth
+	if $(call stale,2_1_floorplan.odb); then $(ORFS) clean_floorplan clean_place; fi
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/gate.tcl RUN_LOG_NAME_STEM=3_gate
+	signoff run signoff/fde.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_init -threads 8 -exit $(FDE_ROOT)/scripts/check_floorplan.tcl
+

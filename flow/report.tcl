@@ -7,11 +7,11 @@ estimate_parasitics -placement
 set out $::env(REPORTS_DIR)
 
 # Write the worst paths at the slow corner
-report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
     > $out/3_setup_paths.rpt
-report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -format end -digits 3 \
+report_checks -path_delay max -corner slow -group_path_count 200 -sort_by_slack -format end -digits 3 \
     > $out/3_setup_endpoints.rpt
-report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $out/3_hold_endpoints.rpt
+report_checks -path_delay min -group_path_count 200 -sort_by_slack -format end -digits 3 > $out/3_hold_endpoints.rpt
 
 # Write the weight address paths
 set macros [fde_macros]
@@ -21,6 +21,24 @@ foreach role {weights_a weights_b} {
 }
 report_checks -path_delay max -corner slow -to $weight_address -group_path_count 4 -fields {fanout} -digits 3 \
     > $out/3_weight_address.rpt
+
+# Count the SRAM inputs that need hold delay
+# Clocks are still ideal, so this is the budget that hold repair must meet after the tree.
+set hold_pins 0
+set hold_total 0.0
+dict for {role inst} $macros {
+    foreach pin [get_pins -quiet "[$inst getName]/A_*"] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack < 0.0} {
+            incr hold_pins
+            set hold_total [expr {$hold_total - $slack}]
+        }
+    }
+}
+puts [format "fde placed: %d SRAM inputs short of hold by %.1f ns in all" $hold_pins $hold_total]
 
 # Report the figures
 set setup_wns [sta::worst_slack_cmd max]

@@ -35,3 +35,41 @@ proc fde_box {box} {
     return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
+
+# Trace a clock pin back to its port
+# Clock gates pass the clock from GCLK to CLK, and buffers and inverters from their output to A.
+proc fde_clock_root {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {gcp_} $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Tell a synchronizer's first stage by its name
+proc fde_first_stage {inst} {
+    return [regexp {(^|[./])u_(sync|reset)_\w+[./]stage1\M} [$inst getName]]
+}

@@ -1,0 +1,42 @@
+# Layout picture from a DEF
+
+import pya
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lefs.split()
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE"
+config.macro_resolution_mode = 1
+config.produce_placement_blockages = False
+config.produce_regions = False
+config.produce_via_geometry = False
+config.produce_lef_pins = False
+config.produce_obstructions = True
+config.obstructions_suffix = ".OBS"
+
+# Load the design and show macros, cells and the TopMetal1 straps
+view = pya.LayoutView()
+view.load_layout(design, options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+colors = {"OUTLINE": 0x3060c0, "Metal1.OBS": 0x909090, "TopMetal1": 0x20a040}
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current()
+    match = [key for key in colors if node.source.startswith(key)]
+    if match:
+        node.fill_color = colors[match[0]]
+        node.frame_color = colors[match[0]]
+        node.dither_pattern = 0 if match[0] == "Metal1.OBS" else 1
+        node.visible = True
+    else:
+        node.visible = False
+    view.set_layer_properties(layer, node)
+    layer.next()
+view.zoom_fit()
+view.save_image(out, 900, 600)
+print("picture: wrote " + out)
