@@ -209,50 +209,40 @@ module fde_cascade #(
     always @* begin
         state_next = state;
         case (state)
-            STATE_IDLE: begin
-                if (frame_start)
-                    state_next = STATE_LEVEL;
+            STATE_IDLE,
+            STATE_DONE: begin
+                state_next = state;
             end
             STATE_LEVEL: begin
-                if (frame_start)
-                    state_next = STATE_LEVEL;
-                else if (levels_done == cfg_levels)
+                if (levels_done == cfg_levels)
                     state_next = STATE_DONE;
                 else if (take_level & queued_windows)
                     state_next = STATE_START;
             end
             STATE_START: begin
-                if (frame_start)
-                    state_next = STATE_LEVEL;
-                else if (window_go)
+                if (window_go)
                     state_next = STATE_ISSUE;
             end
             STATE_WINDOW: begin
-                if (frame_start)
-                    state_next = STATE_LEVEL;
-                else if (restart | window_go)
+                if (restart | window_go)
                     state_next = STATE_ISSUE;
             end
             STATE_ISSUE: begin
-                if (frame_start)
-                    state_next = STATE_LEVEL;
-                else if (~restart & unit_last)
+                if (~restart & unit_last)
                     state_next = level_last ? STATE_DRAIN : STATE_WINDOW;
             end
             STATE_DRAIN: begin
-                if (frame_start)
-                    state_next = STATE_LEVEL;
-                else if (restart)
+                if (restart)
                     state_next = STATE_ISSUE;
                 else if (finish)
                     state_next = STATE_LEVEL;
             end
-            STATE_DONE: begin
-                if (frame_start)
-                    state_next = STATE_LEVEL;
-            end
             default: state_next = STATE_IDLE;
         endcase
+
+        // Begin the level sequence on a frame start from any legal state
+        if (legal & frame_start)
+            state_next = STATE_LEVEL;
     end
 
     always @(posedge clk or negedge reset_n) begin
