@@ -731,17 +731,26 @@ module fde_tb;
     note($sformatf("case %s started", case_name));
   endtask
 
+  // Poll STATUS until busy falls; a frame that takes no beat and sends no record for 400 us has stopped
   task automatic wait_frame_end(input string what);
     logic [31:0] status;
-    real started;
-    started = $realtime;
+    real last_change;
+    int beats_before;
+    int boxes_before;
+    last_change = $realtime;
+    beats_before = pix_sent;
+    boxes_before = boxes_seen;
     status = BUSY;
     while (status[0]) begin
       repeat (16) @(posedge pclk);
       reg_read(STATUS, status);
-      if ($realtime - started > 20.0e6) begin
-        fail($sformatf("%s: still busy after 20 ms, %0d of %0d beats and %0d of %0d records", what, pix_sent, case_beats,
-                       boxes_seen, case_boxes));
+      if (pix_sent != beats_before || boxes_seen != boxes_before) begin
+        last_change = $realtime;
+        beats_before = pix_sent;
+        boxes_before = boxes_seen;
+      end else if (status[0] && $realtime - last_change > 400.0e3) begin
+        fail($sformatf("%s: busy with no beat or record for 400 us, at %0d of %0d beats and %0d of %0d records", what, pix_sent,
+                       case_beats, boxes_seen, case_boxes));
         finish_bench();
       end
     end
@@ -1310,7 +1319,7 @@ module fde_tb;
 
     // Register port reset alone during a frame and an access; the frame runs on
     start_frame(1);
-    wait_boxes(3, 400000, "resets: before the register port reset");
+    wait_boxes(3, 100000, "resets: before the register port reset");
     length = minimum ? 4 : 4 + main_pick(12);
     offset = 1 + main_pick(5);
     fork
@@ -1337,8 +1346,8 @@ module fde_tb;
     reg_read(THRESHOLD0 + 2, threshold);
     reg_write(STATUS, FLAGS);
     start_frame(random_state ? 2 : 1);
-    if (!random_state) wait_boxes(2, 400000, "resets: before the core reset");
-    wait_beats(case_beats / 3, 400000, "resets: before the core reset");
+    if (!random_state) wait_boxes(2, 100000, "resets: before the core reset");
+    wait_beats(case_beats / 3, 100000, "resets: before the core reset");
     length = minimum ? 4 : 4 + main_pick(30);
     offset = main_pick(20);
     fork
@@ -1402,8 +1411,8 @@ module fde_tb;
     if (random_state) random_registers();
     reg_write(STATUS, FLAGS);
     start_frame(random_state ? 2 : 1);
-    if (!random_state) wait_boxes(1, 400000, "resets: before both resets");
-    wait_beats(case_beats / 2, 400000, "resets: before both resets");
+    if (!random_state) wait_boxes(1, 100000, "resets: before both resets");
+    wait_beats(case_beats / 2, 100000, "resets: before both resets");
     fork
       reg_access(1'b0, CTRL, 32'h0, data, outcome);
       begin
