@@ -25,7 +25,7 @@ module fde_box_out (
     reg  [2:0]  waiting_count;
 
     wire [45:0] record_in = {box_data[63:60], box_data[56:48], box_data[40:32], box_data[23:0]};
-    wire [45:0] record_waiting = waiting_records[read_pointer * 46 +: 46];
+    reg  [45:0] record_waiting;
     wire        waiting_empty = waiting_count == 3'd0;
 
     assign box_ready = queue_free != 4'd0;
@@ -57,9 +57,29 @@ module fde_box_out (
     end
 
     // Fill the ring
-    always @(posedge clk) begin
-        if (ring_write)
-            waiting_records[write_pointer * 46 +: 46] <= record_in;
+    // Each entry has its own write enable, because a computed part-select on the left side was simulated
+    // wrongly after Yosys rewrote it.
+    genvar entry;
+    generate
+        for (entry = 0; entry < 7; entry = entry + 1) begin : g_entry
+            always @(posedge clk) begin
+                if (ring_write && write_pointer == entry)
+                    waiting_records[46 * entry +: 46] <= record_in;
+            end
+        end
+    endgenerate
+
+    // Select the oldest waiting record
+    always @* begin
+        case (read_pointer)
+            3'd1:    record_waiting = waiting_records[46 * 1 +: 46];
+            3'd2:    record_waiting = waiting_records[46 * 2 +: 46];
+            3'd3:    record_waiting = waiting_records[46 * 3 +: 46];
+            3'd4:    record_waiting = waiting_records[46 * 4 +: 46];
+            3'd5:    record_waiting = waiting_records[46 * 5 +: 46];
+            3'd6:    record_waiting = waiting_records[46 * 6 +: 46];
+            default: record_waiting = waiting_records[46 * 0 +: 46];
+        endcase
     end
 
     always @(posedge clk or negedge reset_n) begin
