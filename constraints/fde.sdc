@@ -67,14 +67,13 @@ set_output_delay {*}$periph -max 9.0 $register_outputs
 set_output_delay {*}$periph -min 0.0 $register_outputs
 
 # Scan ports
-# Seven chains run on clk and the last on pclk. scan_en is timed against clk, and in shift, where both clocks
-# have the same period, against pclk as well.
+# Seven chains run on clk and the last on pclk.
 if {$mode eq "shift"} {
     set scan_budget 8.0
 } else {
     set scan_budget 3.4
 }
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
@@ -84,23 +83,30 @@ set_input_delay {*}$periph -max $scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$periph -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$periph -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$periph -min 0.0 [get_ports {scan_out[7]}]
-if {$mode eq "shift"} {
-    set_input_delay {*}$periph -max $scan_budget -add_delay [get_ports scan_en]
-    set_input_delay {*}$periph -min 0.0 -add_delay [get_ports scan_en]
-}
 
 # Crossings between clk and pclk
 # The request, acknowledge, reset status and interrupt pass two-stage synchronizers, and the held request and
-# read data are qualified by them. Bound each path that a register launches into the other clock to 8 ns,
-# counted without clock latency. Paths from ports are left out, so scan_en keeps its own budget in shift.
-set core_registers [all_registers -clock clk]
-set periph_registers [all_registers -clock pclk]
-set_max_delay 8.0 -ignore_clock_latency -from $core_registers -to [get_clocks pclk]
-set_max_delay 8.0 -ignore_clock_latency -from $periph_registers -to [get_clocks clk]
+# read data are qualified by them. Bound each path to 8 ns, counted without clock latency.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
-# The crossings are asynchronous, so they have no hold relation.
-set_false_path -hold -from $core_registers -to [get_clocks pclk]
-set_false_path -hold -from $periph_registers -to [get_clocks clk]
+# The crossings are asynchronous, so no hold relation exists between the clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Scan enable
+# scan_en reaches the scan flops and clock gates of both domains. Outside shift it is timed as a clk input.
+# In shift it is bounded like an asynchronous input instead, because a budget against either clock would make
+# its paths into the other domain crossings whose bound is smaller than the budget itself.
+if {$mode eq "shift"} {
+    set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_en]
+
+    # The tester changes scan_en only while both clocks are stopped, so it has no hold relation to them.
+    set_false_path -hold -from [get_ports scan_en]
+} else {
+    set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+}
 
 # Asynchronous resets
 # rst_n and prst_n are sampled by fde_reset_sync and, in shift, drive the reset pins directly. Each is given its
@@ -112,19 +118,15 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n prst_n}]
 # The resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n prst_n}]
 
-# Test controls in the flow
-# test_mode is held by case analysis in func and shift. The flow leaves it free, so bound its paths like a reset's.
+# Test mode
+# test_mode is static and reaches both domains. It is held by case analysis in func and shift.
+set_input_delay {*}$core 0.0 [get_ports test_mode]
+set_input_delay {*}$periph 0.0 -add_delay [get_ports test_mode]
+
+# The flow leaves test_mode free, so bound its paths like a reset's.
 if {$mode eq "flow"} {
-    set_input_delay {*}$core 0.0 [get_ports test_mode]
-    set_input_delay {*}$periph 0.0 -add_delay [get_ports test_mode]
     set_max_delay 8.0 -ignore_clock_latency -from [get_ports test_mode]
 
     # test_mode changes only while both clocks are stopped, so it has no hold relation to them.
     set_false_path -hold -from [get_ports test_mode]
-
-    # scan_en is timed against clk alone here, so bound its paths into the pclk domain like a crossing.
-    set_max_delay 8.0 -from [get_ports scan_en] -to [get_clocks pclk]
-
-    # Its hold into the pclk domain is checked in shift, where both clocks are in phase.
-    set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
 }
