@@ -270,7 +270,9 @@ Requests that meet
    * - flag set and cleared in the same cycle
      - the flag stays set
    * - ``rst_n`` during a register access
-     - the access completes after ``rst_n`` ends: a write takes effect once, a read returns the value after reset
+     - the access completes after ``rst_n`` ends and a write takes effect once; a read returns the value after the reset, or the
+       value before it when the core had already answered it as the reset acted (its acknowledge is then still crossing, up to
+       four ``pclk`` cycles after the reset acts)
    * - ``prst_n`` during a register access
      - never acknowledged, and a write may or may not have taken effect
    * - ``box_tready`` low for any time, within a level or across a level end
