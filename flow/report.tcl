@@ -13,6 +13,11 @@ report_checks -path_delay max -corner slow -group_path_count 200 -sort_by_slack 
     > $out/3_setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 200 -sort_by_slack -format end -digits 3 > $out/3_hold_endpoints.rpt
 
+# Write the worst register-launched paths
+# The scan_en tree leads the full list in the flow, where scan_en is timed as a clk input.
+report_checks -path_delay max -corner slow -from [all_registers] -group_path_count 5 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $out/3_setup_registers.rpt
+
 # Write the weight address paths
 set macros [fde_macros]
 set weight_address {}

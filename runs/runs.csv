@@ -1,0 +1,8 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+synth-14,synthesis,,,,,,683240
+synth-7,synthesis,,,,,,648336
+place-1,detailed placement,-0.052,-0.28,-0.657,,,865342
+place-2,detailed placement,0.207,0.00,-0.500,,,869074
+ci-1,floorplan (failed),,,,,,
+ci-2,global placement,,,,,,
+place-3,detailed placement,0.615,0.00,-0.530,,,864928
