@@ -129,12 +129,13 @@ module fde_gradient (
     reg  [4:0]  queue_count;
 
     // Stop the clock while no level is under way
+    // The gate opens during reset too, so that the clears behind it act even for a reset that never fell.
     reg  active;
     wire clock_gradient;
 
     fde_clock_gate u_gate_gradient (
         .clk(clk),
-        .enable(active || pixel_valid || frame_start),
+        .enable(active || pixel_valid || frame_start || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_gradient)
     );

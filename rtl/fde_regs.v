@@ -353,6 +353,8 @@ module fde_regs (
     end
 
     // Gate the configuration clocks with their write strobes
+    // Each gate also opens during reset, because a reset that is low from power-up has no falling edge, and in
+    // simulation the clear of a register behind a closed gate would then never act.
     wire clock_ctrl;
     wire clock_width;
     wire clock_height;
@@ -364,56 +366,56 @@ module fde_regs (
 
     fde_clock_gate u_gate_ctrl (
         .clk(clk),
-        .enable(config_write && address_ctrl),
+        .enable((config_write && address_ctrl) || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_ctrl)
     );
 
     fde_clock_gate u_gate_width (
         .clk(clk),
-        .enable(config_write && address_width),
+        .enable((config_write && address_width) || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_width)
     );
 
     fde_clock_gate u_gate_height (
         .clk(clk),
-        .enable(config_write && address_height),
+        .enable((config_write && address_height) || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_height)
     );
 
     fde_clock_gate u_gate_shift (
         .clk(clk),
-        .enable(config_write && address_shift),
+        .enable((config_write && address_shift) || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_shift)
     );
 
     fde_clock_gate u_gate_threshold0 (
         .clk(clk),
-        .enable(config_write && address_threshold && (held_addr[1:0] == 2'd0)),
+        .enable((config_write && address_threshold && (held_addr[1:0] == 2'd0)) || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_threshold0)
     );
 
     fde_clock_gate u_gate_threshold1 (
         .clk(clk),
-        .enable(config_write && address_threshold && (held_addr[1:0] == 2'd1)),
+        .enable((config_write && address_threshold && (held_addr[1:0] == 2'd1)) || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_threshold1)
     );
 
     fde_clock_gate u_gate_threshold2 (
         .clk(clk),
-        .enable(config_write && address_threshold && (held_addr[1:0] == 2'd2)),
+        .enable((config_write && address_threshold && (held_addr[1:0] == 2'd2)) || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_threshold2)
     );
 
     fde_clock_gate u_gate_threshold3 (
         .clk(clk),
-        .enable(config_write && address_threshold && (held_addr[1:0] == 2'd3)),
+        .enable((config_write && address_threshold && (held_addr[1:0] == 2'd3)) || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_threshold3)
     );

@@ -41,11 +41,12 @@ module fde_scaler (
     localparam integer QUEUE_DEPTH = 8;
 
     // Stop the front end clock between frames
+    // The gate opens during reset too, so that the clears behind it act even for a reset that never fell.
     wire clock_front;
 
     fde_clock_gate u_gate_scaler (
         .clk(clk),
-        .enable(busy),
+        .enable(busy || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_front)
     );
