@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/fde.toml
 
-.PHONY: all model model-check bench mutants coverage scenario ci signoff clean
+.PHONY: all model model-check bench mutants coverage xcheck ci signoff clean
 
 all: bench
 
@@ -27,11 +27,15 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff-coverage
 
+# Four-state check of the outputs after reset
+xcheck:
+	scripts/xcheck.sh --out build/xcheck
+
 include flow/flow.mk
 -include tests/tests.mk
 
 # Continuous integration
-ci: model-check bench mutants scenario flow-ci
+ci: model-check bench mutants scenario xcheck flow-ci
 
 clean:
 	rm -rf build/*

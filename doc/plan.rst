@@ -422,7 +422,8 @@ most 600 flip-flops each. No chain mixes ``clk`` and ``pclk`` or ends on a synch
 RTL with ``scan_out`` tied low, and the flow stitches the chains.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``fde_clock_gate``, with the test enable on ``scan_en``. The column store, the weight
-capture registers, the feature staging, the configuration registers and the front end while idle are gated.
+capture registers, the feature staging, the configuration registers and the front end while idle are gated. The gates of registers that have a reset also open while their domain's reset is asserted, so that the reset clears them on
+the clock edges of the reset, whatever state the gate was in.
 
 Memories
 --------
