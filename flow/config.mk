@@ -8,7 +8,7 @@ export VERILOG_FILES = $(FDE_VERILOG_FILES)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SDC_FILE = $(FDE_ROOT)/constraints/fde.sdc
 export FDE_SDC = $(SDC_FILE)
-export NUM_CORES ?= 8
+export NUM_CORES = 8
 
 # SRAM views
 # The 256x16 macro is not part of the platform, so its views come straight from the PDK.

@@ -31,8 +31,11 @@ gives::
     PASS  constrained  19 of 19 items passed
     SIGNOFF PARTIAL fde (not signed off): 4 passed; not applicable: placement
 
-Not checked
------------
+Since then
+----------
 
-The committed ``signoff/fde.toml`` still lacks the modes and port entries, so ``make flow-ci`` fails at the early
-sign-off step until they are added.
+CI now places through legalization, because the floorplan check counted 360 cells of the global placement in the
+halos. The next run (ci-3) took 10 min 5 s on 8 threads from synthesis to the last check. The gate passed, and
+it failed as expected on the two open items: the committed ``signoff/fde.toml`` still lacks the modes and port
+entries (``FAIL sdc 10 of 13 items passed``), and the floorplan check fails the seven ``clk`` chains of 1,107
+flip-flops against the limit of 600.

@@ -5,4 +5,6 @@ place-1,detailed placement,-0.052,-0.28,-0.657,,,865342
 place-2,detailed placement,0.207,0.00,-0.500,,,869074
 ci-1,floorplan (failed),,,,,,
 ci-2,global placement,,,,,,
+ci-3,detailed placement (checks failed),,,,,,
 place-3,detailed placement,0.615,0.00,-0.530,,,864928
+cts-1,clock tree,0.013,0.00,0.050,,,980734
