@@ -24,9 +24,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(STDCELL_LIB)_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_PDK)/lib/$(sram)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_PDK)/lib/$(sram)_fast_1p32V_m55C.lib)
 export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_PDK)/lib/$(sram)_typ_1p20V_25C.lib)
+# Map and size against the slow corner, where the targets are set.
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
+# The constraints set the period through a variable, which the platform's period lookup can't read, so ABC gets
+# it here. Units above the keep size stay modules, so that their cells carry the unit's name into the layout.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 export SYNTH_HIERARCHICAL = 1
