@@ -329,7 +329,10 @@ Four counters, cleared at start and readable at any time, measure the scorer ove
    * - ``ROW_ENDS``
      - moves from the last window of a row to the first window of the next row in the same level
 
-Over a frame, ``SCORE_CYCLES - 14 x STAGE_EVALS - 6 x (STAGE_PASSES + ROW_ENDS)`` must not be above zero when the front end keeps up.
+When nothing stalls the scorer, the counter follows the cost model exactly: 14 cycles for each stage evaluation, 3 for each pass
+of a stage that is not the last, nothing for a reject, a last-stage pass or a row end, and 4 more for each level with windows,
+because its last decision comes four cycles after its last issue. Over a frame, ``SCORE_CYCLES - 14 x STAGE_EVALS - 6 x
+(STAGE_PASSES + ROW_ENDS)`` must not be above zero when the front end keeps up.
 
 Clocks and resets
 -----------------
