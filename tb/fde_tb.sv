@@ -353,6 +353,47 @@ module fde_tb;
                    case_levels, case_ctrl[6:4], case_beats, case_boxes));
   endtask
 
+  // Level sizes from the step table
+  function automatic int level_step(input int level);
+    case (level)
+      0: return 4096;
+      1: return 5120;
+      2: return 6400;
+      3: return 8000;
+      4: return 10000;
+      5: return 12500;
+      6: return 15625;
+      7: return 19531;
+      8: return 24414;
+      9: return 30518;
+      10: return 38147;
+      11: return 47684;
+      default: return 59605;
+    endcase
+  endfunction
+
+  function automatic int level_size(input int size, input int level);
+    return (size - 1) * 4096 / level_step(level) + 1;
+  endfunction
+
+  // Count the windows of a frame, its levels with windows and its row ends
+  task automatic count_windows(input int width, input int height, input int levels, output int windows,
+                               output int scored_levels, output int row_ends);
+    int columns;
+    int rows;
+    windows = 0;
+    scored_levels = 0;
+    row_ends = 0;
+    for (int level = 0; level < levels; level++) begin
+      columns = level_size(width, level) - 13;
+      rows = level_size(height, level) - 13;
+      if (columns < 1 || rows < 1) continue;
+      windows += columns * rows;
+      scored_levels++;
+      row_ends += rows - 1;
+    end
+  endtask
+
   // Reset synchronizers as the specification places them, for the checks
   logic [1:0] core_sync = 2'b11;
   logic [1:0] periph_sync = 2'b11;
@@ -421,7 +462,8 @@ module fde_tb;
     end
   end
 
-  // Box stream sink and record checker
+  // Box stream sink and record checker; mode 1 compares with the case, mode 2 collects into found
+  logic [63:0] found [0:MAX_BOXES-1];
   int box_mode = 0;
   int boxes_seen = 0;
   int box_ready_percent = 100;
@@ -459,6 +501,8 @@ module fde_tb;
         fail($sformatf("case %s: record %0d mismatch: got %s, expected %s", case_name, boxes_seen, record_text(record),
                        record_text(boxes[boxes_seen])));
       end
+    end else if (boxes_seen < MAX_BOXES) begin
+      found[boxes_seen] = record;
     end
     boxes_seen++;
   endfunction
@@ -518,6 +562,7 @@ module fde_tb;
   logic [31:0] master_data = 32'h0;
   logic [31:0] master_read_data = 32'h0;
   int master_outcome = ACKED;
+  int master_linger = 0;
 
   initial begin : register_master
     int falls;
@@ -562,6 +607,15 @@ module fde_tb;
           break;
         end
         cycles++;
+      end
+
+      // Keep the request up after its acknowledge when asked; the port must not take it again
+      for (int i = 0; i < master_linger && master_outcome == ACKED; i++) begin
+        @(negedge pclk);
+        if (reg_ack) begin
+          fail($sformatf("%s of %s acknowledged again while reg_req stayed high %0d cycles after its acknowledge",
+                         access_text(master_write), register_name(master_address), i + 1));
+        end
       end
       @(posedge pclk);
       #1.0;
@@ -764,6 +818,10 @@ module fde_tb;
     logic [31:0] row_ends;
     logic [31:0] expected;
     longint overrun;
+    longint exact;
+    int windows;
+    int scored_levels;
+    int geometry_row_ends;
     if (pix_sent != case_beats) fail($sformatf("case %s: %0d of %0d beats taken", case_name, pix_sent, case_beats));
     if (boxes_seen != case_boxes) fail($sformatf("case %s: %0d records, expected %0d", case_name, boxes_seen, case_boxes));
 
@@ -784,6 +842,17 @@ module fde_tb;
     end
     if (strict && cycles > expect_words[16]) begin
       fail($sformatf("case %s: SCORE_CYCLES %0d above the bound %0d", case_name, cycles, expect_words[16]));
+    end
+
+    // Hold SCORE_CYCLES to the cost model when nothing stalls
+    // Each non-final pass starts one more evaluation, so the non-final passes are STAGE_EVALS less the windows.
+    if (strict) begin
+      count_windows(case_width, case_height, case_levels, windows, scored_levels, geometry_row_ends);
+      exact = longint'(expect_words[15]) + 3 * (longint'(expect_words[2]) - windows) + 4 * scored_levels;
+      if (cycles !== exact) begin
+        fail($sformatf("case %s: SCORE_CYCLES %0d, the cost model gives %0d (%0d windows, %0d non-final passes, %0d levels with windows)",
+                       case_name, cycles, exact, windows, longint'(expect_words[2]) - windows, scored_levels));
+      end
     end
     overrun = longint'(cycles) - 14 * longint'(evaluations) - 6 * (longint'(passes) + longint'(row_ends));
     note($sformatf("case %s: %0d records, STATUS %08h, SCORE_CYCLES %0d, STAGE_EVALS %0d, STAGE_PASSES %0d, ROW_ENDS %0d, overrun %0d",
@@ -844,6 +913,145 @@ module fde_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (names[i]) run_case(names[i], gaps[i], readies[i], 1'b0);
+    if (test_name == "small") test_level_equivalence();
+  endtask
+
+  // Level equivalence, as a level's records depend only on its scaled image
+  logic [7:0] source_image [0:239][0:319];
+
+  function automatic int scaled_pixel(input int width, input int height, input int level, input int x, input int y);
+    int step;
+    int ix;
+    int iy;
+    int jx;
+    int jy;
+    int fx;
+    int fy;
+    int top;
+    int bottom;
+    step = level_step(level);
+    ix = (x * step) >> 12;
+    fx = ((x * step) >> 4) & 255;
+    jx = (ix + 1 < width) ? ix + 1 : width - 1;
+    iy = (y * step) >> 12;
+    fy = ((y * step) >> 4) & 255;
+    jy = (iy + 1 < height) ? iy + 1 : height - 1;
+    top = (source_image[iy][ix] * (256 - fx) + source_image[iy][jx] * fx + 128) >> 8;
+    bottom = (source_image[jy][ix] * (256 - fx) + source_image[jy][jx] * fx + 128) >> 8;
+    return (top * (256 - fy) + bottom * fy + 128) >> 8;
+  endfunction
+
+  // Send the source image once for each level, with every window passing its one stage, and collect the records
+  task automatic equivalence_frame(input string name, input int width, input int height, input int levels);
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] evaluations;
+    logic [31:0] passes;
+    logic [31:0] row_ends;
+    logic [63:0] record;
+    logic [63:0] previous;
+    int windows;
+    int scored_levels;
+    int expected_row_ends;
+    int index;
+
+    // Fill the beats
+    index = 0;
+    for (int level = 0; level < levels; level++) begin
+      for (int y = 0; y < height; y++) begin
+        for (int beat = 0; beat < width / 2; beat++) begin
+          beats[index] = {y == 0 && beat == 0, beat == width / 2 - 1, source_image[y][2 * beat + 1], source_image[y][2 * beat]};
+          index++;
+        end
+      end
+    end
+    case_name = name;
+    case_beats = index;
+    case_boxes = 0;
+    case_width = width;
+    case_height = height;
+    case_levels = levels;
+    case_ctrl = levels | 32'h0000_0010;
+
+    // Run the frame without gaps or stalls
+    reg_write(WIDTH, width);
+    reg_write(HEIGHT, height);
+    reg_write(STATUS, FLAGS);
+    pix_gap_percent = 0;
+    box_ready_percent = 100;
+    box_long_stalls = 1'b0;
+    start_frame(2);
+    wait_frame_end(name);
+
+    // Check the counts against the geometry
+    count_windows(width, height, levels, windows, scored_levels, expected_row_ends);
+    if (pix_sent != case_beats) fail($sformatf("%s: %0d of %0d beats taken", name, pix_sent, case_beats));
+    reg_read(STATUS, status);
+    if (status !== (FRAME_DONE | (boxes_seen << 16))) begin
+      fail($sformatf("%s: STATUS %s after %0d records", name, status_text(status), boxes_seen));
+    end
+    reg_read(SCORE_CYCLES, cycles);
+    reg_read(STAGE_EVALS, evaluations);
+    reg_read(STAGE_PASSES, passes);
+    reg_read(ROW_ENDS, row_ends);
+    if (evaluations != windows || passes != windows || row_ends != expected_row_ends) begin
+      fail($sformatf("%s: STAGE_EVALS %0d, STAGE_PASSES %0d, ROW_ENDS %0d, expected %0d, %0d and %0d", name, evaluations, passes,
+                     row_ends, windows, windows, expected_row_ends));
+    end
+    if (cycles < 14 * windows) fail($sformatf("%s: SCORE_CYCLES %0d below %0d", name, cycles, 14 * windows));
+
+    // Check that records leave level by level in raster order, each inside its level
+    for (int i = 0; i < boxes_seen && i < MAX_BOXES; i++) begin
+      record = found[i];
+      if (record[63:60] >= levels || record[56:48] > level_size(width, record[63:60]) - 14
+          || record[40:32] > level_size(height, record[63:60]) - 14) begin
+        fail($sformatf("%s: record %0d %s lies outside its level", name, i, record_text(record)));
+      end
+      if (i > 0 && {record[63:60], record[40:32], record[56:48]} <= {previous[63:60], previous[40:32], previous[56:48]}) begin
+        fail($sformatf("%s: record %0d %s does not follow %s", name, i, record_text(record), record_text(previous)));
+      end
+      previous = record;
+    end
+    note($sformatf("%s: %0d beats, %0d records, %0d windows, SCORE_CYCLES %0d", name, pix_sent, boxes_seen, windows, cycles));
+  endtask
+
+  // Level 5 of a 178x41 frame ends its rows at beat 86 of 89, and its next column would fall exactly on source column 177.
+  // The same scaled image sent as a 58x14 frame must give the same records at level 0.
+  task automatic test_level_equivalence();
+    logic [63:0] level_records [$];
+    int width;
+    int height;
+    width = level_size(178, 5);
+    height = level_size(41, 5);
+    power_on();
+    for (int y = 0; y < 41; y++) begin
+      for (int x = 0; x < 178; x++) source_image[y][x] = main_pick(256);
+    end
+    for (int word = 0; word < 56; word++) reg_write(WEIGHT0 + word, main_pick(0) & weight_mask(word));
+    reg_write(THRESHOLD0, 32'h0080_0000);
+    reg_write(SHIFT, 32'd8);
+
+    equivalence_frame("level5", 178, 41, 6);
+    for (int i = 0; i < boxes_seen && i < MAX_BOXES; i++) begin
+      if (found[i][63:60] == 5) level_records.push_back(found[i]);
+    end
+
+    // Send level 5 as the source of a one-level frame
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < width; x++) source_image[y][x] = 8'(scaled_pixel(178, 41, 5, x, y));
+    end
+    equivalence_frame("level5 as level 0", width, height, 1);
+    if (boxes_seen != level_records.size()) begin
+      fail($sformatf("level equivalence: level 5 of 178x41 gave %0d records, the %0dx%0d frame %0d", level_records.size(), width,
+                     height, boxes_seen));
+    end
+    for (int i = 0; i < boxes_seen && i < level_records.size(); i++) begin
+      if (found[i][59:0] !== level_records[i][59:0]) begin
+        fail($sformatf("level equivalence: record %0d is %s at level 5 and %s from the scaled image", i,
+                       record_text(level_records[i]), record_text(found[i])));
+      end
+    end
+    note($sformatf("level equivalence: %0d records of level 5 match the %0dx%0d frame", level_records.size(), width, height));
   endtask
 
   // Output back-pressure: a full queue, random stalls and long stalls across every level end
@@ -1087,6 +1295,15 @@ module fde_tb;
     end
     expect_status(32'h0, "regs: after the weights");
     note("regs: reset values, read-back, unmapped addresses and 224 weight words checked");
+
+    // Requests held high after their acknowledge are taken once
+    master_linger = 20;
+    reg_write(THRESHOLD0 + 2, 32'h0012_ABCD);
+    expect_read(THRESHOLD0 + 2, 32'h0012_ABCD, "regs: write held after its acknowledge");
+    reg_write(STATUS, FLAGS);
+    master_linger = 0;
+    expect_status(32'h0, "regs: after accesses held past their acknowledge");
+    note("regs: a write, a read and a STATUS write held 20 cycles past their acknowledges");
 
     // Illegal starts
     @(negedge clk);
