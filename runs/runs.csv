@@ -8,3 +8,5 @@ ci-2,global placement,,,,,,
 ci-3,detailed placement (checks failed),,,,,,
 place-3,detailed placement,0.615,0.00,-0.530,,,864928
 cts-1,clock tree,0.013,0.00,0.050,,,980734
+place-4,detailed placement,0.202,0.00,-0.580,,,863752
+cts-2,clock tree,0.024,0.00,0.049,,,976278
