@@ -46,6 +46,6 @@ of cells, the same 7,864 flip-flops).
 
 The worst placed path is again the ``scan_en`` tree, now into the column store (``u_columns.store[457]/SCE``,
 +0.202 ns against the 3.4 ns budget of the flow). The worst functional path is the feature A read into
-``u_feature/captured_a[32]`` (+0.861 ns). After the tree the loop keeps 1.37 ns, less than before, because the
-stock tree gives the accumulator and the weight SRAM clock pins different latencies (not broken down yet). The weight address pins are still driven by
-placement buffers and not by hold delay.
+``u_feature/captured_a[32]`` (+0.861 ns). After the tree the loop keeps 1.37 ns, less than the 1.91 ns of
+cts-1, and the cause is not analysed yet. The weight address pins are still driven by placement buffers and not by
+hold delay.
