@@ -32,6 +32,7 @@ xcheck:
 	scripts/xcheck.sh --out build/xcheck
 
 include flow/flow.mk
+include scripts/frame_rate.mk
 -include tests/tests.mk
 
 # Continuous integration

@@ -54,7 +54,7 @@ First review
      - Charging two cycles a beat on every used row of the scaler costs about 58,000 cycles a frame, the whole throughput margin.
      - A line is written only if a later output row needs it and read only while an output row is formed. Two cycles a beat only
        where a line needs both (levels 1 to 3).
-     - full-pyramid frame-rate run with cycles per level
+     - full-pyramid frame-rate run with cycles per level (``make frame-rate``): 32.42 frames a second, passed
    * - DR-7
      - moderate
      - Level 2 is 153 rows high. With row slots restarting at zero per level, level 3's first rows overwrite rows still in use.

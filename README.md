@@ -21,7 +21,7 @@ the south band (column store, scoring array, cascade, suppression, box output).
 | placed worst slack at least -0.42 ns with scan flops and clock gates in | met (+0.615 ns) | runs/place-3.rst |
 | insertion delay at most 2.7 ns, skew within 0.6 ns | open: the first stock tree reaches 2.90 ns | runs/cts-1.rst |
 | 14 cycles a stage, plus at most 6 a pass or row end, on the 64x48 level | 34,429 scoring cycles for 2,340 evaluations, 740 passes and 34 row ends, 2,975 under the limit | bench run `test=workload` |
-| 30 frames a second on a QVGA pyramid with 10% first-stage passes | 31.9 estimated from the plan's cost model; no measured full-pyramid run yet | model/frame_rate.py |
+| 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the RTL (3,639,575 cycles a frame, every record equal to the model) | runs/frame-rate-1.rst, `make frame-rate` |
 | 3:2 outline at 53% starting utilization | 2,114.88 x 1,409.94 um die, 0.531 at the start, 0.563 placed | runs/place-3.rst |
 | eight scan chains of at most 600 flip-flops | open: 7,864 flip-flops make seven `clk` chains of about 1,107 | runs/synth-lanes.rst |
 | port budgets, drivers, loads, crossings bounded at 8 ns | constraints by mode; the early sign-off run passes on the placed database | constraints/, runs/ci-2.rst |
@@ -55,6 +55,7 @@ SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, Verilator, Icarus Verilog and Python
 | `make mutants`, `make coverage` | the mutant and coverage checks |
 | `make scenario` | cascade unit bench, scenario checker and its self-tests |
 | `make xcheck` | four-state simulation: no output unknown after reset |
+| `make frame-rate` | full QVGA pyramid on the RTL, cycles per level and frames a second |
 | `make synth`, `make floorplan`, `make place` | the physical flow, into build/flow/ |
 
 `build/` may be a link to a folder elsewhere; every result under it is rebuilt by make.
