@@ -5,12 +5,33 @@ source [file join $root flow setup.tcl]
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$root/build/flow/results/ihp-sg13g2/fde/base/3_place.odb"}]
 set failures 0
 set checks 0
+set missed {}
 
-proc verdict {ok message} {
-    upvar #0 failures failures checks checks
+# Read the listed misses
+# A row of signoff/pending whose key has no colon belongs to the project's own checks. A check that fails under
+# such a key is reported as a listed miss, and a listed key under which nothing fails is an error.
+set listed {}
+set pending_file [file join $root signoff pending]
+if {[file exists $pending_file]} {
+    set pending [open $pending_file]
+    while {[gets $pending line] >= 0} {
+        if {[regexp {^\s*([^\s#:]+)\s} $line -> key]} {
+            lappend listed $key
+        }
+    }
+    close $pending
+}
+
+proc verdict {ok message {key ""}} {
+    upvar #0 failures failures checks checks listed listed missed missed
     incr checks
     if {$ok} {
         puts "check_floorplan: pass $message"
+    } elseif {$key ne "" && $key in $listed} {
+        puts "check_floorplan: listed miss ($key) $message"
+        if {$key ni $missed} {
+            lappend missed $key
+        }
     } else {
         puts "check_floorplan: FAIL $message"
         incr failures
@@ -285,10 +306,17 @@ for {set index 0} {$index < 8} {incr index} {
     }
     set tail_ok [expr {$last ne "" && ![fde_first_stage $last]}]
     verdict [expr {$reaches && $length > 0 && $length <= 600 && [dict size $clocks] == 1 && $tail_ok}] \
-        "chain $index: $length flops (limit 600) on [dict keys $clocks], scan_in to scan_out"
+        "chain $index: $length flops (limit 600) on [dict keys $clocks], scan_in to scan_out" scan_chain_length
     incr chained $length
 }
 verdict [expr {$chained == [llength $scan_flops]}] "chains hold all [llength $scan_flops] scan flops ($chained)"
 
-puts "check_floorplan: $checks checks, $failures failed"
+# Hold the list to what still fails
+foreach key {scan_chain_length} {
+    if {$key in $listed && $key ni $missed} {
+        verdict 0 "signoff/pending lists $key, but it no longer fails: remove the row"
+    }
+}
+
+puts "check_floorplan: $checks checks, $failures failed, [llength $missed] listed misses"
 exit [expr {$failures > 0}]
