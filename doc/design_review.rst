@@ -23,32 +23,33 @@ First review
        level end the suppression flush is still pending when the next level overwrites the score words.
      - The scorer stalls at a window boundary while the decision queue lacks room or suppression is flushing. Suppression takes a
        decision only when the box queue has room for what it can release. The stall reaches ``pix_tready``.
-     - bench run ``stalls`` (long and random stalls, across a level end, every record compared with the model)
+     - bench run ``stalls`` (long and random stalls, across a level end, every record compared with the model): passed
    * - DR-2
      - serious
      - ``LANES`` chosen by cell count alone could pick 7 lanes for a slightly large netlist, or 28 lanes, which two 64-bit weight
        SRAMs cannot feed.
      - Legal values are 7 and 14 only. A move to 7 changes the throughput limits and goes back through review.
-     - first synthesis at 7 and 14 lanes, recorded in the run table with the choice
+     - first synthesis at 7 and 14 lanes, recorded in the run table with the choice: 36,158 and 34,149 cells; the rule points
+       to 7, which breaks the throughput limits, so ``LANES`` stays 14 until the review decides
    * - DR-3
      - moderate
      - With 13 levels of a 64x48 frame, level 8 is 11x8, so a window count wraps or a level with no windows never ends.
      - Every level consumes its stream. A level under 14 in either direction has no windows and ends with its stream.
-     - bench run ``pyramid`` (13 levels of 64x48) and ``small`` (14x14, 13 levels)
+     - bench run ``pyramid`` (13 levels of 64x48) and ``small`` (14x14, 13 levels): passed
    * - DR-4
      - moderate
      - Level or stage count written during a frame makes the engine wait for a level that never comes or score a stage with unwritten
        weights. Weight reads during a frame steal the weight SRAM port.
      - Every configuration write and ``start`` during a frame is acknowledged with no effect and sets ``access_error``. A weight read
        during a frame returns zero with the same error.
-     - bench run ``config``
+     - bench run ``config``: passed
    * - DR-5
      - moderate
      - A core reset while the register port captures read data clears it between edges, so ``reg_rdata`` is a mix. A reset during a
        weight write changes SRAM inputs inside the setup window.
      - Registers that launch a crossing or drive an SRAM input take a synchronous reset or none. A transfer that meets a reset
        completes with correct data or is never acknowledged.
-     - bench runs ``resets`` (each reset in each cycle of a read and a write transfer)
+     - bench runs ``resets`` (each reset in each cycle of a read and a write transfer): passed
    * - DR-6
      - moderate
      - Charging two cycles a beat on every used row of the scaler costs about 58,000 cycles a frame, the whole throughput margin.
@@ -59,12 +60,12 @@ First review
      - moderate
      - Level 2 is 153 rows high. With row slots restarting at zero per level, level 3's first rows overwrite rows still in use.
      - The slot is the row count within the whole frame, modulo 16, for writer and reader alike.
-     - bench run ``pyramid`` (level heights 48, 38, 31, 25, 20, 16 of a 64x48 frame)
+     - bench run ``pyramid`` (level heights 48, 38, 31, 25, 20, 16 of a 64x48 frame): passed
    * - DR-8
      - moderate
      - A driver written from the requirements decodes x and y swapped if the record puts y above x.
      - Level 63:60, x 56:48, y 40:32, score 23:0.
-     - every bench run compares whole records with the model, on cases where x differs from y
+     - every bench run compares whole records with the model, on cases where x differs from y: passed
    * - DR-9
      - moderate
      - The 112-bit column bus crosses the middle row through a 40 um gap with about 99 vertical tracks for about 128 nets.
@@ -107,21 +108,21 @@ These cases came from a second reading of the plan and the requirements.
      - Decisions go into a queue of their own in front of suppression. A window issues only when that queue has room for every
        undecided window and the new one, and suppression takes a decision only when the box queue has room for the two boxes it can
        release.
-     - bench run ``stalls``, with ``box_tready`` held low until the queue is full while survivors keep coming
+     - bench run ``stalls``, with ``box_tready`` held low until the queue is full while survivors keep coming: passed
    * - DR-14
      - serious
      - A core-only reset during a register access was allowed to leave it unacknowledged. The master then holds ``reg_req`` forever and
        the port is dead until ``pclk`` is reset too.
      - The ``pclk`` side holds the access as a request level, and a core reset clears only the acknowledge level, so the access is
        performed and acknowledged once the core leaves reset. Only ``prst_n`` may abandon an access.
-     - bench runs ``resets`` (core reset in each cycle of a transfer, every access acknowledged exactly once)
+     - bench runs ``resets`` (core reset in each cycle of a transfer, every access acknowledged exactly once): passed
    * - DR-15
      - moderate
      - With asynchronous assertion, a reset edge just before a clock edge clears source registers at different times while the read
        data register captures a mix and the acknowledge still rises.
      - Each reset is synchronized for assertion as well as release, and that reset drives every register of its domain, so all clear
        on one edge. The minimum reset length counts the two synchronizer cycles.
-     - bench runs ``resets``, recovery and removal checks in sign-off timing
+     - bench runs ``resets`` (passed), recovery and removal checks in sign-off timing
    * - DR-16
      - moderate
      - Port budgets count from each block's own mean clock arrival. A neighbour whose tree meets the same cap and skew but arrives
