@@ -36,7 +36,7 @@ include scripts/frame_rate.mk
 -include tests/tests.mk
 
 # Continuous integration
-ci: model-check bench mutants scenario xcheck flow-ci
+ci: model-check bench coverage mutants scenario xcheck flow-ci
 
 clean:
 	rm -rf build/*
