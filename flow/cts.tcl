@@ -1,12 +1,22 @@
 # Timing repair after the clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 # Read the constraints again
 # Port budgets count from the built tree's mean arrival, so the flow's constraints are read afresh.
 set ::clock_tree_built 1
 read_sdc $::env(FDE_SDC)
 estimate_parasitics -placement
+
+# Balance the trunk's branches
+# The mean arrival moves with the delay, so the constraints are read once more.
+if {[[ord::get_db_block] findInst clk_free] ne "NULL"} {
+    fde_balance_clock
+    read_sdc $::env(FDE_SDC)
+    estimate_parasitics -placement
+}
+fde_clock_report $::env(REPORTS_DIR)/4_clock.txt
 
 # Keep hold delay off the weight address pins
 # The cascade decision reaches A_ADDR through the last select. Delay on the nets into the macros would slow the
