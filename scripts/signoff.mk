@@ -1,0 +1,45 @@
+# Full sign-off run and the project's own layout checks
+
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff-full
+OWN_OUT := build/own
+FINAL_RESULTS := build/flow/results/ihp-sg13g2/fde/base
+
+.PHONY: signoff scan-shift clock-tree power-grid-em topmetal2
+
+# Build to GDS, run the sign-off command, then every own check
+# Each step runs whatever the earlier ones gave, so that one run shows every failure. The target fails if any did.
+signoff:
+	$(MAKE) gds
+	mkdir -p $(OWN_OUT)
+	status=0; failed=""; \
+	step() { \
+		name=$$1; shift; \
+		echo "signoff.mk: running $$name"; \
+		if "$$@"; then echo "signoff.mk: $$name passed"; else echo "signoff.mk: $$name FAILED"; status=1; failed="$$failed $$name"; fi; \
+	}; \
+	step signoff $(SIGNOFF) run signoff/fde.toml --out $(SIGNOFF_OUT); \
+	step scan-shift $(MAKE) --no-print-directory scan-shift; \
+	step clock-tree $(MAKE) --no-print-directory clock-tree; \
+	step power-grid-em $(MAKE) --no-print-directory power-grid-em; \
+	step topmetal2 $(MAKE) --no-print-directory topmetal2; \
+	step check-floorplan env CHECK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -threads 8 -exit scripts/check_floorplan.tcl; \
+	step xcheck scripts/xcheck.sh --out $(OWN_OUT)/xcheck; \
+	if [ -f scripts/frame_rate.mk ]; then step frame-rate $(MAKE) --no-print-directory -f scripts/frame_rate.mk frame-rate; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff.mk: FAIL:$$failed"; else echo "signoff.mk: PASS"; fi; \
+	exit $$status
+
+# Own checks, each on the final layout
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb --out $(OWN_OUT)/scan
+
+clock-tree:
+	$(PYTHON) scripts/clock_tree.py --odb $(FINAL_RESULTS)/6_final.odb --signoff-out $(SIGNOFF_OUT) --out $(OWN_OUT)/clock_tree
+
+power-grid-em:
+	$(PYTHON) scripts/power_grid_em.py --odb $(FINAL_RESULTS)/6_final.odb --ir $(SIGNOFF_OUT)/ir --out $(OWN_OUT)/power_grid_em
+
+topmetal2:
+	$(PYTHON_EXE) scripts/topmetal2.py --gds $(FINAL_RESULTS)/6_final.gds
