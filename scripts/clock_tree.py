@@ -2,6 +2,7 @@
 # Insertion delay and skew of the core clock tree
 
 import argparse
+import collections
 import os
 import shutil
 import statistics
@@ -78,6 +79,7 @@ def session(mode, corner, out):
 
 def judge(mode, corner, table):
     arrivals = {}
+    others = collections.defaultdict(list)
     for number, line in enumerate(table.read_text().splitlines(), 1):
         fields = line.split("\t")
         if len(fields) != 6:
@@ -87,10 +89,11 @@ def judge(mode, corner, table):
             raise CannotRun(f"no clock reaches {pin} in {mode} at {corner}")
         if ideal == "1":
             raise CannotRun(f"the clock at {pin} is ideal in {mode} at {corner}")
-        if clock != CLOCK:
-            continue
         if early == "" or late == "":
             raise CannotRun(f"no rising arrival of {clock} at {pin} in {mode} at {corner}")
+        if clock != CLOCK:
+            others[clock].append((float(early) + float(late)) / 2e-9)
+            continue
         # The midpoint of the early and late arrival removes the SDC's symmetric derates.
         arrivals[pin] = (kind, (float(early) + float(late)) / 2e-9, float(late) / 1e-9)
     flops = sum(kind == "flop" for kind, _, _ in arrivals.values())
@@ -106,6 +109,8 @@ def judge(mode, corner, table):
     check.say(f"{label}: {flops} flops and {srams} SRAMs on {CLOCK}, arrival {min(values):.3f} to {max(values):.3f} ns, "
               f"mean {statistics.mean(values):.3f} ns, SRAMs {min(sram_values):.3f} to {max(sram_values):.3f} ns, "
               f"latest late arrival {max(late for _, _, late in arrivals.values()):.3f} ns")
+    for clock, times in sorted(others.items()):
+        check.say(f"{label}: {len(times)} pins on {clock}, arrival {min(times):.3f} to {max(times):.3f} ns, not held to the core clock's limits")
     check.item(max(values) <= INSERTION_LIMIT_NS,
                f"insertion/{label}: {max(values):.3f} ns at {latest} (limit {INSERTION_LIMIT_NS} ns; {over} of {len(values)} pins over)",
                "clock_insertion")
