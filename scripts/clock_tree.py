@@ -95,20 +95,21 @@ def judge(mode, corner, table):
             others[clock].append((float(early) + float(late)) / 2e-9)
             continue
         # The midpoint of the early and late arrival removes the SDC's symmetric derates.
-        arrivals[pin] = (kind, (float(early) + float(late)) / 2e-9, float(late) / 1e-9)
-    flops = sum(kind == "flop" for kind, _, _ in arrivals.values())
-    srams = sum(kind == "sram" for kind, _, _ in arrivals.values())
+        arrivals[pin] = (kind, (float(early) + float(late)) / 2e-9, float(late) / 1e-9, float(early) / 1e-9)
+    flops = sum(entry[0] == "flop" for entry in arrivals.values())
+    srams = sum(entry[0] == "sram" for entry in arrivals.values())
     if flops == 0 or srams != 7:
         raise CannotRun(f"{mode} at {corner} found {flops} flops and {srams} SRAMs on {CLOCK}, expected 7 SRAMs")
     latest = max(arrivals, key=lambda pin: arrivals[pin][1])
     earliest = min(arrivals, key=lambda pin: arrivals[pin][1])
-    values = [value for _, value, _ in arrivals.values()]
-    sram_values = [value for kind, value, _ in arrivals.values() if kind == "sram"]
+    values = [entry[1] for entry in arrivals.values()]
+    sram_values = [entry[1] for entry in arrivals.values() if entry[0] == "sram"]
     over = sum(value > INSERTION_LIMIT_NS for value in values)
     label = f"{mode}/{corner}"
     check.say(f"{label}: {flops} flops and {srams} SRAMs on {CLOCK}, arrival {min(values):.3f} to {max(values):.3f} ns, "
               f"mean {statistics.mean(values):.3f} ns, SRAMs {min(sram_values):.3f} to {max(sram_values):.3f} ns, "
-              f"latest late arrival {max(late for _, _, late in arrivals.values()):.3f} ns")
+              f"with the SDC's derates from {min(entry[3] for entry in arrivals.values()):.3f} early to "
+              f"{max(entry[2] for entry in arrivals.values()):.3f} ns late")
     for clock, times in sorted(others.items()):
         check.say(f"{label}: {len(times)} pins on {clock}, arrival {min(times):.3f} to {max(times):.3f} ns, not held to the core clock's limits")
     check.item(max(values) <= INSERTION_LIMIT_NS,
