@@ -58,13 +58,9 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.05
-export POST_CTS_TCL = $(FDE_ROOT)/flow/cts.tcl
-
-# Routing
+# Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree, routing and finishing
+include $(FDE_ROOT)/flow/layout.mk

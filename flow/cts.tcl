@@ -9,39 +9,59 @@ set ::clock_tree_built 1
 read_sdc $::env(FDE_SDC)
 estimate_parasitics -placement
 
-# Balance the trunk's branches
-# The mean arrival moves with the delay, so the constraints are read once more.
-if {[[ord::get_db_block] findInst clk_free] ne "NULL"} {
-    fde_balance_clock
-    read_sdc $::env(FDE_SDC)
-    estimate_parasitics -placement
-}
+# Report insertion delay and skew by branch
 fde_clock_report $::env(REPORTS_DIR)/4_clock.txt
 
-# Keep hold delay off the weight address pins
-# The cascade decision reaches A_ADDR through the last select. Delay on the nets into the macros would slow the
-# loop, so they are left untouched and hold repair works on the register-fed inputs of the select.
-# Buffers that placement put between the select and the pins are held with their nets.
+# Keep hold delay off the scoring loop
+# The cascade's decision reaches A_ADDR of the weight SRAMs through the address select. Hold repair put a
+# 0.65 ns delay cell between two gates of that select, so every net in the fan-in of A_ADDR that carries the
+# loop is held. Loop nets are told by their setup slack, which is about 2 ns on the loop and over 4 ns on the
+# register-fed select inputs, where hold repair is free to add delay.
+set loop_slack_limit 3.5
 set macros [fde_macros]
-set held {}
+set visited {}
+set held 0
+set queue {}
 foreach role {weights_a weights_b} {
     foreach iterm [[dict get $macros $role] getITerms] {
-        if {![string match A_ADDR* [[$iterm getMTerm] getName]]} {
-            continue
-        }
-        set net [$iterm getNet]
-        while {$net ne "NULL" && [lsearch -exact $held $net] < 0} {
-            $net setDoNotTouch 1
-            lappend held $net
-            set driver [lindex [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? $load : [continue]}}] 0]
-            if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-                break
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
+        if {[string match A_ADDR* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
         }
     }
 }
-puts "fde cts: [llength $held] weight address nets held"
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $visited [$net getName]]} {
+        continue
+    }
+    dict set visited [$net getName] 1
+    set driver ""
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver $candidate
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(sdf|df|dl|tie)} [$master getName]]} {
+        continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] slack_max]
+    if {$slack eq "INF" || $slack > $loop_slack_limit} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr held
+    foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend queue [$input getNet]
+        }
+    }
+}
+puts "fde cts: $held loop nets into the weight addresses held"
 
 # Repair setup and hold, then legalize
 repair_timing_helper

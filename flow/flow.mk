@@ -15,32 +15,89 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FDE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	FDE_ROOT=$(FDE_ROOT) LANES=$(LANES) FDE_VERILOG_FILES="$(FDE_VERILOG_FILES)" $(FLOW_ARGS)
 
-.PHONY: synth floorplan place flow-ci placed-picture
+.PHONY: synth floorplan place cts route gds layout flow-ci placed-picture routed-picture congestion loop-slack
 
-# Rerun a stage whose scripts or constraints changed
-FLOW_SOURCES = $(FDE_ROOT)/flow $(FDE_ROOT)/constraints
-stale = [ -n "$$(find $(FLOW_SOURCES) -newer $(FLOW_RESULTS)/$(1) 2>/dev/null)" ]
+# Stage inputs
+# A stage is run again only when the content of its inputs or of the stage before it changed. Its stamp holds
+# the SHA-1 of both.
+FLOW_DIR = $(FDE_ROOT)/flow
+STAGE_INPUTS_synth = $(FDE_VERILOG_FILES) $(FDE_ROOT)/design.json $(wildcard $(FDE_ROOT)/constraints/*.sdc) \
+	$(FLOW_DIR)/config.mk
+STAGE_INPUTS_floorplan = $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl \
+	tracks.tcl fastroute.tcl)
+STAGE_INPUTS_place = $(addprefix $(FLOW_DIR)/,stitch.tcl pins.tcl)
+STAGE_INPUTS_cts = $(addprefix $(FLOW_DIR)/,layout.mk clock_report.tcl cts.tcl)
+STAGE_INPUTS_route = $(addprefix $(FLOW_DIR)/,route.tcl)
+STAGE_INPUTS_finish =
+STAGE_OUTPUT_synth = 1_synth.odb
+STAGE_OUTPUT_floorplan = 2_floorplan.odb
+STAGE_OUTPUT_place = 3_place.odb
+STAGE_OUTPUT_cts = 4_cts.odb
+STAGE_OUTPUT_route = 5_route.odb
+STAGE_OUTPUT_finish = 6_final.gds
+STAGE_RUN_synth = synth
+STAGE_RUN_floorplan = do-floorplan
+STAGE_RUN_place = do-place
+STAGE_RUN_cts = do-cts
+STAGE_RUN_route = do-route
+STAGE_RUN_finish = do-finish do-gds
+
+# Run a stage whose inputs changed
+# Arguments: the stage and the stage before it.
+define run_stage
+	@hash=$$( { cat $(FLOW_RESULTS)/$(2).stamp 2>/dev/null; echo "LANES=$(LANES) $(FLOW_ARGS)"; \
+		cat $(STAGE_INPUTS_$(1)) /dev/null; } | sha1sum | cut -c1-40); \
+	stamp=$(FLOW_RESULTS)/$(1).stamp; \
+	if [ -f $$stamp ] && [ -f $(FLOW_RESULTS)/$(STAGE_OUTPUT_$(1)) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+		echo "fde flow: $(1) is up to date"; \
+	else \
+		echo "fde flow: running $(1)"; \
+		rm -f $$stamp; \
+		$(ORFS) clean_$(1) || exit 1; \
+		$(ORFS) $(STAGE_RUN_$(1)) || exit 1; \
+		$(STAGE_AFTER_$(1)) \
+		echo $$hash > $$stamp; \
+	fi
+endef
+
+# Placed timing report of the main run
+STAGE_AFTER_place = $(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=3_report || exit 1;
 
 synth:
-	$(ORFS) synth
+	$(call run_stage,synth,)
 
 floorplan: synth
-	if $(call stale,2_1_floorplan.odb); then $(ORFS) clean_floorplan; fi
-	$(ORFS) floorplan
+	$(call run_stage,floorplan,synth)
 
 place: floorplan
-	if $(call stale,3_1_place_gp_skip_io.odb); then $(ORFS) clean_place; fi
-	$(ORFS) place
-	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/report.tcl RUN_LOG_NAME_STEM=3_report
+	$(call run_stage,place,floorplan)
+
+cts: place
+	$(call run_stage,cts,place)
+
+route: cts
+	$(call run_stage,route,cts)
+
+gds: route
+	$(call run_stage,finish,route)
+
+layout: gds
+
+# Congestion map of the global route by region
+# The map is read from the GUI's heat map, so the session runs under a virtual display.
+congestion:
+	xvfb-run -a $(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=5_congestion OR_ARGS=-gui
+
+# Slack of the scoring loop on the final database
+loop-slack:
+	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/loop_slack.tcl RUN_LOG_NAME_STEM=6_loop_slack
 
 # Continuous integration
 # Synthesis to placement, then the gate on the global placement, and the early sign-off and the floorplan check
 # on the legalized one. All three run, and any failure fails the target.
 flow-ci: FLOW_VARIANT = ci
-flow-ci:
-	$(ORFS) synth
-	if $(call stale,2_1_floorplan.odb); then $(ORFS) clean_floorplan clean_place; fi
-	$(ORFS) place
+flow-ci: STAGE_AFTER_place =
+flow-ci: place
 	status=0; \
 	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/gate.tcl RUN_LOG_NAME_STEM=3_gate || status=1; \
 	signoff run signoff/fde.toml --early $(FLOW_RESULTS)/3_place.odb || status=1; \
@@ -56,4 +113,8 @@ placed-picture:
 	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_RESULTS)/3_place.def" | openroad -no_init -exit
 	klayout -zz -r $(FDE_ROOT)/flow/picture.py -rd design=$(FLOW_RESULTS)/3_place.def -rd lefs="$(PICTURE_LEFS)" \
 		-rd out=$(FDE_ROOT)/doc/placed.png
+
+routed-picture:
+	klayout -zz -r $(FDE_ROOT)/flow/picture.py -rd design=$(FLOW_RESULTS)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
+		-rd routed=1 -rd out=$(FDE_ROOT)/doc/routed.png
 

@@ -24,6 +24,10 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 colors = {"OUTLINE": 0x3060c0, "Metal1.OBS": 0x909090, "TopMetal1": 0x20a040}
+
+# Add the signal layers of a routed design
+if globals().get("routed") == "1":
+    colors = {"OUTLINE": 0x808080, "Metal2": 0x4080ff, "Metal3": 0x40c040, "Metal4": 0xe08020, "Metal5": 0xc040c0}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
