@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/fde.toml
 
-.PHONY: all model model-check bench mutants coverage xcheck ci signoff clean
+.PHONY: all model model-check bench mutants coverage xcheck ci clean
 
 all: bench
 
@@ -33,6 +33,7 @@ xcheck:
 
 include flow/flow.mk
 include scripts/frame_rate.mk
+include scripts/signoff.mk
 -include tests/tests.mk
 
 # Continuous integration
