@@ -1,0 +1,82 @@
+# Parasitics and timing model of one corner
+
+source [file join [file dirname [info script]] views_load.tcl]
+
+# Extract the parasitics with the corner's RC rules
+# Slow takes the maximum RC, fast the minimum and typical the nominal, as sign-off does.
+if {$::env(VIEWS_PARASITICS) eq "extract"} {
+    set routed [routed_nets]
+    if {$routed == 0} {
+        error "views: $::env(VIEWS_ODB) has no routed net to extract; VIEWS_PARASITICS=placement estimates them instead"
+    }
+    set rc [dict get {slow max typ nom fast min} [lindex [split $corner _] 0]]
+    define_process_corner -ext_model_index 0 $rc
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$rc.magic.rules
+    write_spef $views_dir/fde_$corner.spef
+    puts "views: $routed routed nets extracted with $rc RC into $views_dir/fde_$corner.spef"
+}
+
+# Read the functional constraints without port drivers and loads, then the parasitics
+# write_timing_model counts the clock port's driving cell into every arc. It sets the port loads aside itself,
+# but parasitics read with them kept the 20 fF, which the output tables then counted twice.
+read_mode_constraints func $::env(VIEWS_SDC) {set_driving_cell set_load}
+load_corner_parasitics
+
+# Write the timing model and the libraries that it was made with
+set model $views_dir/fde_$corner.lib
+write_timing_model -library_name fde_$corner -cell_name fde $model
+set output [open $views_dir/work/libraries_$corner.txt w]
+puts $output [join $liberty_files "\n"]
+close $output
+
+# Turn the supply ports into supply pins
+# write_timing_model writes VDD and VSS as plain inputs, which a top level would time as signals.
+set input [open $model]
+set text [read $input]
+close $input
+if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text voltage_line voltage]} {
+    error "views: $model gives no nominal voltage"
+}
+set maps ""
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set type [$bterm getSigType]
+    if {$type ni {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set plain "    pin(\"$name\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n"
+    if {[string first $plain $text] < 0} {
+        error "views: $model has no plain pin $name to turn into a supply pin"
+    }
+    if {$type eq "POWER"} {
+        append maps "  voltage_map ($name, $voltage);\n"
+        set supply "    pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : primary_power;\n    }\n"
+    } else {
+        append maps "  voltage_map ($name, 0.0);\n"
+        set supply "    pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : primary_ground;\n    }\n"
+    }
+    set text [string map [list $plain $supply] $text]
+}
+set text [string map [list $voltage_line "$voltage_line$maps"] $text]
+set output [open $model w]
+puts -nonewline $output $text
+close $output
+puts "views: wrote $model"
+
+# Record the mean clock arrival at the registers
+# The model counts from the clock pins, but the port budgets count from the arrival with the SDC's port driver.
+# The dropped lines are therefore put back and the arrival measured again.
+set report [open $views_dir/work/clock_$corner.txt w]
+foreach clock {clk pclk} {
+    puts $report "$corner $clock pin [format %.3f [mean_clock_arrival $clock]]"
+}
+foreach line $::views_dropped {
+    uplevel #0 $line
+}
+load_corner_parasitics
+foreach clock {clk pclk} {
+    set mean [mean_clock_arrival $clock]
+    puts $report "$corner $clock driven [format %.3f $mean]"
+    puts [format "views: %s mean %s arrival at the registers %.3f ns" $corner $clock $mean]
+}
+close $report
