@@ -36,7 +36,8 @@ set regions [dict create \
     core [fde_box [[ord::get_db_block] getCoreArea]]]
 
 # Dump the map of each layer and sum it by region
-set lines [list [format "%-14s %-32s %-7s %8s %8s %8s" region box layer tiles mean max]]
+# A tile's value is its used and blocked tracks over all its tracks, as the GUI's routing congestion map shows it.
+set lines [list [format "%-14s %-32s %-7s %8s %8s %8s %8s" region box layer tiles mean max full]]
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
     gui::set_heatmap Routing Layer $layer
     gui::set_heatmap Routing rebuild
@@ -60,8 +61,9 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
         }
         set mean [expr {[llength $values] ? $total / [llength $values] : 0.0}]
         set max [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : 0.0}]
-        lappend lines [format "%-14s %-32s %-7s %8d %7.1f%% %7.1f%%" $region [lmap value $box {format %.0f $value}] \
-            $layer [llength $values] $mean $max]
+        set full [llength [lmap value $values {expr {$value >= 99.95 ? 1 : [continue]}}]]
+        lappend lines [format "%-14s %-32s %-7s %8d %7.1f%% %7.1f%% %8d" $region [lmap value $box {format %.0f $value}] \
+            $layer [llength $values] $mean $max $full]
     }
 }
 set report [open $out/5_congestion.txt w]

@@ -9,6 +9,50 @@ set ::clock_tree_built 1
 read_sdc $::env(FDE_SDC)
 estimate_parasitics -placement
 
+# Split clock nets over the fanout limit
+# Liberty's limit of 8 binds the clock too, and the builder gave a tree root 16 leaves (clkbuf_0_pclk). The loads
+# beyond the first 8, taken from west to east, move to a copy of the driver placed beside it.
+set block [ord::get_db_block]
+set split 0
+set nets [$block getNets]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lassign [$iterm getAvgXY] ok x y
+            lappend loads [list $x $iterm]
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= 8 || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set inst [$driver getInst]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach load [lrange [lsort -integer -index 0 $loads] 8 end] {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    lappend nets [[$inst findITerm A] getNet] $copy_net
+    incr split
+}
+puts "fde cts: $split clock nets split to 8 loads"
+estimate_parasitics -placement
+
 # Report insertion delay and skew by branch
 fde_clock_report $::env(REPORTS_DIR)/4_clock.txt
 

@@ -26,16 +26,18 @@ view.set_config("cell-box-visible", "false")
 colors = {"OUTLINE": 0x3060c0, "Metal1.OBS": 0x909090, "TopMetal1": 0x20a040}
 
 # Add the signal layers of a routed design
-if globals().get("routed") == "1":
-    colors = {"OUTLINE": 0x808080, "Metal2": 0x4080ff, "Metal3": 0x40c040, "Metal4": 0xe08020, "Metal5": 0xc040c0}
+routed_view = globals().get("routed") == "1"
+if routed_view:
+    colors = {"Metal2.OBS": 0xd0d0d0, "Metal2": 0x4080ff, "Metal3": 0x40c040, "Metal4": 0xe08020, "Metal5": 0xc040c0}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
-    match = [key for key in colors if node.source.startswith(key)]
+    name = node.source.split("@")[0].split(" ")[0]
+    match = [key for key in colors if (name == key if routed_view else name.startswith(key))]
     if match:
         node.fill_color = colors[match[0]]
         node.frame_color = colors[match[0]]
-        node.dither_pattern = 0 if match[0] == "Metal1.OBS" else 1
+        node.dither_pattern = 0 if match[0].endswith(".OBS") else 1
         node.visible = True
     else:
         node.visible = False

@@ -3,6 +3,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FASTROUTE_TCL)
 
+# Repair with margins
+# The routed wires came out longer than the global route's estimate: SRAM data inputs reached 0.98 ns of slew
+# against their limit of 0.6 ns, and sign-off's fast corner found hold 0.03 ns short where the flow left 0.05.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
+set ::env(HOLD_SLACK_MARGIN) 0.1
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
