@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FDE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	FDE_ROOT=$(FDE_ROOT) LANES=$(LANES) FDE_VERILOG_FILES="$(FDE_VERILOG_FILES)" $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route gds layout flow-ci placed-picture routed-picture congestion loop-slack
+.PHONY: synth floorplan place cts route gds layout flow-ci placed-picture routed-picture congestion clock-report loop-slack
 
 # Stage inputs
 # A stage is run again only when the content of its inputs or of the stage before it changed. Its stamp holds
@@ -87,6 +87,10 @@ layout: gds
 # The map is read from the GUI's heat map, so the session runs under a virtual display.
 congestion:
 	xvfb-run -a $(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=5_congestion OR_ARGS=-gui
+
+# Clock insertion delay and skew on the final database
+clock-report:
+	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/clock_final.tcl RUN_LOG_NAME_STEM=6_clock
 
 # Slack of the scoring loop on the final database
 loop-slack:

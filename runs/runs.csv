@@ -10,3 +10,7 @@ place-3,detailed placement,0.615,0.00,-0.530,,,864928
 cts-1,clock tree,0.013,0.00,0.050,,,980734
 place-4,detailed placement,0.202,0.00,-0.580,,,863752
 cts-2,clock tree,0.024,0.00,0.049,,,976278
+cts-3,clock tree,0.024,0.00,0.050,,,966184
+cts-4,clock tree (insertion over 2.7 ns),,,,,,965141
+route-1,routed (sign-off slew and setup failed),-0.733,-2.72,-0.033,0,0,976472
+route-2,routed (sign-off slew and setup failed),-0.047,-0.10,0.010,0,0,984602
