@@ -17,6 +17,38 @@ if {$::env(CLOCK_SPEF) eq "estimate"} {
 } else {
     read_spef $::env(CLOCK_SPEF)
     puts "clock_tree: $corner $mode with parasitics from $::env(CLOCK_SPEF)"
+
+    # Stop where a net with loads has no parasitics
+    # Drivers of nets without loads (dummy clock loads, unused SRAM outputs) are left unannotated by the extraction.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set unannotated 0
+    foreach line [split $report "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "clock_tree: unannotated driver $name is no pin"
+            incr unannotated
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
+            [get_ports -quiet -of_objects $net -filter "direction==output"]]
+        if {[llength $loads] > 0} {
+            puts "clock_tree: no parasitics on the net of $name"
+            incr unannotated
+        }
+    }
+    if {$unannotated > 0} {
+        error "$unannotated loaded nets have no parasitics"
+    }
 }
 
 # Read the mode's constraints with the clocks propagated
