@@ -2,18 +2,20 @@
 
 source [file join [file dirname [info script]] views_load.tcl]
 
-# Extract the parasitics with the corner's RC rules
-# Slow takes the maximum RC, fast the minimum and typical the nominal, as sign-off does.
+# Extract the parasitics with the kit's reference rules
+# The rules are nominal only. Sign-off scales their capacitance by the spread of the kit's other rule sets, 12% up
+# at the slow corner and 12% down at the fast one, and so does this.
 if {$::env(VIEWS_PARASITICS) eq "extract"} {
     set routed [routed_nets]
     if {$routed == 0} {
         error "views: $::env(VIEWS_ODB) has no routed net to extract; VIEWS_PARASITICS=placement estimates them instead"
     }
-    set rc [dict get {slow max typ nom fast min} [lindex [split $corner _] 0]]
-    define_process_corner -ext_model_index 0 $rc
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.$rc.magic.rules
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} [lindex [split $corner _] 0]]
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     write_spef $views_dir/fde_$corner.spef
-    puts "views: $routed routed nets extracted with $rc RC into $views_dir/fde_$corner.spef"
+    puts "views: $routed routed nets extracted, capacitance scaled by $scale, into $views_dir/fde_$corner.spef"
 }
 
 # Read the functional constraints without port drivers and loads, then the parasitics
