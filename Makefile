@@ -32,6 +32,7 @@ xcheck:
 	scripts/xcheck.sh --out build/xcheck
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/frame_rate.mk
 include scripts/signoff.mk
 -include tests/tests.mk

@@ -56,6 +56,8 @@ SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, Verilator, Icarus Verilog and Python
 | `make scenario` | cascade unit bench, scenario checker and its self-tests |
 | `make xcheck` | four-state simulation: no output unknown after reset |
 | `make frame-rate` | full QVGA pyramid on the RTL, cycles per level and frames a second |
-| `make synth`, `make floorplan`, `make place` | the physical flow, into build/flow/ |
+| `make synth`, `make floorplan`, `make place`, `make gds` | the physical flow, into build/flow/ |
+| `make views` | hand-off views from the final database: GDS, LEF, Liberty at three corners, netlists, SPEF, SDC by mode (doc/integration.rst) |
+| `make signoff` | rebuilds to GDS, runs the full sign-off and every own script |
 
 `build/` may be a link to a folder elsewhere; every result under it is rebuilt by make.
