@@ -105,3 +105,10 @@ scheme = "qualified"
 from = ["u_regs.read_data"]
 to = ["u_regs.rdata_hold"]
 reason = "read data is loaded with the acknowledge level and stays stable until the request falls, and the pclk side takes it on the synchronized acknowledge"
+
+# Scan chains stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flip-flop by its scan twin and stitches eight chains after placement, so the chains and their outputs exist only in the layout"
