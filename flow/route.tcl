@@ -4,11 +4,14 @@ source [file join [file dirname [info script]] setup.tcl]
 source $::env(FASTROUTE_TCL)
 
 # Repair with margins
-# The routed wires came out longer than the global route's estimate: SRAM data inputs reached 0.98 ns of slew
-# against their limit of 0.6 ns, and sign-off's fast corner found hold 0.03 ns short where the flow left 0.05.
-set ::env(SLEW_MARGIN) 30
-set ::env(CAP_MARGIN) 20
+# Sign-off reads the routed wires at 1.12 times their nominal capacitance at the slow corner, and the SRAM data
+# inputs at the typical corner too, where their limit is 0.48 ns. With 30% of slew margin they still reached
+# 0.63 ns there, behind the smallest buffer that fanout repair had put in front of five pins and their diodes.
+# Hold at the fast corner came out 0.03 ns short with 0.05 ns of margin.
+set ::env(SLEW_MARGIN) 50
+set ::env(CAP_MARGIN) 30
 set ::env(HOLD_SLACK_MARGIN) 0.1
+set_dont_use sg13g2_buf_1
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -59,7 +59,8 @@ negative slack, and the spread of ``clk`` register arrivals)::
     shift typ   setup  4.422                        hold 0.086
     shift fast  setup  5.756                        hold 0.010
 
-Hold passes in every mode and corner. ``runs/runs.csv`` gives sign-off's worst setup and hold for the routed runs. It still fails electrical and setup::
+Hold passes in every mode and corner. Four column store registers get 0.189 ns of clock slew at the typical
+corner (at most 0.15). ``runs/runs.csv`` gives sign-off's worst setup and hold for the routed runs. It still fails electrical and setup::
 
     fail slew/func/slow_1p08V_125C: 111 pins over; worst _21812_/B2 3.158 ns (at most 2.507), place18206/A 3.158 ns (at most 2.507)
     fail capacitance/func/slow_1p08V_125C: 2 pins over; worst _20124_/Y 302.2 fF (at most 300), _20201_/Y 301.4 fF (at most 300)
@@ -97,3 +98,5 @@ keeps 1.751 ns to the column index and 2.326 ns to the weight address, against 2
 
 The add and saturation take 3.7 ns from the column sum to the compare's output buffer (``place16992``), and the
 decision's fanout of about 30 costs 0.48 ns at ``_22392_``, which drives 0.12 pF.
+
+route-3 widens the repair margins against the slew misses.

@@ -14,3 +14,4 @@ cts-3,clock tree,0.024,0.00,0.050,,,966184
 cts-4,clock tree (insertion over 2.7 ns),,,,,,965141
 route-1,routed (sign-off slew and setup failed),-0.733,-2.72,-0.033,0,0,976472
 route-2,routed (sign-off slew and setup failed),-0.047,-0.10,0.010,0,0,984602
+route-3,routed (sign-off setup and 4 electrical pins failed),-0.184,-0.66,0.032,0,0,987955
