@@ -43,7 +43,7 @@ middle row, and the column store is the middle 80% of its cells in each directio
 
 The column bus crosses the channel upright on Metal4, where the channel uses 80% of the tracks against 51% over
 the column store. With 0.15 of Metal4 held back, that is about 77% of what the router may use, and no tile
-overflowed. The channel has room, so DR-9's widening to 120 um holds. The layout is ``doc/routed.png``, where
+overflowed. The channel has room, so DR-9's widening to 120 um holds. ``doc/routed.png`` shows route-3, which routes alike, and
 the bus shows as the orange band between weights A and feature B.
 
 Sign-off's view

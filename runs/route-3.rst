@@ -23,7 +23,7 @@ stamps of the current inputs, so that ``make gds`` reports every stage up to dat
      - 3 min 34 s
      - setup +0.405 ns, hold +0.034 ns in the flow's own report
 
-Both runs shared the machine with a sign-off check, which is most of the longer times against route-2.
+Its detailed routing shared the machine with a sign-off DRC run, which route-2's did not.
 
 Sign-off's view
 ---------------
@@ -52,7 +52,7 @@ passes everywhere. ``runs/runs.csv`` gives sign-off's figures.
 The loop keeps 1.714 ns to the column index and 2.369 ns to the weight address at the slow corner
 (``make loop-slack``). The routed tree, with SRAM pins, spans 1.723 to 2.272 ns at the slow corner (0.549 ns)
 and 0.699 to 0.960 ns at the fast one (``make clock-report``). The congestion map of its global route reads as
-route-2's within a point (channel Metal4 79.6%, no overflow).
+route-2's within two points (channel Metal4 79.6%, no overflow).
 
 Not run
 -------
