@@ -70,22 +70,25 @@ First review
      - moderate
      - The 112-bit column bus crosses the middle row through a 40 um gap with about 99 vertical tracks for about 128 nets.
      - Weights A and B move about 80 um west, which leaves a channel of about 120 um.
-     - global-route congestion map of the channel in the first routed run
+     - global-route congestion map of the channel in the first routed run (route-2): Metal4 at 80% of its tracks in the
+       channel against 51% over the column store, no overflow: passed
    * - DR-10
      - moderate
      - Useful skew of 0.3 ns at the SRAM clock pins plus the flop arrival spread exceeds the 0.6 ns skew limit.
      - No useful skew at SRAM clock pins, and skew is measured including them.
-     - own insertion-delay and skew script on the routed layout
+     - own insertion-delay and skew script on the routed layout (``make clock-tree``): skew 0.547 ns at the slow corner with
+       the SRAM clock pins included, passed
    * - DR-11
      - moderate
      - Core-wide Metal5 straps hit the 19 um ``VDDARRAY!`` band of a 64x64 SRAM only by chance.
      - A macro grid for each SRAM with straps over its supply pin bands.
-     - sign-off grid and macros checks, and the drop per rail
+     - sign-off grid and macros checks, and the drop per rail: passed, drop 0.08% (run signoff-1)
    * - DR-12
      - moderate
      - About 500 SRAM inputs need hold delay, and a delay on the shared weight address would cost the loop 0.65 ns.
      - Budget the delay cells, tie unused mask inputs, and put the hold delay on the register-fed inputs of the address select.
-     - hold at both corners in sign-off, and the loop's routed slack
+     - hold at both corners in sign-off, and the loop's routed slack: hold +0.010 ns at the fast corner (signoff-1), loop
+       1.714 ns to the column index and 2.369 ns to the weight address (route-3), passed
 
 Second review
 -------------
@@ -122,11 +125,12 @@ These cases came from a second reading of the plan and the requirements.
        data register captures a mix and the acknowledge still rises.
      - Each reset is synchronized for assertion as well as release, and that reset drives every register of its domain, so all clear
        on one edge. The minimum reset length counts the two synchronizer cycles.
-     - bench runs ``resets`` (passed), recovery and removal checks in sign-off timing
+     - bench runs ``resets`` and the recovery and removal checks of sign-off timing: passed
    * - DR-16
      - moderate
      - Port budgets count from each block's own mean clock arrival. A neighbour whose tree meets the same cap and skew but arrives
        0.9 ns later takes 0.9 ns from the pixel input's setup and from ``pix_tready``'s hold at the DMA.
      - The plan sets a target mean insertion delay and tolerance for the SoC, and the integration notes give the measured mean
        arrival at each corner, so that the DMA and the ISP close to the same figure.
-     - own insertion-delay script on the routed layout, with the measured mean against the target
+     - own insertion-delay script on the routed layout, with the measured mean against the target: 1.953 ns at the slow
+       corner (signoff-1), inside the window by only 3 ps
