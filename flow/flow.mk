@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FDE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	FDE_ROOT=$(FDE_ROOT) LANES=$(LANES) FDE_VERILOG_FILES="$(FDE_VERILOG_FILES)" $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route gds layout flow-ci placed-picture routed-picture congestion clock-report loop-slack
+.PHONY: synth floorplan place cts route gds layout eco flow-ci placed-picture routed-picture congestion clock-report loop-slack
 
 # Stage inputs
 # A stage is run again only when the content of its inputs or of the stage before it changed. Its stamp holds
@@ -122,3 +122,18 @@ routed-picture:
 	klayout -zz -r $(FDE_ROOT)/flow/picture.py -rd design=$(FLOW_RESULTS)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
 		-rd routed=1 -rd out=$(FDE_ROOT)/doc/routed.png
 
+# Sizing ECO on the routed database
+# The ECO reads a routed database (the variant route-3 keeps route-3's) with sign-off's parasitics of that
+# database, and writes its layout and GDS into the variant ECO_VARIANT. It leaves base as it is.
+ECO_SOURCE ?= $(FLOW_WORK)/results/ihp-sg13g2/fde/route-3
+ECO_PARASITICS ?= $(FDE_ROOT)/build/so-timing/parasitics
+ECO_VARIANT ?= eco
+eco: FLOW_VARIANT = $(ECO_VARIANT)
+eco:
+	@test -f $(ECO_SOURCE)/6_final.odb || { echo "fde eco: no routed database in $(ECO_SOURCE)"; exit 1; }
+	mkdir -p $(FLOW_RESULTS)
+	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(ECO_SOURCE) \
+		ECO_PARASITICS=$(ECO_PARASITICS)
+	$(ORFS) do-6_report do-gds

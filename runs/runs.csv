@@ -15,3 +15,5 @@ cts-4,clock tree (insertion over 2.7 ns),,,,,,965141
 route-1,routed (sign-off slew and setup failed),-0.733,-2.72,-0.033,0,0,976472
 route-2,routed (sign-off slew and setup failed),-0.047,-0.10,0.010,0,0,984602
 route-3,routed (sign-off setup and 4 electrical pins failed),-0.184,-0.66,0.032,0,0,987955
+eco-1,routed ECO (sign-off hold and SRAM clock slew failed),0.155,0.00,-0.278,,0,988169
+eco-2,routed ECO (sign-off timing passed),0.447,0.00,0.029,,0,988140

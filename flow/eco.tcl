@@ -1,0 +1,302 @@
+# Sizing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] setup.tcl]
+
+# Load the routed layout at the three sign-off corners
+# Timing reads sign-off's own extraction, which carries its capacitance scaling, so every edit below is judged
+# on the figures that sign-off will report.
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+    foreach file $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $file
+    }
+}
+read_db $::env(ECO_SOURCE)/6_final.odb
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_sdc $::env(FDE_ROOT)/constraints/func.sdc
+read_sdc $::env(FDE_SDC)
+foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_thread_count 7
+
+# Open the global route for edits
+if {![info exists ::env(ECO_DRY)]} {
+    source $::env(FASTROUTE_TCL)
+    remove_fillers
+    global_route -start_incremental
+}
+set setup_target 0.08
+
+proc report_state {label} {
+    puts "fde eco: $label"
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+}
+report_state "before"
+
+# Find the next drive strength of a cell
+proc stronger {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet ${base}_*] {
+        set name [get_name $cell]
+        if {[regexp "^${base}_(\\d+)\$" $name -> other] && $other > $size} {
+            if {$best eq "" || $other < $best} {
+                set best $other
+            }
+        }
+    }
+    return [expr {$best eq "" ? "" : "${base}_$best"}]
+}
+
+# Swap a cell for a stronger one and remember it
+set changed {}
+proc size_up {inst reason} {
+    upvar #0 changed changed
+    set master [stronger $inst]
+    if {$master eq "" || [dict exists $changed [$inst getName]]} {
+        return 0
+    }
+    puts "fde eco: [$inst getName] [[$inst getMaster] getName] -> $master ($reason)"
+    replace_cell [$inst getName] $master
+    dict set changed [$inst getName] $master
+    return 1
+}
+
+# Give the driver of a pin's net
+proc driver_of {pin_name} {
+    set split [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Size up weak drivers on the failing paths
+# A stage is weak when its output slew passes 0.4 ns at the slow corner. Each round sizes the weak stages of
+# every path under the target once, and timing is updated before the next.
+for {set round 1} {$round <= 4} {incr round} {
+    set swaps 0
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $setup_target] {
+        foreach ref [get_property $path points] {
+            set pin [get_property $ref pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew < 0.4} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            incr swaps [size_up $inst "slew [format %.2f $slew] ns on a path at [format %.3f [get_property $path slack]] ns"]
+        }
+    }
+    report_state "sizing round $round, $swaps swaps"
+    if {$swaps == 0} {
+        break
+    }
+}
+
+# List the pins that break a limit at a corner
+proc violators {check scene} {
+    set file [file join $::env(OBJECTS_DIR) eco_$check.rpt]
+    report_check_types -$check -violators -scenes $scene -digits 4 > $file
+    set stream [open $file]
+    set pins {}
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    close $stream
+    return $pins
+}
+
+# Size up drivers over slew or capacitance
+set macro_pins {}
+set strong_pins {}
+foreach check {max_slew max_capacitance} {
+    foreach scene {slow typ} {
+        foreach pin [violators $check $scene] {
+            set iterm [driver_of $pin]
+            if {$iterm eq ""} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend macro_pins [$iterm getNet]
+            } elseif {![size_up [$iterm getInst] "$check at $pin, $scene"] && $check eq "max_capacitance"
+                    && ![dict exists $changed [[$iterm getInst] getName]]} {
+                lappend strong_pins $iterm
+            }
+        }
+    }
+}
+
+# Buffer macro outputs over capacitance
+# An SRAM output can't be sized, so a buffer beside its pin takes the long wire. The buffer's gate gets a diode,
+# as every gate that an SRAM output drives does.
+set dbu [$block getDbUnitsPerMicron]
+set diode [$db findMaster sg13g2_antennanp]
+set inserted {}
+foreach net [lsort -unique $macro_pins] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin $iterm
+        }
+    }
+    set macro [$pin getInst]
+    lassign [$pin getAvgXY] ok x y
+    set box [$macro getBBox]
+    set y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - 8 * $dbu : [$box yMax] + 8 * $dbu}]
+    set name eco_buffer_[llength $inserted]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_in
+    set buffer ""
+    foreach load [[$pin getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_buf_4"} {
+            set buffer [$load getInst]
+        }
+    }
+    set name [$buffer getName]
+    set guard [odb::dbInst_create $block $diode ${name}_diode]
+    $guard setLocation [expr {$x + 2 * $dbu}] $y
+    $guard setPlacementStatus PLACED
+    [$guard findITerm A] connect [[$buffer findITerm A] getNet]
+    lappend inserted $name ${name}_diode
+    puts "fde eco: $name after [$macro getName]/[[$pin getMTerm] getName]"
+}
+
+# Buffer drivers over capacitance that have no stronger size
+foreach iterm [lsort -unique $strong_pins] {
+    lassign [$iterm getAvgXY] ok x y
+    set name eco_buffer_[llength $inserted]
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_buf_8"} {
+            set name [[$load getInst] getName]
+        }
+    }
+    lappend inserted $name
+    puts "fde eco: $name after [[$iterm getInst] getName]"
+}
+
+# Split clock leaves with slow pins
+# Sign-off allows 0.15 ns of clock slew at the typical corner, which Liberty doesn't carry. Register clock pins
+# at the end of a long leaf wire move to a buffer placed among them. SRAM clocks stay as built, since a buffer
+# between SRAMs delayed them into 60 hold misses at their inputs. They are picked at the slow corner, whose
+# slew is never below the typical one.
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"
+            || [get_property $pin slew_max] <= 0.15} {
+        continue
+    }
+    dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin]
+}
+dict for {net pins} $leaves {
+    set sum_x 0
+    set sum_y 0
+    set names {}
+    foreach entry $pins {
+        lassign $entry iterm pin
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend names $pin
+    }
+    set count [llength $pins]
+    set name eco_clock_[llength $inserted]
+    insert_buffer -net $net -load_pins $names -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+        -buffer_name $name -net_name $name
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set name [[$candidate getInst] getName]
+        }
+    }
+    lappend inserted $name
+    puts "fde eco: $name takes $count clock pins of $net"
+}
+report_state "after buffering"
+report_check_types -max_capacitance -violators -scenes slow
+puts "fde eco: slew over at the slow corner: [lsearch -all -inline -not [violators max_slew slow] */CLK]"
+foreach name $inserted {
+    if {[string match *_diode $name]} {
+        continue
+    }
+    report_checks -through [get_pins $name/X] -path_delay min_max -scenes {slow fast} -format end
+}
+
+if {[info exists ::env(ECO_DRY)]} {
+    exit
+}
+
+# Place the edited cells
+# Unchanged cells are locked, so only new and resized cells move, and are placed again afterwards.
+set edited [concat [dict keys $changed] $inserted]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] ni $edited && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Route the touched nets again
+set touched {}
+foreach name $edited {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
+            lappend touched $net
+        }
+    }
+}
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "fde eco: [llength $edited] cells edited, [llength $touched] nets routed again"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas on the rerouted nets
+# Rerouted long nets can break the rule again, and one round has left one behind.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+# Fill and write
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
