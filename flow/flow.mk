@@ -137,3 +137,25 @@ eco:
 	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(ECO_SOURCE) \
 		ECO_PARASITICS=$(ECO_PARASITICS)
 	$(ORFS) do-6_report do-gds
+
+# Final layout: the routed base with the sizing ECO applied
+# The ECO needs sign-off's own parasitics of the routed layout, so a timing-only sign-off run comes first and
+# is expected to fail where the ECO then mends. A stamp with the hash of the ECO's database keeps a second call
+# from applying it twice.
+FINAL_BASE = $(FLOW_WORK)/results/ihp-sg13g2/fde/base
+FINAL_ROUTED = $(FLOW_WORK)/results/ihp-sg13g2/fde/routed
+FINAL_ECO = $(FLOW_WORK)/results/ihp-sg13g2/fde/eco-final
+
+.PHONY: final
+final: gds
+	@if [ -f $(FINAL_BASE)/eco.stamp ] && [ "$$(sha1sum < $(FINAL_BASE)/6_final.odb)" = "$$(cat $(FINAL_BASE)/eco.stamp)" ]; then \
+		echo "fde flow: the ECO is already applied to base"; \
+	else \
+		echo "fde flow: applying the ECO to base"; \
+		rm -rf $(FINAL_ROUTED) && mkdir -p $(FINAL_ROUTED) && cp $(FINAL_BASE)/6_final.* $(FINAL_BASE)/6_1_fill.* $(FINAL_ROUTED)/ || exit 1; \
+		signoff run signoff/fde.toml --only timing --out build/so-timing; \
+		test -d build/so-timing/parasitics || { echo "fde flow: no sign-off parasitics for the ECO"; exit 1; }; \
+		$(MAKE) --no-print-directory eco ECO_SOURCE=$(FINAL_ROUTED) ECO_VARIANT=eco-final || exit 1; \
+		cp $(FINAL_ECO)/6_final.* $(FINAL_ECO)/6_1_fill.* $(FINAL_BASE)/ || exit 1; \
+		sha1sum < $(FINAL_BASE)/6_final.odb > $(FINAL_BASE)/eco.stamp; \
+	fi

@@ -12,7 +12,7 @@ FINAL_RESULTS := build/flow/results/ihp-sg13g2/fde/base
 # Build to GDS, run the sign-off command, then every own check
 # Each step runs whatever the earlier ones gave, so that one run shows every failure. The target fails if any did.
 signoff:
-	$(MAKE) gds
+	$(MAKE) final
 	mkdir -p $(OWN_OUT)
 	status=0; failed=""; \
 	step() { \
