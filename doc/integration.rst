@@ -41,8 +41,8 @@ that ends in ``.gds``. A missing database, a GDS older than its database or a fa
      - ``fde_func.sdc``, ``fde_shift.sdc``
      - the block's constraints of each mode as read at the slow corner, for flat timing of ``fde.v``
 
-Timed flat in OpenSTA at the slow corner, ``fde.v`` with its SPEF and ``fde_func.sdc`` gives the worst setup slack of the
-sign-off run (-0.047 ns on run route-2).
+Timed flat in OpenSTA at the slow corner, ``fde.v`` with its SPEF and ``fde_func.sdc`` gave the worst setup slack of the
+sign-off run on run route-2 (-0.047 ns), which the final layout's ECO has since mended.
 
 ``make views-layout`` writes the abstract and the netlists alone, and ``make views-timing`` the timing models, parasitics and
 constraints. With ``VIEWS_PARASITICS=placement`` the timing models can be written from a database that is not routed yet
@@ -182,7 +182,8 @@ The chains are longer than the plan allows. The layout stitches 7,749 ``clk`` fl
 What is not signed off
 ----------------------
 
-The block is not signed off, so treat the views as preliminary. The figures in this guide were read from the layout of run
-route-2. The sign-off run on it misses setup in ``func`` at the slow corner by 0.047 ns on three endpoints and the slew limit on
-111 pins, and its crossing and structure checks fail. The scan chains are longer than the plan allows, as given above. The README
-and the run records give the current state against each target.
+The block is not signed off, so treat the views as preliminary. The scan chains are longer than the plan allows, as given above,
+and that miss stands until the chain plan or the register count changes. The sign-off run on the final layout (run eco-2) is
+recorded in runs/signoff-2.rst, and the README gives the state against each target. The clock-to-output figures and mean arrivals
+in this guide were read from the layout of run route-2. On eco-2 sign-off reads a mean ``clk`` arrival of 1.952 ns at the slow
+corner, and ``make views`` prints the figures again for the database that it reads.
