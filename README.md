@@ -12,22 +12,23 @@ acknowledge port on a 50 MHz peripheral clock. The block holds about 36,000 stan
 The picture shows the routed layout of run eco-2: the three SRAM rows, the north logic band (scaler, gradient, feature buffer) and
 the south band (column store, scoring array, cascade, suppression, box output).
 
-**Status: not signed off.** The block is routed and streamed to GDS, and the last full sign-off run gives SIGNOFF_VERDICT. The
-figures below come from commit `FIGURES_COMMIT` (layout of run eco-2, RTL of commit `728c075`).
+**Status: not signed off.** The last full `signoff run` on the final layout gives SIGNOFF PASS in both modes at three corners, and
+every own script passes on it except one: the scan chains are longer than the plan allows (listed in signoff/pending). The figures
+below come from commit `5171d24` (layout of run eco-2, RTL of commit `728c075`).
 
 ## Targets and results
 
 | target (specification) | result | source |
 |---|---|---|
-| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | SLACK_ROW | runs/signoff-2.rst |
+| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.447 ns at the slow corner (`func`), +1.598 ns in `shift`; hold +0.029 ns at the fast corner | runs/signoff-2.rst |
 | register port clock 50 MHz, asynchronous; crossings bounded at 8 ns | met; crossings check passes | runs/signoff-2.rst |
 | modes `func` and `shift`, full scan and clock gating | both modes timed; every flip-flop is a scan flip-flop; 16 clock gates | runs/signoff-2.rst |
-| pixel 3.4 ns, box 4.2 ns, register port 9 ns budgets | in the constraints, from the mean clock arrival; port skew PORT_SKEW ns | constraints/, runs/signoff-2.rst |
+| pixel 3.4 ns, box 4.2 ns, register port 9 ns budgets | in the constraints, from the mean clock arrival; port skew 0.189 ns | constraints/, runs/signoff-2.rst |
 | insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns | 2.248 ns at most, skew 0.547 ns, at the slow corner with the SRAM pins (route-2); sign-off's mean 1.952 ns, skew 0.534 ns (eco-2) | `make clock-tree`, runs/eco-2.rst |
 | 3:2 outline at 53% starting utilization | 2,114.88 x 1,409.94 um, 0.531 at the start | runs/place-3.rst |
 | pixels west, boxes east, register port and interrupt south | met | `scripts/check_floorplan.tcl` |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the SoC | met; no TopMetal2 shape in the GDS | `make topmetal2`, sign-off routing |
-| static IR drop at most 3% per rail, within the LEF's DC current limits | IR_ROW; worst grid segment at 14.6% of its DC limit (route-2) | sign-off ir, `make power-grid-em` |
+| static IR drop at most 3% per rail, within the LEF's DC current limits | 0.08% drop on each rail; worst grid segment at 14.6% of its DC limit (route-2) | sign-off ir, `make power-grid-em` |
 | 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the RTL (3,639,575 cycles a frame, every record equal to the model) | runs/frame-rate-1.rst |
 | 14 cycles a stage, plus at most 6 a pass or row end, on the 64x48 level | 34,429 scoring cycles for 2,340 evaluations, 740 passes and 34 row ends, 2,975 under the limit | bench run `test=workload` |
 | eight scan chains of at most 600 flip-flops | **missed**: 7,864 flip-flops, seven `clk` chains of 1,107 | runs/synth-lanes.rst, signoff/pending |
@@ -54,7 +55,10 @@ Open, each with its figure in signoff/pending:
 - The clock tree is the stock tree builder's, with repeaters every 250 um, not the planned trunk along the middle row. The trunk
   missed the 2.7 ns cap because the column store's two gated branches are each 1,568 flip-flops over most of the die
   (runs/cts-4.rst). The stock tree meets the cap and the skew limit.
-- OPEN_SIGNOFF_ITEMS
+- The stricter antenna deck of the kit notes was not run, and `make signoff` was not run from an empty build folder. Its `final`
+  stage repeats by script the ECO that was copied into the routed base by hand for run eco-2.
+- The slow-corner mean insertion delay (1.952 ns) lies only 2 ps inside the target window of 2.2 ns within 0.25 ns, and the
+  agreement of that target with the DMA and the ISP is still to be made (DR-16).
 
 Flat timing across levels does not apply: `fde` is one flat macro. No own clock-slew check applies, because the constraints set no
 `set_max_transition` on clock paths. Sign-off's own clock-pin slew limit is judged by its clocks check.
