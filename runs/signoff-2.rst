@@ -51,7 +51,7 @@ entry, and the ECO mended the setup miss, the slew and capacitance pins and the 
 
 The project's own scripts ran on the same layout afterwards, each through make: ``scan-shift`` (eight chains shifted through the
 final netlist, each pattern out after exactly its chain's length), ``clock-tree`` (2.230 ns at most and 0.534 ns skew at the slow
-corner with the SRAM clock pins, in both modes), ``power-grid-em`` (worst grid segment at 14.6% of the LEF's DC limit),
+corner with the SRAM clock pins, in both modes), ``power-grid-em`` (worst grid segment at 14.4% of the LEF's DC limit),
 ``topmetal2`` (no shape), ``scripts/check_floorplan.tcl`` on ``6_final.odb`` (33 of 40 items pass, the seven long chains are the listed
 miss) and ``make views`` (all view checks pass). ``xcheck`` and ``frame-rate`` run on the RTL and passed on the frozen RTL.
 

@@ -28,7 +28,7 @@ below come from commit `5171d24` (layout of run eco-2, RTL of commit `728c075`).
 | 3:2 outline at 53% starting utilization | 2,114.88 x 1,409.94 um, 0.531 at the start | runs/place-3.rst |
 | pixels west, boxes east, register port and interrupt south | met | `scripts/check_floorplan.tcl` |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the SoC | met; no TopMetal2 shape in the GDS | `make topmetal2`, sign-off routing |
-| static IR drop at most 3% per rail, within the LEF's DC current limits | 0.08% drop on each rail; worst grid segment (Metal1) at 14.6% of its DC limit | sign-off ir, `make power-grid-em` |
+| static IR drop at most 3% per rail, within the LEF's DC current limits | 0.08% drop on each rail; worst grid segment (Metal1) at 14.4% of its DC limit | sign-off ir, `make power-grid-em` |
 | 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the RTL (3,639,575 cycles a frame, every record equal to the model) | runs/frame-rate-1.rst |
 | 14 cycles a stage, plus at most 6 a pass or row end, on the 64x48 level | 34,429 scoring cycles for 2,340 evaluations, 740 passes and 34 row ends, 2,975 under the limit | bench run `test=workload` |
 | eight scan chains of at most 600 flip-flops | **missed**: 7,864 flip-flops, seven `clk` chains of 1,107 | runs/synth-lanes.rst, signoff/pending |
