@@ -105,3 +105,8 @@ min = 150
 [[goal]]
 figure = "bench_row_ends"
 min = 34
+
+# outline at RTL freeze: a 3:2 die at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3000000
