@@ -142,17 +142,17 @@ Ports
      - west
      - scan shift enable
    * - ``scan_in``
-     - 8
+     - 16
      - in
      - ``shift``
      - west
-     - chain inputs
+     - inputs of the 16 scan chains
    * - ``scan_out``
-     - 8
+     - 16
      - out
      - ``shift``
      - east
-     - chain outputs
+     - outputs of the 16 scan chains
 
 Both streams follow AXI4-Stream. A beat or record moves in a ``clk`` cycle in which valid and ready are both high. ``pix_tready``
 may depend on ``pix_tvalid`` being low or high only through registers, so the DMA sees no combinational path. ``box_tvalid`` stays
@@ -191,7 +191,7 @@ without an error. Bits that a register does not name read zero.
      - level count (1 to 13), stage count (1 to 4), interrupt enable; writing 1 to start begins a frame
    * - 0x001
      - ``STATUS``
-     - 0 busy, 1 frame_done, 2 access_error, 3 config_error, 4 stream_error, 31:16 box_count
+     - 0 busy, 1 frame_done, 2 access_error, 3 config_error, 4 stream_error, 5 fault, 31:16 box_count
      - busy and box_count read only, flags write 1 to clear
      - engine state, sticky flags, records sent in this frame (saturates at 65,535)
    * - 0x002
@@ -244,8 +244,8 @@ Weight word ``0x100 + 4 x (14 x s + c) + g`` holds the weights of stage ``s``, c
 ``4g + k`` in bits ``8k + 7`` to ``8k``, each a signed byte. Lanes 14 and 15 of group 3 do not exist: they read zero and ignore
 writes. The weights are held in SRAM and keep their values through either reset.
 
-The interrupt is ``irq_enable`` AND (``frame_done`` OR ``access_error`` OR ``config_error`` OR ``stream_error``), and it reaches ``irq``
-about three ``pclk`` cycles after the flag changes.
+The interrupt is ``irq_enable`` AND (``frame_done`` OR ``access_error`` OR ``config_error`` OR ``stream_error`` OR ``fault``), and it
+reaches ``irq`` about three ``pclk`` cycles after the flag changes.
 
 Requests that meet
 ------------------
@@ -285,3 +285,26 @@ Requests that meet
      - not accepted (``pix_tready`` low)
    * - more levels than the frame has windows for
      - each level consumes its stream, a level under 14 in either direction sends no record
+   * - illegal code in the state register of the cascade controller (an upset)
+     - ``fault`` set and the frame ended without ``frame_done``, see below
+
+Controller fault
+----------------
+
+The cascade controller keeps its state in a 3-bit register with one unused code. When that register holds the unused code, for
+example after an upset, the controller returns to idle in the next ``clk`` cycle and reports the fault to the register block. The
+engine then does the following:
+
+- ``fault`` in ``STATUS`` is set, and ``irq`` rises when ``irq_enable`` is set. The flag is set in the same way while the engine is
+  idle.
+- If a frame is running, it ends. ``busy`` clears in the cycle after the fault, ``frame_done`` is not set, and every unit of the
+  datapath returns to its idle state one cycle later.
+- ``pix_tready`` is low from the second cycle after the fault, as between frames. A beat taken in the cycle of the fault or in
+  the cycle after it is dropped.
+- A record that is already offered on ``box_tdata`` stays offered until it is taken. Records that have not been offered yet are
+  dropped, so the records and counters of the ended frame are incomplete.
+
+To recover, stop your pixel source, write 1 to ``fault`` in ``STATUS`` and start a new frame with a ``CTRL`` write that sets
+``start``, as after any frame. The new frame gives exactly the records and counters of a frame after reset, and no reset is
+needed. Note that a record still offered from the ended frame goes out first after the start and is counted in ``box_count`` of
+the new frame, so take it before you start.

@@ -32,13 +32,13 @@ module fde #(
     input  wire         test_mode,
     input  wire         scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [7:0]   scan_in,
+    input  wire [15:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [7:0]   scan_out
+    output wire [15:0]  scan_out
 );
 
     // The flow stitches the chains, so the scan outputs stand tied in the RTL.
-    assign scan_out = 8'd0;
+    assign scan_out = 16'd0;
 
     // Resets
     wire reset_n;
@@ -61,6 +61,7 @@ module fde #(
     // Register port
     wire         busy;
     wire         frame_start;
+    wire         frame_abort;
     wire [3:0]   cfg_levels;
     wire [2:0]   cfg_stages;
     wire [8:0]   cfg_width;
@@ -70,6 +71,7 @@ module fde #(
     wire         stream_done;
     wire         stream_error;
     wire         score_done;
+    wire         fault;
     wire         queue_empty;
     wire         box_sent;
     wire         count_cycle;
@@ -98,6 +100,7 @@ module fde #(
         .irq(irq),
         .busy(busy),
         .frame_start(frame_start),
+        .frame_abort(frame_abort),
         .cfg_levels(cfg_levels),
         .cfg_stages(cfg_stages),
         .cfg_width(cfg_width),
@@ -107,6 +110,7 @@ module fde #(
         .stream_done(stream_done),
         .stream_error(stream_error),
         .score_done(score_done),
+        .fault(fault),
         .queue_empty(queue_empty),
         .box_sent(box_sent),
         .count_cycle(count_cycle),
@@ -144,6 +148,7 @@ module fde #(
         .pix_tlast(pix_tlast),
         .busy(busy),
         .frame_start(frame_start),
+        .frame_abort(frame_abort),
         .cfg_levels(cfg_levels),
         .cfg_width(cfg_width),
         .cfg_height(cfg_height),
@@ -178,6 +183,7 @@ module fde #(
         .scan_en(scan_en),
         .cfg_shift(cfg_shift),
         .frame_start(frame_start),
+        .frame_abort(frame_abort),
         .pixel_valid(pixel_valid),
         .pixel_ready(pixel_ready),
         .pixel_data(pixel_data),
@@ -203,6 +209,7 @@ module fde #(
         .reset_n(reset_n),
         .scan_en(scan_en),
         .frame_start(frame_start),
+        .frame_abort(frame_abort),
         .feature_valid(feature_valid),
         .feature_ready(feature_ready),
         .feature_data(feature_data),
@@ -236,6 +243,7 @@ module fde #(
         .clk(clk),
         .reset_n(reset_n),
         .scan_en(scan_en),
+        .frame_abort(frame_abort),
         .level_start(level_start),
         .start_width(start_width),
         .start_row(start_row),
@@ -348,7 +356,8 @@ module fde #(
         .count_eval(count_eval),
         .count_pass(count_pass),
         .count_row_end(count_row_end),
-        .score_done(score_done)
+        .score_done(score_done),
+        .fault(fault)
     );
 
     // Suppression
@@ -362,6 +371,7 @@ module fde #(
         .reset_n(reset_n),
         .scan_en(scan_en),
         .frame_start(frame_start),
+        .frame_abort(frame_abort),
         .decision_valid(decision_valid),
         .decision_free(decision_free),
         .decision_survivor(decision_survivor),
@@ -383,6 +393,7 @@ module fde #(
         .clk(clk),
         .reset_n(reset_n),
         .scan_en(scan_en),
+        .frame_abort(frame_abort),
         .box_valid(box_valid),
         .box_ready(box_ready),
         .box_data(box_data),

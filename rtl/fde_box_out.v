@@ -3,6 +3,7 @@ module fde_box_out (
     input  wire         clk,
     input  wire         reset_n,
     input  wire         scan_en,
+    input  wire         frame_abort,
     input  wire         box_valid,
     output wire         box_ready,
     input  wire [63:0]  box_data,
@@ -43,11 +44,14 @@ module fde_box_out (
     wire        ring_keep = ring_write & ~(pop & waiting_empty);
 
     // Load the record on offer
-    // Reset the record on offer so that box_tdata is never unknown.
+    // Reset the record on offer so that box_tdata is never unknown. An abort keeps a record already on offer until it
+    // is taken, as the stream requires, and drops the records behind it.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             offer_valid <= 1'b0;
             offer_record <= 46'd0;
+        end else if (frame_abort) begin
+            offer_valid <= offer_valid & ~box_tready;
         end else if (offer_load) begin
             offer_valid <= 1'b1;
             offer_record <= offer_next;
@@ -87,6 +91,10 @@ module fde_box_out (
             read_pointer <= 3'd0;
             write_pointer <= 3'd0;
             waiting_count <= 3'd0;
+        end else if (frame_abort) begin
+            read_pointer <= 3'd0;
+            write_pointer <= 3'd0;
+            waiting_count <= 3'd0;
         end else begin
             if (offer_from_ring)
                 read_pointer <= (read_pointer == 3'd6) ? 3'd0 : read_pointer + 3'd1;
@@ -103,6 +111,8 @@ module fde_box_out (
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n)
             queue_free <= 4'd8;
+        else if (frame_abort)
+            queue_free <= (offer_valid & ~box_tready) ? 4'd7 : 4'd8;
         else if (push & ~pop)
             queue_free <= queue_free - 4'd1;
         else if (pop & ~push)

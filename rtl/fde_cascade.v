@@ -57,7 +57,8 @@ module fde_cascade #(
     output wire         count_eval,
     output wire         count_pass,
     output wire         count_row_end,
-    output wire         score_done
+    output wire         score_done,
+    output wire         fault                   // the state register holds an illegal code
 );
 
     // Controller states
@@ -74,7 +75,8 @@ module fde_cascade #(
     localparam OFFSET_NEXT  = 2'd1;
     localparam OFFSET_AHEAD = 2'd2;
 
-    reg  [2:0]   state;
+    // Keep the 3-bit code through synthesis, so that the illegal code stays the one decoded below.
+    (* fsm_encoding = "none" *) reg  [2:0]   state;
     reg  [2:0]   state_next;
     reg          legal;
 
@@ -145,6 +147,8 @@ module fde_cascade #(
             default:    legal = 1'b0;
         endcase
     end
+
+    assign fault = ~legal;
 
     // Add the column sum and saturate
     wire [24:0] sum_wide = {acc[23], acc} + {{5{column_sum[19]}}, column_sum};

@@ -5,6 +5,7 @@ module fde_column_store #(
     input  wire                 clk,
     input  wire                 reset_n,
     input  wire                 scan_en,
+    input  wire                 frame_abort,
 
     // level and store control from the cascade
     input  wire                 level_start,
@@ -65,6 +66,8 @@ module fde_column_store #(
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n)
             read_valid <= 1'b0;
+        else if (frame_abort)
+            read_valid <= 1'b0;
         else
             read_valid <= want_staging | want_ahead;
     end
@@ -80,6 +83,9 @@ module fde_column_store #(
         if (!reset_n) begin
             fetch_valid <= 2'd0;
             fetch_to_ahead <= 2'd0;
+        end else if (frame_abort) begin
+            fetch_valid <= 2'd0;
+            fetch_to_ahead <= 2'd0;
         end else begin
             fetch_valid <= {fetch_valid[1], read_valid};
             fetch_to_ahead <= {fetch_to_ahead[1], read_to_ahead};
@@ -92,6 +98,18 @@ module fde_column_store #(
     // Sequence the fetches of a level
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
+            level_active <= 1'b0;
+            width <= 9'd0;
+            store_slot <= 4'd0;
+            ahead_row <= 11'd0;
+            last_row <= 11'd0;
+            staging_enable <= 1'b0;
+            staging_valid <= 1'b0;
+            staging_busy <= 1'b0;
+            stage_column <= 9'd0;
+            ahead_requested <= 4'd0;
+            ahead_received <= 4'd0;
+        end else if (frame_abort) begin
             level_active <= 1'b0;
             width <= 9'd0;
             store_slot <= 4'd0;

@@ -4,6 +4,7 @@ module fde_feature_buffer (
     input  wire         reset_n,
     input  wire         scan_en,
     input  wire         frame_start,
+    input  wire         frame_abort,
 
     // features in raster order
     input  wire         feature_valid,
@@ -52,7 +53,7 @@ module fde_feature_buffer (
         if (!reset_n) begin
             input_column <= 9'd0;
             input_row <= 11'd0;
-        end else if (frame_start) begin
+        end else if (frame_start | frame_abort) begin
             input_column <= 9'd0;
             input_row <= 11'd0;
         end else if (take) begin
@@ -65,7 +66,7 @@ module fde_feature_buffer (
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n)
             queue_count <= 2'd0;
-        else if (frame_start)
+        else if (frame_start | frame_abort)
             queue_count <= 2'd0;
         else
             queue_count <= queue_count + (take ? 2'd1 : 2'd0) - (write_now ? 2'd1 : 2'd0);
@@ -102,7 +103,7 @@ module fde_feature_buffer (
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n)
             rows_written <= 11'd0;
-        else if (frame_start)
+        else if (frame_start | frame_abort)
             rows_written <= 11'd0;
         else if (write_now & head_row_last)
             rows_written <= head_row + 11'd1;

@@ -5,6 +5,7 @@ module fde_gradient (
     input  wire         scan_en,
     input  wire [3:0]   cfg_shift,
     input  wire         frame_start,
+    input  wire         frame_abort,
     input  wire         pixel_valid,
     output wire         pixel_ready,
     input  wire [7:0]   pixel_data,
@@ -135,7 +136,7 @@ module fde_gradient (
 
     fde_clock_gate u_gate_gradient (
         .clk(clk),
-        .enable(active || pixel_valid || frame_start || !reset_n),
+        .enable(active || pixel_valid || frame_start || frame_abort || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_gradient)
     );
@@ -222,7 +223,7 @@ module fde_gradient (
             row_output <= 1'b0;
             tap_slots <= 21'd0;
             tap_pixel <= 1'b0;
-        end else if (frame_start) begin
+        end else if (frame_start || frame_abort) begin
             phase <= PHASE_SETUP;
             flushing <= 1'b0;
             line <= 8'd0;
@@ -312,6 +313,11 @@ module fde_gradient (
             memory_write <= 1'b0;
             read_stage1 <= 1'b0;
             read_stage2 <= 1'b0;
+        end else if (frame_abort) begin
+            memory_select <= 1'b0;
+            memory_write <= 1'b0;
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
         end else begin
             memory_select <= write_group || read_ahead || read_prologue;
             memory_write <= write_group;
@@ -376,6 +382,8 @@ module fde_gradient (
     // Carry column tokens until the group data is held
     always @(posedge clock_gradient or negedge reset_n) begin
         if (!reset_n) begin
+            token_valid <= 3'd0;
+        end else if (frame_abort) begin
             token_valid <= 3'd0;
         end else begin
             token_valid <= {token_valid[1:0], row_output && (column_event || drain_event)};
@@ -448,6 +456,10 @@ module fde_gradient (
             tap_valid <= 1'b0;
             pair_valid <= 1'b0;
             vertical_valid <= 1'b0;
+        end else if (frame_abort) begin
+            tap_valid <= 1'b0;
+            pair_valid <= 1'b0;
+            vertical_valid <= 1'b0;
         end else begin
             tap_valid <= token_valid[2];
             pair_valid <= tap_valid;
@@ -515,6 +527,12 @@ module fde_gradient (
 
     always @(posedge clock_gradient or negedge reset_n) begin
         if (!reset_n) begin
+            window_valid <= 1'b0;
+            horizontal_valid <= 1'b0;
+            gradient_valid <= 1'b0;
+            magnitude_valid <= 1'b0;
+            rounded_valid <= 1'b0;
+        end else if (frame_abort) begin
             window_valid <= 1'b0;
             horizontal_valid <= 1'b0;
             gradient_valid <= 1'b0;
@@ -601,6 +619,11 @@ module fde_gradient (
 
     always @(posedge clock_gradient or negedge reset_n) begin
         if (!reset_n) begin
+            queue_write <= 4'd0;
+            queue_read <= 4'd0;
+            queue_count <= 5'd0;
+            credit <= 5'd0;
+        end else if (frame_abort) begin
             queue_write <= 4'd0;
             queue_read <= 4'd0;
             queue_count <= 5'd0;

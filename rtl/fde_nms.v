@@ -4,6 +4,7 @@ module fde_nms (
     input  wire         reset_n,
     input  wire         scan_en,
     input  wire         frame_start,
+    input  wire         frame_abort,
     input  wire         decision_valid,
     output wire [2:0]   decision_free,
     input  wire         decision_survivor,
@@ -70,6 +71,10 @@ module fde_nms (
             queue_head <= 2'd0;
             queue_tail <= 2'd0;
             queue_space <= 3'd4;
+        end else if (frame_abort) begin
+            queue_head <= 2'd0;
+            queue_tail <= 2'd0;
+            queue_space <= 3'd4;
         end else begin
             if (decision_valid)
                 queue_tail <= queue_tail + 2'd1;
@@ -85,6 +90,8 @@ module fde_nms (
     // Track the end-of-level flush
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n)
+            flushing <= 1'b0;
+        else if (frame_abort)
             flushing <= 1'b0;
         else if (take & head_level_last)
             flushing <= 1'b1;
@@ -137,6 +144,11 @@ module fde_nms (
             step_access <= 1'b0;
             step_resolve <= 1'b0;
             step_release <= 1'b0;
+        end else if (frame_abort) begin
+            step_read <= 1'b0;
+            step_access <= 1'b0;
+            step_resolve <= 1'b0;
+            step_release <= 1'b0;
         end else begin
             step_read <= take | flush_step;
             step_access <= step_read;
@@ -155,6 +167,9 @@ module fde_nms (
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
+            sram_select <= 1'b0;
+            sram_write <= 1'b0;
+        end else if (frame_abort) begin
             sram_select <= 1'b0;
             sram_write <= 1'b0;
         end else begin
@@ -251,6 +266,8 @@ module fde_nms (
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n)
+            box_valid <= 1'b0;
+        else if (frame_abort)
             box_valid <= 1'b0;
         else if (step_release)
             box_valid <= keep_center | keep_right;

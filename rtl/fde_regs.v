@@ -14,6 +14,7 @@ module fde_regs (
     output wire         irq,
     output wire         busy,
     output wire         frame_start,
+    output wire         frame_abort,
     output wire [3:0]   cfg_levels,
     output wire [2:0]   cfg_stages,
     output wire [8:0]   cfg_width,
@@ -23,6 +24,7 @@ module fde_regs (
     input  wire         stream_done,
     input  wire         stream_error,
     input  wire         score_done,
+    input  wire         fault,
     input  wire         queue_empty,
     input  wire         box_sent,
     input  wire         count_cycle,
@@ -64,10 +66,12 @@ module fde_regs (
     reg  [31:0] read_data;
     reg         busy_state;
     reg         frame_start_pulse;
+    reg         frame_abort_pulse;
     reg         frame_done;
     reg         access_error;
     reg         config_error;
     reg         stream_error_flag;
+    reg         fault_flag;
     reg  [15:0] box_count;
     reg  [31:0] score_cycles;
     reg  [31:0] stage_evals;
@@ -218,6 +222,7 @@ module fde_regs (
             read_value[2] = access_error;
             read_value[3] = config_error;
             read_value[4] = stream_error_flag;
+            read_value[5] = fault_flag;
             read_value[31:16] = box_count;
         end
         if (address_width) begin
@@ -281,15 +286,19 @@ module fde_regs (
     end
 
     // Sequence the frame
+    // A controller fault ends the frame without frame_done, and the abort pulse of the next cycle returns every unit
+    // to idle. A fault while not busy only sets the flag, so a start taken in that cycle still runs.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             busy_state <= 1'b0;
             frame_start_pulse <= 1'b0;
+            frame_abort_pulse <= 1'b0;
         end else begin
             frame_start_pulse <= legal_start;
+            frame_abort_pulse <= fault && busy_state;
             if (legal_start) begin
                 busy_state <= 1'b1;
-            end else if (frame_end) begin
+            end else if (frame_end || fault) begin
                 busy_state <= 1'b0;
             end
         end
@@ -302,11 +311,13 @@ module fde_regs (
             access_error <= 1'b0;
             config_error <= 1'b0;
             stream_error_flag <= 1'b0;
+            fault_flag <= 1'b0;
         end else begin
             frame_done <= frame_end || (frame_done && !(status_write && held_wdata[1]) && !legal_start);
             access_error <= access_error_set || (access_error && !(status_write && held_wdata[2]));
             config_error <= config_error_set || (config_error && !(status_write && held_wdata[3]));
             stream_error_flag <= stream_error || (stream_error_flag && !(status_write && held_wdata[4]));
+            fault_flag <= fault || (fault_flag && !(status_write && held_wdata[5]));
         end
     end
 
@@ -348,7 +359,7 @@ module fde_regs (
         if (!reset_n) begin
             interrupt_level <= 1'b0;
         end else begin
-            interrupt_level <= irq_enable && (frame_done || access_error || config_error || stream_error_flag);
+            interrupt_level <= irq_enable && (frame_done || access_error || config_error || stream_error_flag || fault_flag);
         end
     end
 
@@ -492,6 +503,7 @@ module fde_regs (
     // Drive the clk side outputs
     assign busy = busy_state;
     assign frame_start = frame_start_pulse;
+    assign frame_abort = frame_abort_pulse;
     assign cfg_levels = levels;
     assign cfg_stages = stages;
     assign cfg_width = width;

@@ -10,6 +10,7 @@ module fde_scaler (
     input  wire         pix_tlast,
     input  wire         busy,
     input  wire         frame_start,
+    input  wire         frame_abort,
     input  wire [3:0]   cfg_levels,
     input  wire [8:0]   cfg_width,
     input  wire [7:0]   cfg_height,
@@ -41,12 +42,12 @@ module fde_scaler (
     localparam integer QUEUE_DEPTH = 8;
 
     // Stop the front end clock between frames
-    // The gate opens during reset too, so that the clears behind it act even for a reset that never fell.
+    // The gate opens during reset and for an abort too, so that the clears behind it act, busy being low by then.
     wire clock_front;
 
     fde_clock_gate u_gate_scaler (
         .clk(clk),
-        .enable(busy || !reset_n),
+        .enable(busy || frame_abort || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_front)
     );
@@ -311,6 +312,25 @@ module fde_scaler (
             beat_written <= 1'b0;
             read_active <= 1'b0;
             read_word <= 8'd0;
+        end else if (frame_abort) begin
+            phase <= PHASE_IDLE;
+            level <= 4'd0;
+            offer_index <= 4'd0;
+            line <= 8'd0;
+            beat <= 8'd0;
+            level_offer <= 1'b0;
+            done <= 1'b0;
+            error_pulse <= 1'b0;
+            div_count <= 4'd0;
+            row <= 8'd0;
+            line_direct <= 1'b0;
+            line_blend <= 1'b0;
+            line_store <= 1'b0;
+            row_open <= 1'b0;
+            column <= 9'd0;
+            beat_written <= 1'b0;
+            read_active <= 1'b0;
+            read_word <= 8'd0;
         end else begin
             error_pulse <= 1'b0;
             if (level_offer && level_ready) begin
@@ -479,6 +499,13 @@ module fde_scaler (
             port_line <= 8'd0;
             port_level <= 4'd0;
             input_count <= 2'd0;
+        end else if (frame_abort) begin
+            port_running <= 1'b0;
+            ready <= 1'b0;
+            port_beat <= 8'd0;
+            port_line <= 8'd0;
+            port_level <= 4'd0;
+            input_count <= 2'd0;
         end else begin
             port_running <= running_next;
             ready <= running_next && (input_count_next <= 2'd1);
@@ -530,6 +557,12 @@ module fde_scaler (
             memory_write <= 1'b0;
             read_stage1 <= 1'b0;
             read_stage2 <= 1'b0;
+        end else if (frame_abort) begin
+            write_pending <= 1'b0;
+            memory_select <= 1'b0;
+            memory_write <= 1'b0;
+            read_stage1 <= 1'b0;
+            read_stage2 <= 1'b0;
         end else begin
             write_pending <= write_issue;
             memory_select <= write_pending || read_issue;
@@ -574,7 +607,7 @@ module fde_scaler (
             read_count <= 3'd0;
             read_put <= 3'd0;
             read_take <= 3'd0;
-        end else if (frame_start) begin
+        end else if (frame_start || frame_abort) begin
             read_count <= 3'd0;
             read_put <= 3'd0;
             read_take <= 3'd0;
@@ -604,6 +637,12 @@ module fde_scaler (
     // Form the horizontal differences
     always @(posedge clock_front or negedge reset_n) begin
         if (!reset_n) begin
+            stage0_valid <= 1'b0;
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
+            stage4_valid <= 1'b0;
+        end else if (frame_abort) begin
             stage0_valid <= 1'b0;
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
@@ -679,6 +718,11 @@ module fde_scaler (
 
     always @(posedge clock_front or negedge reset_n) begin
         if (!reset_n) begin
+            queue_write <= 3'd0;
+            queue_read <= 3'd0;
+            queue_count <= 4'd0;
+            credit <= 4'd0;
+        end else if (frame_abort) begin
             queue_write <= 3'd0;
             queue_read <= 3'd0;
             queue_count <= 4'd0;

@@ -56,6 +56,7 @@ module cascade_recovery_tb;
     wire          count_pass;
     wire          count_row_end;
     wire          score_done;
+    wire          fault;
 
     fde_cascade dut (
         .clk(clk),
@@ -99,7 +100,8 @@ module cascade_recovery_tb;
         .count_eval(count_eval),
         .count_pass(count_pass),
         .count_row_end(count_row_end),
-        .score_done(score_done)
+        .score_done(score_done),
+        .fault(fault)
     );
 
     always #(PERIOD / 2) clk = ~clk;
@@ -248,7 +250,8 @@ module cascade_recovery_tb;
     endtask
 
     // Force an illegal code on a falling edge, hold it across one rising edge, release it on the
-    // next falling edge and expect STATE_IDLE after the rising edge that follows.
+    // next falling edge and expect STATE_IDLE after the rising edge that follows. The fault strobe
+    // must be high while the code is seen and low again with STATE_IDLE.
     logic [2:0] injected;
     string acting;
 
@@ -268,6 +271,7 @@ module cascade_recovery_tb;
         #1;
         check("injected", unknown ? $isunknown(dut.state) : dut.state === value, $sformatf("%b", dut.state), shown);
         check_safe("safe_injected");
+        check("fault", fault === 1'b1, $sformatf("%b", fault), "1");
         @(posedge clk);
         #1;
         check("held", dut.state === value, $sformatf("%b", dut.state), shown);
@@ -278,7 +282,8 @@ module cascade_recovery_tb;
         check("released", dut.state === value, $sformatf("%b", dut.state), shown);
         @(posedge clk);
         #1;
-        check("recovered", dut.state === STATE_IDLE, $sformatf("%b", dut.state), "000");
+        check("recovered", dut.state === STATE_IDLE && fault === 1'b0,
+              $sformatf("%b fault=%b", dut.state, fault), "000 fault=0");
         check_safe("safe_recovered");
     endtask
 

@@ -38,7 +38,7 @@ module frame_rate_tb;
   wire reg_ack;
   wire [31:0] reg_rdata;
   wire irq;
-  wire [7:0] scan_out;
+  wire [15:0] scan_out;
 
   fde dut (
     .clk(clk),
@@ -62,7 +62,7 @@ module frame_rate_tb;
     .irq(irq),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(8'h0),
+    .scan_in(16'h0),
     .scan_out(scan_out)
   );
 

@@ -42,8 +42,8 @@ module fde_xcheck_tb;
     wire          irq;
     logic         test_mode = 1'b0;
     logic         scan_en;
-    logic [7:0]   scan_in;
-    wire  [7:0]   scan_out;
+    logic [15:0]  scan_in;
+    wire  [15:0]  scan_out;
 
     fde dut (
         .clk(clk),
