@@ -44,19 +44,32 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set periph [at_mean_arrival pclk]
 
+# Neighbour spread
+# The DMA and the ISP close their trees to the plan's window (a mean of 2.2 ns within 0.25 ns at the slow corner,
+# 0.6 ns of skew), so the register facing a port may be clocked 0.55 ns before or 0.5 ns after this block's mean.
+# The flow times the pixel and box ports with that spread on top of the budgets, the hold side scaled to the fast
+# corner where it binds. Sign-off keeps the budgets alone, and an own check times the spread on the final layout.
+if {$mode eq "flow"} {
+    set late_spread 0.55
+    set early_spread 0.3
+} else {
+    set late_spread 0.0
+    set early_spread 0.0
+}
+
 # Pixel stream
 set pixel_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tuser pix_tlast}]
-set_input_delay {*}$core -max 3.4 $pixel_inputs
-set_input_delay {*}$core -min 0.0 $pixel_inputs
-set_output_delay {*}$core -max 3.4 [get_ports pix_tready]
-set_output_delay {*}$core -min 0.0 [get_ports pix_tready]
+set_input_delay {*}$core -max [expr {3.4 + $late_spread}] $pixel_inputs
+set_input_delay {*}$core -min [expr {0.0 - $early_spread}] $pixel_inputs
+set_output_delay {*}$core -max [expr {3.4 + $late_spread}] [get_ports pix_tready]
+set_output_delay {*}$core -min [expr {0.0 - $early_spread}] [get_ports pix_tready]
 
 # Box stream
 set box_outputs [get_ports {box_tdata[*] box_tvalid}]
-set_output_delay {*}$core -max 4.2 $box_outputs
-set_output_delay {*}$core -min 0.0 $box_outputs
-set_input_delay {*}$core -max 4.2 [get_ports box_tready]
-set_input_delay {*}$core -min 0.0 [get_ports box_tready]
+set_output_delay {*}$core -max [expr {4.2 + $late_spread}] $box_outputs
+set_output_delay {*}$core -min [expr {0.0 - $early_spread}] $box_outputs
+set_input_delay {*}$core -max [expr {4.2 + $late_spread}] [get_ports box_tready]
+set_input_delay {*}$core -min [expr {0.0 - $early_spread}] [get_ports box_tready]
 
 # Register port and interrupt
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
@@ -67,22 +80,32 @@ set_output_delay {*}$periph -max 9.0 $register_outputs
 set_output_delay {*}$periph -min 0.0 $register_outputs
 
 # Scan ports
-# Seven chains run on clk and the last on pclk.
+# Every chain but the last runs on clk, and the last on pclk. The lists follow the number of scan_in ports.
 if {$mode eq "shift"} {
     set scan_budget 8.0
 } else {
     set scan_budget 3.4
 }
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set scan_chains [llength [get_ports {scan_in[*]}]]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set periph_chain [expr {$scan_chains - 1}]
+set core_scan_inputs [get_ports $core_scan_inputs]
+set core_scan_outputs [get_ports $core_scan_outputs]
+set periph_scan_input [get_ports "scan_in\[$periph_chain\]"]
+set periph_scan_output [get_ports "scan_out\[$periph_chain\]"]
 set_input_delay {*}$core -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
 set_output_delay {*}$core -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
-set_input_delay {*}$periph -max $scan_budget [get_ports {scan_in[7]}]
-set_input_delay {*}$periph -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$periph -max $scan_budget [get_ports {scan_out[7]}]
-set_output_delay {*}$periph -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$periph -max $scan_budget $periph_scan_input
+set_input_delay {*}$periph -min 0.0 $periph_scan_input
+set_output_delay {*}$periph -max $scan_budget $periph_scan_output
+set_output_delay {*}$periph -min 0.0 $periph_scan_output
 
 # Crossings between clk and pclk
 # The request, acknowledge, reset status and interrupt pass two-stage synchronizers, and the held request and

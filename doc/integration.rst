@@ -125,9 +125,9 @@ mean clock arrival at the block's registers (see Clocks), and every minimum is 0
      - ``pclk``
      - reset asynchronous, 8 ns bound
    * - scan
-     - ``test_mode``, ``scan_en``, ``scan_in[7:0]`` west; ``scan_out[7:0]`` east
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]`` west; ``scan_out[15:0]`` east
      - west, east
-     - ``clk``; ``pclk`` for chain 7
+     - ``clk``; ``pclk`` for chain 15
      - 8 ns in ``shift``, 3.4 ns in ``func``
 
 Clocks
@@ -171,19 +171,36 @@ the block. The static IR drop inside the block is budgeted at 3% per rail, and y
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. There are eight chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 run on ``clk``
-and chain 7 on ``pclk``, and no chain mixes the clocks. To shift, hold ``test_mode`` high, which takes each domain's reset
-straight from its port, raise ``scan_en`` and run both clocks at 20 ns or slower. ``scan_en`` and ``test_mode`` change only while
-both clocks are stopped. In functional use, tie ``test_mode`` and ``scan_en`` low.
+Every flip-flop is a scan flip-flop. There are sixteen chains from ``scan_in[n]`` to ``scan_out[n]``, each of at most 600
+flip-flops. Chains 0 to 14 run on ``clk`` and chain 15 on ``pclk``, no chain mixes the clocks, and no chain ends on a
+synchronizer's first stage. To shift, hold ``test_mode`` high, which takes each domain's reset straight from its port, raise
+``scan_en`` and run both clocks at 20 ns or slower. ``scan_en`` and ``test_mode`` change only while both clocks are stopped. In
+functional use, tie ``test_mode`` and ``scan_en`` low.
 
-The chains are longer than the plan allows. The layout stitches 7,749 ``clk`` flip-flops into seven chains of 1,107 and 88
-``pclk`` flip-flops into chain 7, against a limit of 600 a chain.
+The flow stitches the chains after global placement. The table gives their lengths on the placed layout of variant scan16, as
+the floorplan check traced them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops
+     - length of each chain
+   * - 0 to 14
+     - ``clk``
+     - 7,751
+     - 516 or 517
+   * - 15
+     - ``pclk``
+     - 88
+     - 88
 
 What is not signed off
 ----------------------
 
-The block is not signed off, so treat the views as preliminary. The scan chains are longer than the plan allows, as given above,
-and that miss stands until the chain plan or the register count changes. The sign-off run on the final layout (run eco-2) is
-recorded in runs/signoff-2.rst, and the README gives the state against each target. The clock-to-output figures and mean arrivals
-in this guide were read from the layout of run route-2. On eco-2 sign-off reads a mean ``clk`` arrival of 1.952 ns at the slow
-corner, and ``make views`` prints the figures again for the database that it reads.
+The block is not signed off, so treat the views as preliminary. The sixteen chains have been checked on a placed layout only, and
+the views and the routed figures in this guide still come from the layout with eight chains. The sign-off run on the final layout
+(run eco-2) is recorded in runs/signoff-2.rst, and the README gives the state against each target. The clock-to-output figures and
+mean arrivals in this guide were read from the layout of run route-2. On eco-2 sign-off reads a mean ``clk`` arrival of 1.952 ns
+at the slow corner, and ``make views`` prints the figures again for the database that it reads.

@@ -2,7 +2,7 @@
 
 # Replace every flop by its scan twin
 # This must run before the power grid is built, because scan_replace crashes on IHP once the grid exists.
-set_dft_config -max_chains 8 -clock_mixing no_mix
+set_dft_config -max_chains 16 -clock_mixing no_mix
 scan_replace
 
 # Count the flops that are still plain

@@ -3,8 +3,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
-set chains 8
 set chain_limit 600
+
+# Count the chains by their scan_in ports
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+        incr chains
+    }
+}
+if {$chains < 2} {
+    error "fde stitch: $chains scan_in ports, expected one chain a port and at least two"
+}
+puts "fde stitch: $chains chains of at most $chain_limit flops"
 
 # Sort the scan flops by clock
 set domains [dict create]
@@ -23,21 +34,21 @@ dict for {root flops} $domains {
 }
 
 # Share the chains between the clocks
-# The smaller domain gets as few chains as its length allows, and clk takes the rest, so no chain mixes clocks.
+# The last chain is pclk's and clk takes the rest, as the constraints time them, so no chain mixes clocks.
 set pclk_flops [expr {[dict exists $domains pclk] ? [dict get $domains pclk] : {}}]
 set clk_flops [expr {[dict exists $domains clk] ? [dict get $domains clk] : {}}]
-if {[dict size $domains] > 2 || [llength $clk_flops] == 0} {
-    error "fde stitch: expected flops on clk and pclk only, found [dict keys $domains]"
+if {[dict size $domains] != 2 || [llength $clk_flops] == 0 || [llength $pclk_flops] == 0} {
+    error "fde stitch: expected flops on clk and pclk, found [dict keys $domains]"
 }
-set pclk_chains [expr {max(1, int(ceil([llength $pclk_flops] / double($chain_limit))))}]
-if {[llength $pclk_flops] == 0} {
-    set pclk_chains 0
-}
-set clk_chains [expr {$chains - $pclk_chains}]
+set clk_chains [expr {$chains - 1}]
+
 # Stitch longer chains than the limit rather than stop, so that placement and timing still go on. The floorplan
 # check fails each chain over the limit.
 if {[llength $clk_flops] > $clk_chains * $chain_limit} {
     puts "fde stitch: WARNING [llength $clk_flops] clk flops exceed $clk_chains chains of $chain_limit"
+}
+if {[llength $pclk_flops] > $chain_limit} {
+    puts "fde stitch: WARNING [llength $pclk_flops] pclk flops exceed one chain of $chain_limit"
 }
 
 # Order one domain into chains
@@ -82,9 +93,7 @@ proc fix_end {members} {
 }
 
 set ordered [order_chains $clk_flops $clk_chains]
-if {$pclk_chains > 0} {
-    lappend ordered {*}[order_chains $pclk_flops $pclk_chains]
-}
+lappend ordered {*}[order_chains $pclk_flops 1]
 
 # Find or make the net on a port
 proc port_net {block name} {

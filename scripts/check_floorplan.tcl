@@ -285,9 +285,28 @@ proc scan_loads {net} {
     return [list $loads $ports]
 }
 
+# Count the scan ports
+# Chains 0 to 14 run on clk and chain 15 on pclk, as the constraints time them.
+set chain_count 16
+set chain_limit 600
+set scan_inputs 0
+set scan_outputs 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+        incr scan_inputs
+    } elseif {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
+        incr scan_outputs
+    }
+}
+verdict [expr {$scan_inputs == $chain_count && $scan_outputs == $chain_count}] \
+    "$chain_count chains ($scan_inputs scan_in and $scan_outputs scan_out ports)"
+
+# Trace each chain from scan_in to scan_out
 set chained 0
-for {set index 0} {$index < 8} {incr index} {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+for {set index 0} {$index < $chain_count} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set want [expr {$index == $chain_count - 1 ? "pclk" : "clk"}]
     set clocks {}
     set length 0
     set last ""
@@ -304,9 +323,12 @@ for {set index 0} {$index < 8} {incr index} {
             break
         }
     }
-    set tail_ok [expr {$last ne "" && ![fde_first_stage $last]}]
-    verdict [expr {$reaches && $length > 0 && $length <= 600 && [dict size $clocks] == 1 && $tail_ok}] \
-        "chain $index: $length flops (limit 600) on [dict keys $clocks], scan_in to scan_out" scan_chain_length
+    set first_stage [expr {$last ne "" && [fde_first_stage $last]}]
+    set on [expr {[dict size $clocks] > 0 ? [join [dict keys $clocks] " and "] : "no clock"}]
+    verdict [expr {$reaches && $length > 0 && $length <= $chain_limit && [dict keys $clocks] eq $want && !$first_stage}] \
+        "chain $index: $length flops (limit $chain_limit) on $on (expected $want),\
+        [expr {$reaches ? {scan_in to scan_out} : {does not reach scan_out}}][expr {$first_stage ? {, ends on a synchronizer's first stage} : {}}]" \
+        scan_chain_length
     incr chained $length
 }
 verdict [expr {$chained == [llength $scan_flops]}] "chains hold all [llength $scan_flops] scan flops ($chained)"

@@ -7,10 +7,6 @@ puts "scan: reading $odb_file"
 read_db $odb_file
 set block [ord::get_db_block]
 
-# Write the netlist for simulation
-write_verilog $out_dir/fde.v
-puts "scan: wrote $out_dir/fde.v"
-
 # Follow a net through buffers, delay cells and inverters to its scan inputs and ports
 # Each load comes with the number of inverters passed on the way.
 proc scan_loads {net} {
@@ -61,8 +57,16 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} {
+        incr chains
+    }
+}
+puts "scan: $chains scan_in ports"
 set chained 0
-for {set index 0} {$index < 8} {incr index} {
+set members [dict create]
+for {set index 0} {$index < $chains} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         puts "scan: chain $index has no net on scan_in\[$index\]"
@@ -87,6 +91,7 @@ for {set index 0} {$index < 8} {incr index} {
             break
         }
         lassign [lindex $loads 0] flop step
+        dict lappend members $index $flop
         incr length
         incr inversions $step
         set net [[$flop findITerm Q] getNet]
@@ -105,3 +110,23 @@ for {set index 0} {$index < 8} {incr index} {
 }
 close $table
 puts "scan: $chained of $scan_flops scan flops on the traced chains"
+
+# Break one chain on request
+# SCAN_BREAK names a chain whose middle flop takes its scan enable from pix_tvalid, which the bench holds low. The
+# trace cannot see this defect, so only the shift can catch it.
+if {[info exists ::env(SCAN_BREAK)] && $::env(SCAN_BREAK) ne ""} {
+    set broken $::env(SCAN_BREAK)
+    if {![dict exists $members $broken]} {
+        error "scan: chain $broken has no traced flops to break"
+    }
+    set flops [dict get $members $broken]
+    set flop [lindex $flops [expr {[llength $flops] / 2}]]
+    set enable [$flop findITerm SCE]
+    $enable disconnect
+    $enable connect [[$block findBTerm pix_tvalid] getNet]
+    puts "scan: chain $broken broken, scan enable of [$flop getName] moved to pix_tvalid"
+}
+
+# Write the netlist for simulation
+write_verilog $out_dir/fde.v
+puts "scan: wrote $out_dir/fde.v"

@@ -10,12 +10,14 @@ from pathlib import Path
 from own_check import ROOT, CannotRun, Check, run_main
 
 RESULTS = ROOT / "build/flow/results/ihp-sg13g2/fde/base"
-THREADS = 8
+THREADS = 4
+CHAINS = 16
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", default=str(RESULTS / "6_final.odb"))
 parser.add_argument("--out", default=str(ROOT / "build/own/scan"))
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--break-chain", type=int, help="move one flop's scan enable in this chain to a low input")
 arguments = parser.parse_args()
 check = Check("scan", ["scan_shift"])
 
@@ -52,6 +54,9 @@ def body():
 
     # Write the netlist and trace the chains
     environment = dict(os.environ, SCAN_ODB=str(odb), SCAN_OUT=str(out))
+    if arguments.break_chain is not None:
+        check.say(f"breaking chain {arguments.break_chain} on purpose, this run must fail")
+        environment["SCAN_BREAK"] = str(arguments.break_chain)
     log = run(["openroad", "-no_init", "-threads", str(THREADS), "-exit", str(ROOT / "scripts/scan_chains.tcl")],
               out / "trace.log", 900, env=environment)
     for line in log.splitlines():
@@ -61,8 +66,8 @@ def body():
     for line in (out / "chains.tsv").read_text().splitlines():
         index, length, inverted = (int(field) for field in line.split("\t"))
         chains[index] = (length, inverted)
-    if sorted(chains) != list(range(8)):
-        raise CannotRun(f"the trace gave chains {sorted(chains)}, not 0 to 7")
+    if sorted(chains) != list(range(CHAINS)):
+        raise CannotRun(f"the trace gave chains {sorted(chains)}, not 0 to {CHAINS - 1}")
 
     # Build cell models from Liberty
     # read_liberty gives no model for the clock gate, whose function is a statetable, so tests/scan has one.
@@ -94,12 +99,12 @@ def body():
             verdicts[int(words[2])] = words[3] == "pass,", line.split(" ", 4)[4]
         elif line.startswith("scan: ") and words[1] not in ("PASS", "FAIL"):
             print(line, flush=True)
-    if sorted(verdicts) != list(range(8)):
-        raise CannotRun(f"the bench judged chains {sorted(verdicts)}, not 0 to 7, see {out}/sim.log")
-    for index in range(8):
+    if sorted(verdicts) != list(range(CHAINS)):
+        raise CannotRun(f"the bench judged chains {sorted(verdicts)}, not 0 to {CHAINS - 1}, see {out}/sim.log")
+    for index in range(CHAINS):
         ok, text = verdicts[index]
         check.item(ok, f"chain {index} ({chains[index][0]} flops): {text}", "scan_shift")
-    check.say("chain lengths " + ", ".join(str(chains[index][0]) for index in range(8)))
+    check.say("chain lengths " + ", ".join(str(chains[index][0]) for index in range(CHAINS)))
 
 
 run_main(check, body)

@@ -111,4 +111,4 @@ reason = "read data is loaded with the acknowledge level and stays stable until 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces every flip-flop by its scan twin and stitches eight chains after placement, so the chains and their outputs exist only in the layout"
+reason = "the flow replaces every flip-flop by its scan twin and stitches sixteen chains after placement, so the chains and their outputs exist only in the layout"

@@ -3,7 +3,7 @@
 
 module fde_scan_tb;
 
-    localparam int CHAINS = 8;
+    localparam int CHAINS = 16;
     localparam int MAX_LENGTH = 4000;
     localparam int EXTRA = 256;
     localparam real PERIOD = 20.0;
@@ -14,8 +14,8 @@ module fde_scan_tb;
     logic         prst_n = 1'b1;
     logic         test_mode = 1'b1;
     logic         scan_en = 1'b1;
-    logic [7:0]   scan_in = 8'h00;
-    wire  [7:0]   scan_out;
+    logic [15:0]  scan_in = 16'h0000;
+    wire  [15:0]  scan_out;
     wire          pix_tready;
     wire  [63:0]  box_tdata;
     wire          box_tvalid;
