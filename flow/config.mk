@@ -64,3 +64,5 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Clock tree, routing and finishing
 include $(FDE_ROOT)/flow/layout.mk
+include $(FDE_ROOT)/flow/parasitics.mk
+include $(FDE_ROOT)/flow/finish.mk

@@ -50,7 +50,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     rename ::$command {}
     rename ::gate_$command ::$command
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Find unconstrained endpoints
