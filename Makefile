@@ -35,6 +35,8 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/frame_rate.mk
 include scripts/signoff.mk
+include scripts/ports.mk
+include flow/review.mk
 -include tests/tests.mk
 
 # Continuous integration

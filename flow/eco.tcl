@@ -1,37 +1,34 @@
-# Sizing ECO on the routed database
+# Sizing ECO on the routed layout
+# The flow runs this after the density fill step, on the routed database that it has just loaded, and the
+# fill step's database is written again at the end.
 
-source $::env(SCRIPTS_DIR)/util.tcl
+# Run at global level
+# The flow sources a hook inside a procedure, and the procedures below share their variables globally.
+if {[info level] > 0} {
+    uplevel #0 [list source [info script]]
+    return
+}
+
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
-# Load the routed layout at the three sign-off corners
-# Timing reads sign-off's own extraction, which carries its capacitance scaling, so every edit below is judged
-# on the figures that sign-off will report.
-define_corners slow typ fast
-foreach corner {slow typ fast} {
-    foreach file $::env([string toupper $corner]_LIB_FILES) {
-        read_liberty -corner $corner $file
-    }
-}
-read_db $::env(ECO_SOURCE)/6_final.odb
+# Read the routed parasitics and the constraints
+# The extraction is sign-off's own, with its capacitance scaling at each corner, so every edit below is judged
+# on the figures that sign-off will report. Port budgets count from the mean arrival, so the constraints are
+# read again once the parasitics are in.
+set_propagated_clock [all_clocks]
+fde_extract_file $::env(RESULTS_DIR)/5_route.odb $::env(OBJECTS_DIR)/6_0_eco_before.spef
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-read_sdc $::env(FDE_ROOT)/constraints/func.sdc
 read_sdc $::env(FDE_SDC)
-foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
-    read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set_thread_count 7
 
 # Open the global route for edits
-if {![info exists ::env(ECO_DRY)]} {
-    source $::env(FASTROUTE_TCL)
-    remove_fillers
-    global_route -start_incremental
-}
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
 set setup_target 0.08
 
 proc report_state {label} {
@@ -235,6 +232,53 @@ dict for {net pins} $leaves {
     lappend inserted $name
     puts "fde eco: $name takes $count clock pins of $net"
 }
+
+# Repair hold at the fast corner
+# The scoring loop's nets into the weight addresses stay held, as the tree stage left them. New cells are
+# found by name, since repair_timing reports none.
+set before [lmap inst [$block getInsts] {$inst getName}]
+if {[sta::worst_slack_cmd min] < $::env(FDE_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(FDE_HOLD_MARGIN)
+}
+foreach inst [$block getInsts] {
+    if {[$inst getName] ni $before} {
+        lappend inserted [$inst getName]
+        puts "fde eco: [$inst getName] [[$inst getMaster] getName] for hold"
+    }
+}
+
+# Raise the clk insertion delay to the plan's target
+# The DMA and the ISP close their trees to a mean of 2.2 ns at the slow corner. Buffers between the clk port
+# and the tree delay every sink alike, so skew and the block's own paths stay as they are. A stage adds about
+# FDE_CLOCK_STAGE ns, measured on the routed layout, and the chain stands beside the port. The mean is sign-off's,
+# midway between early and late arrival at the registers.
+proc mean_insertion {} {
+    return [mean_clock_arrival clk slow]
+}
+set insertion_target 2.2
+set stage_delay $::env(FDE_CLOCK_STAGE)
+set mean [mean_insertion]
+set stages [expr {max(0, int(round(($insertion_target - $mean) / $stage_delay)))}]
+puts [format "fde eco: mean clk insertion %.3f ns at the slow corner, %d root stages for %.1f ns" $mean $stages \
+    $insertion_target]
+set port [$block findBTerm clk]
+set port_box [$port getBBox]
+set core [$block getCoreArea]
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {([$core xMin] + (20 + 12 * $stage) * $dbu) / double($dbu)}]
+    set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+        -buffer_name fde_clock_root_$stage -net_name fde_clock_root_$stage
+    set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            [$iterm getNet] setSigType CLOCK
+        }
+    }
+    lappend inserted [$buffer getName]
+    puts "fde eco: [$buffer getName] at the clk root"
+}
+
 report_state "after buffering"
 report_check_types -max_capacitance -violators -scenes slow
 puts "fde eco: slew over at the slow corner: [lsearch -all -inline -not [violators max_slew slow] */CLK]"
@@ -243,10 +287,6 @@ foreach name $inserted {
         continue
     }
     report_checks -through [get_pins $name/X] -path_delay min_max -scenes {slow fast} -format end
-}
-
-if {[info exists ::env(ECO_DRY)]} {
-    exit
 }
 
 # Place the edited cells
@@ -296,7 +336,14 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
 # Fill and write
-filler_placement $::env(FILL_CELLS)
+filler_placement $::env(FDE_FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Report the clocks on the new routing
+fde_extract_file $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJECTS_DIR)/6_0_eco_after.spef
+puts [format "fde eco: mean clk insertion %.3f ns at the slow corner after the ECO" [mean_insertion]]
+fde_clock_report $::env(REPORTS_DIR)/6_0_eco_clock.txt
+report_state "after routing"

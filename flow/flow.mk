@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FDE_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	FDE_ROOT=$(FDE_ROOT) LANES=$(LANES) FDE_VERILOG_FILES="$(FDE_VERILOG_FILES)" $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route gds layout eco flow-ci placed-picture routed-picture congestion clock-report loop-slack
+.PHONY: synth floorplan place cts route gds layout final flow-ci clock-report loop-slack
 
 # Stage inputs
 # A stage is run again only when the content of its inputs or of the stage before it changed. Its stamp holds
@@ -25,10 +25,10 @@ STAGE_INPUTS_synth = $(FDE_VERILOG_FILES) $(FDE_ROOT)/design.json $(wildcard $(F
 	$(FLOW_DIR)/config.mk
 STAGE_INPUTS_floorplan = $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl \
 	tracks.tcl fastroute.tcl)
-STAGE_INPUTS_place = $(addprefix $(FLOW_DIR)/,stitch.tcl pins.tcl)
+STAGE_INPUTS_place = $(addprefix $(FLOW_DIR)/,stitch.tcl pins.tcl parasitics.mk setrc.tcl)
 STAGE_INPUTS_cts = $(addprefix $(FLOW_DIR)/,layout.mk clock_report.tcl cts.tcl)
 STAGE_INPUTS_route = $(addprefix $(FLOW_DIR)/,route.tcl)
-STAGE_INPUTS_finish =
+STAGE_INPUTS_finish = $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl final_timing.tcl clock_report.tcl finish.mk)
 STAGE_OUTPUT_synth = 1_synth.odb
 STAGE_OUTPUT_floorplan = 2_floorplan.odb
 STAGE_OUTPUT_place = 3_place.odb
@@ -40,12 +40,15 @@ STAGE_RUN_floorplan = do-floorplan
 STAGE_RUN_place = do-place
 STAGE_RUN_cts = do-cts
 STAGE_RUN_route = do-route
-STAGE_RUN_finish = do-finish do-gds
+STAGE_RUN_finish = do-finish do-gds CORNERS="slow typ fast"
 
 # Run a stage whose inputs changed
 # Arguments: the stage and the stage before it.
 define run_stage
-	@hash=$$( { cat $(FLOW_RESULTS)/$(2).stamp 2>/dev/null; echo "LANES=$(LANES) $(FLOW_ARGS)"; \
+	@for input in $(STAGE_INPUTS_$(1)); do \
+		test -f $$input || { echo "fde flow: $(1) misses its input $$input"; exit 1; }; \
+	done; \
+	hash=$$( { cat $(FLOW_RESULTS)/$(2).stamp 2>/dev/null; echo "LANES=$(LANES) $(FLOW_ARGS)"; \
 		cat $(STAGE_INPUTS_$(1)) /dev/null; } | sha1sum | cut -c1-40); \
 	stamp=$(FLOW_RESULTS)/$(1).stamp; \
 	if [ -f $$stamp ] && [ -f $(FLOW_RESULTS)/$(STAGE_OUTPUT_$(1)) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
@@ -83,18 +86,14 @@ gds: route
 
 layout: gds
 
-# Congestion map of the global route by region
-# The map is read from the GUI's heat map, so the session runs under a virtual display.
-congestion:
-	xvfb-run -a $(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=5_congestion OR_ARGS=-gui
-
 # Clock insertion delay and skew on the final database
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/clock_final.tcl RUN_LOG_NAME_STEM=6_clock
 
-# Slack of the scoring loop on the final database
+# Slack of the scoring loop on the final database, with sign-off's slow-corner parasitics of it
+LOOP_SPEF ?= $(FDE_ROOT)/build/signoff-full/parasitics/slow_1p08V_125C.spef
 loop-slack:
-	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/loop_slack.tcl RUN_LOG_NAME_STEM=6_loop_slack
+	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/loop_slack.tcl RUN_LOG_NAME_STEM=6_loop_slack LOOP_SPEF=$(LOOP_SPEF)
 
 # Continuous integration
 # Synthesis to placement, then the gate on the global placement, and the early sign-off and the floorplan check
@@ -109,53 +108,13 @@ flow-ci: place
 		$(FDE_ROOT)/scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
-# Picture of the placed layout for the documents
+# Cell views for the pictures
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach size,256x16 512x64 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 
-placed-picture:
-	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_RESULTS)/3_place.def" | openroad -no_init -exit
-	klayout -zz -r $(FDE_ROOT)/flow/picture.py -rd design=$(FLOW_RESULTS)/3_place.def -rd lefs="$(PICTURE_LEFS)" \
-		-rd out=$(FDE_ROOT)/doc/placed.png
-
-routed-picture:
-	klayout -zz -r $(FDE_ROOT)/flow/picture.py -rd design=$(FLOW_RESULTS)/6_final.def -rd lefs="$(PICTURE_LEFS)" \
-		-rd routed=1 -rd out=$(FDE_ROOT)/doc/routed.png
-
-# Sizing ECO on the routed database
-# The ECO reads a routed database (the variant route-3 keeps route-3's) with sign-off's parasitics of that
-# database, and writes its layout and GDS into the variant ECO_VARIANT. It leaves base as it is.
-ECO_SOURCE ?= $(FLOW_WORK)/results/ihp-sg13g2/fde/route-3
-ECO_PARASITICS ?= $(FDE_ROOT)/build/so-timing/parasitics
-ECO_VARIANT ?= eco
-eco: FLOW_VARIANT = $(ECO_VARIANT)
-eco:
-	@test -f $(ECO_SOURCE)/6_final.odb || { echo "fde eco: no routed database in $(ECO_SOURCE)"; exit 1; }
-	mkdir -p $(FLOW_RESULTS)
-	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_1_fill.sdc
-	cp $(ECO_SOURCE)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
-	$(ORFS) run RUN_SCRIPT=$(FDE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(ECO_SOURCE) \
-		ECO_PARASITICS=$(ECO_PARASITICS)
-	$(ORFS) do-6_report do-gds
-
-# Final layout: the routed base with the sizing ECO applied
-# The ECO needs sign-off's own parasitics of the routed layout, so a timing-only sign-off run comes first and
-# is expected to fail where the ECO then mends. A stamp with the hash of the ECO's database keeps a second call
-# from applying it twice.
-FINAL_BASE = $(FLOW_WORK)/results/ihp-sg13g2/fde/base
-FINAL_ROUTED = $(FLOW_WORK)/results/ihp-sg13g2/fde/routed
-FINAL_ECO = $(FLOW_WORK)/results/ihp-sg13g2/fde/eco-final
-
+# Final layout
+# The finish stage runs the sizing ECO (flow/eco.tcl) on the routed database after the density fill step, then
+# the final report and the GDS merge, all in the same variant. It times three corners, since sign-off limits
+# the clock slew at the typical one.
 .PHONY: final
 final: gds
-	@if [ -f $(FINAL_BASE)/eco.stamp ] && [ "$$(sha1sum < $(FINAL_BASE)/6_final.odb)" = "$$(cat $(FINAL_BASE)/eco.stamp)" ]; then \
-		echo "fde flow: the ECO is already applied to base"; \
-	else \
-		echo "fde flow: applying the ECO to base"; \
-		rm -rf $(FINAL_ROUTED) && mkdir -p $(FINAL_ROUTED) && cp $(FINAL_BASE)/6_final.* $(FINAL_BASE)/6_1_fill.* $(FINAL_ROUTED)/ || exit 1; \
-		signoff run signoff/fde.toml --only timing --out build/so-timing; \
-		test -d build/so-timing/parasitics || { echo "fde flow: no sign-off parasitics for the ECO"; exit 1; }; \
-		$(MAKE) --no-print-directory eco ECO_SOURCE=$(FINAL_ROUTED) ECO_VARIANT=eco-final || exit 1; \
-		cp $(FINAL_ECO)/6_final.* $(FINAL_ECO)/6_1_fill.* $(FINAL_BASE)/ || exit 1; \
-		sha1sum < $(FINAL_BASE)/6_final.odb > $(FINAL_BASE)/eco.stamp; \
-	fi

@@ -23,11 +23,14 @@ signoff:
 	step signoff $(SIGNOFF) run signoff/fde.toml --out $(SIGNOFF_OUT); \
 	step scan-shift $(MAKE) --no-print-directory scan-shift; \
 	step clock-tree $(MAKE) --no-print-directory clock-tree; \
+	step port-timing $(MAKE) --no-print-directory port-timing PORT_ODB=$(FINAL_RESULTS)/6_final.odb \
+		PORT_SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef PORT_FAST_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; \
+	step loop-slack $(MAKE) --no-print-directory loop-slack LOOP_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
 	step power-grid-em $(MAKE) --no-print-directory power-grid-em; \
 	step topmetal2 $(MAKE) --no-print-directory topmetal2; \
 	step check-floorplan env CHECK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -threads 8 -exit scripts/check_floorplan.tcl; \
 	step xcheck scripts/xcheck.sh --out $(OWN_OUT)/xcheck; \
-	if [ -f scripts/frame_rate.mk ]; then step frame-rate $(MAKE) --no-print-directory -f scripts/frame_rate.mk frame-rate; fi; \
+	step frame-rate $(MAKE) --no-print-directory frame-rate; \
 	if [ $$status -ne 0 ]; then echo "signoff.mk: FAIL:$$failed"; else echo "signoff.mk: PASS"; fi; \
 	exit $$status
 
