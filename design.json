@@ -37,13 +37,13 @@
       "+test=pyramid",
       "+test=stalls +seed=1",
       "+test=config",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=malformed",
-      "+test=saturate",
-      "+test=odd",
+      "+test=corner_cases",
       "+test=small",
-      "+test=ties",
       "+test=regs"
     ]
   },
@@ -57,5 +57,6 @@
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/fde.sdc"]},
   "goal": {"figure": "scoring_overrun_cycles", "claimed": null},
+  "estimate": {"logic_cells": 36000, "basis": "first synthesis at 14 lanes: 36,158 cells without the ABC buffers that the floorplan step removes (run synth-lanes)"},
   "lineage": {"kind": "own", "documents": []}
 }

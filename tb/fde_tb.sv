@@ -27,7 +27,8 @@ module fde_tb;
   localparam logic [31:0] ACCESS_ERROR = 32'h0000_0004;
   localparam logic [31:0] CONFIG_ERROR = 32'h0000_0008;
   localparam logic [31:0] STREAM_ERROR = 32'h0000_0010;
-  localparam logic [31:0] FLAGS = 32'h0000_001E;
+  localparam logic [31:0] FAULT = 32'h0000_0020;
+  localparam logic [31:0] FLAGS = 32'h0000_003E;
   localparam logic [31:0] IRQ_ENABLE = 32'h0000_0100;
   localparam logic [31:0] START = 32'h8000_0000;
 
@@ -65,8 +66,8 @@ module fde_tb;
   wire irq;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [7:0] scan_in = 8'h0;
-  wire [7:0] scan_out;
+  logic [15:0] scan_in = 16'h0;
+  wire [15:0] scan_out;
 
   fde dut (
     .clk(clk),
@@ -255,8 +256,8 @@ module fde_tb;
   endfunction
 
   function automatic string status_text(input logic [31:0] status);
-    return $sformatf("%08h (busy %0d, frame_done %0d, access_error %0d, config_error %0d, stream_error %0d, box_count %0d)",
-                     status, status[0], status[1], status[2], status[3], status[4], status[31:16]);
+    return $sformatf("%08h (busy %0d, frame_done %0d, access_error %0d, config_error %0d, stream_error %0d, fault %0d, box_count %0d)",
+                     status, status[0], status[1], status[2], status[3], status[4], status[5], status[31:16]);
   endfunction
 
   function automatic string record_text(input logic [63:0] record);
@@ -474,6 +475,12 @@ module fde_tb;
   bit box_waiting = 1'b0;
   logic [63:0] box_waiting_data = 64'h0;
 
+  // After a cascade fault, cycles counted from the forced edge and records first offered while it settles
+  localparam int FAULT_SETTLE = 8;
+  bit fault_quiet = 1'b0;
+  int fault_cycles = 0;
+  int fault_offers = 0;
+
   function automatic bit box_ready_next();
     if (box_ready_percent >= 100) return 1'b1;
     if (box_burst_left > 0) begin
@@ -520,6 +527,19 @@ module fde_tb;
       if (!box_tvalid) fail($sformatf("record %s withdrawn before it was taken", record_text(box_waiting_data)));
       else if (box_tdata !== box_waiting_data) begin
         fail($sformatf("record changed from %s to %s while waiting", record_text(box_waiting_data), record_text(box_tdata)));
+      end
+    end
+
+    // Idle after a fault: no beat taken, no new record offered
+    if (fault_quiet && core_sync[1] && core_armed) begin
+      fault_cycles++;
+      if (fault_cycles <= FAULT_SETTLE) begin
+        if (box_tvalid && !box_waiting) fault_offers++;
+      end else begin
+        if (pix_tready) fail($sformatf("pix_tready high %0d cycles after the fault", fault_cycles));
+        if (box_tvalid && !box_waiting) begin
+          fail($sformatf("record %s offered %0d cycles after the fault", record_text(box_tdata), fault_cycles));
+        end
       end
     end
     box_waiting = box_tvalid && !box_tready;
@@ -781,6 +801,7 @@ module fde_tb;
     box_mode = checking;
     repeat (24) @(negedge clk);
     if (pix_sent != 0) fail("pixel beat taken while the engine is idle");
+    fault_quiet = 1'b0;
     reg_write(CTRL, case_ctrl | START);
     note($sformatf("case %s started", case_name));
   endtask
@@ -864,7 +885,7 @@ module fde_tb;
       $display("FIGURE row_ends %0d", row_ends);
     end
     expect_read(CTRL, case_ctrl, "after the frame");
-    expect_irq(case_ctrl[8] && |status[4:1], $sformatf("case %s: after the frame", case_name));
+    expect_irq(case_ctrl[8] && |status[5:1], $sformatf("case %s: after the frame", case_name));
   endtask
 
   task automatic run_case(input string name, input int gap_percent, input int ready_percent, input bit long_stalls);
@@ -904,6 +925,11 @@ module fde_tb;
         names = '{test_name};
         gaps = '{10};
         readies = '{75};
+      end
+      "corner_cases": begin
+        names = '{"saturate", "odd", "ties"};
+        gaps = '{10, 10, 10};
+        readies = '{75, 75, 75};
       end
       "small": begin
         names = '{"small", "wide"};
@@ -1100,10 +1126,14 @@ module fde_tb;
       wait_boxes(limit, 400000, $sformatf("stalls: level %0d", level));
       @(negedge clk);
       box_hold = 1'b1;
-      repeat (6000) @(negedge clk);
+
+      // Count the records taken before the hold reaches box_tready, one edge later
+      @(negedge clk);
+      held = boxes_seen;
+      repeat (5999) @(negedge clk);
       box_hold = 1'b0;
-      note($sformatf("stalls: box_tready held low for 6000 cycles from record %0d, %0d records before level %0d ends", limit,
-                     level_first[level + 1] - limit, level));
+      note($sformatf("stalls: box_tready held low for 6000 cycles, requested with %0d and applied with %0d of level %0d's records to come",
+                     level_first[level + 1] - limit, level_first[level + 1] - held, level));
     end
     wait_frame_end("stalls");
     check_frame_end(32'h0, 1'b0, 1'b0);
@@ -1677,6 +1707,183 @@ module fde_tb;
     check_frame_end(32'h0, 1'b0, 1'b0);
   endtask
 
+  // Cascade fault: the 3-bit state register has seven states, so 7 is its one illegal code
+  localparam int ANY_STATE = -1;
+  localparam int STATE_ISSUE = 4;
+  localparam int STATE_DRAIN = 5;
+
+`ifdef FDE_NETLIST
+  `define FDE_FAULT_INJECTION
+`endif
+
+  // Force the state register to 7 from a falling clk edge across one rising edge, once it holds the wanted state
+  // Sign-off's bench must stay on the ports, so the force is compiled only with FDE_FAULT_INJECTION. A netlist keeps the
+  // register as three flip-flops whose output nets carry the escaped names below.
+  task automatic force_illegal_state(input int wanted, output logic [2:0] state_before);
+`ifdef FDE_FAULT_INJECTION
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge clk);
+`ifdef FDE_NETLIST
+      state_before = {dut.\u_cascade.state[2] , dut.\u_cascade.state[1] , dut.\u_cascade.state[0] };
+`else
+      state_before = dut.u_cascade.state;
+`endif
+      cycles++;
+    end while (wanted != ANY_STATE && state_before != wanted && cycles < 100000);
+    if (wanted != ANY_STATE && state_before != wanted) fail($sformatf("fault: the controller never reached state %0d", wanted));
+
+`ifdef FDE_NETLIST
+    force dut.\u_cascade.state[0]  = 1'b1;
+    force dut.\u_cascade.state[1]  = 1'b1;
+    force dut.\u_cascade.state[2]  = 1'b1;
+`else
+    force dut.u_cascade.state = 3'd7;
+`endif
+    fault_quiet = 1'b1;
+    fault_cycles = 0;
+    fault_offers = 0;
+    @(negedge clk);
+`ifdef FDE_NETLIST
+    release dut.\u_cascade.state[0] ;
+    release dut.\u_cascade.state[1] ;
+    release dut.\u_cascade.state[2] ;
+`else
+    release dut.u_cascade.state;
+`endif
+`else
+    state_before = 3'd0;
+    fail("fault: this build cannot force the cascade state register, build the bench with FDE_FAULT_INJECTION defined");
+    finish_bench();
+`endif
+  endtask
+
+  // Force the fault and check the engine as it settles: not busy, fault set, irq as enabled, idle ports
+  task automatic inject_fault(input string what, input int wanted, input int idle_cycles);
+    logic [31:0] status;
+    logic [2:0] state_before;
+    int beats;
+    int records;
+    force_illegal_state(wanted, state_before);
+    records = boxes_seen;
+    repeat (FAULT_SETTLE - 1) @(negedge clk);
+    beats = pix_sent;
+    note($sformatf("fault %s: state %0d forced to 7 at beat %0d of %0d and record %0d, with %0d records first offered while it settled",
+                   what, state_before, beats, case_beats, records, fault_offers));
+
+    reg_read(STATUS, status);
+    if (status[0] || status[1] || !status[5] || status[4:2] != 0) begin
+      fail($sformatf("fault %s: STATUS %s, expected fault set, busy and frame_done clear", what, status_text(status)));
+    end
+    expect_irq(case_ctrl[8], $sformatf("fault %s: irq_enable %0d", what, case_ctrl[8]));
+
+    // Keep offering beats while the engine stays idle
+    repeat (idle_cycles) @(negedge clk);
+    if (pix_sent != beats) fail($sformatf("fault %s: %0d beats taken after the fault", what, pix_sent - beats));
+  endtask
+
+  // Let the offered record go, check STATUS and clear the fault flag alone
+  task automatic clear_fault(input string what);
+    logic [31:0] status;
+    logic [31:0] expected;
+    @(negedge clk);
+    pix_mode = 0;
+    box_hold = 1'b0;
+    box_ready_percent = 100;
+    repeat (64) @(negedge clk);
+    if (box_tvalid) fail($sformatf("fault %s: a record is still offered with box_tready high", what));
+
+    expected = FAULT | (boxes_seen << 16);
+    reg_read(STATUS, status);
+    if (status !== expected) fail($sformatf("fault %s: STATUS %s, expected %s", what, status_text(status), status_text(expected)));
+    reg_write(STATUS, FLAGS & ~FAULT);
+    expect_status(expected, $sformatf("fault %s: after writing 1 to the other flags", what));
+    reg_write(STATUS, FAULT);
+    expect_status(expected & ~FAULT, $sformatf("fault %s: after writing 1 to fault", what));
+    expect_irq(1'b0, $sformatf("fault %s: fault cleared", what));
+    expect_read(CTRL, case_ctrl, $sformatf("fault %s", what));
+    note($sformatf("fault %s: %0d records taken in the frame, fault cleared", what, boxes_seen));
+  endtask
+
+  // Run the workload case to its end, strictly, after a fault
+  task automatic workload_after_fault(input bit reload);
+    if (reload) begin
+      load_case("workload");
+      program_case(1'b1);
+    end
+    pix_gap_percent = 0;
+    box_ready_percent = 100;
+    box_long_stalls = 1'b0;
+    start_frame(1);
+    wait_frame_end("fault: next frame");
+    check_frame_end(32'h0, 1'b1, 1'b0);
+
+    // Stop the source, so that the next case does not find a beat of this one on offer
+    @(negedge clk);
+    pix_mode = 0;
+  endtask
+
+  task automatic test_fault();
+    int cycles;
+    int records;
+    power_on();
+
+    // Scoring of the first level, irq enabled, nothing stalls
+    load_case("workload");
+    program_case(1'b1);
+    case_ctrl = case_ctrl | IRQ_ENABLE;
+    pix_gap_percent = 0;
+    box_ready_percent = 100;
+    box_long_stalls = 1'b0;
+    start_frame(1);
+    wait_beats(case_beats * 3 / 5 + main_pick(64), 100000, "fault: level 0");
+    inject_fault("in level 0", STATE_ISSUE, 2000);
+    clear_fault("in level 0");
+    workload_after_fault(1'b0);
+
+    // A later level, irq disabled, random gaps and stalls
+    load_case("stalls");
+    program_case(1'b1);
+    case_ctrl = case_ctrl & ~IRQ_ENABLE;
+    pix_gap_percent = 5;
+    box_ready_percent = 70;
+    start_frame(1);
+    wait_beats(case_beats / 2 + main_pick(64), 200000, "fault: level 1");
+    inject_fault("in level 1", STATE_DRAIN, 2000);
+    clear_fault("in level 1");
+    workload_after_fault(1'b1);
+
+    // box_tready held low with a record offered until the stall has reached the pixel input, so the queue is full
+    load_case("stalls");
+    program_case(1'b1);
+    case_ctrl = case_ctrl | IRQ_ENABLE;
+    pix_gap_percent = 0;
+    box_ready_percent = 100;
+    start_frame(1);
+    wait_boxes(20 + main_pick(20), 100000, "fault: before box_tready falls");
+    @(negedge clk);
+    box_hold = 1'b1;
+    cycles = 0;
+    while (!(box_tvalid && pix_stalled >= 2000) && cycles < 200000) begin
+      @(negedge clk);
+      cycles++;
+    end
+    note($sformatf("fault: box_tready held low for %0d cycles, pixel input stalled for %0d cycles, box_tvalid %0d", cycles,
+                   pix_stalled, box_tvalid));
+    if (!box_tvalid || pix_stalled < 2000) begin
+      fail("fault: box_tready low did not stall the engine with a record offered, so the case is void");
+    end
+    records = boxes_seen;
+    inject_fault("with box_tready low", ANY_STATE, 2000);
+    clear_fault("with box_tready low");
+    if (boxes_seen != records + 1) begin
+      fail($sformatf("fault with box_tready low: %0d records taken after the fault, expected exactly the one on offer",
+                     boxes_seen - records));
+    end
+    workload_after_fault(1'b1);
+  endtask
+
   // Watchdog
   initial begin
     forever begin
@@ -1709,6 +1916,7 @@ module fde_tb;
       "config": test_config();
       "resets": test_resets();
       "regs": test_regs();
+      "fault": test_fault();
       default: test_cases();
     endcase
     note($sformatf("test %s done at %0.1f us", test_name, $realtime / 1000.0));
