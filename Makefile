@@ -37,10 +37,14 @@ include scripts/frame_rate.mk
 include scripts/signoff.mk
 include scripts/ports.mk
 include flow/review.mk
--include tests/tests.mk
+include tests/tests.mk
+include tests/netlist/netlist.mk
 
 # Continuous integration
-ci: model-check bench coverage mutants scenario xcheck flow-ci
+ci: model-check bench coverage mutants scenario fault xcheck flow-ci netlist-fault
+
+# CI's netlist comes from its own synthesis, which flow-ci runs first
+ci: FAULT_NETLIST = build/flow/results/ihp-sg13g2/fde/ci/1_2_yosys.v
 
 clean:
 	rm -rf build/*

@@ -255,7 +255,7 @@ def congestion():
     save(view, top.dbbox())
 
 
-def from_def():
+def routed():
     options = pya.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lefs.split()
@@ -269,18 +269,12 @@ def from_def():
     config.produce_obstructions = True
     config.obstructions_suffix = ".OBS"
 
-    # Load the design and show macros, cells and the TopMetal1 straps
+    # Load the design and show the signal layers
     view = new_view()
     view.load_layout(design, options, True)
     view.max_hier()
-    exact = kind == "routed"
-    entries = [("OUTLINE", "cell and macro outlines", 0x3060c0), ("Metal1.OBS", "Metal1 obstructions", 0x909090),
-               ("TopMetal1", "TopMetal1 straps", 0x20a040)]
-
-    # Show the signal layers of a routed design
-    if exact:
-        entries = [("Metal2", "Metal2", 0x4080ff), ("Metal3", "Metal3", 0x40c040), ("Metal4", "Metal4", 0xe08020),
-                   ("Metal5", "Metal5 (with supply straps)", 0xc040c0), ("Metal2.OBS", "SRAM (Metal2 obstruction)", 0xd0d0d0)]
+    entries = [("Metal2", "Metal2", 0x4080ff), ("Metal3", "Metal3", 0x40c040), ("Metal4", "Metal4", 0xe08020),
+               ("Metal5", "Metal5 (with supply straps)", 0xc040c0), ("Metal2.OBS", "SRAM (Metal2 obstruction)", 0xd0d0d0)]
     colors = {key: color for key, _, color in entries}
 
     # Add a legend and the caption beside the die
@@ -290,9 +284,8 @@ def from_def():
     layers = {"ink": layout.layer(pya.LayerInfo(1000, 0, "ink"))}
     for index in layout.layer_indexes():
         name = layout.get_info(index).name
-        for key, _, _ in entries:
-            if name == key or not exact and name.startswith(key) and key not in layers:
-                layers[key] = index
+        if name in colors:
+            layers[name] = index
     mag = die.width() / 50
     legend(top, layers, [(key, label) for key, label, _ in entries if key in layers], die.right + 0.03 * die.width(),
            die.top, "Layers", mag)
@@ -303,15 +296,13 @@ def from_def():
     while not layer.at_end():
         node = layer.current()
         name = node.source.split("@")[0].split(" ")[0]
-        match = [key for key in colors if (name == key if exact else name.startswith(key))]
         if name == "ink":
             node.fill_color = node.frame_color = INK
             node.dither_pattern = 0
             node.visible = True
-        elif match:
-            node.fill_color = colors[match[0]]
-            node.frame_color = colors[match[0]]
-            node.dither_pattern = 0 if match[0].endswith(".OBS") else 1
+        elif name in colors:
+            node.fill_color = node.frame_color = colors[name]
+            node.dither_pattern = 0 if name.endswith(".OBS") else 1
             node.visible = True
         else:
             node.visible = False
@@ -321,12 +312,12 @@ def from_def():
 
 
 title = globals().get("title", "")
-kind = globals().get("kind", "outline")
+kind = globals().get("kind", "")
 if kind == "congestion":
     congestion()
 elif kind == "placed":
     placed_by_unit()
-elif kind in ("routed", "outline"):
-    from_def()
+elif kind == "routed":
+    routed()
 else:
     raise RuntimeError("unknown picture kind " + kind)

@@ -18,7 +18,7 @@ parser.add_argument("--summary", required=True)
 args = parser.parse_args()
 
 CLASSES = [
-    ("sram_input", "SRAM input pins"),
+    ("sram_input", "SRAM inputs (gates inside)"),
     ("macro_edge", "nets across an SRAM edge"),
     ("clock", "clock"),
     ("signal", "other signal"),
@@ -117,9 +117,15 @@ def gate_map(master):
                 labels.append((shape.text.string, db.Point(shape.text.x, shape.text.y)))
     entries = []
     for gate in (region((1, 0)) & region((5, 0))).each():
-        gate_region = db.Region(gate)
-        strip = poly.interacting(gate_region)
-        shapes = metal.interacting(contacts.interacting(strip))
+        # Follow poly and Metal1 through contacts until the shapes stop growing
+        strips = poly.interacting(db.Region(gate))
+        shapes = db.Region()
+        while True:
+            grown = metal.interacting(contacts.interacting(strips))
+            strips = poly.interacting(contacts.interacting(grown)) + strips
+            if grown.count() == shapes.count():
+                break
+            shapes = grown
         pins = {text for text, point in labels if any(polygon.inside(point) for polygon in shapes.each())}
         entries.append((gate, pins))
     gate_maps[master] = entries
@@ -148,6 +154,21 @@ try:
 except Exception as error:
     fail("cannot read %s: %s" % (args.report, error))
 categories = {category.rdb_id(): category for category in report.each_category()}
+top_cells = [cell for cell in report.each_cell() if not any(True for _ in cell.each_reference())]
+if len(top_cells) > 1:
+    fail("%d top cells in %s" % (len(top_cells), args.report))
+
+
+# Place an item of a subcell, such as an SRAM, at each of its instances
+def placements(cell_id):
+    cell = report.cell_by_id(cell_id)
+    references = list(cell.each_reference())
+    if not references:
+        return [db.DCplxTrans()]
+    return [parent * reference.trans for reference in references
+            for parent in placements(reference.parent_cell_id)]
+
+
 if not any(category.name().startswith("Ant.b_") for category in categories.values()):
     fail("no Ant.b rule in " + args.report)
 print("antenna strict: %d rules, %d items in %s" % (len(categories), report.num_items(), args.report))
@@ -179,34 +200,35 @@ for item in report.each_item():
     if shape is None:
         problems.append("%s: item without a shape" % rule)
         continue
-    center = shape.bbox().center()
     step = rule.split("_", 1)[1] if "_" in rule else None
     ratio = values.get(STEPS.get(step, ""))
     limit = rule_limit.get(rule)
-    if ratio is None or limit is None:
-        problems.append("%s at (%.2f, %.2f): no ratio or limit" % (rule, center.x, center.y))
-        continue
-    name = cell_at(center.x, center.y)
-    if name is None:
-        problems.append("%s at (%.2f, %.2f): no cell" % (rule, center.x, center.y))
-        continue
-    if cells[name]["block"]:
-        key = ("%s gate at (%.2f, %.2f)" % (name, center.x, center.y), "inside the macro")
-        kind = "sram_input"
-    else:
-        pin = pin_at(name, center.x, center.y)
-        if pin is None or pin not in cells[name]["pins"]:
-            problems.append("%s at (%.2f, %.2f): no pin of %s (%s)" % (rule, center.x, center.y, name,
-                                                                        cells[name]["master"]))
+    for trans in placements(item.cell_id()):
+        center = trans * shape.bbox().center()
+        if ratio is None or limit is None:
+            problems.append("%s at (%.2f, %.2f): no ratio or limit" % (rule, center.x, center.y))
             continue
-        key = (cells[name]["pins"][pin], "%s/%s" % (name, pin))
-        kind = net_class[key[0]]
-    family = rule.split("_")[0]
-    entry = worst.setdefault((family, key[0]), {"ratio": 0.0, "limit": limit, "class": kind, "where": key[1],
-                                                "rule": rule, "pins": set()})
-    entry["pins"].add(key[1])
-    if ratio > entry["ratio"]:
-        entry.update(ratio=ratio, rule=rule, where=key[1])
+        name = cell_at(center.x, center.y)
+        if name is None:
+            problems.append("%s at (%.2f, %.2f): no cell" % (rule, center.x, center.y))
+            continue
+        if cells[name]["block"]:
+            key = ("%s gate at (%.2f, %.2f)" % (name, center.x, center.y), "inside the macro")
+            kind = "sram_input"
+        else:
+            pin = pin_at(name, center.x, center.y)
+            if pin is None or pin not in cells[name]["pins"]:
+                problems.append("%s at (%.2f, %.2f): no pin of %s (%s)" % (rule, center.x, center.y, name,
+                                                                            cells[name]["master"]))
+                continue
+            key = (cells[name]["pins"][pin], "%s/%s" % (name, pin))
+            kind = net_class[key[0]]
+        family = rule.split("_")[0]
+        entry = worst.setdefault((family, key[0]), {"ratio": 0.0, "limit": limit, "class": kind, "where": key[1],
+                                                    "rule": rule, "pins": set()})
+        entry["pins"].add(key[1])
+        if ratio > entry["ratio"]:
+            entry.update(ratio=ratio, rule=rule, where=key[1])
 
 # Summarize by rule and by class
 lines = ["rule              items"]

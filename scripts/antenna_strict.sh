@@ -1,6 +1,5 @@
 #!/bin/bash
 # Stricter antenna check of a GDS
-# Usage: antenna_strict.sh GDS ODB TOPCELL FOLDER THREADS
 set -euo pipefail
 
 gds=$1

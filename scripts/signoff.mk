@@ -30,6 +30,8 @@ signoff:
 	step topmetal2 $(MAKE) --no-print-directory topmetal2; \
 	step check-floorplan env CHECK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -threads 8 -exit scripts/check_floorplan.tcl; \
 	step xcheck scripts/xcheck.sh --out $(OWN_OUT)/xcheck; \
+	step fault tests/fault/run.sh --out $(OWN_OUT)/fault; \
+	step netlist-fault $(MAKE) --no-print-directory netlist-fault FAULT_NETLIST=$(FINAL_RESULTS)/1_2_yosys.v; \
 	step frame-rate $(MAKE) --no-print-directory frame-rate; \
 	if [ $$status -ne 0 ]; then echo "signoff.mk: FAIL:$$failed"; else echo "signoff.mk: PASS"; fi; \
 	exit $$status

@@ -60,3 +60,11 @@ scenario:
 	$(PYTHON) tests/cascade/failures.py recovery $(SCENARIO_DIR)/recovery.log $(SCENARIO_DIR)/recovery_broken.log \
 		$(SCENARIO_DIR)/recovery_inert.log $(SCENARIO_MISSES)
 	@echo "scenario: PASS"
+
+# Cascade fault run of the top-level bench
+# The run forces the cascade state register, which sign-off's bench may not do, so it is built here with the
+# force compiled in.
+.PHONY: fault
+
+fault:
+	tests/fault/run.sh --out build/fault
