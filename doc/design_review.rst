@@ -134,3 +134,56 @@ These cases came from a second reading of the plan and the requirements.
        arrival at each corner, so that the DMA and the ISP close to the same figure.
      - own insertion-delay script on the routed layout, with the measured mean against the target: 1.953 ns at the slow
        corner (signoff-1), inside the window by only 3 ps
+
+Third review
+------------
+
+The third review read the design as built, after the first routed layout (run eco-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-17
+     - serious
+     - The cascade controller sends its unused state code 7 back to idle, but idle leaves only on a start of frame and the
+       frame ends only from the done state. After an upset in mid-frame ``pix_tready`` stays low, ``busy`` stays set, a new
+       start is refused with ``access_error`` and only ``rst_n`` clears the block. The unit bench checks the controller's own
+       strobes against stubs, so it passed.
+     - The controller reports a fault while its state is illegal. The register block sets the sticky ``fault`` flag, raises the
+       interrupt where enabled, clears ``busy`` and sends a one-cycle frame abort that returns every datapath unit to idle. A
+       record on offer stays until taken.
+     - ``make fault`` (top-level bench, state forced to 7 at three points, then a clean frame): passed on the RTL
+   * - DR-18
+     - serious
+     - Yosys's FSM pass may re-encode the state register and drop the unused code with its recovery, and equivalence against
+       the synthesized netlist would not show it.
+     - The state register carries ``fsm_encoding = "none"``. Before the change Yosys left it alone only by its heuristic
+       (``Users of register don't seem to benefit from recoding``), and it extracted the scaler's and the gradient's phase
+       registers.
+     - ``make netlist-fault`` (the three state flip-flops found under their names, the same fault run on the synthesized
+       netlist): passed
+   * - DR-19
+     - moderate
+     - The ``resets`` runs started from the simulator's zeros, so registers without a reset (the held request and read data,
+       the suppression window) never started random on the RTL, although three mutant arguments rest on what they hold.
+     - The four ``resets`` runs start from random values, one seed each.
+     - bench runs ``resets`` seeds 1 to 4: passed
+   * - DR-20
+     - minor
+     - The argument for the surviving mutant in ``u_nms.center_middle`` needs the SRAM to hold ``A_DOUT`` through a write with
+       ``A_REN`` low, which the kit's behavioural model does and its datasheet does not promise.
+     - tb/README.rst says so plainly. No bench check can catch the mutant on that model, and the design is not changed for it.
+       The new survivor in ``u_gradient.read_stage1`` rests on the same behaviour.
+     - argument only, not a test
+   * - DR-21
+     - minor
+     - tb/README.rst said that the ``stalls`` run holds ``box_tready`` low from three records before a level's last.
+     - The description now says what the bench does: it asks for the hold when three records of the level remain, and one or
+       two more pass before ``box_tready`` falls.
+     - bench run ``stalls`` prints both counts

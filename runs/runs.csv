@@ -19,3 +19,4 @@ eco-1,routed ECO (sign-off hold and SRAM clock slew failed),0.155,0.00,-0.278,,0
 eco-2,routed ECO (sign-off timing passed),0.447,0.00,0.029,,0,988140
 signoff-2,full sign-off on eco-2 (SIGNOFF PASS; KLayout DRC 0),0.447,0.00,0.029,0,0,988140
 antenna-1,stricter antenna deck on eco-2 (0 items; worst ratio 196.6 of 200),,,,,0,988140
+place-5,placement with a column store fence (HPWL +42%; detailed placement failed DPL-0033; not kept),,,,,,
