@@ -197,7 +197,10 @@ when the window is rejected or survives. A single stage reaches at most 196 x 25
 reached only over several stages.
 
 With ``LANES = 7`` each column is taken in two halves, lanes 0 to 6 and then 7 to 13, and ``acc`` is saturated after each half.
-The default and the planned build is ``LANES = 14``, with one column a cycle.
+The default and the planned build is ``LANES = 14``, with one column a cycle. Seven lanes would save about 2,000 cells (34,149
+against 36,158 logic cells after synthesis, run synth-lanes) but cannot reach 14 cycles a stage on the 64x48 level or 30 frames a
+second on a QVGA pyramid, and these throughput targets rule, while the cell count is an estimate. The planned size is therefore
+about 36,000 logic cells after synthesis, not counting the buffers that the floorplan step removes.
 
 Scoring pipeline
 ~~~~~~~~~~~~~~~~
@@ -308,6 +311,15 @@ its stream ends.
 
 When the last level's stream is consumed, its last window decided, suppression flushed and the last box accepted, ``busy`` falls and
 ``frame_done`` is set. ``pix_tready`` is low whenever the engine is idle.
+
+An upset that leaves the cascade controller's state register at its unused code 7 ends the frame. The controller returns to idle
+in the next cycle and reports a fault. The register block then sets the sticky ``fault`` flag, raises the interrupt where it is
+enabled, clears ``busy`` without setting ``frame_done``, and aborts every unit of the datapath for one cycle, so that the next
+start runs a clean frame. A record already on offer stays until it is taken, and the rest of the frame's records are dropped.
+The state register keeps its three-bit encoding through synthesis, so the unused code and its recovery exist in the netlist. A
+return to idle alone would leave the frame unfinished and the port waiting, so the fault is written as a contract of its own with
+its flag, its clear and the restart by software, as "Illegal enum state transitions: recovery checks under static cast, force and
+X", section 6, asks of a design that reports an error rather than recovering silently.
 
 Scoring counters
 ~~~~~~~~~~~~~~~~
@@ -420,9 +432,15 @@ Scan and clock gating
 ---------------------
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are low. In ``shift`` mode ``test_mode`` is high, ``scan_en`` is timed as an input,
-and both clocks run at 20 ns. Every flip-flop is a scan flip-flop, on eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` of at
-most 600 flip-flops each. No chain mixes ``clk`` and ``pclk`` or ends on a synchronizer's first stage. The scan ports stand in the
-RTL with ``scan_out`` tied low, and the flow stitches the chains.
+and both clocks run at 20 ns. Every flip-flop is a scan flip-flop, on 16 chains from ``scan_in[15:0]`` on the west edge to
+``scan_out[15:0]`` on the east edge, of at most 600 flip-flops each. Chains 0 to 14 hold the ``clk`` flip-flops, about 520 each, and
+chain 15 holds the ``pclk`` side of the register port. No chain mixes ``clk`` and ``pclk`` or ends on a synchronizer's first stage.
+The scan ports stand in the RTL with ``scan_out`` tied low, and the flow stitches the chains.
+
+The block has about 7,900 flip-flops, more than the eight chains of the first plan could hold. On the first routed layout (run
+eco-2) the floorplan check found seven ``clk`` chains of about 1,107 flip-flops against the limit of 600, because the column store
+(3,435 flip-flops with its read-ahead) and the gradient's line staging (about 1,400) exceed their estimates. The limit of 600
+stands, so the chain count was raised to 16 rather than the register count cut.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``fde_clock_gate``, with the test enable on ``scan_en``. The column store, the weight
 capture registers, the feature staging, the configuration registers and the front end while idle are gated. The gates of registers that have a reset also open while their domain's reset is asserted, so that the reset clears them on
@@ -493,13 +511,25 @@ The die is a 3:2 rectangle sized so that cells and macros fill 53% of the core a
 macros take 0.73 mm2 (four 150,100 um2, two 50,489 um2 and one 28,127 um2). The die follows from the first synthesis's area, with
 scan flops in, and is recorded with the flow runs.
 
-The clock enters at the middle of the west edge. Its trunk runs east along the middle row, feeds both bands through the channels and
-reaches each SRAM's clock pin at the middle of its pin edge. Insertion delay must stay at or below 2.7 ns at every flip-flop and SRAM
-clock pin and skew within 0.6 ns, with no useful skew at the SRAM clock pins.
+The clock enters at the middle of the west edge, and the flow's tree builder balances one tree for all of ``clk``. Its root
+buffer stands near the middle of the core, between the two macro rows. The SRAM clock pins hang on a macro tree of their own
+behind a delay buffer near the port, balanced against the registers, so no SRAM gets useful skew. Every clock gate heads a branch
+of its own, the largest being the column store's read-ahead and store branches (1,568 flip-flops each), the gradient's (1,350)
+and the scaler's (748), and the builder balances them with delay buffers at the branch entries. Leaves drive at
+most 8 loads, because the kit's fanout limit of 8 binds the clock too, and repeaters stand 250 um apart. After routing, a chain of
+``sg13g2_buf_16`` beside the port raises the mean insertion delay to the target below, which shifts every sink alike. Insertion
+delay must stay at or below 2.7 ns at every flip-flop and SRAM clock pin and skew within 0.6 ns, at every corner and in both modes.
+
+The first plan had a trunk of placed buffers along the middle row with the branches below it. It missed the 2.7 ns cap (2.64 to
+2.97 ns at the slow corner at best, run cts-4), because each of the column store's two gated branches holds 1,568 flip-flops spread over
+most of the core, and the builder's own tree (run cts-3, 2.06 to 2.47 ns, skew 0.41 ns) replaced it.
 
 Port budgets count from the mean clock arrival at the port registers, which holds only if the DMA and the ISP close their trees to
 the same mean. The target for all three blocks is a mean insertion delay of 2.2 ns at the slow corner, within 0.25 ns, and the
-integration notes give the measured mean at each corner.
+integration notes give the measured mean at each corner. A neighbour inside that window, with the same skew limit, may clock the register facing a
+port anywhere from 1.65 to 2.7 ns at the slow corner, so the flow times the pixel and box ports with 0.55 ns of extra setup and
+0.3 ns of extra hold on top of their budgets (the hold figure scaled to the fast corner, where it binds), and an own check times
+those ports on the final layout against a neighbour clocked at both ends of that range.
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps that carry the supply pins. Each SRAM has its own
 Metal5 straps over its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pin bands. TopMetal2 is left to the SoC, and signals use Metal1 to

@@ -1,10 +1,12 @@
 # Violet-FDE finishing settings
 
 # Sizing ECO after the density fill step
-# A root stage of the clk tree (an sg13g2_buf_16 beside the next) adds about this much to the mean insertion
-# delay at the slow corner.
 export POST_DENSITY_FILL_TCL = $(FDE_ROOT)/flow/eco.tcl
-export FDE_CLOCK_STAGE = 0.08
+
+# Mean insertion added by each root stage of the clk tree at the slow corner
+# Three sg13g2_buf_16 stages beside the port raised the mean from 1.944 to 2.091 ns on route-3, because the last
+# stage drives the long wire to the tree faster than the port's driver did.
+export FDE_CLOCK_STAGE = 0.05
 
 # Hold margin of the ECO's repair at the fast corner
 # The ECO times sign-off's own parasitics, so the margin covers only the small changes of its own routing.

@@ -28,6 +28,7 @@ signoff:
 	step loop-slack $(MAKE) --no-print-directory loop-slack LOOP_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
 	step power-grid-em $(MAKE) --no-print-directory power-grid-em; \
 	step topmetal2 $(MAKE) --no-print-directory topmetal2; \
+	step antenna-strict $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(CURDIR)/$(FINAL_RESULTS)/6_final.gds; \
 	step check-floorplan env CHECK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -threads 8 -exit scripts/check_floorplan.tcl; \
 	step xcheck scripts/xcheck.sh --out $(OWN_OUT)/xcheck; \
 	step fault tests/fault/run.sh --out $(OWN_OUT)/fault; \
