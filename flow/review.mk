@@ -1,6 +1,6 @@
 # Stricter antenna check and review pictures
 
-.PHONY: antenna-strict placed-picture routed-picture congestion-picture
+.PHONY: antenna-strict placed-picture routed-picture congestion-picture hold-report
 
 # Stricter antenna check
 # Ratios up to 1.1 times a rule's limit (220 against 200 for metal) are listed and pass, higher ones fail.
@@ -42,3 +42,7 @@ congestion-picture:
 		-rd heatmaps="$$(ls $(FLOW_REPORTS)/5_congestion_Metal*.csv)" \
 		-rd cells=$(REVIEW_DIR)/grt.dump -rd out=$(FDE_ROOT)/doc/congestion.png \
 		-rd title="$(REVIEW_RUN): global route of 5_1_grt.odb, share of each tile's tracks used or held back"
+
+# Hold buffers of the final layout by the unit that they delay
+hold-report:
+	HOLD_ODB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit $(FDE_ROOT)/scripts/hold_buffers.tcl | grep "^hold buffers"

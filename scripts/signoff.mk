@@ -4,6 +4,8 @@ PYTHON ?= python3
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-full
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 OWN_OUT := build/own
 FINAL_RESULTS := build/flow/results/ihp-sg13g2/fde/base
 
@@ -20,7 +22,7 @@ signoff:
 		echo "signoff.mk: running $$name"; \
 		if "$$@"; then echo "signoff.mk: $$name passed"; else echo "signoff.mk: $$name FAILED"; status=1; failed="$$failed $$name"; fi; \
 	}; \
-	step signoff $(SIGNOFF) run signoff/fde.toml --out $(SIGNOFF_OUT); \
+	step signoff $(SIGNOFF) run signoff/fde.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
 	step scan-shift $(MAKE) --no-print-directory scan-shift; \
 	step clock-tree $(MAKE) --no-print-directory clock-tree; \
 	step port-timing $(MAKE) --no-print-directory port-timing PORT_ODB=$(FINAL_RESULTS)/6_final.odb \
