@@ -261,6 +261,20 @@ set mean [mean_insertion]
 set stages [expr {max(0, int(round(($insertion_target - $mean) / $stage_delay)))}]
 puts [format "fde eco: mean clk insertion %.3f ns at the slow corner, %d root stages for %.1f ns" $mean $stages \
     $insertion_target]
+
+# Keep the latest clock pin under the cap
+# Late arrivals carry the 5% derate, so they bound the cap of 2.7 ns from above, with 0.05 ns to spare.
+set latest 0.0
+dict for {branch arrivals} [fde_clock_branches] {
+    foreach arrival $arrivals {
+        set latest [expr {max($latest, [lindex $arrival 0])}]
+    }
+}
+set allowed [expr {max(0, int(floor((2.65 - $latest) / (1.05 * $stage_delay))))}]
+if {$stages > $allowed} {
+    puts [format "fde eco: latest clk pin at %.3f ns, so %d root stages instead" $latest $allowed]
+    set stages $allowed
+}
 set port [$block findBTerm clk]
 set port_box [$port getBBox]
 set core [$block getCoreArea]
