@@ -303,61 +303,107 @@ foreach name $inserted {
     report_checks -through [get_pins $name/X] -path_delay min_max -scenes {slow fast} -format end
 }
 
-# Place the edited cells
-# Unchanged cells are locked, so only new and resized cells move, and are placed again afterwards.
-set edited [concat [dict keys $changed] $inserted]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getName] ni $edited && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Route the touched nets again
-set touched {}
-foreach name $edited {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
-            lappend touched $net
+# Place, route, fill and extract the edited cells
+# Unchanged cells are locked, so only new and resized cells move, and are placed again afterwards. The database is
+# written before its extraction, which would drop the router's patches.
+proc route_edits {edited round} {
+    global block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $edited && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-puts "fde eco: [llength $edited] cells edited, [llength $touched] nets routed again"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+    check_placement -verbose
+    global_connect
 
-# Repair antennas on the rerouted nets
-# Rerouted long nets can break the rule again, and one round has left one behind.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
+    # Route the touched nets again
+    set touched {}
+    foreach name $edited {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "fde eco: round $round, [llength $edited] cells edited, [llength $touched] nets routed again"
+    global_route -end_incremental
+    set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1]
     detailed_route {*}$route_args
+
+    # Repair antennas on the rerouted nets
+    # Rerouted long nets can break the rule again, and one round has left one behind.
+    for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas_$round.log
+
+    # Fill and write
+    filler_placement $::env(FDE_FILL_CELLS)
+    global_connect
+    check_placement
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+    # Time the new routing
+    fde_extract_file $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJECTS_DIR)/6_0_eco_round$round.spef
+    read_sdc $::env(FDE_SDC)
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 
-# Fill and write
-filler_placement $::env(FDE_FILL_CELLS)
-global_connect
-check_placement
+# Give every cell's master, to find what a repair changed
+proc masters {} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        dict set found [$inst getName] [[$inst getMaster] getName]
+    }
+    return $found
+}
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-# Report the clocks on the new routing
-fde_extract_file $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJECTS_DIR)/6_0_eco_after.spef
+route_edits [concat [dict keys $changed] $inserted] 1
 puts [format "fde eco: mean clk insertion %.3f ns at the slow corner after the ECO" [mean_insertion]]
 fde_clock_report $::env(REPORTS_DIR)/6_0_eco_clock.txt
-report_state "after routing"
+report_state "after round 1"
+
+# Mend what the new routing left
+# The wires of new cells are unknown while they are placed, which left 5 ps of hold behind a split clock leaf
+# and 5 ps of setup at a clock gate. Up to two more rounds repair the extracted layout with small margins.
+for {set round 2} {$round <= 3} {incr round} {
+    if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+        break
+    }
+    remove_fillers
+    global_route -start_incremental
+    set before [masters]
+    repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.03
+    set edited {}
+    dict for {name master} [masters] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+            lappend edited $name
+            puts "fde eco: round $round, $name $master"
+        }
+    }
+    if {![llength $edited]} {
+        puts "fde eco: round $round changed no cell"
+        global_route -end_incremental
+        filler_placement $::env(FDE_FILL_CELLS)
+        global_connect
+        break
+    }
+    route_edits $edited $round
+    report_state "after round $round"
+}
+fde_clock_report $::env(REPORTS_DIR)/6_0_eco_clock.txt

@@ -4,9 +4,9 @@
 export POST_DENSITY_FILL_TCL = $(FDE_ROOT)/flow/eco.tcl
 
 # Mean insertion added by each root stage of the clk tree at the slow corner
-# Three sg13g2_buf_16 stages beside the port raised the mean from 1.944 to 2.091 ns on route-3, because the last
-# stage drives the long wire to the tree faster than the port's driver did.
-export FDE_CLOCK_STAGE = 0.05
+# Three sg13g2_buf_16 stages beside the port added 0.147 ns on route-3 and five added 0.352 ns on the first layout of
+# this flow, because the last stage drives the long wire to the tree faster than the port's driver did.
+export FDE_CLOCK_STAGE = 0.065
 
 # Hold margin of the ECO's repair at the fast corner
 # The ECO times sign-off's own parasitics, so the margin covers only the small changes of its own routing.
