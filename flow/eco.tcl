@@ -196,9 +196,10 @@ foreach iterm [lsort -unique $strong_pins] {
 
 # Split clock leaves with slow pins
 # Sign-off allows 0.15 ns of clock slew at the typical corner, which Liberty doesn't carry. Register clock pins
-# at the end of a long leaf wire move to a buffer placed among them. SRAM clocks stay as built, since a buffer
-# between SRAMs delayed them into 60 hold misses at their inputs. They are picked at the slow corner, whose
-# slew is never below the typical one.
+# at the end of a long leaf wire move to a copy of the leaf's driver placed among them and fed from the driver's
+# own input, so they keep the same number of stages. A buffer in series added 0.1 ns to those pins and took the
+# skew over its limit. SRAM clocks stay as built, since a buffer between SRAMs delayed them into 60 hold misses
+# at their inputs. Pins are picked at the slow corner, whose slew is never below the typical one.
 set leaves {}
 foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -206,31 +207,46 @@ foreach pin [all_registers -clock_pins] {
             || [get_property $pin slew_max] <= 0.15} {
         continue
     }
-    dict lappend leaves [[$iterm getNet] getName] [list $iterm $pin]
+    dict lappend leaves [[$iterm getNet] getName] $iterm
 }
-dict for {net pins} $leaves {
+dict for {name iterms} $leaves {
+    set net [$block findNet $name]
+    set driver ""
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        puts "fde eco: $name has no buffer driving it, left as it is"
+        continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    if {[llength [$feed getITerms]] > 8} {
+        puts "fde eco: [$feed getName] already drives 8 loads, $name left as it is"
+        continue
+    }
     set sum_x 0
     set sum_y 0
-    set names {}
-    foreach entry $pins {
-        lassign $entry iterm pin
+    foreach iterm $iterms {
         lassign [$iterm getAvgXY] ok x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        lappend names $pin
     }
-    set count [llength $pins]
-    set name eco_clock_[llength $inserted]
-    insert_buffer -net $net -load_pins $names -buffer_cell sg13g2_buf_8 \
-        -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
-        -buffer_name $name -net_name $name
-    foreach candidate [[$iterm getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-            set name [[$candidate getInst] getName]
-        }
+    set count [llength $iterms]
+    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_[llength $inserted]]
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $feed
+    set copy_net [odb::dbNet_create $block [$copy getName]]
+    $copy_net setSigType CLOCK
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $copy_net
     }
-    lappend inserted $name
-    puts "fde eco: $name takes $count clock pins of $net"
+    lappend inserted [$copy getName]
+    puts "fde eco: [$copy getName] ([[$driver getMaster] getName]) takes $count clock pins of $name from [$driver getName]"
 }
 
 # Repair hold at the fast corner
