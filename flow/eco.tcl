@@ -184,7 +184,7 @@ foreach iterm [lsort -unique $strong_pins] {
     lassign [$iterm getAvgXY] ok x y
     set name eco_buffer_[llength $inserted]
     insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
     foreach load [[$iterm getNet] getITerms] {
         if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] eq "sg13g2_buf_8"} {
             set name [[$load getInst] getName]
@@ -238,7 +238,8 @@ dict for {name iterms} $leaves {
     $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $copy setPlacementStatus PLACED
     [$copy findITerm A] connect $feed
-    set copy_net [odb::dbNet_create $block [$copy getName]]
+    # A net named as its driver would make the SPEF's node names ambiguous to the reader
+    set copy_net [odb::dbNet_create $block [$copy getName]_net]
     $copy_net setSigType CLOCK
     [$copy findITerm X] connect $copy_net
     foreach iterm $iterms {
@@ -298,7 +299,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
     set x [expr {([$core xMin] + (20 + 12 * $stage) * $dbu) / double($dbu)}]
     set y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
     insert_buffer -net [[$port getNet] getName] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
-        -buffer_name fde_clock_root_$stage -net_name fde_clock_root_$stage
+        -buffer_name fde_clock_root_$stage -net_name fde_clock_net_$stage
     set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
     foreach iterm [$buffer getITerms] {
         if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
