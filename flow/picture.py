@@ -104,9 +104,10 @@ def read_dump(path):
 
 
 def unit_of(name):
-    if name.startswith(("clkbuf", "clkload", "delaybuf", "eco_clock")):
+    leaf = name.replace("/", ".").split(".")[-1]
+    if leaf.startswith(("clkbuf", "clkload", "delaybuf", "eco_clock", "fde_clock_root")):
         return "clock"
-    if name.startswith("hold"):
+    if leaf.startswith("hold"):
         return "hold"
     head = name.replace("/", ".").split(".")[0]
     return head if any(head == unit for unit, _, _ in UNITS) else None
