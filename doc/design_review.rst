@@ -133,7 +133,9 @@ These cases came from a second reading of the plan and the requirements.
      - The plan sets a target mean insertion delay and tolerance for the SoC, and the integration notes give the measured mean
        arrival at each corner, so that the DMA and the ISP close to the same figure.
      - own insertion-delay script on the routed layout, with the measured mean against the target: 1.953 ns at the slow
-       corner (signoff-1), inside the window by only 3 ps
+       corner (signoff-1), inside the window by only 3 ps. Later, a chain of root buffers brings the mean to the target and
+       ``make port-timing`` times the pixel and box ports against a neighbour anywhere in the window: on run signoff-3 the
+       mean is 2.193 ns and the worst port slacks are +0.173 ns of setup and +0.066 ns of hold (runs/port-timing-2.rst)
 
 Third review
 ------------
@@ -158,7 +160,8 @@ The third review read the design as built, after the first routed layout (run ec
      - The controller reports a fault while its state is illegal. The register block sets the sticky ``fault`` flag, raises the
        interrupt where enabled, clears ``busy`` and sends a one-cycle frame abort that returns every datapath unit to idle. A
        record on offer stays until taken.
-     - ``make fault`` (top-level bench, state forced to 7 at three points, then a clean frame): passed on the RTL
+     - ``make fault`` (top-level bench, state forced to 7 at three points, then a clean frame): passed on the RTL, in CI and in
+       run signoff-3
    * - DR-18
      - serious
      - Yosys's FSM pass may re-encode the state register and drop the unused code with its recovery, and equivalence against
@@ -167,7 +170,7 @@ The third review read the design as built, after the first routed layout (run ec
        (``Users of register don't seem to benefit from recoding``), and it extracted the scaler's and the gradient's phase
        registers.
      - ``make netlist-fault`` (the three state flip-flops found under their names, the same fault run on the synthesized
-       netlist): passed
+       netlist): passed in CI and on the netlist of run signoff-3
    * - DR-19
      - moderate
      - The ``resets`` runs started from the simulator's zeros, so registers without a reset (the held request and read data,
@@ -187,3 +190,9 @@ The third review read the design as built, after the first routed layout (run ec
      - The description now says what the bench does: it asks for the hold when three records of the level remain, and one or
        two more pass before ``box_tready`` falls.
      - bench run ``stalls`` prints both counts
+   * - DR-22
+     - minor
+     - The column store's cells, and each of its two gated clock branches, spread over most of the middle of the core.
+     - An exclusive fence beside the scoring array and under feature B was tried at placement and not kept: it lengthened the
+       wires by 42%, tripled the placer's routing overflow and did not legalize.
+     - run place-5: not kept

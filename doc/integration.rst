@@ -1,7 +1,7 @@
 Violet-FDE integration notes
 ============================
 
-``fde`` is a flat hard macro on IHP SG13G2 of 2,114.88 x 1,409.94 um. It contains the face detection engine with its seven SRAM
+``fde`` is a flat hard macro on IHP SG13G2 of 2,120.64 x 1,413.72 um. It contains the face detection engine with its seven SRAM
 macros, runs its core on ``clk`` at 118 MHz and its register port on ``pclk`` at 50 MHz, and takes its supply on TopMetal1. You
 place it as one block beside the frame DMA, with the pixel stream on its west edge and the box stream on its east edge. The plan
 (doc/plan.rst) gives the function and floorplan, and the interface specification (doc/interface.rst) gives every port, register
@@ -41,8 +41,8 @@ that ends in ``.gds``. A missing database, a GDS older than its database or a fa
      - ``fde_func.sdc``, ``fde_shift.sdc``
      - the block's constraints of each mode as read at the slow corner, for flat timing of ``fde.v``
 
-Timed flat in OpenSTA at the slow corner, ``fde.v`` with its SPEF and ``fde_func.sdc`` gave the worst setup slack of the
-sign-off run on run route-2 (-0.047 ns), which the final layout's ECO has since mended.
+The figures in this guide come from the views of run signoff-3, the signed-off layout, as ``make views`` wrote and checked
+them.
 
 ``make views-layout`` writes the abstract and the netlists alone, and ``make views-timing`` the timing models, parasitics and
 constraints. With ``VIEWS_PARASITICS=placement`` the timing models can be written from a database that is not routed yet
@@ -75,14 +75,14 @@ one.
      - ``clk`` to ``box_tdata[0]``, late (ns)
      - ``clk`` to ``box_tdata[0]``, early (ns)
    * - slow_1p08V_125C
-     - 2.306
-     - 2.294
+     - 3.470
+     - 3.467
    * - typ_1p20V_25C
-     - 1.478
-     - 1.471
+     - 2.206
+     - 2.201
    * - fast_1p32V_m40C
-     - 1.024
-     - 1.020
+     - 1.516
+     - 1.513
 
 Ports and edges
 ---------------
@@ -136,9 +136,9 @@ Clocks
 ``clk`` and ``pclk`` are asynchronous to each other, and every crossing between them is synchronized inside the block. The frame
 DMA and the ISP close their clock trees to the same mean insertion delay as ``fde``, so that the pixel and box budgets hold
 without retiming. The target for all three blocks is a mean ``clk`` insertion delay of 2.2 ns at the slow corner, within 0.25 ns.
-The table gives the mean arrival at the registers of ``fde`` on the routed layout, counted from the clock pin with
-``sg13g2_buf_4`` driving it, as the constraints assume. At the slow corner the ``clk`` pin presents 0.159 pF, and the buffer's own
-delay into it is 0.280 ns of the mean.
+The table gives the mean arrival at the registers of ``fde`` in run signoff-3, counted from the clock pin with ``sg13g2_buf_4``
+driving it, as the constraints assume. Counted from the pin itself, the slow-corner mean is 2.120 ns. A chain of four
+``sg13g2_buf_16`` beside the pin brings the mean to the target and delays every register and SRAM alike.
 
 .. list-table::
    :header-rows: 1
@@ -147,17 +147,26 @@ delay into it is 0.280 ns of the mean.
      - ``clk`` mean (ns)
      - ``pclk`` mean (ns)
    * - slow_1p08V_125C
-     - 1.953
-     - 0.419
+     - 2.193
+     - 0.413
    * - typ_1p20V_25C
-     - 1.248
-     - 0.270
+     - 1.424
+     - 0.266
    * - fast_1p32V_m40C
-     - 0.848
-     - 0.183
+     - 0.995
+     - 0.180
 
-The slow mean is inside the target, 3 ps above its lower bound of 1.95 ns. ``make views`` prints these figures again for the
-database that it reads.
+The slow mean lies 7 ps under the target and 0.24 ns inside either edge of its window. ``make views`` prints these figures
+again for the database that it reads.
+
+The pixel and box budgets hold exactly only when the register of the DMA or the ISP that faces ``fde`` is clocked at the
+block's own mean. A neighbour that meets the same window and the skew limit of 0.6 ns may clock it anywhere from 1.65 to
+2.7 ns at the slow corner (the window's 1.95 to 2.45 ns widened by half the skew limit, capped at the insertion limit), and
+from 0.749 to 1.225 ns at the fast corner, scaled by this block's own ratio of the two means (0.454). ``make port-timing``
+times the ports against a neighbour at both ends of that range, with the budgets and the uncertainty of the specification.
+On run signoff-3 the worst slacks are +0.448 ns (pixel setup), +0.173 ns (box setup, at ``box_tready``), +0.165 ns (pixel
+hold, at ``pix_tready``) and +0.066 ns (box hold, at ``box_tdata``), each with the neighbour at its late end
+(runs/port-timing-2.rst). The flow times these ports with that spread on top of the budgets, so a later layout keeps it.
 
 Supply
 ------
@@ -177,8 +186,8 @@ synchronizer's first stage. To shift, hold ``test_mode`` high, which takes each 
 ``scan_en`` and run both clocks at 20 ns or slower. ``scan_en`` and ``test_mode`` change only while both clocks are stopped. In
 functional use, tie ``test_mode`` and ``scan_en`` low.
 
-The flow stitches the chains after global placement. The table gives their lengths on the placed layout of variant scan16, as
-the floorplan check traced them.
+The flow stitches the chains after global placement. The table gives their lengths in run signoff-3, as the floorplan check
+traced them, and the scan shift simulation shifted a pattern through each of them on the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -196,11 +205,8 @@ the floorplan check traced them.
      - 88
      - 88
 
-What is not signed off
-----------------------
+Sign-off
+--------
 
-The block is not signed off, so treat the views as preliminary. The sixteen chains have been checked on a placed layout only, and
-the views and the routed figures in this guide still come from the layout with eight chains. The sign-off run on the final layout
-(run eco-2) is recorded in runs/signoff-2.rst, and the README gives the state against each target. The clock-to-output figures and
-mean arrivals in this guide were read from the layout of run route-2. On eco-2 sign-off reads a mean ``clk`` arrival of 1.952 ns
-at the slow corner, and ``make views`` prints the figures again for the database that it reads.
+Run signoff-3 gave SIGNOFF PASS and passed every own check (runs/signoff-3.rst), and the views above come from its layout. The
+README gives the state against each target.

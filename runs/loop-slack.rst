@@ -1,5 +1,5 @@
-Scoring loop slack on sign-off's parasitics, trial on eco-2
-===========================================================
+Scoring loop slack on sign-off's parasitics
+===========================================
 
 The add, saturation and compare of the running score form the only single-cycle loop of the scorer, and its decision
 steers the column index (``u_cascade.column_index``) and the weight address (``A_ADDR`` of both weight SRAMs) of the
@@ -8,11 +8,53 @@ at the slow corner in ``func`` mode. It used to read the flow's own SPEF, which 
 its capacitance scaling. It now reads sign-off's slow-corner SPEF of the same layout (``LOOP_SPEF``, by default
 ``build/signoff-full/parasitics/slow_1p08V_125C.spef``).
 
-This is a trial on run eco-2 (``build/flow/results/ihp-sg13g2/fde/base/6_final.odb``) with the parasitics of the
-sign-off run signoff-2. Run it again on the final layout after sign-off has run on it.
+``make signoff`` runs it after sign-off, on the same layout and SPEF. The figures of the final layout come first below,
+then the trial on run eco-2 that proved the method.
+
+Final layout (signoff-3)
+------------------------
+
+The ``loop-slack`` step of ``make signoff`` in run signoff-3 read ``build/signoff-full/parasitics/slow_1p08V_125C.spef`` of
+that run (26 s)::
+
+    fde loop: worst slack to the column index 0.814 ns (slow corner, func mode), u_cascade.acc[0]$_DFFE_PN0P_/Q to u_cascade.column_index[3]$_DFF_PN0_/D
+    fde loop: worst slack to the weight address 2.085 ns (slow corner, func mode), u_cascade.acc[0]$_DFFE_PN0P_/Q to u_weights.u_weights_b/u_macro/A_ADDR[3]
+
+The path to the column index now starts at the running score rather than at a column sum. Its largest stages, from
+``6_loop_slack.rpt``::
+
+     4    0.022    0.163    0.412    2.812 ^ u_cascade.acc[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+     3    0.018    0.319    0.324    5.039 ^ _21419_/Y (sg13g2_o21ai_1)
+     3    0.077    0.210    0.333    7.101 v place17247/X (sg13g2_buf_2)
+     3    0.132    0.854    0.709    8.426 ^ _26625_/Y (sg13g2_nor2_2)
+     3    0.016    0.265    0.366    8.792 v _26626_/Y (sg13g2_nor2_1)
+                                     0.814   slack (MET)
+
+``_26625_``, an ``sg13g2_nor2_2`` that drives 132 fF with 0.85 ns of slew, is the weakest stage, as a single-drive gate
+over a long wire was on eco-2. Neither path holds a hold buffer, since the loop's nets into the weight addresses are held
+from the tree stage on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - end, slow corner, sign-off's SPEF
+     - eco-2 (ns)
+     - signoff-3 (ns)
+   * - column index
+     - 1.601
+     - 0.814
+   * - weight address
+     - 2.196
+     - 2.085
+
+Trial on eco-2
+--------------
+
+The trial ran on run eco-2 (``build/flow/results/ihp-sg13g2/fde/base/6_final.odb`` of that time) with the parasitics of
+the sign-off run signoff-2.
 
 Method
-------
+~~~~~~
 
 ``flow/loop_slack.tcl`` loads the layout and the flow's libraries as before. Sign-off's extraction drops the escape
 from the slash in the names that the tree builder makes under a kept module and writes ``|`` as the divider, so the
@@ -22,7 +64,7 @@ constraints leaves reduced net models that a later load does not reach. It stops
 the layout, when a loaded net has no parasitics, and when no path reaches either end.
 
 Result
-------
+~~~~~~
 
 ``make loop-slack NUM_CORES=4`` took 30 s::
 
@@ -77,7 +119,7 @@ slew (0.58 ns of slew and 0.46 ns of delay with the flow's SPEF), and it account
 figure.
 
 Failing inputs
---------------
+~~~~~~~~~~~~~~
 
 Both bad inputs stopped the target with a non-zero exit::
 
@@ -92,7 +134,7 @@ The second is route-3's SPEF, copied so that it is newer than the layout, which 
 rerouted. The stop on a missing path was not exercised, because no input at hand removes the loop's ends.
 
 Not checked
------------
+~~~~~~~~~~~
 
 Only the slow corner is read with sign-off's parasitics. The fast corner of the session has none, and no figure is
 taken from it. The flow's SRAM views are used, while sign-off reads its own copies of the 512x64 and 64x64 views,

@@ -20,3 +20,7 @@ eco-2,routed ECO (sign-off timing passed),0.447,0.00,0.029,,0,988140
 signoff-2,full sign-off on eco-2 (SIGNOFF PASS; KLayout DRC 0),0.447,0.00,0.029,0,0,988140
 antenna-1,stricter antenna deck on eco-2 (0 items; worst ratio 196.6 of 200),,,,,0,988140
 place-5,placement with a column store fence (HPWL +42%; detailed placement failed DPL-0033; not kept),,,,,,
+signoff-3a,make signoff from an empty build folder (SIGNOFF FAIL on slack; own clock-tree failed),-0.005,-0.01,-0.005,0,0,987378
+eco-3,finish stage with ECO rounds on the routing of signoff-3a (flow figures),0.077,0.00,0.048,,,
+eco-4,finish stage with leaf driver copies on the routing of signoff-3a (flow figures),0.091,0.00,0.048,,,
+signoff-3,make signoff with the finish stage redone (SIGNOFF PASS; signoff.mk PASS),0.091,0.00,0.048,0,0,987491
