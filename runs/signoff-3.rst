@@ -20,7 +20,7 @@ Invocations
    * - 15:24
      - ``3139b93`` (``flow/eco.tcl`` of ``a898be6``, pulled before the finish stage began)
      - all, from the empty folder
-     - sign-off FAIL on ``slack``: setup -0.005 ns at ``u_columns.u_gate_store.u_cell/GATE`` (slow, both modes), hold -0.005 ns at
+     - sign-off FAIL on ``slack``: setup -0.005 ns at ``u_columns.u_gate_store.u_cell/GATE`` (slow corner, ``func``), hold -0.005 ns at
        ``u_columns.staging[5]/SCD`` (fast). Own ``clock-tree`` FAIL: 2.707 ns at ``u_columns.staging[5]/CLK``, skew 0.635 ns.
        Every other own check passed.
    * - 16:59
@@ -208,5 +208,7 @@ Not checked
 
 The stale sign-off process and output folder of the stopped invocation were removed by hand, outside make. The 15:24 invocation
 is the one that built synthesis to routing from the empty folder; the final one redid nothing but the sign-off and own checks on
-the finish stage of the 17:24 invocation.
+the finish stage of the 17:24 invocation. The pictures, the views and the hold report were made afterwards in the same checkout,
+from the same database. The placed picture uses ``flow/picture.py`` of commit ``476d5d0``, which changed only the colouring of
+clock and hold buffers inside kept modules.
 
