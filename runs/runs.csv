@@ -19,6 +19,7 @@ eco-1,routed ECO (sign-off hold and SRAM clock slew failed),0.155,0.00,-0.278,,0
 eco-2,routed ECO (sign-off timing passed),0.447,0.00,0.029,,0,988140
 signoff-2,full sign-off on eco-2 (SIGNOFF PASS; KLayout DRC 0),0.447,0.00,0.029,0,0,988140
 antenna-1,stricter antenna deck on eco-2 (0 items; worst ratio 196.6 of 200),,,,,0,988140
+eco-trial,finish stage as the new ECO hook on route-3's routing (3 root stages: mean 1.944 to 2.091 ns; flow figures),0.265,,0.059,,,
 place-5,placement with a column store fence (HPWL +42%; detailed placement failed DPL-0033; not kept),,,,,,
 signoff-3a,make signoff from an empty build folder (SIGNOFF FAIL on slack; own clock-tree failed),-0.005,-0.01,-0.005,0,0,987378
 eco-3,finish stage with ECO rounds on the routing of signoff-3a (flow figures),0.077,0.00,0.048,,,

@@ -45,7 +45,8 @@ The first invocation's causes and fixes:
   up to two more rounds (``04d8b2a``). One round was enough: +0.091 ns of setup and +0.048 ns of hold after it.
 - The ECO fed slow clock leaf pins through a buffer in series, which put three staging registers 0.1 ns late. It now feeds them
   from a copy of the leaf's driver at the same depth (``ce95215``).
-- Five root stages raised the mean ``clk`` insertion from 1.940 to 2.292 ns, more than the 0.05 ns a stage measured on route-3.
+- Five root stages raised the mean ``clk`` insertion from 1.940 to 2.292 ns, more than the 0.05 ns a stage measured on route-3. That figure came from run eco-trial, which tried the finish stage as the
+  ECO hook on a copy of route-3's routed database (three stages, 1.944 to 2.091 ns) before the rebuild.
   The stage is now taken as 0.065 ns, and four stages gave 2.193 ns (``04d8b2a``).
 
 Stage times
