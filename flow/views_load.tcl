@@ -1,6 +1,6 @@
-# Layout and libraries of one corner
+# Layout and libraries of one corner or several
 
-set corner $::env(VIEWS_CORNER)
+set corners $::env(VIEWS_CORNER)
 set views_dir $::env(VIEWS_DIR)
 
 # Read the layout
@@ -8,22 +8,37 @@ if {![file exists $::env(VIEWS_ODB)]} {
     error "views: no database at $::env(VIEWS_ODB)"
 }
 read_db $::env(VIEWS_ODB)
-puts "views: $corner from $::env(VIEWS_ODB)"
+puts "views: [join $corners {, }] from $::env(VIEWS_ODB)"
 
-# Read the cell and SRAM libraries
-# The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one, as the flow does. The list is kept
-# for the model check.
-set liberty_files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
-set sram_corner [string map {m40C m55C} $corner]
+# Find the SRAM macros
+set macros {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
         if {[$master isBlock]} {
-            lappend liberty_files $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/[$master getName]_$sram_corner.lib
+            lappend macros [$master getName]
         }
     }
 }
-foreach file $liberty_files {
-    read_liberty $file
+
+# Read the cell and SRAM libraries
+# The kit has no SRAM view at -40 C, so the fast corner takes the -55 C one, as the flow does. A session of one
+# corner keeps its list for the model check.
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set liberty_files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
+    set sram_corner [string map {m40C m55C} $corner]
+    foreach macro $macros {
+        lappend liberty_files $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
+    }
+    foreach file $liberty_files {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner $file
+        } else {
+            read_liberty $file
+        }
+    }
 }
 
 # Count the routed nets
@@ -37,9 +52,13 @@ proc routed_nets {} {
     return $count
 }
 
-# Read the corner's parasitics, or estimate them from placement
+# Read each corner's parasitics, or estimate them from placement
 proc load_corner_parasitics {} {
-    if {$::env(VIEWS_PARASITICS) eq "extract"} {
+    if {$::env(VIEWS_PARASITICS) eq "extract" && [llength $::corners] > 1} {
+        foreach corner $::corners {
+            read_spef -corner $corner $::views_dir/fde_$corner.spef
+        }
+    } elseif {$::env(VIEWS_PARASITICS) eq "extract"} {
         read_spef $::views_dir/fde_$::corner.spef
     } else {
         source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

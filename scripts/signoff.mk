@@ -15,6 +15,7 @@ FINAL_RESULTS := build/flow/results/ihp-sg13g2/fde/base
 # Each step runs whatever the earlier ones gave, so that one run shows every failure. The target fails if any did.
 signoff:
 	$(MAKE) final
+	$(MAKE) views
 	mkdir -p $(OWN_OUT)
 	status=0; failed=""; \
 	step() { \

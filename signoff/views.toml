@@ -1,0 +1,27 @@
+# Hand-off views against a fresh build
+# make signoff builds the views from the final layout before the sign-off step, so each committed view must
+# equal the one just built there. The GDS, the SPEF and the netlists are not committed.
+
+[[rebuilt]]
+committed = "views/fde.lef"
+built = "build/views/fde.lef"
+
+[[rebuilt]]
+committed = "views/fde_slow_1p08V_125C.lib"
+built = "build/views/fde_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/fde_typ_1p20V_25C.lib"
+built = "build/views/fde_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/fde_fast_1p32V_m40C.lib"
+built = "build/views/fde_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/fde_func.sdc"
+built = "build/views/fde_func.sdc"
+
+[[rebuilt]]
+committed = "views/fde_shift.sdc"
+built = "build/views/fde_shift.sdc"
