@@ -39,9 +39,11 @@ include scripts/ports.mk
 include flow/review.mk
 include tests/tests.mk
 include tests/netlist/netlist.mk
+include scripts/integration.mk
+include scripts/mission.mk
 
 # Continuous integration
-ci: model-check bench coverage mutants scenario fault xcheck flow-ci netlist-fault
+ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault
 
 # CI's netlist comes from its own synthesis, which flow-ci runs first
 ci: FAULT_NETLIST = build/flow/results/ihp-sg13g2/fde/ci/1_2_yosys.v

@@ -33,17 +33,14 @@ check = Check("clock_tree", ["clock_insertion", "clock_skew"])
 
 
 def parasitics_of(corner):
-    """The SPEF for a corner: the sign-off run's own extraction first, then the flow's."""
+    """The SPEF for a corner: the sign-off run's own extraction, or what --parasitics names."""
     if arguments.parasitics == "estimate":
         return "estimate"
     if arguments.parasitics:
         given = Path(arguments.parasitics)
         found = given / f"{corner}.spef" if given.is_dir() else given
-    elif (Path(arguments.signoff_out) / "parasitics" / f"{corner}.spef").exists():
-        found = Path(arguments.signoff_out) / "parasitics" / f"{corner}.spef"
     else:
-        found = Path(arguments.odb).with_suffix(".spef")
-        check.say(f"note: the flow's {found.name} stands for every corner, with one RC corner")
+        found = Path(arguments.signoff_out) / "parasitics" / f"{corner}.spef"
     if not found.exists():
         raise CannotRun(f"no parasitics for {corner} ({found}); run signoff first or give --parasitics")
     return str(found.resolve())

@@ -1,6 +1,6 @@
 # Violet-FDE sign-off configuration
 
-include = "signoff/fde.limits.toml"
+include = ["signoff/fde.limits.toml", "signoff/views.toml", "signoff/faults_bench.toml", "signoff/faults_layout.toml"]
 design = "design.json"
 patience = 4
 
