@@ -13,9 +13,11 @@ holds one names the run.
 Hand-off files
 --------------
 
-The views below are committed in ``views/``. ``make views`` writes them again from the final database of the flow into
-``build/views/``, together with the layout and the parasitics, which are not committed. The target does not run the flow, so build
-the layout first (``make gds``).
+The text views below are committed in ``views/``. ``make views`` writes them again from the final database of the flow into
+``build/views/``, together with the layout, the netlists and the parasitics, which are build products and not committed. The
+target does not run the flow, so build the layout first (``make final``). ``make views-commit`` copies the text views into
+``views/``, and sign-off's ``rebuilt`` check holds the committed copies to those just built. Each view says in its first line
+which run it comes from.
 
 .. list-table::
    :header-rows: 1
@@ -26,12 +28,12 @@ the layout first (``make gds``).
      - abstract: size, pins and obstructions
    * - ``views/fde_slow_1p08V_125C.lib``, ``views/fde_typ_1p20V_25C.lib``, ``views/fde_fast_1p32V_m40C.lib``
      - timing models of the functional mode at each corner, with ``VDD`` and ``VSS`` as supply pins
-   * - ``views/fde.v``
-     - netlist without supplies and fill cells, for simulation and timing
-   * - ``views/fde_power.v``
-     - netlist with ``VDD`` and ``VSS`` on every cell, fill included, for LVS and power-aware checks
    * - ``views/fde_func.sdc``, ``views/fde_shift.sdc``
-     - the block's constraints of each mode as read at the slow corner, for flat timing of ``fde.v``
+     - the block's constraints of each mode as written for flat timing of ``fde.v``, self-contained
+   * - ``build/views/fde.v``
+     - netlist without supplies and fill cells, for simulation and timing
+   * - ``build/views/fde_power.v``
+     - netlist with ``VDD`` and ``VSS`` on every cell, fill included, for LVS and power-aware checks
    * - ``build/views/fde.gds``
      - the layout, copied from the flow
    * - ``build/views/fde_slow_1p08V_125C.spef``, ``build/views/fde_typ_1p20V_25C.spef``, ``build/views/fde_fast_1p32V_m40C.spef``
@@ -39,6 +41,11 @@ the layout first (``make gds``).
        by 12% at the fast one, as sign-off does
    * - ``rtl/fde.f``
      - the RTL source list for simulation (see RTL)
+
+The constraints of each mode are written with all three corners loaded, so that the port budgets count from a register near the
+mean clock arrival at every corner. Flat timing of ``fde.v`` with them and each corner's SPEF (``make views-flat``) gives the
+slack of sign-off on every path inside the block, and within 5 ps on the port paths, where sign-off picks its reference register
+at each corner apart. ``write_sdc`` drops comments, so the written reason of each exception stands in ``constraints/fde.sdc``.
 
 ``VIEWS_ODB`` names another routed database, and the GDS is then taken from the file of the same name that ends in ``.gds``. A
 missing database, a GDS older than its database or a failed check stops the target. ``make views-layout`` writes the abstract and
@@ -352,7 +359,10 @@ Limits of the models
 
 - The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view, as the flow and sign-off do. The fast model
   and every fast-corner figure that rests on an SRAM's timing or pin loads are estimates.
-- The models are written in ``func`` alone. Time scan shift flat, from ``fde.v``, the corner's SPEF and ``fde_shift.sdc``.
+- The models are written in ``func`` alone, so scan shift is timed only flat, from ``fde.v``, the corner's SPEF and
+  ``fde_shift.sdc``. In the models ``scan_in[n]`` carries the setup and hold checks of its chain's first flip-flop, because the
+  kit's Liberty does not make them conditional on the scan enable (1.43 ns of hold at the slow corner), and ``scan_out[n]`` a
+  clock-to-output arc. Tie ``scan_in`` low in functional use, so that those checks see no transition.
 - The power figure below comes from activity without cell delays, so it leaves glitch power out, and it is given at the typical
   corner alone.
 
