@@ -7,8 +7,8 @@ supply on TopMetal1. You place it beside the frame DMA with the pixel stream on 
 the register port on its south edge. The plan (doc/plan.rst) gives the function and the floorplan, and the interface
 specification (doc/interface.rst) gives every port, register and handshake.
 
-Every figure in this guide comes from run signoff-3, the signed-off layout (runs/signoff-3.rst), and each table or paragraph that
-holds one names the run.
+Every figure in this guide comes from run release-1.0, which signed off release 1.0 (runs/release-1.0.rst), and each table or
+paragraph that holds one names the run.
 
 Hand-off files
 --------------
@@ -83,7 +83,7 @@ Outline and pins
 ----------------
 
 The tables of this section and of Supply and Scan were written by ``make integration-tables`` (scripts/integration_tables.tcl)
-into ``build/integration/tables.rst`` from the final database of run signoff-3. Coordinates are in um from the lower left corner
+into ``build/integration/tables.rst`` from the final database of run release-1.0. Coordinates are in um from the lower left corner
 of the die.
 
 ====  =======  =======  =======  =======  ==========  ===========
@@ -146,7 +146,7 @@ signal wires, pins and obstructions or in the cell and SRAM views that it places
 the abstract names neither layer. The whole area above the block is yours on TopMetal2. Where your TopMetal2 lines are wider than
 5 um and run side by side for more than 50 um, keep them 5 um apart (the kit's TM2.bR).
 
-Sign-off's static analysis of run signoff-3, with ideal supplies at the TopMetal1 pins, gives a drop of 0.072% on ``VDD``
+Sign-off's static analysis of run release-1.0, with ideal supplies at the TopMetal1 pins, gives a drop of 0.072% on ``VDD``
 (0.862 mV) and 0.063% on ``VSS`` (0.751 mV), against the specification's 3% per rail. The drop of your grid adds to the block's, so
 the two together must stay within that limit.
 
@@ -157,10 +157,10 @@ Clocks
 DMA and the ISP close their clock trees to the same mean insertion delay as ``fde``, so that the pixel and box budgets hold
 without retiming. The target for all three blocks is a mean ``clk`` insertion delay of 2.2 ns at the slow corner, within 0.25 ns.
 The specification limits the insertion delay to 2.7 ns at every flip-flop and SRAM clock pin, with skew within 0.6 ns, at every
-corner and in both modes. In run signoff-3 ``make clock-tree`` found the latest pin at 2.455 ns (an SRAM clock pin) and a skew of
+corner and in both modes. In run release-1.0 ``make clock-tree`` found the latest pin at 2.455 ns (an SRAM clock pin) and a skew of
 0.482 ns at the slow corner.
 
-The table gives the mean clock arrival at the registers of ``fde`` in run signoff-3 (sign-off's clocks check, the same in
+The table gives the mean clock arrival at the registers of ``fde`` in run release-1.0 (sign-off's clocks check, the same in
 ``func`` and ``shift``), counted from the clock pin with ``sg13g2_buf_4`` driving it, as the constraints assume. Counted from the
 pin itself, the slow-corner ``clk`` mean is 2.120 ns. A chain of four ``sg13g2_buf_16`` beside the ``clk`` pin brings the mean to
 the target and delays every register and SRAM alike.
@@ -222,12 +222,12 @@ neighbour that meets the same window and the skew limit of 0.6 ns may clock it a
 (the window's 1.95 to 2.45 ns widened by half the skew limit, capped at the insertion limit), and from 0.749 to 1.225 ns at the
 fast corner, scaled by the ratio of this block's two means (0.454). ``make port-timing`` times the pixel and box ports against a
 neighbour at both ends of that range, with the budgets and the uncertainty of the specification, and passed all 12 items on run
-signoff-3 (runs/port-timing-2.rst). The neighbour's late end binds every worst case.
+release-1.0 (runs/release-1.0.rst). The neighbour's late end binds every worst case.
 
 .. list-table::
    :header-rows: 1
 
-   * - check (run signoff-3)
+   * - check (run release-1.0)
      - worst slack (ns)
      - at
    * - pixel setup, slow corner
@@ -294,7 +294,7 @@ synchronizer's first stage. To shift, hold ``test_mode`` high, which takes each 
 ``rst_n`` and ``prst_n`` high, raise ``scan_en`` and run both clocks at 20 ns or slower. ``scan_en`` and ``test_mode`` change only
 while both clocks are stopped. In functional use, tie ``test_mode`` and ``scan_en`` low.
 
-The flow stitches the chains after global placement. The table gives each chain of run signoff-3 as ``make integration-tables``
+The flow stitches the chains after global placement. The table gives each chain of run release-1.0 as ``make integration-tables``
 traced it in the layout, and ``make scan-shift`` shifted a pattern through each of them on the final netlist. No chain inverts.
 Instance names are those of ``fde.v``, where they stand as escaped identifiers.
 
@@ -336,7 +336,7 @@ every arc and the port loads would be counted twice in the output tables.
 ``make views`` checks each model. OpenSTA and Yosys must read it without a message, and it must have every signal pin of the
 abstract with the same direction. The clock-to-output of ``box_tdata[0]`` at 20 fF must agree, within 1% or 5 ps, whichever is
 larger, with the same path timed on ``fde.v`` with the corner's SPEF, and it must be shorter at the fast corner than at the slow
-one. The figures of the models of run signoff-3:
+one. The figures of the models of run release-1.0:
 
 .. list-table::
    :header-rows: 1
@@ -369,14 +369,14 @@ Limits of the models
 Power
 -----
 
-Sign-off's power check of run signoff-3 ran the workload of the top-level testbench (``+test=workload``, 356.3 us on the 64x48
+Sign-off's power check of run release-1.0 ran the workload of the top-level testbench (``+test=workload``, 356.3 us on the 64x48
 test level at 118 MHz). It computed the power on the final layout with its typical parasitics, in ``func``, with every pin
 annotated from that run.
 
 .. list-table::
    :header-rows: 1
 
-   * - power at typ_1p20V_25C (run signoff-3)
+   * - power at typ_1p20V_25C (run release-1.0)
      - mW
    * - total
      - 58.66
@@ -396,13 +396,14 @@ The workload took 20.9 uJ in all.
 Sign-off
 --------
 
-Run signoff-3 gave SIGNOFF PASS and passed every own check (runs/signoff-3.rst), and the views above come from its layout. The
-README gives the state against each target.
+Run release-1.0 gave SIGNOFF PASS, with the release bars too, and passed every own check (runs/release-1.0.rst). The views
+above come from its layout, which equals that of the earlier run signoff-3. doc/release.rst gives the state against each
+target.
 
 Pin positions
 -------------
 
-Centres (x, y) of every signal pin in run signoff-3, as ``make integration-tables`` wrote them.
+Centres (x, y) of every signal pin in run release-1.0, as ``make integration-tables`` wrote them.
 
 =================  =========  =====  ======  ===============
 pin                direction  edge   layer   centre (um)

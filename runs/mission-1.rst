@@ -6,6 +6,12 @@ a sustained 64x48 level, for 30 frames a second on a QVGA pyramid, and for scena
 ordered sequences inside one level. This record gathers those figures, with coverage and mutant scores, for the layout of run
 signoff-3 (final GDS sha256 ``ed5c0c839f4a``, finish stage built at commit ``6fbea32``).
 
+The figures hold for the release layout. After run release-1.0, ``make mission MISSION_RUN=release-1.0`` was run in the release
+checkout at commit ``43060a1`` on that run's layout and sign-off output (65 s). It printed every figure of this record unchanged,
+found the 43 inputs of sign-off's report equal to the checkout (final GDS sha256 ``b264cfb3d9c9``; the GDS header holds its
+write time, so the digest differs from signoff-3's) and ended in ``mission_figures: PASS``. The rest of this record describes the
+first run, mission-1, on signoff-3's layout, which run release-1.0 reproduced exactly (runs/release-1.0.rst).
+
 Run mission-1 read a copy of the build folder that ``make signoff`` filled in signoff-3, and reran the loop slack, the frame
 and the scenario bench in a checkout at commit ``28efb4e``. ``scripts/mission_figures.py`` compares the 25 inputs named in
 sign-off's ``report.json`` (RTL, constraints, ``design.json``, the bench, the synthesized netlist, the final database and GDS)
@@ -21,27 +27,27 @@ with the files in the checkout. Every one was equal, so the RTL that the reruns 
    * - scoring loop slack, slow corner, sign-off's parasitics
      - 0.814 ns to the column index, 2.085 ns to the weight address
      - the specification's: record it
-     - mission-1, on signoff-3's layout and SPEF
+     - mission-1 and release-1.0, each on its own layout and SPEF
    * - scoring cycles on the 64x48 level
      - 34,429, which is 2,975 under the 37,404 allowed
      - the specification's: 14 a stage, at most 6 more a pass or row end
-     - signoff-3, RTL and final netlist
+     - signoff-3 and release-1.0, RTL and final netlist
    * - full QVGA pyramid, 10% first-stage passes
      - 32.42 frames a second (3,639,575 cycles)
      - the specification's: 30
-     - mission-1, equal to signoff-3's step
+     - mission-1 and release-1.0, equal to signoff-3's step
    * - cascade scenario coverage
      - 7 of 7 states, 13 of 13 transitions, 9 of 9 ordered sequences
      - the specification's: ordered sequences within one level
-     - mission-1
+     - mission-1 and release-1.0
    * - line and branch coverage
      - 99.6% and 99.1%
      - sign-off's: 90%
-     - signoff-3
+     - signoff-3 and release-1.0
    * - mutants caught, all modules and control
      - 27 of 30 and 16 of 20
      - sign-off's: 26 of 30 and 14 of 20
-     - signoff-3
+     - signoff-3 and release-1.0
 
 Scoring loop
 ------------

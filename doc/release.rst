@@ -1,0 +1,215 @@
+Release 1.0 of fde
+==================
+
+Release 1.0 hands ``fde``, the face detection engine of the camera SoC, to chip integration as one flat hard macro on IHP
+SG13G2: 2,120.64 x 1,413.72 um, 37,378 logic cells and seven SRAM macros, ``clk`` at 118 MHz and ``pclk`` at 50 MHz. It is
+commit ``43060a1``, and run release-1.0 signed it off (runs/release-1.0.rst). Every figure below comes from that run
+unless the table names another.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where
+     - how to rebuild
+   * - abstract
+     - ``views/fde.lef``
+     - ``make views``, then ``make views-commit`` copies the text views into views/
+   * - timing models, functional mode
+     - ``views/fde_slow_1p08V_125C.lib``, ``views/fde_typ_1p20V_25C.lib``, ``views/fde_fast_1p32V_m40C.lib``
+     - ``make views``
+   * - constraints for flat timing
+     - ``views/fde_func.sdc``, ``views/fde_shift.sdc``
+     - ``make views``
+   * - layout
+     - ``build/views/fde.gds``
+     - ``make views`` (copies the final GDS of ``make final``)
+   * - netlists without and with supplies
+     - ``build/views/fde.v``, ``build/views/fde_power.v``
+     - ``make views``
+   * - parasitics at three corners
+     - ``build/views/fde_<corner>.spef``
+     - ``make views``
+   * - RTL and its source list
+     - ``rtl/``, ``rtl/fde.f``
+     - checked by ``make filelist``
+   * - constraints by mode, as the flow and sign-off read them
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``, ``constraints/fde.sdc``
+     -
+
+The GDS, the SPEF and the netlists are build products, because the project commits no layout, parasitics or netlist. You get
+them by running ``make final`` and ``make views`` (or ``make signoff``) in a checkout of the release commit. The flow repeats
+exactly on 8 threads, so that run gives the files of run release-1.0, and sign-off's ``rebuilt`` check holds the committed views
+to those just built. doc/integration.rst tells you how to place, connect and time the block.
+
+Targets and results
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (the specification's)
+     - result
+     - run
+   * - core clock 118 MHz at the slow corner with 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, hold at the fast corner too
+     - setup +0.091 ns (``func``) and +1.295 ns (``shift``) at the slow corner, hold +0.048 ns at the fast corner, every mode and
+       corner met
+     - release-1.0
+   * - register port clock 50 MHz, asynchronous
+     - every crossing has a listed scheme and the structure it needs, bounded at 8 ns
+     - release-1.0
+   * - functional and scan shift modes, full scan and clock gating
+     - both modes timed at three corners; every flip-flop is a scan flip-flop; 16 clock gates
+     - release-1.0
+   * - pixel input 3.4 ns, box output 4.2 ns, register port 9 ns
+     - in the constraints, counted from the mean clock arrival; port skew 0.159 ns
+     - release-1.0
+   * - pixel and box ports against a neighbour anywhere in the insertion window
+     - +0.173 ns of setup (``box_tready``) and +0.066 ns of hold (``box_tdata``) at worst
+     - release-1.0, ``make port-timing``
+   * - insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns
+     - 2.455 ns at most and 0.482 ns of skew at the slow corner
+     - release-1.0, ``make clock-tree``
+   * - mean ``clk`` insertion 2.2 ns within 0.25 ns at the slow corner
+     - 2.193 ns (1.424 ns typical, 0.995 ns fast)
+     - release-1.0
+   * - 3:2 outline at 53% starting utilization, die at most 3,000,000 um2
+     - 2,120.64 x 1,413.72 um, 2,997,991 um2
+     - release-1.0
+   * - pixels west, boxes east, register port and interrupt south, scan in west and out east
+     - every pin on its edge
+     - release-1.0, ``scripts/check_floorplan.tcl``
+   * - signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the SoC
+     - no TopMetal2 shape in the GDS
+     - release-1.0, ``make topmetal2``
+   * - static IR drop at most 3% per rail, within the LEF's DC current limits
+     - 0.072% on ``VDD``, worst grid segment at 12.0% of its limit
+     - release-1.0, ``make power-grid-em``
+   * - DRC with no waiver, LVS, antennas
+     - 0 DRC markers, LVS passes, no antenna violation in sign-off and no item in the stricter antenna deck
+     - release-1.0, ``make antenna-strict``
+   * - 16 scan chains of at most 600 flip-flops, none mixing clocks
+     - 15 ``clk`` chains of 516 or 517 and one ``pclk`` chain of 88, each shifted in simulation
+     - release-1.0, ``make scan-shift``
+   * - the scoring loop's routed slack at the slow corner, recorded
+     - 0.814 ns to the column index, 2.085 ns to the weight address
+     - release-1.0, ``make loop-slack``
+   * - 14 cycles a stage plus at most 6 a pass or row end on the 64x48 level
+     - 34,429 scoring cycles, 2,975 under the 37,404 allowed
+     - release-1.0, bench run ``test=workload``
+   * - 30 frames a second on a QVGA pyramid with 10% first-stage passes
+     - 32.42 frames a second on the RTL
+     - release-1.0, ``make frame-rate``
+   * - cascade scenario coverage with ordered sequences within one level
+     - 7 of 7 states, 13 of 13 transitions, 9 of 9 ordered sequences
+     - release-1.0, ``make scenario``
+   * - bench, coverage and mutants
+     - 12 runs pass; 99.6% of lines and 99.1% of branches; 27 of 30 and 16 of 20 mutants caught
+     - release-1.0
+   * - about 31,000 cells (the plan's corrected estimate is 36,000 logic cells)
+     - 37,378 logic cells, 54,584 placed with tree, hold, diode and fill cells
+     - release-1.0
+   * - typical power on the workload
+     - 58.66 mW
+     - release-1.0
+
+RTL and bench
+-------------
+
+The RTL of the release is rtl/ at the release commit, and ``rtl/fde.f`` lists it for simulation with the kit's SRAM models and
+the ``FUNCTIONAL`` define (doc/integration.rst, RTL). At the release commit the top-level testbench passed every run of sign-off's
+bench check on the RTL in run release-1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+   * - ``+test=workload``
+     - the sustained 64x48 level with four stages, which gives the cycle figures and the activity for power
+   * - ``+test=pyramid``
+     - a full pyramid of levels
+   * - ``+test=stalls`` (seed 1)
+     - random gaps on the pixel stream and back-pressure on the box stream
+   * - ``+test=config``
+     - register reads and writes of every field
+   * - ``+test=resets`` (seeds 1 to 4, random start state)
+     - each reset alone, both together, in mid-traffic and in each cycle of a register transfer
+   * - ``+test=malformed``
+     - frames with wrong line lengths and flags
+   * - ``+test=corner_cases``
+     - saturation, odd sizes and score ties
+   * - ``+test=small``
+     - the smallest level
+   * - ``+test=regs``
+     - the register port protocol
+
+The same bench passed on the synthesized and the final netlist, from three random starts and from all ones (sign-off's
+``gatesim``, 24 items). The cascade fault run (``make fault``) and the four-state check (``make xcheck``) passed on the RTL, and
+the fault run on the synthesized netlist (``make netlist-fault``).
+
+What was run
+------------
+
+Run release-1.0 started from a clean checkout of the release commit with its build folder linked to an empty folder. It ran
+``make signoff``, which built synthesis, floorplan, scan, placement, clock tree, routing, the finish stage and the GDS, wrote the
+views, ran ``signoff run signoff/fde.toml`` and every own check, and then ``signoff run signoff/fde.toml --release``, which
+runs every check once more with the release bars and every planted fault. Both passed: ``SIGNOFF PASS fde: 32 passed`` each
+time, ``signoff.mk: PASS``, and 14 of 14 planted faults caught. ``make signoff`` took 91 minutes (flow 40, views 4, sign-off 31,
+own checks 16) and the release run 23. The final netlist, DEF and GDS equal those of the earlier run signoff-3, and every
+sign-off figure is the same. runs/release-1.0.rst gives the wall times and the reports' lines.
+
+The planted faults are listed in signoff/faults_layout.toml and signoff/faults_bench.toml. Each one damages a copy of the project
+or its layout and must make one own check fail: a chain of 601 flip-flops and a pin on the wrong edge (floorplan check), a late
+clock leaf (clock tree check), a late box port (port check), a TopMetal2 strap (TopMetal2 check), a rail fed from fewer vias
+(grid current check), a tied scan enable and a skipped flip-flop (scan shift), two lost resets (four-state check), a scoring
+pipeline without speculation (frame rate), two controller defects (scenario coverage and recovery) and stale unit tags after a
+recovery (top-level fault run).
+
+CI runs ``make ci`` on every landing: the model check, bench, coverage, mutants, scenario coverage, the fault run on the RTL and
+on CI's synthesized netlist, the four-state check, the file list check and the flow through placement with its floorplan gate.
+
+Not run: a Verilator build of the file list inside make, timing models of the shift mode (shift is timed flat only), simulation
+with the SRAM models' timing, the kit's extra DRC rules and density check (sign-off leaves them out at this size), DRC and LVS
+inside the SRAM macros (black boxes), scenario coverage at the top level or on the netlist (it comes from the controller's unit
+bench), and any measurement on silicon.
+
+Open and waived items
+---------------------
+
+signoff/pending is empty, and no check is waived. The items below are allowed by name in signoff/fde.toml or stated as limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - 18 box record bits are constant outputs (``[[allow]]``)
+     - the record format holds them at zero between the level, x, y and score fields
+   * - seven mutants survive (numbers 3, 4, 15, 96, 102, 106, 107)
+     - each is argued in tb/README.rst as not observable at the ports; two of the arguments rest on the kit's behavioural SRAM
+       model holding ``A_DOUT`` through a write, which its datasheet does not promise
+   * - the fast-corner figures rest on the SRAMs' -55 C view
+     - the kit has no SRAM view at -40 C, so those figures are estimates
+   * - the timing models cover ``func`` only
+     - ``scan_in`` carries only the first flip-flop's setup and hold checks, and ``scan_out`` its clock-to-output; time shift
+       flat from the netlist, SPEF and ``fde_shift.sdc``
+   * - the view constraints carry no comments
+     - ``write_sdc`` drops them, so the written reason of each exception stands in constraints/fde.sdc
+   * - the abstract leaves a strip of 6.18 um along the north edge open
+     - the block has no shape there
+   * - the cascade's unit recovery bench does not catch stale unit tags after a recovery
+     - it never forces a state while a window's last unit is in flight; the top-level fault run catches it (planted fault
+       ``cascade_stale_tags``)
+   * - Yosys re-encodes the scaler's and gradient's phase registers as one-hot
+     - only the cascade controller's encoding is kept on purpose; their return from an unused code is not the RTL's
+   * - chain 2 begins at ``u_reset_core.stage1``, the first stage of the core reset synchronizer
+     - the rule bars a chain from ending there, which none does; in capture that flip-flop samples ``rst_n`` as in functional use
+   * - Yosys ``read_slang`` warns of a missing asynchronous load value for the local of the function ``slot_offset`` in the gradient unit
+     - the function assigns its local before reading it on every call, and sign-off's equivalence and RTL checks pass on the netlist
+   * - thin margins
+     - the die lies 2,009 um2 under the outline goal, setup at the slow corner is +0.091 ns, and hold at the box outputs against a
+       late neighbour is +0.066 ns
