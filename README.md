@@ -11,7 +11,8 @@ acknowledge port on a 50 MHz peripheral clock. The block holds about 37,000 logi
 with an empty build folder, `make signoff` rebuilt the layout, the views, the sign-off run and every own check, and ended in
 SIGNOFF PASS and `signoff.mk: PASS`. `signoff run signoff/fde.toml --release` then passed too, every planted fault caught.
 signoff/pending is empty. doc/release.rst lists each target with its figure, what was run and what was not, and
-doc/integration.rst tells you how to place, connect and time the block.
+doc/integration.rst tells you how to place, connect and time the block. The commits after `43060a1` change only documents,
+records and the CI's tool check.
 
 | hand-off item | file | how to rebuild it |
 |---|---|---|
