@@ -27,3 +27,5 @@ eco-4,finish stage with leaf driver copies on the routing of signoff-3a (flow fi
 signoff-3,make signoff with the finish stage redone (SIGNOFF PASS; signoff.mk PASS),0.091,0.00,0.048,0,0,987491
 antenna-2,stricter antenna deck on signoff-3 (0 items; worst ratio 198.2 of 200),,,,,0,987491
 release-1.0,make signoff from an empty build folder at 43060a1 then signoff run --release (SIGNOFF PASS both; signoff.mk PASS; layout equal to signoff-3),0.091,0.00,0.048,0,0,987491
+repeat-1,make final from an empty build folder at 28efb4e (netlist and DEF equal to signoff-3; GDS equal by layout comparison),0.091,0.00,0.048,0,0,987491
+signoff-trial,signoff run on the signoff-3 build with committed views and 11 planted faults (SIGNOFF PASS),0.091,0.00,0.048,0,0,987491
