@@ -1,141 +1,235 @@
 Scoring loop slack on sign-off's parasitics
 ===========================================
 
-The add, saturation and compare of the running score form the only single-cycle loop of the scorer, and its decision
-steers the column index (``u_cascade.column_index``) and the weight address (``A_ADDR`` of both weight SRAMs) of the
-next cycle. ``make loop-slack`` reports the worst path from the column sums and the running score to each of those ends
-at the slow corner in ``func`` mode. It used to read the flow's own SPEF, which leaves out sign-off's extraction rules and
-its capacitance scaling. It now reads sign-off's slow-corner SPEF of the same layout (``LOOP_SPEF``, by default
-``build/signoff-full/parasitics/slow_1p08V_125C.spef``).
+The add, saturation and compare of the running score form the only single-cycle loop of the scorer. Its decision
+does more than steer the column index and the weight address. It clears the accumulator, enables the column store's
+clock gate (``store_shift`` and ``store_load``), moves the issuing window and reloads the pending one, and updates the
+controller state, the unit tags, the column fetch and the counters. The earlier record gave only the column index
+(0.814 ns) and the weight address (2.085 ns), and so missed the block's worst setup path, +0.091 ns from
+``u_cascade.acc[0]`` to the enable of ``u_columns.u_gate_store.u_cell``.
 
-``make signoff`` runs it after sign-off, on the same layout and SPEF. The figures of the final layout come first below,
-then the trial on run eco-2 that proved the method.
+How the ends are found
+----------------------
 
-Final layout (signoff-3)
-------------------------
+``make loop-slack`` (``flow/loop_slack.tcl``) now finds the decision's ends on the netlist by query. The stage threshold
+(``u_cascade.threshold`` and ``threshold_floor``) feeds only the compare, so a pin that is reached both from the
+threshold registers and from the running score and the column sums lies behind the decision. The timing ends of that
+cone are the decision's ends in the same cycle. Each reported path must pass an input pin inside the cone, so a path
+through the adder alone, such as the accumulator's own sum, is not counted. Antenna diode inputs on the decision's nets
+are set aside, because they have no timing check.
 
-The ``loop-slack`` step of ``make signoff`` in run signoff-3 read ``build/signoff-full/parasitics/slow_1p08V_125C.spef`` of
-that run (26 s)::
-
-    fde loop: worst slack to the column index 0.814 ns (slow corner, func mode), u_cascade.acc[0]$_DFFE_PN0P_/Q to u_cascade.column_index[3]$_DFF_PN0_/D
-    fde loop: worst slack to the weight address 2.085 ns (slow corner, func mode), u_cascade.acc[0]$_DFFE_PN0P_/Q to u_weights.u_weights_b/u_macro/A_ADDR[3]
-
-The path to the column index now starts at the running score rather than at a column sum. Its largest stages, from
-``6_loop_slack.rpt``::
-
-     4    0.022    0.163    0.412    2.812 ^ u_cascade.acc[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
-     3    0.018    0.319    0.324    5.039 ^ _21419_/Y (sg13g2_o21ai_1)
-     3    0.077    0.210    0.333    7.101 v place17247/X (sg13g2_buf_2)
-     3    0.132    0.854    0.709    8.426 ^ _26625_/Y (sg13g2_nor2_2)
-     3    0.016    0.265    0.366    8.792 v _26626_/Y (sg13g2_nor2_1)
-                                     0.814   slack (MET)
-
-``_26625_``, an ``sg13g2_nor2_2`` that drives 132 fF with 0.85 ns of slew, is the weakest stage, as a single-drive gate
-over a long wire was on eco-2. Neither path holds a hold buffer, since the loop's nets into the weight addresses are held
-from the tree stage on.
+The script sorts the ends into the groups below, which are the registers that rtl/fde_cascade.v and
+rtl/fde_column_store.v write from ``pass``, ``restart``, ``finish`` or the store controls in the same cycle. It stops
+with an error when an end falls in no group, when a group has no end, or when a group has no timed path. As before, it
+reads sign-off's slow-corner SPEF of the layout, refuses a SPEF older than the database and stops when a loaded net has
+no parasitics.
 
 .. list-table::
    :header-rows: 1
 
-   * - end, slow corner, sign-off's SPEF
-     - eco-2 (ns)
-     - signoff-3 (ns)
+   * - group
+     - registers or pins
+     - ends
    * - column index
-     - 1.601
+     - ``u_cascade.column_index``
+     - 5
+   * - weight address
+     - ``A_ADDR`` of both weight SRAMs
+     - 12
+   * - accumulator
+     - ``u_cascade.acc`` (clear on a decided window)
+     - 24
+   * - store clock gate
+     - ``GATE`` of ``u_columns.u_gate_store.u_cell``
+     - 1
+   * - pending row
+     - ``u_cascade.pending_row``
+     - 11
+   * - pending window
+     - ``pending_x``, ``pending_y``, ``pending_next_stage``, ``pending_row_last``, ``pending_level_last``,
+       ``weight_restart_address``
+     - 26
+   * - issuing window
+     - ``window_x``, ``window_y``, ``window_row``, ``stage``, ``column``, ``offset``, ``weight_next_address``
+     - 42
+   * - controller state
+     - ``u_cascade.state``
+     - 3
+   * - unit tags
+     - ``tag_valid``, ``tag_last``, ``tag_stage1``
+     - 7
+   * - column fetch
+     - ``u_columns`` ``staging_enable``, ``staging_valid``, ``stage_column``, ``store_slot``, ``ahead_row``,
+       ``ahead_requested``, ``ahead_received``
+     - 34
+   * - frame progress
+     - ``levels_done``, ``free_row``, ``store_stale``, ``outstanding``
+     - 19
+   * - decision record
+     - ``decision_pulse``, ``decision_survivor``
+     - 2
+   * - scoring counters
+     - ``scoring``, ``cycle_pulse``, ``pass_pulse``, ``row_end_pulse``
+     - 4
+
+On the release-1.0 netlist the query found 190 ends and 13 antenna diode inputs, and every end fell in exactly one
+group. It agrees with the list read from the RTL. The registers ``half`` and ``column_half`` are constant at 14 lanes
+and were removed by synthesis, and bit 0 of ``weight_restart_address`` is always zero. ``decision_score`` takes the
+saturated sum but not the decision, so it is reached from the running score and not from the threshold, and is left
+out. The other clock gates and the SRAMs' other pins are not reached in one cycle. The full list of ends is written to
+``6_loop_ends.txt`` beside the report.
+
+Release 1.0
+-----------
+
+The script of main was run on the database of run release-1.0 (``6_final.odb``) with the parasitics of its release
+sign-off, from a copy of the repository's scripts with the results and logs sent to ``build/loop-slack``::
+
+    make loop-slack NUM_CORES=4 FLOW_VARIANT=release-1.0 \
+        LOOP_SPEF=/var/cache/fde-rel1/build/signoff-release/parasitics/slow_1p08V_125C.spef \
+        FLOW_ARGS="RESULTS_DIR=/var/cache/fde-rel1/build/flow/results/ihp-sg13g2/fde/base \
+                   LOG_DIR=build/loop-slack/release-1.0 REPORTS_DIR=build/loop-slack/release-1.0"
+
+It took 25 s of wall time. The SPEF (23:03) is newer than the database (22:07), so the age check passed. It differs
+from the SPEF of the ``make signoff`` step of the same run only in its date line. Two lines of its log::
+
+    fde loop: worst slack to the pending row 0.288 ns (slow corner, func mode), u_cascade.acc[0]$_DFFE_PN0P_/Q to u_cascade.pending_row[1]$_DFFE_PN0P_/D
+    ...
+    fde loop: worst slack of the loop 0.091 ns (slow corner, func mode, store clock gate), u_cascade.acc[0]$_DFFE_PN0P_/Q to u_columns.u_gate_store.u_cell/GATE
+
+Each figure equals the slack that sign-off's slow-corner table of run release-1.0 gives at the same endpoint (for
+example 0.091497 ns at the store clock gate and 0.288067 ns at ``pending_row[1]``). Every worst path starts at
+``u_cascade.acc[0]``, except the one to the unit tags, which starts at ``acc[2]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, slow corner, ``func``, sign-off's SPEF
+     - worst end in 1.0
+     - 1.0, run release-1.0 (ns)
+     - 1.1 (ns)
+   * - column index
+     - ``column_index[3]``
      - 0.814
+     -
    * - weight address
-     - 2.196
+     - ``u_weights_b`` ``A_ADDR[3]``
      - 2.085
+     -
+   * - accumulator
+     - ``acc[21]``
+     - 1.256
+     -
+   * - store clock gate
+     - ``u_gate_store.u_cell/GATE``
+     - 0.091
+     -
+   * - pending row
+     - ``pending_row[1]``
+     - 0.288
+     -
+   * - pending window
+     - ``pending_y[6]``
+     - 0.568
+     -
+   * - issuing window
+     - ``window_row[1]``
+     - 0.421
+     -
+   * - controller state
+     - ``state[1]``
+     - 1.758
+     -
+   * - unit tags
+     - ``tag_stage1[0]``
+     - 1.679
+     -
+   * - column fetch
+     - ``ahead_row[1]``
+     - 0.587
+     -
+   * - frame progress
+     - ``levels_done[2]``
+     - 0.365
+     -
+   * - decision record
+     - ``decision_pulse``
+     - 2.494
+     -
+   * - scoring counters
+     - ``row_end_pulse``
+     - 0.421
+     -
+   * - whole loop
+     - store clock gate
+     - 0.091
+     -
 
-Trial on eco-2
---------------
+The path to the store clock gate shares the adder and compare with the others (24 cells after the flop, to 6.77 ns),
+and then loses most of its time in its last two stages. From ``6_loop_slack.rpt``::
 
-The trial ran on run eco-2 (``build/flow/results/ihp-sg13g2/fde/base/6_final.odb`` of that time) with the parasitics of
-the sign-off run signoff-2.
+     3    0.020    0.127    0.139    7.717 v _26532_/Y (sg13g2_nand2_2)
+     3    0.113    0.731    0.625    8.341 ^ _26533_/Y (sg13g2_nor2_2)
+     4    0.099    0.185    0.539    8.881 ^ place17197/X (sg13g2_buf_4)
+                   0.194    0.034    8.914 ^ u_columns.u_gate_store.u_cell/GATE (sg13g2_slgcp_1)
+                   0.046    0.006    9.384 ^ u_columns.u_gate_store.u_cell/CLK (sg13g2_slgcp_1)
+                           -0.250    9.134   clock uncertainty
+                            0.046    9.180   clock reconvergence pessimism
+                           -0.174    9.006   library setup time
+                                     0.091   slack (MET)
 
-Method
-~~~~~~
+The gate's clock pin is reached 0.910 ns after the edge, on a short branch of the tree, while the launching flop is
+clocked at 2.400 ns, so the gating check gives away about 1.44 ns of the cycle after pessimism removal. The path to the
+pending row leaves the compare through the issue logic and reaches the pending registers' input logic through a chain of
+placement buffers::
 
-``flow/loop_slack.tcl`` loads the layout and the flow's libraries as before. Sign-off's extraction drops the escape
-from the slash in the names that the tree builder makes under a kept module and writes ``|`` as the divider, so the
-script renames those instances and nets in memory and reads the SPEF onto the slow corner with the timer's divider set
-to the file's. It reads the SPEF again after the constraints, as sign-off does, because the mean arrival in the
-constraints leaves reduced net models that a later load does not reach. It stops when the SPEF is missing or older than
-the layout, when a loaded net has no parasitics, and when no path reaches either end.
+     8    0.049    0.353    0.415    8.153 ^ _26562_/Y (sg13g2_nor2b_2)
+     8    0.170    1.072    0.960    9.113 ^ place17217/X (sg13g2_buf_1)
+     8    0.037    0.247    0.562    9.675 ^ place17216/X (sg13g2_buf_1)
+                   0.157    0.000    9.919 ^ u_cascade.pending_row[1]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+                                     0.288   slack (MET)
 
-Result
-~~~~~~
-
-``make loop-slack NUM_CORES=4`` took 30 s::
-
-    fde loop: worst slack to the column index 1.601 ns (slow corner, func mode), u_mac.column_sum[1]$_DFF_P_/Q to u_cascade.column_index[2]$_DFF_PN0_/D
-    fde loop: worst slack to the weight address 2.196 ns (slow corner, func mode), u_mac.column_sum[1]$_DFF_P_/Q to u_weights.u_weights_b/u_macro/A_ADDR[2]
-
-Both figures equal the slack that sign-off reports at the same endpoints (1.600587 and 2.196061 ns in its slow-corner
-table), which confirms that the names and the parasitics are read as sign-off reads them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - end, slow corner
-     - flow's SPEF (ns)
-     - sign-off's SPEF (ns)
-   * - column index
-     - 1.761
-     - 1.601
-   * - weight address
-     - 2.367
-     - 2.196
-
-The path to the column index, from ``6_loop_slack.rpt``::
-
-     3    0.025    0.175    0.428    2.589 ^ u_mac.column_sum[1]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
-     1    0.006    0.065    0.106    2.695 v _22065_/Y (sg13g2_inv_1)
-     ...
-     4    0.128    0.636    0.500    7.640 v _22392_/Y (sg13g2_nand2_2)
-     3    0.021    0.187    0.249    7.889 ^ _22394_/Y (sg13g2_nand2_2)
-     ...
-     1    0.004    0.074    0.072    8.390 v _22424_/Y (sg13g2_nor2_1)
-                   0.074    0.000    8.391 v u_cascade.column_index[2]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
-                   0.039    0.002   10.452 ^ u_cascade.column_index[2]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
-                           -0.250   10.202   clock uncertainty
-                            0.143   10.345   clock reconvergence pessimism
-                           -0.354    9.991   library setup time
-                                     1.601   slack (MET)
-
-The path to the weight address shares the adder and compare, then fans out through placement buffers to the address
-select::
-
-     4    0.145    0.068    0.173    6.557 v place16992/X (sg13g2_buf_16)
-     ...
-     7    0.033    0.215    0.341    7.856 ^ place16984/X (sg13g2_buf_1)
-     4    0.127    0.215    0.306    8.393 ^ place16971/X (sg13g2_buf_4)
-                   0.296    0.032    8.425 ^ u_weights.u_weights_b/u_macro/A_ADDR[2] (RM_IHPSG13_1P_64x64_c2_bm_bist)
-                   0.036    0.001   10.379 ^ u_weights.u_weights_b/u_macro/A_CLK (RM_IHPSG13_1P_64x64_c2_bm_bist)
-                                     2.196   slack (MET)
-
-The largest single stage on the first path is ``_22392_``, an ``sg13g2_nand2_2`` that drives 128 fF with 0.64 ns of
-slew (0.58 ns of slew and 0.46 ns of delay with the flow's SPEF), and it accounts for a quarter of the loss against the flow's
-figure.
+``place17217``, an ``sg13g2_buf_1`` that drives 170 fF with 1.07 ns of slew (0.96 ns), and ``_27757_``, an
+``sg13g2_nand2_1`` on the path to ``levels_done`` that drives 125 fF with 1.17 ns of slew (1.05 ns), are the largest
+single stages of the thirteen reported paths. They and the ``nor2_2`` before the store clock gate are the first
+candidates for sizing.
 
 Failing inputs
-~~~~~~~~~~~~~~
+--------------
 
-Both bad inputs stopped the target with a non-zero exit::
+Three bad inputs were tried, each in a copy of ``flow/loop_slack.tcl`` with one change, run by the same ``make``
+command on the same database. Each stopped the target with a non-zero exit:
 
-    $ make loop-slack NUM_CORES=4 LOOP_SPEF=build/ports/none.spef
-    Error: loop_slack.tcl, 15 fde loop: no parasitics /work/main/build/ports/none.spef; run signoff on this layout first
+- the store clock gate's pattern misspelled as ``u_gate_staging``::
 
-    $ make loop-slack NUM_CORES=4 LOOP_SPEF=build/ports/route-3_slow.spef
-    fde loop: no parasitics on the net of fde_antenna_845/A
-    Error: loop_slack.tcl, 76 fde loop: 29 loaded nets have no parasitics
+      fde loop: end u_columns.u_gate_store.u_cell/GATE is in no group
+      Error: loop_slack.tcl, 170 fde loop: 1 of the ends behind the decision fall in no group
 
-The second is route-3's SPEF, copied so that it is newer than the layout, which lacks the nets that the ECO made or
-rerouted. The stop on a missing path was not exercised, because no input at hand removes the loop's ends.
+- an extra group for the select clock gate, whose enable the decision does not reach::
+
+      Error: loop_slack.tcl, 213 fde loop: the query finds no end of the select clock gate (^u_columns\.u_gate_select\.u_cell/GATE$)
+
+- a ``set_false_path`` to the store clock gate's enable, so that the group has no timed path::
+
+      Error: loop_slack.tcl, 214 fde loop: no timed path from the decision to the store clock gate
+
+``scripts/mission_figures.py`` reads the thirteen group lines and the line of the whole loop, and stops when a group is
+missing or added, or when the loop's figure is not the least of its groups. Its loop parser was run alone on the log
+of this run, which it read, and on the earlier two-end log and on this log without its pending row line, which it
+refused. ``make mission`` was not run.
+
+Earlier records
+---------------
+
+The method of reading sign-off's parasitics was set up on run eco-2, where the script's two figures equalled
+sign-off's at the same endpoints. Runs signoff-3 and release-1.0 are the same layout, so the figures recorded for
+signoff-3 (0.814 and 2.085 ns) are the first two rows of the table above.
 
 Not checked
-~~~~~~~~~~~
+-----------
 
-Only the slow corner is read with sign-off's parasitics. The fast corner of the session has none, and no figure is
-taken from it. The flow's SRAM views are used, while sign-off reads its own copies of the 512x64 and 64x64 views,
-which agree here to the picosecond at both ends.
+Only the slow corner in ``func`` mode is reported. Hold, the fast corner and ``shift`` mode are left to sign-off. The
+script reports slack and does not judge it, since sign-off's timing check does. The query rests on the threshold
+register feeding the compare alone. A later change that joins it with the score elsewhere would show up as ends in no
+group and stop the script rather than go unnoticed. The groups name registers as synthesis names them, so a renamed register
+in a later netlist stops the script too, and its pattern then needs updating.

@@ -18,7 +18,9 @@ import scenario_check  # noqa: E402
 LIMITS = ROOT / "signoff/fde.limits.toml"
 OVERRUN = "scoring_overrun_cycles"
 BENCH_FIGURES = ["scoring_cycles", "stage_evaluations", "stage_passes", "row_ends"]
-LOOP_ENDS = ["column index", "weight address"]
+LOOP_ENDS = ["column index", "weight address", "accumulator", "store clock gate", "pending row", "pending window",
+             "issuing window", "controller state", "unit tags", "column fetch", "frame progress", "decision record",
+             "scoring counters"]
 LEVELS = 13
 
 
@@ -184,11 +186,20 @@ class Figures:
         spef = find(r"^fde loop: slow-corner parasitics from (\S+)$", text, path).group(1)
         say(f"loop slack read {spef}")
         rows = []
+        groups = re.findall(r"^fde loop: worst slack to the (.+?) -?[\d.]+ ns ", text, re.MULTILINE)
+        need(sorted(groups) == sorted(LOOP_ENDS), f"{path}: groups {groups}, not {LOOP_ENDS}")
         for end in LOOP_ENDS:
             match = find(rf"^fde loop: worst slack to the {end} (-?[\d.]+) ns \(([^)]*)\), (\S+) to (\S+)$", text, path)
             slack = float(match.group(1))
             rows.append([end, f"{slack:.3f}", f"``{match.group(3)}``", f"``{match.group(4)}``",
                          self.judge(slack >= 0, f"loop slack to the {end} {slack:.3f} ns")])
+        loop = r"^fde loop: worst slack of the loop (-?[\d.]+) ns \(slow corner, func mode, ([^)]*)\), (\S+) to (\S+)$"
+        match = find(loop, text, path)
+        slack = float(match.group(1))
+        need(match.group(2) in LOOP_ENDS, f"{path}: the loop's worst end lies in an unknown group {match.group(2)}")
+        need(slack == min(float(row[1]) for row in rows), f"{path}: the loop's worst slack is not its groups' least")
+        rows.append([f"whole loop ({match.group(2)})", f"{slack:.3f}", f"``{match.group(3)}``", f"``{match.group(4)}``",
+                     self.judge(slack >= 0, f"loop slack {slack:.3f} ns")])
         self.tables.append((f"Scoring loop, slow corner, sign-off SPEF of run {self.arguments.run}",
                             ["end", "slack (ns)", "from", "to", "verdict"], rows))
 
