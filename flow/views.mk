@@ -6,6 +6,11 @@ VIEWS_DIR ?= build/views
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func shift
 
+# Timing models
+# The functional models keep the names fde_<corner>.lib, which integrators already use. The shift models are
+# fde_shift_<corner>.lib, and each library is named as its file.
+VIEWS_MODELS = $(VIEWS_CORNERS:%=fde_%.lib) $(VIEWS_CORNERS:%=fde_shift_%.lib)
+
 # Origin line of the text views
 # It names no date, path or commit, so that a view built again equals the committed copy.
 VIEWS_RUN ?= release-1.0
@@ -31,15 +36,19 @@ VIEWS_LOAD = flow/views_load.tcl
 
 .PHONY: views views-layout views-timing views-check views-database views-commit views-flat
 
+VIEWS_FILES = fde.gds fde.lef fde.v fde_power.v $(VIEWS_MODELS) $(notdir $(VIEWS_SPEF)) $(VIEWS_MODES:%=fde_%.sdc)
+
 views: views-check $(VIEWS_DIR)/fde.gds
 	@echo "views: built in $(VIEWS_DIR) from $(VIEWS_ODB)"
+	@for file in $(VIEWS_FILES); do echo "views: $(VIEWS_DIR)/$$file"; done
 	@cat $(VIEWS_DIR)/work/clock_*.txt $(VIEWS_DIR)/work/check_*.txt
 
 views-layout: $(VIEWS_DIR)/fde.lef $(VIEWS_DIR)/fde.v $(VIEWS_DIR)/fde_power.v
 
-views-timing: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/fde_%.lib) $(VIEWS_SPEF) $(VIEWS_MODES:%=$(VIEWS_DIR)/fde_%.sdc)
+views-timing: $(VIEWS_MODELS:%=$(VIEWS_DIR)/%) $(VIEWS_SPEF) $(VIEWS_MODES:%=$(VIEWS_DIR)/fde_%.sdc)
 
-views-check: views-layout views-timing $(VIEWS_CORNERS:%=$(VIEWS_DIR)/work/check_%.txt)
+views-check: views-layout views-timing $(VIEWS_CORNERS:%=$(VIEWS_DIR)/work/check_%.txt) \
+	$(VIEWS_CORNERS:%=$(VIEWS_DIR)/work/check_shift_%.txt)
 
 # Record the source database
 # Every view depends on this record, which changes only with the database's path, size or time, so a new
@@ -65,15 +74,22 @@ $(VIEWS_DIR)/fde.lef $(VIEWS_DIR)/fde.v $(VIEWS_DIR)/fde_power.v &: $(VIEWS_DIR)
 		&& $(call views_stamp,$(VIEWS_DIR)/fde_power.v,// $(VIEWS_ORIGIN)) \
 		|| { rm -f $(VIEWS_DIR)/fde.lef $(VIEWS_DIR)/fde.v $(VIEWS_DIR)/fde_power.v; exit 1; }
 
-# Extract each corner and write its timing model
+# Extract each corner and write its functional timing model
 # Each corner has a session of its own, because with several corners loaded the fast model gets the slow
 # clock-to-output.
 $(VIEWS_DIR)/fde_%.lib: $(VIEWS_DIR)/database.txt $(VIEWS_LOAD) flow/views_corner.tcl $(VIEWS_SDC_func)
-	set -o pipefail; VIEWS_CORNER=$* VIEWS_SDC="$(VIEWS_SDC_func)" $(VIEWS_OPENROAD) flow/views_corner.tcl 2>&1 \
-		| tee $(VIEWS_DIR)/work/corner_$*.log \
+	set -o pipefail; VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC="$(VIEWS_SDC_func)" $(VIEWS_OPENROAD) \
+		flow/views_corner.tcl 2>&1 | tee $(VIEWS_DIR)/work/corner_$*.log \
 		&& $(call views_stamp,$@,/* $(VIEWS_ORIGIN) */) \
 		&& if [ -f $(VIEWS_DIR)/fde_$*.spef ]; then $(call views_stamp,$(VIEWS_DIR)/fde_$*.spef,// $(VIEWS_ORIGIN)); fi \
 		|| { rm -f $@ $(VIEWS_DIR)/fde_$*.spef; exit 1; }
+
+# Write the shift model of each corner
+# It reads the parasitics that the functional session extracted, again in a session of one corner.
+$(VIEWS_DIR)/fde_shift_%.lib: $(VIEWS_DIR)/fde_%.lib $(VIEWS_LOAD) flow/views_corner.tcl $(VIEWS_SDC_shift)
+	set -o pipefail; VIEWS_CORNER=$* VIEWS_MODE=shift VIEWS_SDC="$(VIEWS_SDC_shift)" $(VIEWS_OPENROAD) \
+		flow/views_corner.tcl 2>&1 | tee $(VIEWS_DIR)/work/corner_shift_$*.log \
+		&& $(call views_stamp,$@,/* $(VIEWS_ORIGIN) */) || { rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/fde_%.spef: $(VIEWS_DIR)/fde_%.lib
 	@if [ ! -f $@ ]; then echo "views: no $@ was extracted from $(VIEWS_ODB)"; exit 1; fi
@@ -88,27 +104,37 @@ $(VIEWS_DIR)/fde_%.sdc: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/fde_%.lib) $(VIEWS_LOAD) 
 
 # Check each timing model
 # OpenSTA and Yosys must read it without a message. Each model is timed against the netlist with its corner's
-# parasitics, and the fast one against the slow one.
-VIEWS_SLOW_CHECK = $(VIEWS_DIR)/work/check_slow_1p08V_125C.txt
+# parasitics in its own mode, and the fast one against the slow one. $(call views_check,MODE,NAME) checks the model
+# fde_NAME.lib, where NAME is the corner, with shift_ in front for the shift models.
 VIEWS_CHECK_SPEF = $(if $(filter extract,$(VIEWS_PARASITICS)),$(VIEWS_DIR)/fde_%.spef)
-$(VIEWS_DIR)/work/check_fast_1p32V_m40C.txt: $(VIEWS_SLOW_CHECK)
+VIEWS_CHECK_INPUTS = $(VIEWS_CHECK_SPEF) $(VIEWS_DIR)/fde.lef $(VIEWS_DIR)/fde.v flow/views_check.tcl
 
-$(VIEWS_DIR)/work/check_%.txt: $(VIEWS_DIR)/fde_%.lib $(VIEWS_CHECK_SPEF) $(VIEWS_DIR)/fde.lef $(VIEWS_DIR)/fde.v \
-		flow/views_check.tcl
+define views_check
 	rm -f $@
-	set -o pipefail; VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(if $(filter fast%,$*),VIEWS_SLOW_CHECK=$(VIEWS_SLOW_CHECK)) \
-		sta -no_init -no_splash -threads 4 -exit flow/views_check.tcl 2>&1 | tee $(VIEWS_DIR)/work/check_$*.log
-	@if grep -E -n -i 'warning|error' $(VIEWS_DIR)/work/check_$*.log; then \
-		echo "views: OpenSTA gave warnings in the check of fde_$*.lib"; rm -f $@; exit 1; fi
-	@yosys -q -p 'read_liberty -lib $(VIEWS_DIR)/fde_$*.lib' > $(VIEWS_DIR)/work/yosys_$*.log 2>&1 \
-		|| { cat $(VIEWS_DIR)/work/yosys_$*.log; rm -f $@; exit 1; }
-	@if [ -s $(VIEWS_DIR)/work/yosys_$*.log ]; then cat $(VIEWS_DIR)/work/yosys_$*.log; \
-		echo "views: Yosys gave messages on fde_$*.lib"; rm -f $@; exit 1; fi
-	@echo "views: fde_$*.lib read by OpenSTA and Yosys"
+	set -o pipefail; VIEWS_MODE=$(1) VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) \
+		$(if $(filter fast%,$*),VIEWS_SLOW_CHECK=$(VIEWS_DIR)/work/check_$(subst fast_1p32V_m40C,slow_1p08V_125C,$(2)).txt) \
+		sta -no_init -no_splash -threads 4 -exit flow/views_check.tcl 2>&1 | tee $(VIEWS_DIR)/work/check_$(2).log
+	@if grep -E -n -i 'warning|error' $(VIEWS_DIR)/work/check_$(2).log; then \
+		echo "views: OpenSTA gave warnings in the check of fde_$(2).lib"; rm -f $@; exit 1; fi
+	@yosys -q -p 'read_liberty -lib $(VIEWS_DIR)/fde_$(2).lib' > $(VIEWS_DIR)/work/yosys_$(2).log 2>&1 \
+		|| { cat $(VIEWS_DIR)/work/yosys_$(2).log; rm -f $@; exit 1; }
+	@if [ -s $(VIEWS_DIR)/work/yosys_$(2).log ]; then cat $(VIEWS_DIR)/work/yosys_$(2).log; \
+		echo "views: Yosys gave messages on fde_$(2).lib"; rm -f $@; exit 1; fi
+	@echo "views: fde_$(2).lib read by OpenSTA and Yosys"
+endef
+
+$(VIEWS_DIR)/work/check_fast_1p32V_m40C.txt: $(VIEWS_DIR)/work/check_slow_1p08V_125C.txt
+$(VIEWS_DIR)/work/check_shift_fast_1p32V_m40C.txt: $(VIEWS_DIR)/work/check_shift_slow_1p08V_125C.txt
+
+$(VIEWS_DIR)/work/check_%.txt: $(VIEWS_DIR)/fde_%.lib $(VIEWS_CHECK_INPUTS)
+	$(call views_check,func,$*)
+
+$(VIEWS_DIR)/work/check_shift_%.txt: $(VIEWS_DIR)/fde_shift_%.lib $(VIEWS_CHECK_INPUTS)
+	$(call views_check,shift,shift_$*)
 
 # Copy the text views into the committed folder
 # The project commits no GDS, SPEF or netlist, so those stay build products.
-VIEWS_COMMITTED = fde.lef $(VIEWS_CORNERS:%=fde_%.lib) $(VIEWS_MODES:%=fde_%.sdc)
+VIEWS_COMMITTED = fde.lef $(VIEWS_MODELS) $(VIEWS_MODES:%=fde_%.sdc)
 
 views-commit: views
 	mkdir -p views

@@ -1,11 +1,21 @@
-# Parasitics and timing model of one corner
+# Parasitics and timing model of one corner and mode
 
 source [file join [file dirname [info script]] views_load.tcl]
+set mode $::env(VIEWS_MODE)
+
+# Name the model
+# The functional models keep the names that integrators already use, and the others carry their mode.
+if {$mode eq "func"} {
+    set library fde_$corner
+} else {
+    set library fde_${mode}_$corner
+}
 
 # Extract the parasitics with the kit's reference rules
 # The rules are nominal only. Sign-off scales their capacitance by the spread of the kit's other rule sets, 12% up
-# at the slow corner and 12% down at the fast one, and so does this.
-if {$::env(VIEWS_PARASITICS) eq "extract"} {
+# at the slow corner and 12% down at the fast one, and so does this. The functional session extracts them, and the
+# other modes read its SPEF.
+if {$::env(VIEWS_PARASITICS) eq "extract" && $mode eq "func"} {
     set routed [routed_nets]
     if {$routed == 0} {
         error "views: $::env(VIEWS_ODB) has no routed net to extract; VIEWS_PARASITICS=placement estimates them instead"
@@ -18,18 +28,22 @@ if {$::env(VIEWS_PARASITICS) eq "extract"} {
     puts "views: $routed routed nets extracted, capacitance scaled by $scale, into $views_dir/fde_$corner.spef"
 }
 
-# Read the functional constraints without port drivers and loads, then the parasitics
+# Read the mode's constraints without port drivers and loads, then the parasitics
 # write_timing_model counts the clock port's driving cell into every arc. It sets the port loads aside itself,
 # but parasitics read with them kept the 20 fF, which the output tables then counted twice.
-read_mode_constraints func $::env(VIEWS_SDC) {set_driving_cell set_load}
+read_mode_constraints $mode $::env(VIEWS_SDC) {set_driving_cell set_load}
 load_corner_parasitics
 
-# Write the timing model and the libraries that it was made with
-set model $views_dir/fde_$corner.lib
-write_timing_model -library_name fde_$corner -cell_name fde $model
-set output [open $views_dir/work/libraries_$corner.txt w]
-puts $output [join $liberty_files "\n"]
-close $output
+# Write the timing model
+set model $views_dir/$library.lib
+write_timing_model -library_name $library -cell_name fde $model
+
+# Record the libraries that the models were made with
+if {$mode eq "func"} {
+    set output [open $views_dir/work/libraries_$corner.txt w]
+    puts $output [join $liberty_files "\n"]
+    close $output
+}
 
 # Turn the supply ports into supply pins
 # write_timing_model writes VDD and VSS as plain inputs, which a top level would time as signals.
@@ -68,9 +82,10 @@ puts "views: wrote $model"
 # Record the mean clock arrival at the registers
 # The model counts from the clock pins, but the port budgets count from the arrival with the SDC's port driver.
 # The dropped lines are therefore put back and the arrival measured again.
-set report [open $views_dir/work/clock_$corner.txt w]
+set label [string range $library 4 end]
+set report [open $views_dir/work/clock_$label.txt w]
 foreach clock {clk pclk} {
-    puts $report "$corner $clock pin [format %.3f [mean_clock_arrival $clock]]"
+    puts $report "$label $clock pin [format %.3f [mean_clock_arrival $clock]]"
 }
 foreach line $::views_dropped {
     uplevel #0 $line
@@ -78,7 +93,7 @@ foreach line $::views_dropped {
 load_corner_parasitics
 foreach clock {clk pclk} {
     set mean [mean_clock_arrival $clock]
-    puts $report "$corner $clock driven [format %.3f $mean]"
-    puts [format "views: %s mean %s arrival at the registers %.3f ns" $corner $clock $mean]
+    puts $report "$label $clock driven [format %.3f $mean]"
+    puts [format "views: %s mean %s arrival at the registers %.3f ns" $label $clock $mean]
 }
 close $report

@@ -32,4 +32,22 @@ foreach side {max min} check {setup hold} {
     puts [format "views flat: %s %s %s worst slack %.4f ns at %s" $mode $corner $check [expr {$slack * 1e9}] $endpoint]
     report_checks -path_delay $side -format full_clock_expanded -digits 4 > $views_dir/work/flat_${mode}_${corner}_$check.rpt
 }
+
+# Report the worst slack at the scan ports in shift
+# These are the paths that the shift timing models stand for at a top level.
+if {$mode eq "shift"} {
+    foreach {direction ports} {from scan_in[*] to scan_out[*] from scan_en from rst_n from prst_n} {
+        foreach side {max min} check {setup hold} {
+            set path [lindex [find_timing_paths -$direction [get_ports $ports] -path_delay $side -sort_by_slack] 0]
+            if {$path eq ""} {
+                set line [format "%s %s %s %s none" $mode $corner $check $ports]
+            } else {
+                set slack [expr {[$path slack] * 1e9}]
+                set line [format "%s %s %s %s %.4f %s" $mode $corner $check $ports $slack [get_full_name [$path pin]]]
+            }
+            puts $record $line
+            puts "views flat: $line"
+        }
+    }
+}
 close $record
