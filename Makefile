@@ -41,6 +41,7 @@ include tests/tests.mk
 include tests/netlist/netlist.mk
 include scripts/integration.mk
 include scripts/mission.mk
+include eco/eco1/eco1.mk
 
 # Continuous integration
 ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault

@@ -285,15 +285,38 @@ Requests that meet
      - not accepted (``pix_tready`` low)
    * - more levels than the frame has windows for
      - each level consumes its stream, a level under 14 in either direction sends no record
-   * - illegal code in the state register of the cascade controller (an upset)
-     - ``fault`` set and the frame ended without ``frame_done``, see below
+   * - unused code in the state register of the cascade controller, the scaler or the gradient (an upset)
+     - ``fault`` set and the frame ended without ``frame_done``, see below (the scaler and the gradient from release 1.1)
 
-Controller fault
-----------------
+Unit fault
+----------
 
-The cascade controller keeps its state in a 3-bit register with one unused code. When that register holds the unused code, for
-example after an upset, the controller returns to idle in the next ``clk`` cycle and reports the fault to the register block. The
-engine then does the following:
+Three units sequence the frame with a state register that has unused codes. An unused code can only come from an upset, since no
+transition leads to one. The table gives each register as the netlist holds it and the release from which an unused code is a
+fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - state register in the netlist
+     - unused codes
+     - fault from release
+   * - cascade controller
+     - ``u_cascade.state``, 3 bits, binary
+     - 7
+     - 1.0
+   * - scaler
+     - ``u_scaler.phase[8:1]``, one bit a phase, idle with no bit set
+     - any code with two or more bits set
+     - 1.1
+   * - gradient
+     - ``u_gradient.phase[2:0]``, one bit a phase
+     - no bit set, or two or more bits set
+     - 1.1
+
+When a register holds an unused code, the unit returns to idle in the next ``clk`` cycle and reports the fault to the register
+block. The engine then does the following:
 
 - ``fault`` in ``STATUS`` is set, and ``irq`` rises when ``irq_enable`` is set. The flag is set in the same way while the engine is
   idle.
@@ -308,3 +331,9 @@ To recover, stop your pixel source, write 1 to ``fault`` in ``STATUS`` and start
 ``start``, as after any frame. The new frame gives exactly the records and counters of a frame after reset, and no reset is
 needed. Note that a record still offered from the ended frame goes out first after the start and is counted in ``box_count`` of
 the new frame, so take it before you start.
+
+The three units share the one ``fault`` flag, so software cannot tell which unit faulted. The recovery is the same for each, and
+release 1.1 changes the layout of release 1.0 by an ECO without new flip-flops, so no cause bits were added to ``STATUS``.
+
+In release 1.0 an unused code in the scaler or the gradient is not detected. The unit then stops in mid-frame, ``busy`` stays
+high, ``pix_tready`` stays low and a new start is refused, until ``rst_n`` clears the engine.

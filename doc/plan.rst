@@ -321,6 +321,13 @@ return to idle alone would leave the frame unfinished and the port waiting, so t
 its flag, its clear and the restart by software, as "Illegal enum state transitions: recovery checks under static cast, force and
 X", section 6, asks of a design that reports an error rather than recovering silently.
 
+From release 1.1 the scaler's and the gradient's phase registers give the same contract. Synthesis of release 1.0 had recoded
+both as one bit a phase, the scaler's idle phase as no bit set, and their return from an unused code covered only the RTL's own
+codes, which the netlist does not have. In 1.1 both registers are written in that netlist encoding, with the bit order of 1.0, so
+that the layout's flip-flops keep their meaning. Each unit flags a code with more than one bit set (the gradient also one with no
+bit set), sends the register back to idle in the next cycle and opens its clock gate for it, so that a fault between frames
+clears too. The top level ORs the three faults into the register block's fault input.
+
 Scoring counters
 ~~~~~~~~~~~~~~~~
 

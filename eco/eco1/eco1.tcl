@@ -1,0 +1,388 @@
+# Functional ECO 1 on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FDE_ROOT)/flow/setup.tcl
+source $::env(FDE_ROOT)/flow/extract.tcl
+source $::env(FDE_ROOT)/flow/clock_report.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set record [open $::env(REPORTS_DIR)/eco1_record.txt w]
+
+proc note {text} {
+    global record
+    puts "eco1: $text"
+    puts $record $text
+    flush $record
+}
+
+# Read the start's parasitics and constraints
+# The extraction is sign-off's own, as in the finish stage, so slack is judged as sign-off will judge it.
+set_propagated_clock [all_clocks]
+fde_extract_file $::env(RESULTS_DIR)/6_0_start.odb $::env(OBJECTS_DIR)/eco1_start.spef
+set ::clock_tree_built 1
+read_sdc $::env(FDE_SDC)
+
+proc report_state {label} {
+    note "$label: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+}
+report_state "start"
+
+# Remember the start
+set start_masters {}
+foreach inst [$block getInsts] {
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Open the global route for edits
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Find an instance by its netlist name
+# The database escapes the brackets of register names.
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ {\[} ] {\]}} $name]]
+    }
+    return $inst
+}
+
+# Give the net on an instance pin
+proc eco1_pin_net {name pin} {
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+        error "eco1: no instance $name in the layout"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco1: $name/$pin has no net"
+    }
+    return [$iterm getNet]
+}
+
+# Give the net of a top-level port
+proc eco1_port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "eco1: no port $name"
+    }
+    return [$bterm getNet]
+}
+
+# Add one cell of the patch
+set added {}
+proc eco1_cell {name master pins} {
+    global block db added
+    set found [$db findMaster $master]
+    if {$found eq "NULL"} {
+        error "eco1: no master $master"
+    }
+    set inst [odb::dbInst_create $block $found $name]
+    foreach {pin net} $pins {
+        [$inst findITerm $pin] connect $net
+    }
+    lappend added $inst
+}
+
+# Add a tie cell
+proc eco1_tie {path value} {
+    global eco1_ties eco1_nets block
+    set name ${path}eco1_tie_$value
+    set net [odb::dbNet_create $block ${name}_net]
+    eco1_cell $name [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}] [list [expr {$value ? "L_HI" : "L_LO"}] $net]
+    set eco1_ties($path$value) $net
+}
+
+# Move a pin between nets
+# Nets that the flow holds let go of the pin and stay held.
+proc move_iterm {iterm net} {
+    set old [$iterm getNet]
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+    $iterm connect $net
+}
+
+# Move one input pin onto a new net
+set released {}
+set moved {}
+proc eco1_move_pin {name pin net} {
+    global block released moved
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+        error "eco1: no instance $name in the layout"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    move_iterm $iterm $net
+    lappend released $old
+    lappend moved [$iterm getInst]
+    note "$name/$pin moved from [$old getName] to [$net getName]"
+}
+
+# Move the loads of a net inside one unit onto a new net
+# Buffers that repair put on the net are followed, so every load of the same value inside the unit moves.
+proc eco1_move_loads {net inside target} {
+    global released moved
+    set queue [list $net]
+    set count 0
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match "${inside}*" [$inst getName]]} {
+                move_iterm $iterm $target
+                lappend released $current
+                lappend moved $inst
+                incr count
+            } elseif {[string match sg13g2_buf_* $master]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    if {$count == 0} {
+        error "eco1: no load of [$net getName] inside $inside"
+    }
+    note "$count loads of [$net getName] inside $inside moved to [$target getName]"
+}
+
+# Apply the patch
+source $::env(ECO1_EDITS)
+note "[llength $added] cells added"
+
+# Tell a net that still has a load
+proc has_loads {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Remove the logic that drives nothing now
+# Only the cones that lost a load are swept, gate by gate back from the moved pins.
+set removed {}
+set queue [lsort -unique $released]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[has_loads $net]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]
+            || [string match *slgcp* [[$driver getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    lappend removed [list [$driver getName] [[$driver getMaster] getName]]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
+    odb::dbInst_destroy $driver
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+}
+foreach item $removed {
+    note "removed [lindex $item 0] ([lindex $item 1])"
+}
+note "[llength $removed] cells removed"
+
+# Place the new cells near their neighbours
+# Each starts at the mean of the placed pins on its nets, then legalizes with every other cell locked.
+proc placed_mean {inst} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [$neighbour getPlacementStatus] in {PLACED LOCKED FIRM}} {
+                lassign [$neighbour getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+    }
+    return [list $count $sum_x $sum_y]
+}
+set pending $added
+for {set pass 0} {$pass < 10 && [llength $pending]} {incr pass} {
+    set later {}
+    foreach inst $pending {
+        lassign [placed_mean $inst] count sum_x sum_y
+        if {$count == 0} {
+            lappend later $inst
+            continue
+        }
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+    }
+    set pending $later
+}
+if {[llength $pending]} {
+    error "eco1: [llength $pending] new cells have no placed neighbour"
+}
+
+# Route the edited cells
+# Unchanged cells are locked around legalization, so only new and resized cells move. Fill comes out first and goes
+# back at the end.
+proc route_edits {edited extra round} {
+    global block
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $edited && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # Destroy the touched nets' wires
+    set touched $extra
+    foreach inst $edited {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    note "round $round: [llength $edited] cells placed, [llength $touched] nets routed again"
+    global_route -end_incremental
+    set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_drc_$round.rpt -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_args
+
+    # Repair antennas on the rerouted nets
+    for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas_$round.log
+
+    # Fill and write
+    filler_placement $::env(FDE_FILL_CELLS)
+    global_connect
+    check_placement
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+    # Time the new routing
+    fde_extract_file $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJECTS_DIR)/eco1_round$round.spef
+    read_sdc $::env(FDE_SDC)
+    return $touched
+}
+
+set released_left {}
+foreach net [lsort -unique $released] {
+    if {![catch {$net getName}] && [$block findNet [$net getName]] ne "NULL"} {
+        lappend released_left $net
+    }
+}
+set rerouted [route_edits $added $released_left 1]
+report_state "after round 1"
+
+# Repair what the new routing left
+# Small margins, since the layout is extracted as sign-off extracts it.
+for {set round 2} {$round <= 3} {incr round} {
+    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0.01} {
+        break
+    }
+    remove_fillers
+    global_route -start_incremental
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.02
+    set edited {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend edited $inst
+            note "round $round: $name [[$inst getMaster] getName]"
+        }
+    }
+    if {![llength $edited]} {
+        note "round $round changed no cell"
+        global_route -end_incremental
+        filler_placement $::env(FDE_FILL_CELLS)
+        global_connect
+        orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+        break
+    }
+    set rerouted [concat $rerouted [route_edits $edited {} $round]]
+    report_state "after round $round"
+}
+
+# Count what changed against the start
+set added_count 0
+set resized_count 0
+set now {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set now $name $master
+    if {[string match sg13g2_fill* $master]} {
+        continue
+    }
+    if {![dict exists $start_masters $name]} {
+        incr added_count
+    } elseif {[dict get $start_masters $name] ne $master} {
+        incr resized_count
+        note "resized $name [dict get $start_masters $name] -> $master"
+    }
+}
+set removed_count 0
+dict for {name master} $start_masters {
+    if {![dict exists $now $name] && ![string match sg13g2_fill* $master]} {
+        incr removed_count
+    }
+}
+note "summary: cells added $added_count, removed $removed_count, resized $resized_count, nets routed again\
+    [llength [lsort -unique $rerouted]]"
+fde_clock_report $::env(REPORTS_DIR)/eco1_clock.txt
+close $record
