@@ -44,7 +44,7 @@ include scripts/mission.mk
 include eco/eco1/eco1.mk
 
 # Continuous integration
-ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault
+ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault eco1-bench
 
 # CI's netlist comes from its own synthesis, which flow-ci runs first
 ci: FAULT_NETLIST = build/flow/results/ihp-sg13g2/fde/ci/1_2_yosys.v

@@ -3,41 +3,79 @@
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_OUT := build/signoff-full
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-OWN_OUT := build/own
-FINAL_RESULTS := build/flow/results/ihp-sg13g2/fde/base
 
-.PHONY: signoff scan-shift clock-tree power-grid-em topmetal2
+# Layout under check: base is release 1.0, eco1 is release 1.1
+LAYOUT ?= base
+SIGNOFF_CONFIG_base := signoff/fde.toml
+SIGNOFF_CONFIG_eco1 := signoff/fde-eco1.toml
+SIGNOFF_OUT_base := build/signoff-full
+SIGNOFF_OUT_eco1 := build/signoff-eco1
+OWN_OUT_base := build/own
+OWN_OUT_eco1 := build/own-eco1
+SOURCE_base := .
+SOURCE_eco1 := build/eco1/src
+SIGNOFF_OUT = $(SIGNOFF_OUT_$(LAYOUT))
+OWN_OUT = $(OWN_OUT_$(LAYOUT))
+FINAL_RESULTS = build/flow/results/ihp-sg13g2/fde/$(LAYOUT)
 
-# Build to GDS, run the sign-off command, then every own check
+.PHONY: signoff signoff-layout scan-shift clock-tree power-grid-em topmetal2
+
+# Build both layouts and the views, then sign each off
 # Each step runs whatever the earlier ones gave, so that one run shows every failure. The target fails if any did.
+# The unused state run on the 1.0 netlist is 1.0's known miss: it must fail there, and is printed apart.
 signoff:
 	$(MAKE) final
+	$(MAKE) eco1
 	$(MAKE) views
-	mkdir -p $(OWN_OUT)
 	status=0; failed=""; \
 	step() { \
 		name=$$1; shift; \
 		echo "signoff.mk: running $$name"; \
 		if "$$@"; then echo "signoff.mk: $$name passed"; else echo "signoff.mk: $$name FAILED"; status=1; failed="$$failed $$name"; fi; \
 	}; \
-	step signoff $(SIGNOFF) run signoff/fde.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
-	step scan-shift $(MAKE) --no-print-directory scan-shift; \
-	step clock-tree $(MAKE) --no-print-directory clock-tree; \
-	step port-timing $(MAKE) --no-print-directory port-timing PORT_ODB=$(FINAL_RESULTS)/6_final.odb \
-		PORT_SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef PORT_FAST_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; \
-	step loop-slack $(MAKE) --no-print-directory loop-slack LOOP_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
-	step power-grid-em $(MAKE) --no-print-directory power-grid-em; \
-	step topmetal2 $(MAKE) --no-print-directory topmetal2; \
-	step antenna-strict $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(CURDIR)/$(FINAL_RESULTS)/6_final.gds; \
-	step check-floorplan env CHECK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -threads 8 -exit scripts/check_floorplan.tcl; \
-	step xcheck scripts/xcheck.sh --out $(OWN_OUT)/xcheck; \
-	step fault tests/fault/run.sh --out $(OWN_OUT)/fault; \
-	step netlist-fault $(MAKE) --no-print-directory netlist-fault FAULT_NETLIST=$(FINAL_RESULTS)/1_2_yosys.v; \
-	step frame-rate $(MAKE) --no-print-directory frame-rate; \
+	step release-1.0 $(MAKE) --no-print-directory signoff-layout LAYOUT=base; \
+	step release-1.1 $(MAKE) --no-print-directory signoff-layout LAYOUT=eco1; \
+	step unused-state-1.1 $(MAKE) --no-print-directory unused-state-all; \
+	echo "signoff.mk: running unused-state-1.0, the known miss of release 1.0 (fixed in 1.1)"; \
+	if $(MAKE) --no-print-directory unused-state-1.0; then \
+		echo "signoff.mk: unused-state-1.0 failed on the 1.0 netlist as expected: known miss of release 1.0, fixed in 1.1"; \
+	else \
+		echo "signoff.mk: unused-state-1.0 FAILED: the 1.0 netlist did not show its known miss"; status=1; \
+		failed="$$failed unused-state-1.0"; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff.mk: FAIL:$$failed"; else echo "signoff.mk: PASS"; fi; \
+	exit $$status
+
+# Sign off one layout: the sign-off command, then every own check on it
+signoff-layout:
+	mkdir -p $(OWN_OUT)
+	status=0; failed=""; \
+	step() { \
+		name=$$1; shift; \
+		echo "signoff.mk: $(LAYOUT): running $$name"; \
+		if "$$@"; then echo "signoff.mk: $(LAYOUT): $$name passed"; else echo "signoff.mk: $(LAYOUT): $$name FAILED"; status=1; failed="$$failed $$name"; fi; \
+	}; \
+	step signoff $(SIGNOFF) run $(SIGNOFF_CONFIG_$(LAYOUT)) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
+	step scan-shift $(MAKE) --no-print-directory scan-shift LAYOUT=$(LAYOUT); \
+	step clock-tree $(MAKE) --no-print-directory clock-tree LAYOUT=$(LAYOUT); \
+	step port-timing $(MAKE) --no-print-directory port-timing PORT_ODB=$(FINAL_RESULTS)/6_final.odb \
+		PORT_SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef PORT_FAST_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+		PORT_OUT=$(OWN_OUT)/port_timing; \
+	step loop-slack $(MAKE) --no-print-directory loop-slack FLOW_VARIANT=$(LAYOUT) \
+		LOOP_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
+	step power-grid-em $(MAKE) --no-print-directory power-grid-em LAYOUT=$(LAYOUT); \
+	step topmetal2 $(MAKE) --no-print-directory topmetal2 LAYOUT=$(LAYOUT); \
+	step antenna-strict $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(CURDIR)/$(FINAL_RESULTS)/6_final.gds \
+		ANTENNA_DIR=$(CURDIR)/$(OWN_OUT)/antenna; \
+	step check-floorplan env CHECK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -threads 8 -exit scripts/check_floorplan.tcl; \
+	step xcheck $(SOURCE_$(LAYOUT))/scripts/xcheck.sh --out $(CURDIR)/$(OWN_OUT)/xcheck; \
+	step fault $(SOURCE_$(LAYOUT))/tests/fault/run.sh --out $(CURDIR)/$(OWN_OUT)/fault; \
+	step netlist-fault $(MAKE) --no-print-directory netlist-fault FAULT_NETLIST=$(FINAL_RESULTS)/1_2_yosys.v; \
+	step frame-rate env PYTHON=$(PYTHON) $(SOURCE_$(LAYOUT))/scripts/frame_rate.sh --out $(CURDIR)/$(OWN_OUT)/frame_rate \
+		--fps $(FRAME_RATE_FPS); \
+	if [ $$status -ne 0 ]; then echo "signoff.mk: $(LAYOUT): FAIL:$$failed"; else echo "signoff.mk: $(LAYOUT): PASS"; fi; \
 	exit $$status
 
 # Own checks, each on the final layout

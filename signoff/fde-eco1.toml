@@ -7,7 +7,7 @@ include = [
     "signoff/faults_bench.toml",
     "signoff/faults_layout.toml",
 ]
-design = "build/eco1/src/design.json"
+design = "build/eco1/design.json"
 patience = 4
 
 # The patched RTL's netlist and the layout after the ECO stage

@@ -1,9 +1,9 @@
-# Violet-FDE sign-off configuration
+# Violet-FDE sign-off configuration of release 1.0
+# The committed views are release 1.1's, so this layout's views are checked only at its own commit.
 
 include = [
     "signoff/fde.limits.toml",
     "signoff/fde_block.toml",
-    "signoff/views.toml",
     "signoff/faults_bench.toml",
     "signoff/faults_layout.toml",
 ]

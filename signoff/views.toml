@@ -1,6 +1,7 @@
 # Hand-off views against a fresh build
 # make signoff builds the views from the final layout before the sign-off step, so each committed view must
-# equal the one just built there. The GDS, the SPEF and the netlists are not committed.
+# equal the one just built there from the ECO 1 layout of release 1.1. The GDS, the SPEF and the netlists are not
+# committed, and release 1.0's views are rebuilt from its own commit.
 
 [[rebuilt]]
 committed = "views/fde.lef"
@@ -17,6 +18,18 @@ built = "build/views/fde_typ_1p20V_25C.lib"
 [[rebuilt]]
 committed = "views/fde_fast_1p32V_m40C.lib"
 built = "build/views/fde_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/fde_shift_slow_1p08V_125C.lib"
+built = "build/views/fde_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/fde_shift_typ_1p20V_25C.lib"
+built = "build/views/fde_shift_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/fde_shift_fast_1p32V_m40C.lib"
+built = "build/views/fde_shift_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
 committed = "views/fde_func.sdc"

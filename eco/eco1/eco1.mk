@@ -9,26 +9,28 @@ ECO1_BASE = $(FLOW_WORK)/results/ihp-sg13g2/fde/base
 ECO1_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO1_VERILOG_FILES = $(addprefix $(FDE_ROOT)/$(ECO1_SRC)/,$(ECO1_DESIGN_FILES))
 
-.PHONY: eco1-src eco1-synth eco1-plan eco1
+.PHONY: eco1-src eco1-synth eco1-plan eco1 eco1-bench
 
 # Copy the sources and apply the patches
-# The copy is made again whenever a patch or a source changes, so that it never mixes two versions.
-ECO1_SOURCES := design.json $(shell find rtl tb tests model doc -type f 2>/dev/null)
+# The copy is made again whenever a patch or a source changes, so that it never mixes two versions. The copy keeps
+# its own design.json, so that its scripts run from it as from the repository, and sign-off reads a second one
+# whose paths start at the repository.
+ECO1_SOURCES := design.json $(shell find rtl tb tests model scripts -type f 2>/dev/null)
 $(ECO1_SRC)/.applied: $(ECO1_PATCHES) $(ECO1_SOURCES) eco/eco1/eco1.mk
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
-	cp -r design.json rtl tb tests model $(ECO1_SRC)/
+	cp -r design.json rtl tb tests model scripts $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do \
 		echo "eco1: applying $$patch"; \
 		patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	python3 -c 'import json, sys; \
+	python3 -c 'import json; \
 		design = json.load(open("design.json")); \
 		prefix = "$(ECO1_SRC)/"; \
 		design["files"] = [prefix + name for name in design["files"]]; \
 		design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 		design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
-		json.dump(design, open(prefix + "design.json", "w"), indent=2)'
+		json.dump(design, open("$(ECO1_DIR)/design.json", "w"), indent=2)'
 	touch $@
 
 eco1-src: $(ECO1_SRC)/.applied
@@ -89,3 +91,18 @@ eco1: eco1-plan
 		echo $$hash > $(ECO1_RESULTS)/eco1.stamp || exit 1; \
 	fi
 	@grep "^summary" $(ECO1_LOGS)/../../../../reports/ihp-sg13g2/fde/eco1/eco1_record.txt
+
+# Bench of the patched RTL
+eco1-bench: eco1-src
+	$(SIGNOFF) run signoff/fde-eco1.toml --only lock,design,bench --out build/signoff-eco1-bench
+include eco/eco1/unused_state/unused_state.mk
+
+# Unused phase codes on release 1.1: the patched RTL, its synthesized netlist and the ECO's final netlist
+.PHONY: unused-state-all
+unused-state-all: eco1-src
+	$(MAKE) --no-print-directory unused-state UNUSED_STATE_SOURCE=rtl UNUSED_STATE_FILELIST=$(ECO1_SRC)/rtl/fde.f \
+		UNUSED_STATE_BENCH=$(ECO1_SRC)/tb/fde_tb.sv UNUSED_STATE_OUT=build/unused-state/rtl-1.1
+	$(MAKE) --no-print-directory unused-state UNUSED_STATE_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v \
+		UNUSED_STATE_BENCH=$(ECO1_SRC)/tb/fde_tb.sv UNUSED_STATE_OUT=build/unused-state/synth-1.1
+	$(MAKE) --no-print-directory unused-state UNUSED_STATE_NETLIST=$(ECO1_RESULTS)/6_final.v \
+		UNUSED_STATE_BENCH=$(ECO1_SRC)/tb/fde_tb.sv UNUSED_STATE_OUT=build/unused-state/final-1.1

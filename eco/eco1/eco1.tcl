@@ -83,7 +83,10 @@ proc eco1_cell {name master pins} {
     }
     set inst [odb::dbInst_create $block $found $name]
     foreach {pin net} $pins {
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$inst findITerm $pin] connect $net
+        $net setDoNotTouch $held
     }
     lappend added $inst
 }
@@ -254,6 +257,79 @@ for {set pass 0} {$pass < 10 && [llength $pending]} {incr pass} {
 }
 if {[llength $pending]} {
     error "eco1: [llength $pending] new cells have no placed neighbour"
+}
+
+# Keep the fanout limit on the nets of 1.0
+# The patch hangs its gates on nets of 1.0, some of which were already at the limit of 8 loads. A buffer beside the
+# new gates takes their loads, and as many of the net's nearest loads as the limit needs.
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc distance {iterm x y} {
+    lassign [[$iterm getInst] getLocation] ix iy
+    return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+set fanout_limit 8
+array unset new_cells
+foreach inst $added {
+    set new_cells([$inst getName]) 1
+}
+set checked {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [dict exists $checked [$net getName]]} {
+            continue
+        }
+        dict set checked [$net getName] 1
+        set loads [signal_loads $net]
+        if {[llength $loads] <= $fanout_limit} {
+            continue
+        }
+        set moving {}
+        set staying {}
+        foreach load $loads {
+            if {[info exists new_cells([[$load getInst] getName])]} {
+                lappend moving $load
+            } else {
+                lappend staying $load
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach load $moving {
+            lassign [[$load getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $moving]}]
+        set y [expr {$sum_y / [llength $moving]}]
+        set staying [lsort -command [list apply {{x y a b} {
+            expr {[distance $a $x $y] < [distance $b $x $y] ? -1 : 1}}} $x $y] $staying]
+        while {[llength $staying] + 1 > $fanout_limit} {
+            lappend moving [lindex $staying 0]
+            set staying [lrange $staying 1 end]
+        }
+        set name eco1_fanout_[llength $added]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        eco1_cell $name sg13g2_buf_4 [list A $net X $buffer_net]
+        set buffer [lindex $added end]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach load $moving {
+            move_iterm $load $buffer_net
+        }
+        lappend released $net
+        note "[$net getName]: [llength $loads] loads, [llength $moving] moved behind $name"
+    }
 }
 
 # Route the edited cells

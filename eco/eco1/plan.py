@@ -291,7 +291,8 @@ for module in path_of:
 
 # Copy the changed cones
 # A cone is copied back to the leaves, or to a net of 1.0 with the same value on every random leaf, which the
-# layout already holds. Sign-off's equivalence check proves the result.
+# layout already holds, or to an inverter of one with the opposite value. Sign-off's equivalence check proves the
+# result.
 cells = {}
 nets = {}
 copied = {}
@@ -315,6 +316,11 @@ def copy_bit(module, bit):
     key = (module, bit)
     if key in nets:
         return ("new", nets[key])
+    if value ^ MASK in index[module]:
+        reference = new_net(module, bit)
+        name = f"{path_of[module]}eco1_{len(cells)}"
+        cells[name] = {"master": "sg13g2_inv_1", "pins": {"Y": reference, "A": index[module][value ^ MASK]}}
+        return reference
     reference = new_net(module, bit)
     _, cell, pin, _ = netlist.driver[bit]
     info = netlist.cells[cell]

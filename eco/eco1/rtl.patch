@@ -31,7 +31,15 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
      );
  
      // Feature buffer
-@@ -357,9 +362,12 @@
+@@ -318,6 +323,7 @@
+         .clk(clk),
+         .reset_n(reset_n),
+         .frame_start(frame_start),
++        .frame_abort(frame_abort),
+         .cfg_levels(cfg_levels),
+         .cfg_stages(cfg_stages),
+         .cfg_thresholds(cfg_thresholds),
+@@ -357,9 +363,12 @@
          .count_pass(count_pass),
          .count_row_end(count_row_end),
          .score_done(score_done),
@@ -45,6 +53,56 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
      // Suppression
      wire         box_valid;
      wire         box_ready;
+diff -ruN a/rtl/fde_cascade.v b/rtl/fde_cascade.v
+--- a/rtl/fde_cascade.v
++++ b/rtl/fde_cascade.v
+@@ -7,6 +7,7 @@
+ 
+     // frame configuration
+     input  wire         frame_start,
++    input  wire         frame_abort,
+     input  wire [3:0]   cfg_levels,
+     input  wire [2:0]   cfg_stages,
+     input  wire [95:0]  cfg_thresholds,         // threshold s in bits 24s+23:24s
+@@ -247,6 +248,10 @@
+         // Begin the level sequence on a frame start from any legal state
+         if (legal & frame_start)
+             state_next = STATE_LEVEL;
++
++        // Return to idle when another unit's fault ends the frame
++        if (frame_abort)
++            state_next = STATE_IDLE;
+     end
+ 
+     always @(posedge clk or negedge reset_n) begin
+@@ -442,10 +447,11 @@
+         end else if (~legal | frame_start) begin
+             tag_valid <= 4'd0;
+         end else begin
+-            tag_valid[1] <= issue | restart;
+-            tag_valid[2] <= tag_valid[1] & ~restart;
+-            tag_valid[3] <= tag_valid[2] & ~restart;
+-            tag_valid[4] <= tag_valid[3] & ~restart;
++            // Drop the units in flight when another unit's fault ends the frame, so that no decision follows
++            tag_valid[1] <= (issue | restart) & ~frame_abort;
++            tag_valid[2] <= tag_valid[1] & ~restart & ~frame_abort;
++            tag_valid[3] <= tag_valid[2] & ~restart & ~frame_abort;
++            tag_valid[4] <= tag_valid[3] & ~restart & ~frame_abort;
+             tag_last[1] <= ~restart & unit_last;
+             tag_last[2] <= tag_last[1];
+             tag_last[3] <= tag_last[2];
+@@ -535,7 +541,10 @@
+             pass_pulse <= 1'b0;
+             row_end_pulse <= 1'b0;
+         end else begin
+-            if (first_issue & (state == STATE_START))
++            // Stop the cycle count with an abort, so that it cannot run on into the next frame's count
++            if (frame_abort)
++                scoring <= 1'b0;
++            else if (first_issue & (state == STATE_START))
+                 scoring <= 1'b1;
+             else if (finish & pending_level_last)
+                 scoring <= 1'b0;
 diff -ruN a/rtl/fde_gradient.v b/rtl/fde_gradient.v
 --- a/rtl/fde_gradient.v
 +++ b/rtl/fde_gradient.v
@@ -253,17 +311,18 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
      wire emit = engine_go && emit_now;
      wire beat_complete = engine_go && (!emit_now || !emit_next);
      wire line_end = beat_complete && (beat == beat_last);
-@@ -291,6 +306,9 @@
+@@ -291,6 +306,10 @@
      wire mark_row_last = (column == width_last);
      wire mark_level_last = mark_row_last && (row == height_last);
  
-+    // Flag a phase pattern with more than one bit set
-+    assign fault = (phase & (phase - 8'd1)) != 8'd0;
++    // Flag a phase pattern with more than one bit set, or idle while a frame runs
++    // Idle is no bit set. While busy it is legal only in the start cycle, before the first level begins.
++    assign fault = ((phase & (phase - 8'd1)) != 8'd0) || ((phase == PHASE_IDLE) && busy && !frame_start);
 +
      // Run the frame, level and line sequence
      always @(posedge clock_front or negedge reset_n) begin
          if (!reset_n) begin
-@@ -348,27 +366,28 @@
+@@ -348,27 +367,28 @@
                  done <= 1'b0;
                  read_active <= 1'b0;
              end else begin
@@ -298,7 +357,7 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                          div_count <= div_count + 4'd1;
                          if (div_last) begin
                              phase <= PHASE_LINE;
-@@ -378,7 +397,7 @@
+@@ -378,7 +398,7 @@
                              row <= 8'd0;
                          end
                      end
@@ -307,7 +366,7 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                          phase <= PHASE_BEATS;
                          beat <= 8'd0;
                          beat_written <= 1'b0;
-@@ -390,7 +409,7 @@
+@@ -390,7 +410,7 @@
                          read_active <= role_blend;
                          read_word <= 8'd0;
                      end
@@ -316,7 +375,7 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                          if (emit) begin
                              column <= column + 9'd1;
                              if (mark_row_last) begin
-@@ -420,7 +439,7 @@
+@@ -420,7 +440,7 @@
                              end
                          end
                      end
@@ -325,7 +384,7 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                          if ((credit == 4'd0) && !level_offer) begin
                              done <= 1'b1;
                          end
-@@ -430,30 +449,37 @@
+@@ -430,30 +450,37 @@
                      end
                  endcase
              end
@@ -368,7 +427,7 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                  word_last <= last_word;
                  div_remainder <= {1'b0, source_line_last, 12'd0};
                  div_divisor <= {step, 8'd0};
-@@ -462,16 +488,16 @@
+@@ -462,16 +489,16 @@
              default: begin
              end
          endcase

@@ -14,9 +14,12 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 sys.path.insert(0, str(HERE))
+sys.dont_write_bytecode = True
 from force_file import UNITS, CannotRun, write_netlist, write_rtl
 
 THREADS = 4
+# The scaler's idle phase is the code with no bit set, so that case between frames is legal on either release.
+LEGAL = {"scaler_no_bit_between_frames"}
 CASES = [
     ("scaler_no_bit_mid_frame", "scaler", "none", "mid"),
     ("scaler_two_bits_mid_frame", "scaler", "two", "mid"),
@@ -249,7 +252,7 @@ def fields(line):
 
 
 # Judge one case from its log
-def judge(name, status, log):
+def judge(status, log, legal=False):
     lines = [line for line in log.splitlines() if line.strip()]
     ours = [line[len("UNUSED_STATE "):] for line in lines if line.startswith("UNUSED_STATE ")]
     errors = [line for line in lines if line.startswith("ERROR")]
@@ -280,15 +283,16 @@ def judge(name, status, log):
         if busy_low < 0:
             seen.append(f"busy still high {contract['observed_us']} us after the force")
         else:
-            seen.append(f"busy low by cycle {busy_low}")
+            seen.append(f"busy low in the STATUS read answered {busy_low} cycles after the force")
         irq_text = "as enabled" if contract["irq"] == contract["irq_expected"] else f"expected {contract['irq_expected']}"
         seen.append(f"fault {contract['fault']}, frame_done {contract['frame_done']}, irq {contract['irq']} ({irq_text})")
         seen.append(f"pix_tready high in {contract['ready_high']} cycles, {contract['beats_late']} beats and "
                     f"{contract['records_late']} records taken after cycle 8, phase {contract['phase']}")
         first = int(contract["first_status"], 16)
-        good &= (not first & 1 and first & 0x20 and not first & 2 and contract["frame_done"] == "0"
-                 and contract["irq"] == contract["irq_expected"] and contract["ready_high"] == "0"
-                 and contract["beats_late"] == "0" and contract["records_late"] == "0")
+        flagged = bool(first & 0x20) != legal
+        good &= bool(not first & 1 and flagged and not first & 2 and contract["frame_done"] == "0"
+                     and contract["irq"] == contract["irq_expected"] and contract["ready_high"] == "0"
+                     and contract["beats_late"] == "0" and contract["records_late"] == "0")
     else:
         good = False
     next_start = find("next_start")
@@ -398,7 +402,7 @@ def body():
         results = {}
         for name, unit, code, moment in cases:
             status, log, seconds = jobs[name].result()
-            results[name] = judge(name, status, log)
+            results[name] = judge(status, log, name in LEGAL)
             say(f"{name}: {results[name][0]} ({seconds:.0f} s) {results[name][1]}")
 
     # Sum up against the expectation
@@ -412,11 +416,15 @@ def body():
         return True
     if arguments.expect == "known-miss":
         for name in failed:
-            say(f"{name}: 1.0's known miss, no defined exit from this code")
+            say(f"{name}: 1.0's known miss, no defined exit from this code, fixed in 1.1")
         for name in passed:
-            say(f"{name}: FAIL, passes although release 1.0 has no defined exit from this code")
+            if name in LEGAL:
+                say(f"{name}: passes, the code is legal in 1.0 too")
+            else:
+                say(f"{name}: FAIL, passes although release 1.0 has no defined exit from this code")
+        wrong = [name for name in passed if name not in LEGAL] + [name for name in failed if name in LEGAL]
         say(f"{len(failed)} of {len(results)} cases fail, as expected of release 1.0 (known miss of 1.0)")
-        return not passed
+        return not wrong
     say(f"{len(passed)} of {len(results)} cases pass")
     return not failed
 
@@ -428,7 +436,7 @@ def main():
         say(f"cannot run: {error}")
         say("FAIL")
         sys.exit(2)
-    expected = " (every case fails, as expected)" if arguments.expect == "known-miss" else ""
+    expected = " (every case with an unused code fails, as expected)" if arguments.expect == "known-miss" else ""
     say(f"PASS{expected}" if good else "FAIL")
     sys.exit(0 if good else 1)
 

@@ -128,8 +128,8 @@
   endtask
 
   // Choose the pattern of a case
-  // Two bits set is the state that the unit is in plus one more in mid-frame, and two states that are not the idle
-  // one between frames.
+  // Two bits set is the state that the unit is in plus one more: BEATS and LINE or COLUMNS and DRAIN in mid-frame,
+  // DONE and LEVEL or COLUMNS and SETUP between frames.
   function automatic logic [8:0] unused_pattern(input string unit, input string code, input string moment);
     if (code == "none") return 9'd0;
     if (unit == "scaler") return (moment == "mid") ? 9'b1_0001_0000 : 9'b0_0010_0010;
@@ -215,6 +215,7 @@
     logic [31:0] cleared;
     logic [31:0] started;
     bit irq_on;
+    bit unused_legal;
     bit reached;
     bit irq_seen;
     bit irq_expected;
@@ -244,6 +245,10 @@
       fail("unused_state: unknown case");
       finish_bench();
     end
+
+    // Take the scaler's idle code between frames as legal
+    // Idle is no bit set, so between frames the force changes nothing and no fault may follow.
+    unused_legal = (unused_unit == "scaler") && (unused_code == "none") && (unused_moment == "between");
 
     // Enable irq in half of the cases
     irq_on = (unused_code == "none") == (unused_moment == "mid");
@@ -328,14 +333,15 @@
     repeat (8) @(posedge pclk);
     @(negedge pclk);
     irq_seen = irq;
-    irq_expected = irq_on;
+    irq_expected = irq_on && !unused_legal;
     unused_say($sformatf("contract first_status=%08h busy_low_cycles=%0d observed_us=%0.1f status=%08h fault=%0d frame_done=%0d busy=%0d irq=%0d irq_expected=%0d ready_high=%0d beats_late=%0d records_late=%0d phase=%s",
                          first_status, busy_low_cycles, ($realtime - forced_time) / 1000.0, status, status[5], status[1],
                          status[0], irq_seen, irq_expected, unused_ready_high, unused_beats_late, unused_records_late,
                          unused_bits(unused_unit, unused_phase(unused_unit))));
     problems = "";
     if (first_status[0]) problems = unused_join(problems, "busy set at the first read");
-    if (!first_status[5]) problems = unused_join(problems, "fault clear at the first read");
+    if (!unused_legal && !first_status[5]) problems = unused_join(problems, "fault clear at the first read");
+    if (unused_legal && first_status[5]) problems = unused_join(problems, "fault set for the legal idle code");
     if (status[1] || first_status[1]) problems = unused_join(problems, "frame_done set");
     if (irq_seen !== irq_expected) problems = unused_join(problems, $sformatf("irq %0d", irq_seen));
     if (unused_ready_high != 0) problems = unused_join(problems, $sformatf("pix_tready high in %0d cycles", unused_ready_high));
