@@ -196,3 +196,57 @@ The third review read the design as built, after the first routed layout (run ec
      - An exclusive fence beside the scoring array and under feature B was tried at placement and not kept: it lengthened the
        wires by 42%, tripled the placer's routing overflow and did not legalize.
      - run place-5: not kept
+
+Review of ECO 1
+---------------
+
+The contract change of the unit fault (interface specification, section "Unit fault") and the ECO 1 plan were reviewed before
+the layout run by a reviewer who had no part in them and read only the specification and the change. The reviewer simulated the
+patched scaler, gradient, register block and cascade controller with Icarus, 373 forced codes over a small frame, on the RTL
+and on a Yosys netlist of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-23
+     - serious
+     - The cascade controller had no abort input. After a scaler or gradient fault it kept scoring, so ``count_cycle`` ran on and
+       the next frame's ``SCORE_CYCLES`` came out one higher than after a reset (34,430 against 34,429 on the workload).
+     - The controller takes ``frame_abort``. It returns to idle, drops the units in flight and stops the cycle count. Nothing
+       else in it changes, so a controller fault behaves as in release 1.0.
+     - ``make unused-state-all``, every mid-frame case checks the next frame's counters and records: passed on the 1.1 RTL
+   * - DR-24
+     - moderate
+     - A scaler or gradient fault in the last cycle of a frame set ``frame_done`` together with ``fault``, against the contract.
+       In 1.0 the controller's own fault masked its done output, but the front end's done was not masked.
+     - The top level holds the scaler's done back from the register block while the scaler or the gradient faults.
+     - argument only: the unused-state run forces at beat 614 and never in a frame's last cycle
+   * - DR-25
+     - serious
+     - An upset that clears the scaler's one set phase bit leaves the idle code in mid-frame. Idle is legal, so no fault was
+       flagged, and the engine hung as in release 1.0.
+     - The scaler also flags idle while ``busy`` is high outside the start cycle. After a frame it stays in its done phase, so
+       idle in mid-frame has no legal cause.
+     - ``make unused-state-all``, case ``scaler_no_bit_mid_frame``: passed on the 1.1 RTL
+   * - DR-26
+     - minor
+     - The table of state registers omitted the bit of each phase and the gradient's inverted bit 0, and nothing told software
+       which release it runs on.
+     - The interface specification gives the bit map and the inversion, and says that the engine has no version register, so
+       software keeps a ``busy`` time-out with ``rst_n`` as its last resort on either release.
+     - documentation
+   * - DR-27
+     - moderate
+     - The plan cut a copied cone at any 1.0 net with the same value on the 4,096 random leaves. A net that differs only in a
+       case that random values never hit (a wide compare) could be taken. The first trial of the plan did so: the scaler's
+       fault was cut at a 1.0 gate of the line compare, which added 4 ns to its path.
+     - A cut point must also read the same leaves as the patch's net, and a root whose cone reads other leaves counts as
+       changed. Sign-off's equivalence check proves the final netlist against the patched RTL's netlist with no hint from the
+       plan.
+     - sign-off ``equiv`` of signoff/fde-eco1.toml

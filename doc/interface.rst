@@ -307,11 +307,13 @@ fault.
      - 7
      - 1.0
    * - scaler
-     - ``u_scaler.phase[8:1]``, one bit a phase, idle with no bit set
-     - any code with two or more bits set
+     - ``u_scaler.phase[8:1]``, one bit a phase: 1 done, 2 last word, 3 divide width, 4 line, 5 level, 6 divide height,
+       7 subtract, 8 beats, and idle with no bit set
+     - any code with two or more bits set, and idle while ``busy`` is high after the start cycle
      - 1.1
    * - gradient
-     - ``u_gradient.phase[2:0]``, one bit a phase
+     - ``u_gradient.phase[2:0]``, one bit a phase: 0 setup, 1 drain, 2 columns. Bit 0 is stored inverted, so its flip-flop
+       is 0 in setup.
      - no bit set, or two or more bits set
      - 1.1
 
@@ -332,8 +334,11 @@ To recover, stop your pixel source, write 1 to ``fault`` in ``STATUS`` and start
 needed. Note that a record still offered from the ended frame goes out first after the start and is counted in ``box_count`` of
 the new frame, so take it before you start.
 
-The three units share the one ``fault`` flag, so software cannot tell which unit faulted. The recovery is the same for each, and
+The gradient returns to setup, which passes to its waiting phase by itself. The three units share the one ``fault``
+flag, so software cannot tell which unit faulted. The recovery is the same for each, and
 release 1.1 changes the layout of release 1.0 by an ECO without new flip-flops, so no cause bits were added to ``STATUS``.
 
 In release 1.0 an unused code in the scaler or the gradient is not detected. The unit then stops in mid-frame, ``busy`` stays
-high, ``pix_tready`` stays low and a new start is refused, until ``rst_n`` clears the engine.
+high, ``pix_tready`` stays low and a new start is refused, until ``rst_n`` clears the engine. The engine has no version register, so
+software cannot tell release 1.0 from 1.1. Keep a time-out on ``busy`` and use ``rst_n`` as the last resort on either
+release, since an upset can also leave a register at a legal but wrong value that no check can see.

@@ -23,21 +23,25 @@ FINAL_RESULTS = build/flow/results/ihp-sg13g2/fde/$(LAYOUT)
 .PHONY: signoff signoff-layout scan-shift clock-tree power-grid-em topmetal2
 
 # Build both layouts and the views, then sign each off
-# Each step runs whatever the earlier ones gave, so that one run shows every failure. The target fails if any did.
-# The unused state run on the 1.0 netlist is 1.0's known miss: it must fail there, and is printed apart.
+# The two layouts are signed off side by side, each in a log of its own that is printed when both are done, and
+# each sign-off run takes SIGNOFF_JOBS cores. The unused state run on the 1.0 netlist is 1.0's known miss: it must
+# fail there, and is printed apart. The target fails if any step did.
+SIGNOFF_JOBS ?= 7
 signoff:
 	$(MAKE) final
 	$(MAKE) eco1
 	$(MAKE) views
+	mkdir -p build/signoff-logs
 	status=0; failed=""; \
-	step() { \
-		name=$$1; shift; \
-		echo "signoff.mk: running $$name"; \
-		if "$$@"; then echo "signoff.mk: $$name passed"; else echo "signoff.mk: $$name FAILED"; status=1; failed="$$failed $$name"; fi; \
-	}; \
-	step release-1.0 $(MAKE) --no-print-directory signoff-layout LAYOUT=base; \
-	step release-1.1 $(MAKE) --no-print-directory signoff-layout LAYOUT=eco1; \
-	step unused-state-1.1 $(MAKE) --no-print-directory unused-state-all; \
+	echo "signoff.mk: signing off release 1.0 (base) and release 1.1 (eco1) side by side"; \
+	$(MAKE) --no-print-directory signoff-layout LAYOUT=base > build/signoff-logs/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-layout LAYOUT=eco1 > build/signoff-logs/eco1.log 2>&1 & eco1=$$!; \
+	wait $$base || { status=1; failed="$$failed release-1.0"; }; \
+	wait $$eco1 || { status=1; failed="$$failed release-1.1"; }; \
+	cat build/signoff-logs/base.log build/signoff-logs/eco1.log; \
+	echo "signoff.mk: running unused-state-1.1"; \
+	if $(MAKE) --no-print-directory unused-state-all; then echo "signoff.mk: unused-state-1.1 passed"; \
+	else echo "signoff.mk: unused-state-1.1 FAILED"; status=1; failed="$$failed unused-state-1.1"; fi; \
 	echo "signoff.mk: running unused-state-1.0, the known miss of release 1.0 (fixed in 1.1)"; \
 	if $(MAKE) --no-print-directory unused-state-1.0; then \
 		echo "signoff.mk: unused-state-1.0 failed on the 1.0 netlist as expected: known miss of release 1.0, fixed in 1.1"; \
@@ -57,7 +61,7 @@ signoff-layout:
 		echo "signoff.mk: $(LAYOUT): running $$name"; \
 		if "$$@"; then echo "signoff.mk: $(LAYOUT): $$name passed"; else echo "signoff.mk: $(LAYOUT): $$name FAILED"; status=1; failed="$$failed $$name"; fi; \
 	}; \
-	step signoff $(SIGNOFF) run $(SIGNOFF_CONFIG_$(LAYOUT)) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); \
+	step signoff $(SIGNOFF) run $(SIGNOFF_CONFIG_$(LAYOUT)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	step scan-shift $(MAKE) --no-print-directory scan-shift LAYOUT=$(LAYOUT); \
 	step clock-tree $(MAKE) --no-print-directory clock-tree LAYOUT=$(LAYOUT); \
 	step port-timing $(MAKE) --no-print-directory port-timing PORT_ODB=$(FINAL_RESULTS)/6_final.odb \
@@ -72,7 +76,8 @@ signoff-layout:
 	step check-floorplan env CHECK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -threads 8 -exit scripts/check_floorplan.tcl; \
 	step xcheck $(SOURCE_$(LAYOUT))/scripts/xcheck.sh --out $(CURDIR)/$(OWN_OUT)/xcheck; \
 	step fault $(SOURCE_$(LAYOUT))/tests/fault/run.sh --out $(CURDIR)/$(OWN_OUT)/fault; \
-	step netlist-fault $(MAKE) --no-print-directory netlist-fault FAULT_NETLIST=$(FINAL_RESULTS)/1_2_yosys.v; \
+	step netlist-fault $(PYTHON) tests/netlist/netlist_fault.py --netlist $(FINAL_RESULTS)/1_2_yosys.v \
+		--out $(CURDIR)/$(OWN_OUT)/netlist-fault; \
 	step frame-rate env PYTHON=$(PYTHON) $(SOURCE_$(LAYOUT))/scripts/frame_rate.sh --out $(CURDIR)/$(OWN_OUT)/frame_rate \
 		--fps $(FRAME_RATE_FPS); \
 	if [ $$status -ne 0 ]; then echo "signoff.mk: $(LAYOUT): FAIL:$$failed"; else echo "signoff.mk: $(LAYOUT): PASS"; fi; \

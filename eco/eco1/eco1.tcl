@@ -332,6 +332,78 @@ foreach inst $added {
     }
 }
 
+# Drive long new nets hard
+# The patch's gates come at the sizes that synthesis gave them, but some drive a net across the die from the
+# front end to the register block. A gate whose net spans more than 150 um takes its strongest size, and one with
+# no size above 1 gets a buffer beside it.
+proc strongest {master} {
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
+        return $master
+    }
+    set best $size
+    foreach cell [[ord::get_db] getLibs] {
+        foreach found [$cell getMasters] {
+            if {[regexp "^${base}_(\\d+)\$" [$found getName] -> other] && $other > $best && $other <= 8} {
+                set best $other
+            }
+        }
+    }
+    return ${base}_$best
+}
+
+proc net_span {net} {
+    global dbu
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+}
+
+foreach inst $added {
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set span [net_span [$output getNet]]
+    if {$span <= 150} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    set target [strongest $master]
+    if {$target ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        note "[$inst getName] $master -> $target for a net of [format %.0f $span] um"
+    } else {
+        set net [$output getNet]
+        set name [$inst getName]_drive
+        set driven [odb::dbNet_create $block ${name}_net]
+        set loads [lsearch -all -inline -not [$net getITerms] $output]
+        eco1_cell $name sg13g2_buf_8 [list A $net X $driven]
+        set buffer [lindex $added end]
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach load $loads {
+            move_iterm $load $driven
+        }
+        note "$name (sg13g2_buf_8) after $master for a net of [format %.0f $span] um"
+    }
+}
+
 # Route the edited cells
 # Unchanged cells are locked around legalization, so only new and resized cells move. Fill comes out first and goes
 # back at the end.
@@ -412,8 +484,21 @@ for {set round 2} {$round <= 3} {incr round} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
-    repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-    repair_timing -hold -hold_margin 0.02
+    # Size up only the patch's own cells, with every cell of 1.0 held
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $added $inst] < 0 && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    repair_timing -setup -setup_margin 0.02 -sequence sizeup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    if {[worst_slack -min] < 0.01} {
+        repair_timing -hold -hold_margin 0.02
+    }
     set edited {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -96,6 +96,37 @@ class Simulated(Module):
             self.values[top] = eval(function, {}, {"v": inputs}) & MASK
         return self.values[bit]
 
+    # Give the leaves that a bit's cone reads
+    def support(self, bit):
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        leaf = self.leaf(bit)
+        if leaf is not None:
+            return frozenset([leaf])
+        if bit in self.supports:
+            return self.supports[bit]
+        stack = [bit]
+        while stack:
+            top = stack[-1]
+            if top in self.supports:
+                stack.pop()
+                continue
+            _, cell, _, _ = self.driver[top]
+            info = self.cells[cell]
+            inputs = [b for name, bits in info["connections"].items()
+                      if info["port_directions"][name] == "input" for b in bits]
+            pending = [b for b in inputs if self.leaf(b) is None and b not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            found = set()
+            for b in inputs:
+                leaf = self.leaf(b)
+                found |= {leaf} if leaf is not None else self.supports[b]
+            self.supports[top] = frozenset(found)
+        return self.supports[bit]
+
 
 # Read the layout's instances
 layout_cells = {}
@@ -252,8 +283,8 @@ def resolve_old(module, path, bit, copied):
 
 
 # Find the changed roots
-# A root is a flop, gate, macro or unit input, or a unit output. It changed when its value on the random leaves
-# differs from 1.0's.
+# A root is a flop, gate, macro or unit input, or a unit output. It changed when its value on the random leaves or
+# the leaves of its cone differ from 1.0's.
 changed = {}
 for module in order:
     if module not in path_of:
@@ -265,7 +296,8 @@ for module in order:
             if key.startswith("reg:"):
                 raise CannotRun(f"{module}: new register {key}; this plan adds no flop")
             changed[(module, key)] = (cell, pin, index, bit)
-        elif new[module].value(bit) != old[module].value(before[key][3]):
+        elif (new[module].value(bit) != old[module].value(before[key][3])
+              or new[module].support(bit) != old[module].support(before[key][3])):
             changed[(module, key)] = (cell, pin, index, bit)
     gone = [key for key in before if key not in after]
     if gone:
@@ -286,13 +318,12 @@ for module in path_of:
             if info["port_directions"][pin] == "output":
                 value = netlist.value(bits[0])
                 if value not in (0, MASK):
-                    table.setdefault(value, ("pin", path_of[module] + cell, pin))
+                    table.setdefault(value, []).append((("pin", path_of[module] + cell, pin), bits[0]))
     index[module] = table
 
 # Copy the changed cones
-# A cone is copied back to the leaves, or to a net of 1.0 with the same value on every random leaf, which the
-# layout already holds, or to an inverter of one with the opposite value. Sign-off's equivalence check proves the
-# result.
+# A cone is copied back to the leaves, or to a net of 1.0 that the layout already holds, or to an inverter of one.
+# Sign-off's equivalence check proves the result.
 cells = {}
 nets = {}
 copied = {}
@@ -305,21 +336,34 @@ def new_net(module, bit):
     return ("new", nets[key])
 
 
+# Find a net of 1.0 to cut a cone at
+# A match needs the same value on every random leaf and the same leaves in its cone, so that a net which differs only
+# in a case that the random values never hit, such as a wide compare, is not taken for the patch's net.
+def cut_point(module, value, support):
+    for reference, bit in index[module].get(value, []):
+        if old[module].support(bit) == support:
+            return reference
+    return None
+
+
 def copy_bit(module, bit):
     netlist = new[module]
     leaf = netlist.leaf(bit)
     if leaf is not None:
         return resolve_leaf(module, path_of[module], leaf, copied)
     value = netlist.value(bit)
-    if value in index[module]:
-        return index[module][value]
+    support = netlist.support(bit)
+    same = cut_point(module, value, support)
+    if same is not None:
+        return same
     key = (module, bit)
     if key in nets:
         return ("new", nets[key])
-    if value ^ MASK in index[module]:
+    opposite = cut_point(module, value ^ MASK, support)
+    if opposite is not None:
         reference = new_net(module, bit)
         name = f"{path_of[module]}eco1_{len(cells)}"
-        cells[name] = {"master": "sg13g2_inv_1", "pins": {"Y": reference, "A": index[module][value ^ MASK]}}
+        cells[name] = {"master": "sg13g2_inv_1", "pins": {"Y": reference, "A": opposite}}
         return reference
     reference = new_net(module, bit)
     _, cell, pin, _ = netlist.driver[bit]

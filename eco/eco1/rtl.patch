@@ -1,17 +1,27 @@
 diff -ruN a/rtl/fde.v b/rtl/fde.v
 --- a/rtl/fde.v
 +++ b/rtl/fde.v
-@@ -72,6 +72,9 @@
+@@ -72,6 +72,10 @@
      wire         stream_error;
      wire         score_done;
      wire         fault;
 +    wire         cascade_fault;
 +    wire         scaler_fault;
 +    wire         gradient_fault;
++    wire         stream_done_checked;
      wire         queue_empty;
      wire         box_sent;
      wire         count_cycle;
-@@ -163,7 +166,8 @@
+@@ -107,7 +111,7 @@
+         .cfg_height(cfg_height),
+         .cfg_shift(cfg_shift),
+         .cfg_thresholds(cfg_thresholds),
+-        .stream_done(stream_done),
++        .stream_done(stream_done_checked),
+         .stream_error(stream_error),
+         .score_done(score_done),
+         .fault(fault),
+@@ -163,7 +167,8 @@
          .pixel_ready(pixel_ready),
          .pixel_data(pixel_data),
          .pixel_row_last(pixel_row_last),
@@ -21,7 +31,7 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
      );
  
      // Gradient
-@@ -193,7 +197,8 @@
+@@ -193,7 +198,8 @@
          .feature_ready(feature_ready),
          .feature_data(feature_data),
          .feature_row_last(feature_row_last),
@@ -31,7 +41,7 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
      );
  
      // Feature buffer
-@@ -318,6 +323,7 @@
+@@ -318,6 +324,7 @@
          .clk(clk),
          .reset_n(reset_n),
          .frame_start(frame_start),
@@ -39,7 +49,7 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
          .cfg_levels(cfg_levels),
          .cfg_stages(cfg_stages),
          .cfg_thresholds(cfg_thresholds),
-@@ -357,9 +363,12 @@
+@@ -357,9 +364,15 @@
          .count_pass(count_pass),
          .count_row_end(count_row_end),
          .score_done(score_done),
@@ -48,7 +58,10 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
      );
  
 +    // Any unit in an unused state ends the frame
++    // The front end's done is held back while its own units fault, so that a fault in the frame's last cycle does not
++    // also set frame_done.
 +    assign fault = cascade_fault || scaler_fault || gradient_fault;
++    assign stream_done_checked = stream_done && !scaler_fault && !gradient_fault;
 +
      // Suppression
      wire         box_valid;
