@@ -7,6 +7,10 @@ suppresses non-maxima and sends 64-bit box records out on AXI4-Stream. Threshold
 acknowledge port on a 50 MHz peripheral clock. The block holds about 37,000 logic cells and seven SRAM macros on a
 2,120.64 x 1,413.72 um die.
 
+**Release 1.1** is in sign-off. It adds functional ECO 1 (doc/eco1.rst, eco/eco1/), which gives the scaler's and the
+gradient's phase registers the unit fault contract of doc/interface.rst, on the routed layout of release 1.0. Until its release
+run is recorded, the figures below are release 1.0's.
+
 **Release 1.0** is commit `43060a1`, signed off by run release-1.0 (runs/release-1.0.rst). From a clean checkout of that commit
 with an empty build folder, `make signoff` rebuilt the layout, the views, the sign-off run and every own check, and ended in
 SIGNOFF PASS and `signoff.mk: PASS`. `signoff run signoff/fde.toml --release` then passed too, every planted fault caught.
