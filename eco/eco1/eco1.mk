@@ -90,7 +90,7 @@ eco1: eco1-plan
 		$(ECO1_ORFS) do-6_report do-gds CORNERS="slow typ fast" && \
 		echo $$hash > $(ECO1_RESULTS)/eco1.stamp || exit 1; \
 	fi
-	@grep "^summary" $(ECO1_LOGS)/../../../../reports/ihp-sg13g2/fde/eco1/eco1_record.txt
+	@grep "^summary" $(FLOW_WORK)/reports/ihp-sg13g2/fde/eco1/eco1_record.txt
 
 # Bench of the patched RTL
 eco1-bench: eco1-src
