@@ -53,6 +53,8 @@ signoff:
 	exit $$status
 
 # Sign off one layout: the sign-off command, then every own check on it
+# Sign-off runs without this make's variables, because its planted faults run make in copies of the project, where
+# an inherited LAYOUT=eco1 would send their checks to the undamaged layout.
 signoff-layout:
 	mkdir -p $(OWN_OUT)
 	status=0; failed=""; \
@@ -61,7 +63,8 @@ signoff-layout:
 		echo "signoff.mk: $(LAYOUT): running $$name"; \
 		if "$$@"; then echo "signoff.mk: $(LAYOUT): $$name passed"; else echo "signoff.mk: $(LAYOUT): $$name FAILED"; status=1; failed="$$failed $$name"; fi; \
 	}; \
-	step signoff $(SIGNOFF) run $(SIGNOFF_CONFIG_$(LAYOUT)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	step signoff env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+		$(SIGNOFF) run $(SIGNOFF_CONFIG_$(LAYOUT)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	step scan-shift $(MAKE) --no-print-directory scan-shift LAYOUT=$(LAYOUT); \
 	step clock-tree $(MAKE) --no-print-directory clock-tree LAYOUT=$(LAYOUT); \
 	step port-timing $(MAKE) --no-print-directory port-timing PORT_ODB=$(FINAL_RESULTS)/6_final.odb \
