@@ -42,7 +42,7 @@ bounds in signoff/fde-eco1.toml are set from them.
        tag and 1 cycle count flip-flops, and 3 bits of the gradient's slot register whose cone reads other leaves
      -
    * - cells added
-     - 131 from the plan, 4 fanout buffers and 2 drive buffers in the stage, 146 in the trial
+     - 131 from the plan, 4 fanout buffers and 6 drive buffers in the stage: 141 in the trial
      - 160
    * - cells removed
      - 48 gates of 1.0 that drive nothing after the patch, in the trial

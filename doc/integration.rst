@@ -7,8 +7,12 @@ supply on TopMetal1. You place it beside the frame DMA with the pixel stream on 
 the register port on its south edge. The plan (doc/plan.rst) gives the function and the floorplan, and the interface
 specification (doc/interface.rst) gives every port, register and handshake.
 
-Every figure in this guide comes from run release-1.0, which signed off release 1.0 (runs/release-1.0.rst), and each table or
-paragraph that holds one names the run.
+Release 1.1 is the layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). The ECO keeps every pin, the outline,
+the placement of every cell that it did not replace, the scan chains, the clock tree and the supplies, so the pin, supply and
+chain tables below are the same for both releases (``make integration-tables`` on the 1.1 layout writes them unchanged). The
+committed views are release 1.1's. Figures of timing and power that the ECO moved are given for 1.1 in doc/release.rst. Every
+other figure in this guide comes from run release-1.0 (runs/release-1.0.rst), and each table or paragraph that holds one names
+the run.
 
 Hand-off files
 --------------
@@ -28,6 +32,8 @@ which run it comes from.
      - abstract: size, pins and obstructions
    * - ``views/fde_slow_1p08V_125C.lib``, ``views/fde_typ_1p20V_25C.lib``, ``views/fde_fast_1p32V_m40C.lib``
      - timing models of the functional mode at each corner, with ``VDD`` and ``VSS`` as supply pins
+   * - ``views/fde_shift_slow_1p08V_125C.lib``, ``views/fde_shift_typ_1p20V_25C.lib``, ``views/fde_shift_fast_1p32V_m40C.lib``
+     - timing models of the scan shift mode at each corner (libraries ``fde_shift_<corner>``, cell ``fde``), from release 1.1
    * - ``views/fde_func.sdc``, ``views/fde_shift.sdc``
      - the block's constraints of each mode as written for flat timing of ``fde.v``, self-contained
    * - ``build/views/fde.v``
@@ -359,10 +365,17 @@ Limits of the models
 
 - The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs' -55 C view, as the flow and sign-off do. The fast model
   and every fast-corner figure that rests on an SRAM's timing or pin loads are estimates.
-- The models are written in ``func`` alone, so scan shift is timed only flat, from ``fde.v``, the corner's SPEF and
-  ``fde_shift.sdc``. In the models ``scan_in[n]`` carries the setup and hold checks of its chain's first flip-flop, because the
-  kit's Liberty does not make them conditional on the scan enable (1.43 ns of hold at the slow corner), and ``scan_out[n]`` a
-  clock-to-output arc. Tie ``scan_in`` low in functional use, so that those checks see no transition.
+- Each model is written in a session of its own corner, because with several corners loaded the fast model would get the slow
+  clock-to-output. The functional models hold only while ``test_mode`` and ``scan_en`` are 0, and the shift models (from
+  release 1.1) only while ``test_mode`` is 1. In the functional models ``scan_in[n]`` still carries the setup and hold checks
+  of its chain's first flip-flop, because the kit's Liberty does not make them conditional on the scan enable (1.43 ns of hold
+  at the slow corner), and ``scan_out[n]`` a clock-to-output arc. Tie ``scan_in`` low in functional use, so that those checks
+  see no transition.
+- In the shift models ``scan_en``, ``rst_n`` and ``prst_n`` carry setup arcs against the clock pins and no hold arc, because
+  the constraints give them no hold relation. Change them only while both clocks are stopped. ``make views`` times every
+  chain's ``scan_in`` and ``scan_out``, ``scan_en``, the resets and the clock insertion of each shift model against ``fde.v``
+  with the corner's SPEF in shift, and each figure agrees within 1% or 5 ps, except that ``scan_out[15]``, whose net crosses
+  the block, comes out up to 6 ps early at the fast corner.
 - The power figure below comes from activity without cell delays, so it leaves glitch power out, and it is given at the typical
   corner alone.
 

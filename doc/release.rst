@@ -1,5 +1,5 @@
-Release 1.0 of fde
-==================
+Release 1.0
+-----------
 
 Release 1.0 hands ``fde``, the face detection engine of the camera SoC, to chip integration as one flat hard macro on IHP
 SG13G2: 2,120.64 x 1,413.72 um, 37,378 logic cells and seven SRAM macros, ``clk`` at 118 MHz and ``pclk`` at 50 MHz. It is
@@ -7,7 +7,7 @@ commit ``43060a1``, and run release-1.0 signed it off (runs/release-1.0.rst). Ev
 unless the table names another.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ exactly on 8 threads, so that run gives the files of run release-1.0, and sign-o
 to those just built. doc/integration.rst tells you how to place, connect and time the block.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +95,9 @@ Targets and results
      - 15 ``clk`` chains of 516 or 517 and one ``pclk`` chain of 88, each shifted in simulation
      - release-1.0, ``make scan-shift``
    * - the scoring loop's routed slack at the slow corner, recorded
-     - 0.814 ns to the column index, 2.085 ns to the weight address
-     - release-1.0, ``make loop-slack``
+     - 0.091 ns at the worst of the decision's 190 ends (the column store's clock gate enable), 0.288 ns to the pending row,
+       0.814 ns to the column index, 2.085 ns to the weight address
+     - release-1.0, ``make loop-slack`` (runs/loop-slack.rst)
    * - 14 cycles a stage plus at most 6 a pass or row end on the 64x48 level
      - 34,429 scoring cycles, 2,975 under the 37,404 allowed
      - release-1.0, bench run ``test=workload``
@@ -117,7 +118,7 @@ Targets and results
      - release-1.0
 
 RTL and bench
--------------
+~~~~~~~~~~~~~
 
 The RTL of the release is rtl/ at the release commit, and ``rtl/fde.f`` lists it for simulation with the kit's SRAM models and
 the ``FUNCTIONAL`` define (doc/integration.rst, RTL). At the release commit the top-level testbench passed every run of sign-off's
@@ -152,7 +153,7 @@ The same bench passed on the synthesized and the final netlist, from three rando
 the fault run on the synthesized netlist (``make netlist-fault``).
 
 What was run
-------------
+~~~~~~~~~~~~
 
 Run release-1.0 started from a clean checkout of the release commit with its build folder linked to an empty folder. It ran
 ``make signoff``, which built synthesis, floorplan, scan, placement, clock tree, routing, the finish stage and the GDS, wrote the
@@ -178,7 +179,7 @@ inside the SRAM macros (black boxes), scenario coverage at the top level or on t
 bench), and any measurement on silicon.
 
 Open and waived items
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 signoff/pending is empty, and no check is waived. The items below are allowed by name in signoff/fde.toml or stated as limits.
 
@@ -205,7 +206,11 @@ signoff/pending is empty, and no check is waived. The items below are allowed by
      - it never forces a state while a window's last unit is in flight; the top-level fault run catches it (planted fault
        ``cascade_stale_tags``)
    * - Yosys re-encodes the scaler's and gradient's phase registers as one-hot
-     - only the cascade controller's encoding is kept on purpose; their return from an unused code is not the RTL's
+     - only the cascade controller's encoding is kept on purpose; an unused code of either hangs the engine until ``rst_n``
+       (runs/unused-states-1.rst). This is release 1.0's known miss, fixed in release 1.1, and ``make signoff`` shows it on the
+       1.0 netlist in ``make unused-state-1.0``
+   * - the layout has no spare cells
+     - every later change is an ECO on all layers, as ECO 1 is
    * - chain 2 begins at ``u_reset_core.stage1``, the first stage of the core reset synchronizer
      - the rule bars a chain from ending there, which none does; in capture that flip-flop samples ``rst_n`` as in functional use
    * - Yosys ``read_slang`` warns of a missing asynchronous load value for the local of the function ``slot_offset`` in the gradient unit

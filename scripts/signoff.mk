@@ -63,7 +63,7 @@ signoff-layout:
 		echo "signoff.mk: $(LAYOUT): running $$name"; \
 		if "$$@"; then echo "signoff.mk: $(LAYOUT): $$name passed"; else echo "signoff.mk: $(LAYOUT): $$name FAILED"; status=1; failed="$$failed $$name"; fi; \
 	}; \
-	step signoff env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+	step signoff env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u LAYOUT \
 		$(SIGNOFF) run $(SIGNOFF_CONFIG_$(LAYOUT)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	step scan-shift $(MAKE) --no-print-directory scan-shift LAYOUT=$(LAYOUT); \
 	step clock-tree $(MAKE) --no-print-directory clock-tree LAYOUT=$(LAYOUT); \
