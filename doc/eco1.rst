@@ -77,3 +77,20 @@ How the stage works
 The stage runs again when the edits, its script or the 1.0 layout changed. signoff/fde-eco1.toml signs the result off with the
 same locked limits as release 1.0, holds ports, pins, pin order, outline and placement to the 1.0 layout, and names the
 patched RTL and its netlist as the design.
+
+Tests of the change
+-------------------
+
+The unused-state run (``eco/eco1/unused_state/``) builds the top-level testbench with a force on the phase flip-flops, forces each
+unit's phase to a code with no bit set and to one with two bits set, once in mid-frame and once between frames, and checks the
+unit fault contract and then a next frame whose every record equals the model's. ``make unused-state-all`` runs its eight cases
+on the patched RTL, on its synthesized netlist and on the ECO's final netlist, where each must pass. ``make unused-state-1.0``
+runs them on the 1.0 netlist, where every case with an unused code must fail and the scaler's idle code between frames, which
+is legal in both releases, must pass. ``make unused-state-break`` renames the phase flip-flops in a copy of the 1.0 netlist and
+passes only if the run then reports that it cannot run. ``make signoff`` runs the first two, and prints the 1.0 result as
+release 1.0's known miss.
+
+The patched RTL also passes every bench run of sign-off and its coverage and mutant bars, and ``make eco1-scenario`` runs the
+controller's unit benches and scenario coverage on the patched copy, with ``eco/eco1/tests.patch`` (passed once by hand, and not
+part of ``make signoff``). Sign-off's ``equiv`` proves the ECO's
+final netlist against the patched RTL's netlist and ``rtl`` against the patched RTL.

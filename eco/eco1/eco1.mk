@@ -106,3 +106,8 @@ unused-state-all: eco1-src
 		UNUSED_STATE_BENCH=$(ECO1_SRC)/tb/fde_tb.sv UNUSED_STATE_OUT=build/unused-state/synth-1.1
 	$(MAKE) --no-print-directory unused-state UNUSED_STATE_NETLIST=$(ECO1_RESULTS)/6_final.v \
 		UNUSED_STATE_BENCH=$(ECO1_SRC)/tb/fde_tb.sv UNUSED_STATE_OUT=build/unused-state/final-1.1
+
+# Controller unit benches and scenario coverage of the patched copy
+.PHONY: eco1-scenario
+eco1-scenario: eco1-src
+	cd $(ECO1_SRC) && $(MAKE) --no-print-directory -f tests/tests.mk scenario PYTHON=$(PYTHON) SHELL=/bin/bash
