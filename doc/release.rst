@@ -1,3 +1,181 @@
+Releases of fde
+===============
+
+``fde`` is the face detection engine of the camera SoC, handed to chip integration as one flat hard macro on IHP SG13G2:
+2,120.64 x 1,413.72 um, about 37,000 logic cells and seven SRAM macros, ``clk`` at 118 MHz and ``pclk`` at 50 MHz. Release 1.1
+is the current release. Release 1.0 stays buildable from its own commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). It is commit ``e2b2a01``, and
+run release-1.1 signed it off (runs/release-1.1.rst). Every figure below comes from that run unless the table names another.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of release 1.0 recoded the scaler's and the gradient's phase registers as one-hot, and the netlist held codes that the
+RTL could not name. An upset to such a code hung the engine in mid-frame until ``rst_n`` (runs/unused-states-1.rst). In 1.1 both
+registers flag their unused codes, and the scaler also flags its idle code while a frame runs. The unit returns to idle and the
+engine ends the frame with the contract of the interface specification's section "Unit fault", which release 1.0 gave the
+cascade controller alone: ``fault`` set, ``irq`` where enabled, ``busy`` low, ``pix_tready`` low, and a clean next frame after
+software clears the flag and starts. The cascade controller now also takes the frame abort, so that it stops with the other
+units, and the front end's done is held back while it faults. Software sees no new register or bit.
+
+The change is an ECO on the routed 1.0 database. ``make eco1`` synthesizes the patched RTL, copies the changed cones into the
+layout and routes them. It added 141 cells and removed 48, resized and moved none, kept every pin, the outline, the scan chains
+and the clock tree, and routed 444 nets again (sign-off's ``frozen`` figures).
+
+How to rebuild either release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a checkout of the 1.1 commit, ``make signoff`` builds the 1.0 layout (``make final``), applies ECO 1 (``make eco1``), writes
+the views of the 1.1 layout (``make views``), and signs off both layouts with every own check. The 1.0 layout is
+``build/flow/results/ihp-sg13g2/fde/base/``, the 1.1 layout ``build/flow/results/ihp-sg13g2/fde/eco1/``, and ``build/views/``
+holds the 1.1 views. For the views of release 1.0, check out ``43060a1`` and run ``make final`` and ``make views`` there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - where (1.1)
+   * - abstract
+     - ``views/fde.lef``, equal to 1.0's but for its first line
+   * - timing models, functional mode
+     - ``views/fde_slow_1p08V_125C.lib``, ``views/fde_typ_1p20V_25C.lib``, ``views/fde_fast_1p32V_m40C.lib``
+   * - timing models, shift mode (new in 1.1)
+     - ``views/fde_shift_slow_1p08V_125C.lib``, ``views/fde_shift_typ_1p20V_25C.lib``, ``views/fde_shift_fast_1p32V_m40C.lib``
+   * - constraints for flat timing
+     - ``views/fde_func.sdc``, ``views/fde_shift.sdc``
+   * - layout, netlists, parasitics
+     - ``build/views/`` after ``make views``
+   * - RTL and its source list
+     - ``build/eco1/src/rtl/`` and ``build/eco1/src/rtl/fde.f`` after ``make eco1-src`` (rtl/ with ``eco/eco1/rtl.patch``)
+
+1.0 against 1.1
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.0
+     - release-1.1
+   * - setup slack, slow corner, ``func`` / ``shift`` (ns)
+     - +0.091 / +1.295
+     - +0.088 / +1.028
+   * - hold slack, fast / typical / slow corner (ns)
+     - +0.048 / +0.118 / +0.210
+     - +0.049 / +0.119 / +0.206
+   * - scoring loop, worst end (store clock gate) / pending row / column index (ns)
+     - +0.091 / +0.288 / +0.814
+     - +0.088 / +0.228 / +0.789
+   * - ports against a late neighbour: box setup / box hold (ns)
+     - +0.173 / +0.066
+     - +0.172 / +0.066
+   * - mean ``clk`` insertion, slow / typical / fast (ns)
+     - 2.193 / 1.424 / 0.995
+     - 2.193 / 1.425 / 0.995
+   * - latest clock pin and skew, slow corner (ns)
+     - 2.455, 0.482
+     - 2.454, 0.484
+   * - latest clock pin and skew, fast corner (ns)
+     - 1.172, 0.280
+     - 1.173, 0.285
+   * - port skew (ns)
+     - 0.159
+     - 0.159
+   * - cell area (um2)
+     - 987,491
+     - 988,422
+   * - cells added / removed / resized / moved (``frozen``)
+     - 
+     - 141 / 48 / 0 / 0
+   * - nets routed again (``frozen``)
+     - 
+     - 444
+   * - wire length (um)
+     - 2,553,560
+     - 2,569,340
+   * - typical power on the workload (mW)
+     - 58.66
+     - 58.68
+   * - static IR drop, worst rail
+     - 0.072%
+     - 0.072%
+   * - worst grid segment against its DC limit (Metal1)
+     - 12.0%
+     - 12.0%
+   * - DRC markers, LVS
+     - 0, pass
+     - 0, pass
+   * - stricter antenna deck
+     - no item
+     - no item
+   * - frames a second on the QVGA pyramid (RTL)
+     - 32.42
+     - 32.42
+   * - unused-state run
+     - 7 of 7 unused codes hang or end wrongly (known miss)
+     - 8 of 8 cases pass on the RTL and both netlists
+   * - die, outline, pins, scan chains
+     - 2,120.64 x 1,413.72 um, 16 chains
+     - unchanged (``frozen`` ports, pins, pin order, outline)
+
+What was run
+~~~~~~~~~~~~
+
+Run release-1.1 started from a clean checkout of ``cf94991`` with its build folder linked to an empty folder. ``make signoff``
+rebuilt the 1.0 layout, whose final netlist equals run release-1.0's, applied ECO 1 (the same edits and the same final netlist
+as trial 3 of runs/eco1-1.rst), wrote the 1.1 views, all nine equal to the committed ones, and signed off both layouts side by
+side. Sign-off passed on the 1.0 layout with every own check. On the 1.1 layout every check passed but ``faults``: three planted
+faults were not caught, because the sign-off command inherited make's ``LAYOUT=eco1``, so the planted faults' own checks judged
+the undamaged 1.1 layout instead of the damaged 1.0 one. Commits ``1a0bbce`` and ``e2b2a01`` make ``make signoff`` clear make's
+variables for the sign-off command and change nothing else. In the same build folder, where the layouts and views were up to
+date, ``make signoff`` at that commit then ran both sign-offs, every own check and the unused-state runs again, and ``signoff
+run signoff/fde-eco1.toml --release`` ran beside it. Both sign-offs passed (``SIGNOFF PASS fde: 31 passed`` and ``SIGNOFF PASS
+fde-eco1: 33 passed``), every own check passed on both layouts, the unused-state runs passed, and ``make signoff`` ended in
+``signoff.mk: PASS``. The release run gave ``SIGNOFF PASS fde-eco1: 33 passed``, with 14 of 14 planted faults caught and 9 of 9
+views equal to those rebuilt. runs/release-1.1.rst gives the times and the reports' lines.
+
+The unused-state run passed all 8 cases on the 1.1 RTL, on its synthesized netlist and on the ECO's final netlist, and showed
+release 1.0's known miss on the 1.0 netlist: 7 cases with an unused code fail there, and the scaler's idle code between frames
+passes on both, since it is legal.
+
+Open and known items of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/pending is empty. Besides the items of release 1.0 below, which hold for 1.1 too, these are open or known in 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reason
+   * - more registers can hang the block on an upset
+     - the inventory in runs/unused-states-1.rst lists the credit and queue counters of four units, the scaler's line and beat
+       counters, the cascade's window offset, outstanding count and level count, the column store's read-ahead count and the
+       register port's weight request flag; ECO 1 covers only the three sequencing registers with unused codes
+   * - the scoring loop lost up to 60 ps
+     - the ECO's copied cones of the controller load the decision's nets; every end still meets timing (runs/loop-slack.rst)
+   * - a unit fault in a frame's last cycle (DR-24)
+     - covered by an argument only; the unused-state run forces each code at one moment of one frame
+   * - one new mutant survivor (``u_scaler.row_fraction``)
+     - argued in the 1.1 copy of tb/README.rst (``eco/eco1/tb.patch``) and checked by a run of the mutant through every bench
+       run
+   * - the ECO's cone plan selects cones by random simulation
+     - cut points must also read the same leaves; sign-off's ``equiv`` proves the final netlist against the patched RTL's
+       netlist, and ``rtl`` against the patched RTL
+   * - the planted faults of signoff/fde-eco1.toml
+     - they are release 1.0's and damage the 1.0 layout and sources; the own checks run on the 1.1 layout are the same scripts
+   * - release 1.0's views
+     - views/ holds 1.1's, so signoff/fde.toml no longer checks views; a checkout of ``43060a1`` rebuilds 1.0's
+   * - no spare cells
+     - the 1.0 and 1.1 layouts hold none, so every later fix is an ECO on all layers, as ECO 1 is
+   * - shift-mode models
+     - they hold only with ``test_mode`` at 1; ``scan_en`` and the resets carry setup arcs and no hold arc, and
+       ``scan_out[15]`` comes out up to 6 ps early at the fast corner (doc/integration.rst)
+
 Release 1.0
 -----------
 

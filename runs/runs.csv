@@ -29,3 +29,7 @@ antenna-2,stricter antenna deck on signoff-3 (0 items; worst ratio 198.2 of 200)
 release-1.0,make signoff from an empty build folder at 43060a1 then signoff run --release (SIGNOFF PASS both; signoff.mk PASS; layout equal to signoff-3),0.091,0.00,0.048,0,0,987491
 repeat-1,make final from an empty build folder at 28efb4e (netlist and DEF equal to signoff-3; GDS equal by layout comparison),0.091,0.00,0.048,0,0,987491
 signoff-trial,signoff run on the signoff-3 build with committed views and 11 planted faults (SIGNOFF PASS),0.091,0.00,0.048,0,0,987491
+eco1-trial-1,ECO 1 first patch on the 1.0 layout (sign-off failed on fanout and record),0.090,0.00,0.049,,0,988163
+eco1-trial-2,ECO 1 extended patch (a wrong cut point gave -4.158 ns in round 1; round 2 stopped with RSZ-0074),-4.158,,0.049,,,
+eco1-trial-3,ECO 1 as committed (sign-off with --record on 18 checks passed),0.088,0.00,0.049,,,988422
+release-1.1,make signoff from an empty build folder at cf94991 (fde-eco1 faults missed through make's LAYOUT) then make signoff and signoff run --release at e2b2a01 in the same build (SIGNOFF PASS both; signoff.mk PASS),0.088,0.00,0.049,0,0,988422
