@@ -131,7 +131,7 @@ as trial 3 of runs/eco1-1.rst), wrote the 1.1 views, all nine equal to the commi
 side. Sign-off passed on the 1.0 layout with every own check. On the 1.1 layout every check passed but ``faults``: three planted
 faults were not caught, because the sign-off command inherited make's ``LAYOUT=eco1``, so the planted faults' own checks judged
 the undamaged 1.1 layout instead of the damaged 1.0 one. Commits ``1a0bbce`` and ``e2b2a01`` make ``make signoff`` clear make's
-variables for the sign-off command and change nothing else. In the same build folder, where the layouts and views were up to
+variables for the sign-off command and change no other code. In the same build folder, where the layouts and views were up to
 date, ``make signoff`` at that commit then ran both sign-offs, every own check and the unused-state runs again, and ``signoff
 run signoff/fde-eco1.toml --release`` ran beside it. Both sign-offs passed (``SIGNOFF PASS fde: 31 passed`` and ``SIGNOFF PASS
 fde-eco1: 33 passed``), every own check passed on both layouts, the unused-state runs passed, and ``make signoff`` ended in

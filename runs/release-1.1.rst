@@ -54,7 +54,8 @@ The first part was stopped there.
 Second part: ``make signoff`` and the release run at ``e2b2a01``
 ----------------------------------------------------------------
 
-The clone was updated to ``e2b2a01``, whose only changes since ``cf94991`` are that fix. In the same build folder ``make signoff`` found the 1.0
+The clone was updated to ``e2b2a01``. Since ``cf94991`` it changes that fix in scripts/signoff.mk, and otherwise only documents
+and the two layout pictures. In the same build folder ``make signoff`` found the 1.0
 layout, the ECO and the views up to date and ran the two sign-offs, every own check and the unused-state runs again. ``signoff run
 signoff/fde-eco1.toml --release --out build/signoff-release`` ran beside it.
 
