@@ -107,7 +107,8 @@ The own checks on the 1.1 layout, from ``build/signoff-logs/eco1.log``::
     report: 1233 records received, 1233 expected, 0 differ from the model
     report: 32.42 frames a second at 118 MHz, 30 required
 
-Every figure of the 1.1 sign-off equals that of trial 3 (runs/eco1-1.rst), whose netlist is the same: setup +0.088 ns, hold
+Every figure of the 1.1 sign-off equals that of trial 3 (runs/eco1-1.rst), whose netlist and DEF are the same (the DEF's MD5 is
+``370172fefa468a63f2175ca20223fe6f`` in both), so doc/routed.png and doc/placed.png, made from trial 3's layout, show this one: setup +0.088 ns, hold
 +0.049 ns, power 58.68 mW, IR drop 0.072%, 141 cells added and 48 removed, 444 nets routed again. The figures of the 1.0 layout
 equal run release-1.0's. doc/release.rst puts the two releases side by side.
 

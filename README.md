@@ -20,7 +20,7 @@ views (`make views`), signs off both layouts with every own check, and shows 1.0
 1.0 is commit `43060a1` (run release-1.0, runs/release-1.0.rst). Its RTL, constraints and flow are unchanged here, so
 `make final` still gives its layout exactly, and a checkout of `43060a1` rebuilds its views. doc/release.rst lists both
 releases with their figures, what was run and what is open, and doc/integration.rst tells you how to place, connect and time the
-block.
+block. The commits after `e2b2a01` change only documents and records, and add `make eco1-scenario`.
 
 | hand-off item (release 1.1) | file | how to rebuild it |
 |---|---|---|
