@@ -108,9 +108,9 @@ The own checks on the 1.1 layout, from ``build/signoff-logs/eco1.log``::
     report: 32.42 frames a second at 118 MHz, 30 required
 
 Every figure of the 1.1 sign-off equals that of trial 3 (runs/eco1-1.rst), whose netlist and DEF are the same (the DEF's MD5 is
-``370172fefa468a63f2175ca20223fe6f`` in both), so doc/routed.png and doc/placed.png, made from trial 3's layout, show this one: setup +0.088 ns, hold
-+0.049 ns, power 58.68 mW, IR drop 0.072%, 141 cells added and 48 removed, 444 nets routed again. The figures of the 1.0 layout
-equal run release-1.0's. doc/release.rst puts the two releases side by side.
+``370172fefa468a63f2175ca20223fe6f`` in both): setup +0.088 ns, hold +0.049 ns, power 58.68 mW, IR drop 0.072%, 141 cells added
+and 48 removed, 444 nets routed again. doc/routed.png and doc/placed.png were made from trial 3's layout, so they show this one.
+The figures of the 1.0 layout equal run release-1.0's. doc/release.rst puts the two releases side by side.
 
 What was not run: a ``make signoff`` from an empty build folder at ``e2b2a01`` in one piece (the first part ran from empty at
 ``cf94991``, whose ``make signoff`` differs only by the fix), the kit's extra DRC rules and density (sign-off leaves them out at
