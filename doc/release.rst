@@ -145,7 +145,9 @@ passes on both, since it is legal.
 Open and known items of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-signoff/pending is empty. Besides the items of release 1.0 below, which hold for 1.1 too, these are open or known in 1.1.
+No sign-off check is open or waived. After run release-1.1, signoff/pending lists the first two items below as the project's own
+(``unused_state_registers`` and ``loop_slack``). Besides the items of release 1.0 below, which hold for 1.1 too, these are open
+or known in 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +361,8 @@ bench), and any measurement on silicon.
 Open and waived items
 ~~~~~~~~~~~~~~~~~~~~~
 
-signoff/pending is empty, and no check is waived. The items below are allowed by name in signoff/fde.toml or stated as limits.
+At release 1.0 signoff/pending was empty, and no check was waived. The items below are allowed by name in signoff/fde.toml or
+stated as limits.
 
 .. list-table::
    :header-rows: 1
