@@ -145,8 +145,8 @@ passes on both, since it is legal.
 Open and known items of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No sign-off check is open or waived. After run release-1.1, signoff/pending lists the first two items below as the project's own
-(``unused_state_registers`` and ``loop_slack``). Besides the items of release 1.0 below, which hold for 1.1 too, these are open
+No sign-off check is open or waived. After run release-1.1, signoff/pending lists five of the items below as the project's own
+(``unused_state_registers``, ``loop_slack``, ``unit_fault_last_cycle``, ``eco1_faults`` and ``signoff_from_empty``). Besides the items of release 1.0 below, which hold for 1.1 too, these are open
 or known in 1.1.
 
 .. list-table::
@@ -160,6 +160,9 @@ or known in 1.1.
        register port's weight request flag; ECO 1 covers only the three sequencing registers with unused codes
    * - the scoring loop lost up to 60 ps
      - the ECO's copied cones of the controller load the decision's nets; every end still meets timing (runs/loop-slack.rst)
+   * - ``make signoff`` from an empty build folder at the release commit
+     - run only at ``cf94991``, where the 1.1 sign-off caught 8 of 11 planted faults because make's ``LAYOUT`` reached them;
+       at ``e2b2a01`` it passed in the same build folder with the layouts and views up to date
    * - a unit fault in a frame's last cycle (DR-24)
      - covered by an argument only; the unused-state run forces each code at one moment of one frame
    * - one new mutant survivor (``u_scaler.row_fraction``)

@@ -33,3 +33,4 @@ eco1-trial-1,ECO 1 first patch on the 1.0 layout (sign-off failed on fanout and 
 eco1-trial-2,ECO 1 extended patch (a wrong cut point gave -4.158 ns in round 1; round 2 stopped with RSZ-0074),-4.158,,0.049,,,
 eco1-trial-3,ECO 1 as committed (sign-off with --record on 18 checks passed),0.088,0.00,0.049,,,988422
 release-1.1,make signoff from an empty build folder at cf94991 (fde-eco1 faults missed through make's LAYOUT) then make signoff and signoff run --release at e2b2a01 in the same build (SIGNOFF PASS both; signoff.mk PASS),0.088,0.00,0.049,0,0,988422
+unused-states-1,forced unused phase codes on the 1.0 netlist (7 of 8 cases fail as the known miss; 8 of 8 pass later on the 1.1 RTL and netlists),,,,,,

@@ -80,8 +80,9 @@ scenario coverage and its fault recovery, constraints for `func` and `shift`, th
 scripted stage with its own sign-off configuration (signoff/fde-eco1.toml, with a `[frozen]` table and bounds on its size), the
 unused-state run, the hand-off views with shift-mode models, the integration notes, the project's own checks with a planted
 fault for each (tests/README.rst), and the release records (doc/release.rst, runs/release-1.0.rst, runs/release-1.1.rst).
-Sign-off's own items in signoff/pending are empty. After run release-1.1, signoff/pending lists two of the project's own
-items, `loop_slack` and `unused_state_registers`, the first two open points below.
+Sign-off's own items in signoff/pending are empty. After run release-1.1, signoff/pending lists five of the project's own
+items with their figures: `loop_slack`, `unused_state_registers`, `signoff_from_empty`, `eco1_faults` and
+`unit_fault_last_cycle`, all described below.
 
 Open:
 
