@@ -225,8 +225,10 @@ and on a Yosys netlist of it.
      - moderate
      - A scaler or gradient fault in the last cycle of a frame set ``frame_done`` together with ``fault``, against the contract.
        In 1.0 the controller's own fault masked its done output, but the front end's done was not masked.
-     - The top level holds the scaler's done back from the register block while the scaler or the gradient faults.
-     - argument only: the unused-state run forces at beat 614 and never in a frame's last cycle
+     - The register block sets ``frame_done`` only at a frame end with no fault in the same cycle. The first fix, which held
+       the scaler's done back at the top level, covered only the scaler and the gradient and was replaced when the counts
+       were added.
+     - ``make unused-state-all``, last-cycle cases: see runs/unused-states-2.rst
    * - DR-25
      - serious
      - An upset that clears the scaler's one set phase bit leaves the idle code in mid-frame. Idle is legal, so no fault was

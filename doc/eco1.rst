@@ -1,8 +1,8 @@
 ECO 1 plan
 ==========
 
-ECO 1 gives the scaler's and the gradient's phase registers the unit fault contract of the interface specification (section
-"Unit fault"), on the routed layout of release 1.0. Its result is release 1.1. The RTL of release 1.0 stays as it is, so that
+ECO 1 gives the scaler's and the gradient's phase registers, and every count whose unused values can stop the engine, the
+unit fault contract of the interface specification (section "Unit fault"), on the routed layout of release 1.0. Its result is release 1.1. The RTL of release 1.0 stays as it is, so that
 ``make final`` still builds the 1.0 layout exactly, and the change lives in ``eco/eco1/``.
 
 The change
@@ -15,11 +15,20 @@ with no bit set. runs/unused-states-1.rst shows the hang that follows.
 
 ``eco/eco1/rtl.patch`` writes both registers in the netlist's own encoding and bit order, flags an unused code (and the
 scaler's idle code while a frame runs), returns the register to idle in the next cycle and opens the unit's clock gate for that
-cycle. The top level ORs the two new faults with the cascade controller's into the register block's ``fault`` input and holds
-the scaler's done back while either faults, so the register block itself is unchanged. The cascade controller takes the frame
+cycle. The top level ORs the two new faults with the cascade controller's into the register block's ``fault`` input. The cascade controller takes the frame
 abort, returns to idle, drops its units in flight and stops its cycle count. Every other register reads the phase through single
 bits, as the recoded netlist did, so its next state is the same as in 1.0 for every code. ``eco/eco1/tests.patch`` ties the new
 abort input low in the controller's unit benches, and ``eco/eco1/tb.patch`` adds the argument for one new mutant survivor.
+
+The same patch checks the counts that the inventory of runs/unused-states-1.rst found able to stop the engine. The scaler's
+and the gradient's queue count and credit are flagged above their queue depth and return to 0. The scaler's line, beat and
+level are flagged in the beats phase when they reach the configured height, half width or level count. The cascade controller
+flags an outstanding count above 4, the unused column offset 3 and a finished-level count above the configured one, from the
+start until the frame is scored, and the column store's read-ahead count at 15 while a level runs. The abort and the next
+start or level start clear them. The weight store reports an access in flight, and the register block flags a weight request
+flag that is set with none in flight, clears it and performs the held access again. The register block also sets
+``frame_done`` only at a frame end without a fault in the same cycle, for every unit. The other registers of the inventory spoil at most the records of a frame and
+are left as in 1.0.
 
 Encoding decision
 -----------------
@@ -29,28 +38,42 @@ replace the 8 and 3 phase flip-flops, every gate that decodes a phase (most of t
 scan chain links and their clock tree leaves. Keeping them needs no new flip-flop and no scan or clock tree edit.
 
 The plan step (``make eco1-plan``) and a trial of the stage on the 1.0 layout gave these figures before the deciding run. The
-bounds in signoff/fde-eco1.toml are set from them.
+bounds in signoff/fde-eco1.toml are set from them. The first cut of release 1.1 (commit ``e2b2a01``), which checked the phase
+registers only, is in the second column.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - plan and trial
+     - first cut (phases only)
+     - plan and trial with the counts
      - bound in signoff/fde-eco1.toml
    * - changed cone roots
-     - 28: 11 phase flip-flops, 2 clock gate enables, 2 unit outputs, 2 register block inputs, the cascade's 3 state, 4 unit
-       tag and 1 cycle count flip-flops, and 3 bits of the gradient's slot register whose cone reads other leaves
+     - 28
+     - 64: the phase flip-flops, the queue counts, credits and read pointers of the scaler and the gradient and their output
+       valid, the scaler's stream error, the gradient's tap and slot registers, two clock gate enables, the cascade's state,
+       unit tags and cycle count, the register block's busy, abort, done, fault and weight request flags, and two unit outputs
      -
    * - cells added
-     - 131 from the plan, 4 fanout buffers and 6 drive buffers in the stage: 141 in the trial
-     - 160
+     - 141
+     - 415 from the plan, 13 fanout buffers, 28 shield buffers and 64 drive buffers in the stage: 520 by sign-off's count,
+       535 by the stage's count of the layout's instances
+     - 560
    * - cells removed
-     - 48 gates of 1.0 that drive nothing after the patch, in the trial
-     - 48, each named under ``[frozen] except``
+     - 48
+     - 176 gates of 1.0 that drive nothing after the patch
+     - 176, each named under ``[frozen] except``
+   * - cells of 1.0 sized in place
+     - 0
+     - 8 weak stages of the scoring loop
+     -
    * - nets routed again
-     - 223 nets of the new cells and of the moved pins in the trial, plus whatever the router moves beside them
-     - 600
+     - 444 (sign-off)
+     - 755 in the stage, 1,258 by sign-off's count, which also holds the neighbours that the router moved. The bound of
+       1,200 written before the trial was raised to 1,300 after it.
+     - 1,300
    * - new flip-flops
+     - 0
      - 0
      - 0 (the plan stops on a new register)
 
@@ -67,11 +90,20 @@ How the stage works
    register, a port or a net of 1.0 with the same value on every random leaf and the same leaves in its cone, and writes the
    edits as Tcl. The simulation only selects the cones. Sign-off's equivalence check proves the final netlist against the
    patched RTL's netlist.
-4. ``eco/eco1/eco1.tcl`` applies the edits to the routed database and removes the gates that no longer drive anything. It puts
-   a buffer in front of the new loads of any 1.0 net that would pass the fanout limit of 8, gives each new gate on a net of over
-   150 um its strongest size or a buffer, places the new cells with every other cell locked, routes the touched nets again,
-   repairs antennas, and sizes the new cells in up to two more rounds on sign-off's own extraction if setup or hold misses. It
-   fills and writes ``6_1_fill.odb`` of the variant.
+4. ``eco/eco1/eco1.tcl`` applies the edits to the routed database and removes the gates that no longer drive anything. It then
+   works in this order.
+
+   - It notes the nets with under 1.0 ns of setup slack at the start, which are the scoring loop's, and sizes eight weak 1.0
+     stages of the loop in place where free sites to their right allow it (``eco/eco1/loop_fix.tcl``).
+   - It moves each new reader of a loop net behind an existing buffer of that net with slack to spare, and starts a new cell
+     that still reads a loop net beside that net's driver.
+   - It puts a buffer in front of the new loads of any 1.0 net that would pass the fanout limit of 8, and a buffer beside the
+     driver of any 1.0 net whose nearest new load is over 100 um away.
+   - It gives each new gate on a net of over 150 um its strongest size, and a buffer where the gate has no larger size or the
+     net spans over 300 um.
+   - It places the new cells with every other cell locked, routes the touched nets again, repairs antennas, and sizes the new
+     cells in up to two more rounds on sign-off's own extraction if setup or hold misses. It fills and writes ``6_1_fill.odb``
+     of the variant.
 5. The flow's final report and GDS steps run in the variant and give ``6_final.odb``, ``6_final.v`` and ``6_final.gds``.
 
 The stage runs again when the edits, its script or the 1.0 layout changed. signoff/fde-eco1.toml signs the result off with the
@@ -81,14 +113,23 @@ patched RTL and its netlist as the design.
 Tests of the change
 -------------------
 
-The unused-state run (``eco/eco1/unused_state/``) builds the top-level testbench with a force on the phase flip-flops, forces each
-unit's phase to a code with no bit set and to one with two bits set, once in mid-frame and once between frames, and checks the
-unit fault contract and then a next frame whose every record equals the model's. ``make unused-state-all`` runs its eight cases
-on the patched RTL, on its synthesized netlist and on the ECO's final netlist, where each must pass. ``make unused-state-1.0``
-runs them on the 1.0 netlist, where every case with an unused code must fail and the scaler's idle code between frames, which
-is legal in both releases, must pass. ``make unused-state-break`` renames the phase flip-flops in a copy of the 1.0 netlist and
-passes only if the run then reports that it cannot run. ``make signoff`` runs the first two, and prints the 1.0 result as
-release 1.0's known miss.
+The unused-state run (``eco/eco1/unused_state/``) builds the top-level testbench with a force on the flip-flops of each
+register of the "Unit fault" table, forces each unused code (no bit and two bits set for a phase, the lowest and the highest
+unused value of a count, the weight request flag with no access in flight), and checks the unit fault contract and then a next
+frame whose every record equals the model's. Mid-frame cases force at beat 1, beat 614 and the last beat of the workload frame
+and at the first beat of level 1 of a three-level frame, each once the unit checks the register. Between-frame cases force after
+a frame, and last-cycle cases force in the cycle in which the frame ends. A code checked only while a unit runs must cause no
+fault between frames. ``make unused-state-all`` runs all 132 cases on the patched RTL, on its synthesized netlist and on the
+ECO's final netlist, where each must pass. ``make unused-state-1.0`` runs them on the 1.0 netlist, where every case with a
+checked code must fail and the 15 cases without one must pass. ``make unused-state-break`` renames the phase flip-flops, and
+then those of the counts, in copies of the 1.0 netlist and passes only if each run reports that it cannot run. ``make signoff``
+runs the first two, and prints the 1.0 result as release 1.0's known miss.
+
+signoff/faults_eco1.toml plants six faults of 1.1, which the ECO configuration includes beside 1.0's. Two drop a term of a
+phase check from the patch, which the unused-state run on the patched RTL must catch. Three damage the 1.1 layout (a scan pin
+swap on a phase flip-flop, an ECO cell in an SRAM halo, a TopMetal2 shape), which the scan shift, floorplan and TopMetal2 checks
+must catch. The sixth puts a delay cell into the clock tree above a phase flip-flop, which the clock tree check on sign-off's
+extraction must catch, and runs with ``--release`` only.
 
 The patched RTL also passes every bench run of sign-off and its coverage and mutant bars, and ``make eco1-scenario`` runs the
 controller's unit benches and scenario coverage on the patched copy, with ``eco/eco1/tests.patch`` (passed once by hand, and not

@@ -291,34 +291,71 @@ Requests that meet
 Unit fault
 ----------
 
-Three units sequence the frame with a state register that has unused codes. An unused code can only come from an upset, since no
-transition leads to one. The table gives each register as the netlist holds it and the release from which an unused code is a
-fault.
+An unused code of a control register can only come from an upset, since no transition leads to one. The table gives
+each register that can stop the engine with such a code, as the netlist holds it, and the release from which the code is a
+fault. Positions and counts that are checked only while they count are cleared before they are used again, so an unused
+value outside that time is harmless and not reported.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - state register in the netlist
+     - register in the netlist
      - unused codes
+     - checked
      - fault from release
    * - cascade controller
      - ``u_cascade.state``, 3 bits, binary
      - 7
+     - always
      - 1.0
+   * - cascade controller
+     - ``u_cascade.outstanding`` (3 bits), ``offset`` (2 bits), ``levels_done`` (4 bits)
+     - ``outstanding`` above 4, ``offset`` 3, ``levels_done`` above the configured level count
+     - from the start until the frame is scored
+     - 1.1
    * - scaler
      - ``u_scaler.phase[8:1]``, one bit a phase: 1 done, 2 last word, 3 divide width, 4 line, 5 level, 6 divide height,
        7 subtract, 8 beats, and idle with no bit set
      - any code with two or more bits set, and idle while ``busy`` is high after the start cycle
+     - always
+     - 1.1
+   * - scaler
+     - ``u_scaler.credit`` and ``queue_count``, 4 bits each
+     - above 8
+     - always
+     - 1.1
+   * - scaler
+     - ``u_scaler.line``, ``beat`` and ``level``, and the pixel port's ``port_line``, ``port_beat`` and ``port_level``
+     - a line above the last source line, a beat above the last beat of a line, a level above the last level
+     - while the engine is in its beats phase, and while the port runs
      - 1.1
    * - gradient
      - ``u_gradient.phase[2:0]``, one bit a phase: 0 setup, 1 drain, 2 columns. Bit 0 is stored inverted, so its flip-flop
        is 0 in setup.
      - no bit set, or two or more bits set
+     - always
+     - 1.1
+   * - gradient
+     - ``u_gradient.credit`` and ``queue_count``, 5 bits each
+     - above 16
+     - always
+     - 1.1
+   * - column store
+     - ``u_columns.ahead_received``, 4 bits
+     - 15
+     - by the cascade controller while a level runs, from the cycle after its level start
+     - 1.1
+   * - register block
+     - ``u_regs.weight_pending``, 1 bit
+     - set while no weight access is in flight
+     - always
      - 1.1
 
-When a register holds an unused code, the unit returns to idle in the next ``clk`` cycle and reports the fault to the register
-block. The engine then does the following:
+When a register holds an unused code, the unit reports the fault to the register block. A phase register returns to
+idle in the next ``clk`` cycle, a queue count or credit returns to 0, and the other counts are cleared by the abort and the next
+start or level start. A lost weight access clears its flag, and the register block then performs the
+held access again and acknowledges it. The engine then does the following:
 
 - ``fault`` in ``STATUS`` is set, and ``irq`` rises when ``irq_enable`` is set. The flag is set in the same way while the engine is
   idle.
@@ -334,11 +371,14 @@ To recover, stop your pixel source, write 1 to ``fault`` in ``STATUS`` and start
 needed. Note that a record still offered from the ended frame goes out first after the start and is counted in ``box_count`` of
 the new frame, so take it before you start.
 
-The gradient returns to setup, which passes to its waiting phase by itself. The three units share the one ``fault``
-flag, so software cannot tell which unit faulted. The recovery is the same for each, and
-release 1.1 changes the layout of release 1.0 by an ECO without new flip-flops, so no cause bits were added to ``STATUS``.
+The gradient returns to setup, which passes to its waiting phase by itself. Every unit shares the one ``fault`` flag, so
+software cannot tell which unit faulted. The recovery is the same for each, and release 1.1 changes the layout of release 1.0
+by an ECO without new flip-flops, so no cause bits were added to ``STATUS``. A fault in the cycle in which the frame would
+end also ends it without ``frame_done``.
 
-In release 1.0 an unused code in the scaler or the gradient is not detected. The unit then stops in mid-frame, ``busy`` stays
-high, ``pix_tready`` stays low and a new start is refused, until ``rst_n`` clears the engine. The engine has no version register, so
+In release 1.0 only the cascade controller's ``state`` is checked. Any other unused code of the table is not detected,
+and in mid-frame it can stop the engine. ``busy`` then stays high, ``pix_tready`` stays low and a new start is refused, until
+``rst_n`` clears the engine. Other control registers, listed in the run record "Unused state codes in release 1.0", have
+unused codes that spoil at most the records of a frame. They are not checked in either release. The engine has no version register, so
 software cannot tell release 1.0 from 1.1. Keep a time-out on ``busy`` and use ``rst_n`` as the last resort on either
 release, since an upset can also leave a register at a legal but wrong value that no check can see.

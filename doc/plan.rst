@@ -326,7 +326,15 @@ both as one bit a phase, the scaler's idle phase as no bit set, and their return
 codes, which the netlist does not have. In 1.1 both registers are written in that netlist encoding, with the bit order of 1.0, so
 that the layout's flip-flops keep their meaning. Each unit flags a code with more than one bit set (the gradient also one with no
 bit set), sends the register back to idle in the next cycle and opens its clock gate for it, so that a fault between frames
-clears too. The top level ORs the three faults into the register block's fault input.
+clears too.
+
+Release 1.1 also flags the counts whose unused values can stop the engine. The scaler's and the gradient's queue count and
+credit return to 0 when either passes the queue depth, at any time. The scaler's line, beat and level positions, in the engine
+and at the pixel port, are checked while they count, and so are the cascade controller's outstanding windows, column offset and
+finished levels from the start until the frame is scored, and the column store's read-ahead count while a level runs. A
+weight access that the register block waits for but that no stage of the weight store holds also counts as a fault. The flag
+then clears, and the held access is performed again. The top level ORs the unit faults into the register block's fault input,
+and the register block sets ``frame_done`` only at a frame end without a fault in the same cycle.
 
 Scoring counters
 ~~~~~~~~~~~~~~~~

@@ -72,7 +72,7 @@ eco1-plan: final
 # The stage is run again when the plan, the script or the start layout changed. The final report and the GDS
 # merge are the flow's own steps, run in the ECO's variant.
 ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1
-ECO1_INPUTS = $(ECO1_DIR)/edits.tcl eco/eco1/eco1.tcl $(ECO1_BASE)/finish.stamp
+ECO1_INPUTS = $(ECO1_DIR)/edits.tcl eco/eco1/eco1.tcl eco/eco1/loop_fix.tcl $(ECO1_BASE)/finish.stamp
 eco1: eco1-plan
 	@hash=$$(cat $(ECO1_INPUTS) | sha1sum | cut -c1-40); \
 	if [ -f $(ECO1_RESULTS)/eco1.stamp ] && [ -f $(ECO1_RESULTS)/6_final.gds ] \

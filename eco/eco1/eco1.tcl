@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FDE_ROOT)/flow/setup.tcl
 source $::env(FDE_ROOT)/flow/extract.tcl
 source $::env(FDE_ROOT)/flow/clock_report.tcl
+source $::env(FDE_ROOT)/eco/eco1/loop_fix.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 
 set block [ord::get_db_block]
@@ -30,11 +31,19 @@ proc report_state {label} {
 }
 report_state "start"
 
+# Note the loop's nets before any edit
+note "[loop_fix_start] nets under $loop_fix_bound ns of setup slack at the start"
+
 # Remember the start
 set start_masters {}
 foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Size the loop's weak 1.0 stages in place
+# Frozen placement keeps their origins, and their nets are routed again with the patch's.
+set sized_nets [loop_fix_size $loop_fix_sizes]
+note "[expr {[llength $loop_fix_sizes] / 2}] cells of 1.0 sized in place, [llength $sized_nets] nets to route"
 
 # Open the global route for edits
 source $::env(FASTROUTE_TCL)
@@ -159,6 +168,42 @@ proc eco1_move_loads {net inside target} {
     note "$count loads of [$net getName] inside $inside moved to [$target getName]"
 }
 
+# Move the loads of a unit output outside the unit
+# A buffer outside the unit moves with its whole tree, and one inside it is followed.
+proc eco1_move_outside_loads {net inside target} {
+    global released moved
+    set queue [list $net]
+    set count 0
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match "${inside}*" [$inst getName]]} {
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend queue [[$inst findITerm X] getNet]
+                }
+                continue
+            }
+            if {$master eq "sg13g2_antennanp"} {
+                continue
+            }
+            move_iterm $iterm $target
+            lappend released $current
+            lappend moved $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "eco1: no load of [$net getName] outside $inside"
+    }
+    note "$count loads of [$net getName] outside $inside moved to [$target getName]"
+}
+
 # Apply the patch
 source $::env(ECO1_EDITS)
 note "[llength $added] cells added"
@@ -218,6 +263,12 @@ foreach item $removed {
 }
 note "[llength $removed] cells removed"
 
+# Keep the patch's loads off the loop's nets
+set fanout_limit 8
+foreach move [loop_fix_retap $added $fanout_limit] {
+    note "moved $move"
+}
+
 # Place the new cells near their neighbours
 # Each starts at the mean of the placed pins on its nets, then legalizes with every other cell locked.
 proc placed_mean {inst} {
@@ -245,6 +296,12 @@ set pending $added
 for {set pass 0} {$pass < 10 && [llength $pending]} {incr pass} {
     set later {}
     foreach inst $pending {
+        set anchor [loop_fix_anchor $inst]
+        if {$anchor ne ""} {
+            $inst setLocation {*}[$anchor getLocation]
+            $inst setPlacementStatus PLACED
+            continue
+        }
         lassign [placed_mean $inst] count sum_x sum_y
         if {$count == 0} {
             lappend later $inst
@@ -277,7 +334,6 @@ proc distance {iterm x y} {
     return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
-set fanout_limit 8
 array unset new_cells
 foreach inst $added {
     set new_cells([$inst getName]) 1
@@ -332,10 +388,63 @@ foreach inst $added {
     }
 }
 
+# Keep the new branches of 1.0 nets off their drivers
+# A new gate that reads a net of 1.0 can sit far from the net's own loads, and a weak 1.0 driver then carries the
+# whole new branch. A buffer beside the driver takes the new loads of any such net whose driver is farther than
+# 100 um from the nearest of them, so that the 1.0 net grows by one nearby load only.
+set shielded 0
+set checked {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+                || [dict exists $checked [$net getName]]} {
+            continue
+        }
+        dict set checked [$net getName] 1
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || [info exists new_cells([[$driver getInst] getName])]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set moving {}
+        set nearest 1e12
+        foreach load [signal_loads $net] {
+            if {[info exists new_cells([[$load getInst] getName])]} {
+                lappend moving $load
+                set nearest [expr {min($nearest, [distance $load $x $y])}]
+            }
+        }
+        if {![llength $moving] || $nearest <= 100 * $dbu} {
+            continue
+        }
+        set name eco1_shield_[llength $added]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        eco1_cell $name sg13g2_buf_4 [list A $net X $buffer_net]
+        set buffer [lindex $added end]
+        set new_cells($name) 1
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach load $moving {
+            move_iterm $load $buffer_net
+        }
+        lappend released $net
+        incr shielded
+        note "[$net getName]: [llength $moving] new loads from [format %.0f [expr {$nearest / double($dbu)}]] um moved behind $name"
+    }
+}
+note "$shielded nets of 1.0 shielded from their new branches"
+
 # Drive long new nets hard
 # The patch's gates come at the sizes that synthesis gave them, but some drive a net across the die from the
 # front end to the register block. A gate whose net spans more than 150 um takes its strongest size, and one with
-# no size above 1 gets a buffer beside it.
+# no size above 1 or a net of over 300 um gets a buffer beside it, since a two-fold stack gate still drives such a
+# net slowly.
 proc strongest {master} {
     if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> base size]} {
         return $master
@@ -384,7 +493,7 @@ foreach inst $added {
     }
     set master [[$inst getMaster] getName]
     set target [strongest $master]
-    if {$target ne $master} {
+    if {$target ne $master && $span <= 300} {
         $inst swapMaster [[ord::get_db] findMaster $target]
         note "[$inst getName] $master -> $target for a net of [format %.0f $span] um"
     } else {
@@ -469,7 +578,7 @@ foreach net [lsort -unique $released] {
         lappend released_left $net
     }
 }
-set rerouted [route_edits $added $released_left 1]
+set rerouted [route_edits $added [concat $released_left $sized_nets] 1]
 report_state "after round 1"
 
 # Repair what the new routing left

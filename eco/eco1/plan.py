@@ -218,7 +218,8 @@ def parent_of(path):
 
 def layout_flop(path, register):
     prefix = path + register + "$"
-    found = [name for name in layout_cells if name.startswith(prefix)]
+    # Skip the tie cells that the flow names after the flop
+    found = [name for name in layout_cells if name.startswith(prefix) and SEQUENTIAL.match(layout_cells[name])]
     if len(found) != 1:
         raise CannotRun(f"found {len(found)} layout flops for {path}{register}")
     return found[0]
@@ -239,6 +240,9 @@ def resolve_leaf(module, path, leaf, copied):
             return ("port", port if len(old[module].ports[port]["bits"]) == 1 else f"{port}[{index}]")
         parent_path, instance = parent_of(path)
         parent = module_at[parent_path]
+        # Copy the driver of a unit input that 1.0 lacks from the patched parent
+        if port not in old[parent].cells[instance]["connections"]:
+            return copy_bit(parent, new[parent].cells[instance]["connections"][port][int(index)])
         bit = old[parent].cells[instance]["connections"][port][int(index)]
         return resolve_old(parent, parent_path, bit, copied)
     if kind == "inst":
@@ -365,9 +369,12 @@ def copy_bit(module, bit):
         name = f"{path_of[module]}eco1_{len(cells)}"
         cells[name] = {"master": "sg13g2_inv_1", "pins": {"Y": reference, "A": opposite}}
         return reference
-    reference = new_net(module, bit)
+    # Pass through a buffer of synthesis, since the stage buffers the new nets by their own load
     _, cell, pin, _ = netlist.driver[bit]
     info = netlist.cells[cell]
+    if info["type"].startswith("sg13g2_buf_"):
+        return copy_bit(module, info["connections"]["A"][0])
+    reference = new_net(module, bit)
     name = f"{path_of[module]}eco1_{len(cells)}"
     cells[name] = {"master": info["type"], "pins": {pin: reference}}
     for input_pin, bits in info["connections"].items():
@@ -384,6 +391,19 @@ for module in reversed(order):
         if owner != module or not key.startswith("port:"):
             continue
         copied[(module, key)] = copy_bit(module, bit)
+
+# Move the outside loads of a changed unit output that 1.0 has already
+# Its readers of 1.0 outside the unit keep their cones, since their random values do not change with it.
+for (module, key), (cell, pin, position, bit) in changed.items():
+    if not key.startswith("port:") or path_of[module] == "":
+        continue
+    port, number = re.match(r"port:(.+)\[(\d+)\]$", key).groups()
+    if port not in old[module].ports:
+        continue
+    previous = resolve_old(module, path_of[module], old[module].ports[port]["bits"][int(number)], {})
+    edits.append({"kind": "outside", "inside": path_of[module], "previous": previous, "port": key[5:],
+                  "net": copied[(module, key)]})
+
 for (module, key), (cell, pin, position, bit) in changed.items():
     if key.startswith("port:"):
         continue
@@ -437,7 +457,7 @@ for cell in cells.values():
 for edit in edits:
     if edit["net"][0] in ("pin", "port"):
         lookups[edit["net"]] = None
-    if edit["kind"] == "loads" and edit["previous"] is not None:
+    if edit["kind"] in ("loads", "outside") and edit["previous"] is not None:
         lookups[edit["previous"]] = None
 for number, reference in enumerate(lookups):
     lookups[reference] = f"eco1_found({number})"
@@ -462,9 +482,13 @@ lines += ["", "# Move the changed roots onto the new logic"]
 for edit in edits:
     if edit["kind"] == "pin":
         lines.append(f"eco1_move_pin {{{edit['instance']}}} {edit['pin']} {tcl_ref(edit['net'])}")
+    elif edit["kind"] == "outside":
+        lines.append(f"eco1_move_outside_loads {tcl_ref(edit['previous'])} {{{edit['inside']}}} {tcl_ref(edit['net'])}")
     else:
+        # Skip a unit input that 1.0 lacks, since its only loads are new cells already on the net
         if edit["previous"] is None:
-            raise CannotRun(f"no 1.0 net for the new unit input {edit['inside']}{edit['port']}")
+            say(f"new unit input {edit['inside']}{edit['port']}: loads are new cells")
+            continue
         lines.append(f"eco1_move_loads {tcl_ref(edit['previous'])} {{{edit['inside']}}} {tcl_ref(edit['net'])}")
 open(arguments.tcl, "w").write("\n".join(lines) + "\n")
 

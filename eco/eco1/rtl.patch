@@ -8,20 +8,29 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
 +    wire         cascade_fault;
 +    wire         scaler_fault;
 +    wire         gradient_fault;
-+    wire         stream_done_checked;
++    wire         ahead_overflow;
      wire         queue_empty;
      wire         box_sent;
      wire         count_cycle;
-@@ -107,7 +111,7 @@
-         .cfg_height(cfg_height),
-         .cfg_shift(cfg_shift),
-         .cfg_thresholds(cfg_thresholds),
--        .stream_done(stream_done),
-+        .stream_done(stream_done_checked),
-         .stream_error(stream_error),
-         .score_done(score_done),
-         .fault(fault),
-@@ -163,7 +167,8 @@
+@@ -84,6 +88,7 @@
+     wire [31:0]  weight_write_data;
+     wire [31:0]  weight_read_data;
+     wire         weight_done;
++    wire         weight_busy;
+ 
+     fde_regs u_regs (
+         .pclk(pclk),
+@@ -122,7 +127,8 @@
+         .weight_address(weight_address),
+         .weight_write_data(weight_write_data),
+         .weight_read_data(weight_read_data),
+-        .weight_done(weight_done)
++        .weight_done(weight_done),
++        .weight_busy(weight_busy)
+     );
+ 
+     // Scaler
+@@ -163,7 +169,8 @@
          .pixel_ready(pixel_ready),
          .pixel_data(pixel_data),
          .pixel_row_last(pixel_row_last),
@@ -31,7 +40,7 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
      );
  
      // Gradient
-@@ -193,7 +198,8 @@
+@@ -193,7 +200,8 @@
          .feature_ready(feature_ready),
          .feature_data(feature_data),
          .feature_row_last(feature_row_last),
@@ -41,7 +50,25 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
      );
  
      // Feature buffer
-@@ -318,6 +324,7 @@
+@@ -252,6 +260,7 @@
+         .store_load(store_load),
+         .staging_valid(staging_valid),
+         .ahead_valid(ahead_valid),
++        .ahead_overflow(ahead_overflow),
+         .rows_written(rows_written),
+         .read_valid(read_valid),
+         .read_column(read_column),
+@@ -284,7 +293,8 @@
+         .weight_address(weight_address),
+         .weight_write_data(weight_write_data),
+         .weight_read_data(weight_read_data),
+-        .weight_done(weight_done)
++        .weight_done(weight_done),
++        .weight_busy(weight_busy)
+     );
+ 
+     // Scoring array
+@@ -318,6 +328,7 @@
          .clk(clk),
          .reset_n(reset_n),
          .frame_start(frame_start),
@@ -49,7 +76,15 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
          .cfg_levels(cfg_levels),
          .cfg_stages(cfg_stages),
          .cfg_thresholds(cfg_thresholds),
-@@ -357,9 +364,15 @@
+@@ -332,6 +343,7 @@
+         .start_last_row(start_last_row),
+         .staging_valid(staging_valid),
+         .ahead_valid(ahead_valid),
++        .ahead_overflow(ahead_overflow),
+         .store_shift(store_shift),
+         .store_load(store_load),
+         .free_row(free_row),
+@@ -357,9 +369,12 @@
          .count_pass(count_pass),
          .count_row_end(count_row_end),
          .score_done(score_done),
@@ -57,11 +92,8 @@ diff -ruN a/rtl/fde.v b/rtl/fde.v
 +        .fault(cascade_fault)
      );
  
-+    // Any unit in an unused state ends the frame
-+    // The front end's done is held back while its own units fault, so that a fault in the frame's last cycle does not
-+    // also set frame_done.
++    // Any unit in an unused state or count ends the frame
 +    assign fault = cascade_fault || scaler_fault || gradient_fault;
-+    assign stream_done_checked = stream_done && !scaler_fault && !gradient_fault;
 +
      // Suppression
      wire         box_valid;
@@ -77,7 +109,33 @@ diff -ruN a/rtl/fde_cascade.v b/rtl/fde_cascade.v
      input  wire [3:0]   cfg_levels,
      input  wire [2:0]   cfg_stages,
      input  wire [95:0]  cfg_thresholds,         // threshold s in bits 24s+23:24s
-@@ -247,6 +248,10 @@
+@@ -25,6 +26,7 @@
+     output reg  [10:0]  start_last_row,         // frame row of the level's last window row
+     input  wire         staging_valid,          // staging holds the column after the store's column 13
+     input  wire         ahead_valid,            // read-ahead holds columns 0-13 of the next window row
++    input  wire         ahead_overflow,         // read-ahead count past its range
+     output wire         store_shift,            // store drops column 0 and takes the staged column
+     output wire         store_load,             // store takes the 14 read-ahead columns
+     output reg  [10:0]  free_row,               // feature rows below this frame row are no longer read
+@@ -58,7 +60,7 @@
+     output wire         count_pass,
+     output wire         count_row_end,
+     output wire         score_done,
+-    output wire         fault                   // the state register holds an illegal code
++    output wire         fault                   // an illegal state code, or a count past its range
+ );
+ 
+     // Controller states
+@@ -148,8 +150,6 @@
+         endcase
+     end
+ 
+-    assign fault = ~legal;
+-
+     // Add the column sum and saturate
+     wire [24:0] sum_wide = {acc[23], acc} + {{5{column_sum[19]}}, column_sum};
+     wire        positive_overflow = ~sum_wide[24] & sum_wide[23];
+@@ -247,6 +247,10 @@
          // Begin the level sequence on a frame start from any legal state
          if (legal & frame_start)
              state_next = STATE_LEVEL;
@@ -88,7 +146,7 @@ diff -ruN a/rtl/fde_cascade.v b/rtl/fde_cascade.v
      end
  
      always @(posedge clk or negedge reset_n) begin
-@@ -442,10 +447,11 @@
+@@ -442,10 +446,11 @@
          end else if (~legal | frame_start) begin
              tag_valid <= 4'd0;
          end else begin
@@ -104,7 +162,7 @@ diff -ruN a/rtl/fde_cascade.v b/rtl/fde_cascade.v
              tag_last[1] <= ~restart & unit_last;
              tag_last[2] <= tag_last[1];
              tag_last[3] <= tag_last[2];
-@@ -535,7 +541,10 @@
+@@ -535,7 +540,10 @@
              pass_pulse <= 1'b0;
              row_end_pulse <= 1'b0;
          end else begin
@@ -116,6 +174,43 @@ diff -ruN a/rtl/fde_cascade.v b/rtl/fde_cascade.v
                  scoring <= 1'b1;
              else if (finish & pending_level_last)
                  scoring <= 1'b0;
+@@ -563,6 +571,17 @@
+ 
+     assign score_done = legal & scored;
+ 
++    // Flag counts past their range while a frame is scored
++    // The counts are cleared by the next start, so once the frame is scored an unused count is left alone. The column
++    // offset and the column store's read-ahead count are set again for each level, so they are checked only from the
++    // cycle after its level start.
++    wire counting = (state != STATE_IDLE) & ~((state == STATE_DONE) & scored);
++    wire level_running = (state == STATE_WINDOW) | (state == STATE_ISSUE) | (state == STATE_DRAIN) |
++                         ((state == STATE_START) & ~level_start_pulse);
++    wire count_fault = (counting & ((outstanding > 3'd4) | (levels_done > cfg_levels))) |
++                       (level_running & ((offset == 2'd3) | ahead_overflow));
++    assign fault = ~legal | count_fault;
++
+     // Start the column supply one cycle after a level is taken
+     always @(posedge clk or negedge reset_n) begin
+         if (!reset_n)
+diff -ruN a/rtl/fde_column_store.v b/rtl/fde_column_store.v
+--- a/rtl/fde_column_store.v
++++ b/rtl/fde_column_store.v
+@@ -16,6 +16,7 @@
+     input  wire                 store_load,
+     output reg                  staging_valid,
+     output wire                 ahead_valid,
++    output wire                 ahead_overflow,
+ 
+     // column reads, data two cycles after the request
+     input  wire [10:0]          rows_written,
+@@ -57,6 +58,7 @@
+     reg  [2:1]   fetch_to_ahead;
+ 
+     assign ahead_valid = (ahead_received == 4'd14);
++    assign ahead_overflow = (ahead_received == 4'd15);
+ 
+     // Fetch the staged column first, then read ahead once the next window row is written
+     wire want_staging = staging_enable & ~staging_valid & ~staging_busy & (stage_column < width);
 diff -ruN a/rtl/fde_gradient.v b/rtl/fde_gradient.v
 --- a/rtl/fde_gradient.v
 +++ b/rtl/fde_gradient.v
@@ -169,7 +264,7 @@ diff -ruN a/rtl/fde_gradient.v b/rtl/fde_gradient.v
          .test_enable(scan_en),
          .gated_clk(clock_gradient)
      );
-@@ -162,10 +172,13 @@
+@@ -162,10 +172,17 @@
      wire [1:0] group_column = column[1:0];
      wire [6:0] group_last = width_last[8:2];
      wire next_group = row_output && (group < group_last);
@@ -182,11 +277,15 @@ diff -ruN a/rtl/fde_gradient.v b/rtl/fde_gradient.v
 +    wire drain_event = phase[DRAIN_BIT] && room;
 +
 +    // Flag a phase pattern with no bit or more than one bit set
-+    assign fault = (phase == 3'd0) || ((phase & (phase - 3'd1)) != 3'd0);
++    wire phase_fault = (phase == 3'd0) || ((phase & (phase - 3'd1)) != 3'd0);
++
++    // Flag queue counts past their range
++    wire credit_fault = (credit > QUEUE_DEPTH[4:0]) || (queue_count > QUEUE_DEPTH[4:0]);
++    assign fault = phase_fault || credit_fault;
      wire row_end = input_event ? pixel_row_last : (column == width_last);
      wire [9:0] drained = {1'b0, width_last} + {8'd0, drain_count};
      wire drain_output = row_output && (drained >= 10'd2);
-@@ -231,15 +244,16 @@
+@@ -231,15 +248,16 @@
              level_ending <= 1'b0;
              row_output <= 1'b0;
          end else begin
@@ -206,7 +305,7 @@ diff -ruN a/rtl/fde_gradient.v b/rtl/fde_gradient.v
                      if (column_event) begin
                          column <= column + 9'd1;
                          if (group_column == 2'd3) begin
-@@ -257,7 +271,7 @@
+@@ -257,7 +275,7 @@
                          end
                      end
                  end
@@ -215,20 +314,34 @@ diff -ruN a/rtl/fde_gradient.v b/rtl/fde_gradient.v
                      if (drain_event) begin
                          drain_count <= drain_count + 2'd1;
                          if (drain_count == 2'd2) begin
-@@ -291,6 +305,12 @@
+@@ -291,6 +309,12 @@
                      phase <= PHASE_SETUP;
                  end
              endcase
 +
 +            // Return an unused pattern to setup
 +            // This assignment comes last so that it overrides every transition above.
-+            if (fault) begin
++            if (phase_fault) begin
 +                phase <= PHASE_SETUP;
 +            end
          end
      end
  
-@@ -644,7 +664,7 @@
+@@ -637,6 +661,13 @@
+             end
+             queue_count <= queue_count + {4'd0, rounded_valid} - {4'd0, feature_taken};
+             credit <= credit + {4'd0, row_output && ((column_event && (column >= 9'd3)) || (drain_event && drain_output))} - {4'd0, feature_taken};
++
++            // Return the counts to zero when either is past its range
++            // Both are zero between frames, and an abort follows in a frame.
++            if (credit_fault) begin
++                queue_count <= 5'd0;
++                credit <= 5'd0;
++            end
+         end
+     end
+ 
+@@ -644,7 +675,7 @@
  
      // Keep the clock running until the level is out and the pipeline is empty
      wire pipeline_busy = (|token_valid) || tap_valid || pair_valid || vertical_valid || window_valid || horizontal_valid || gradient_valid || magnitude_valid || rounded_valid || read_stage1 || read_stage2;
@@ -237,15 +350,79 @@ diff -ruN a/rtl/fde_gradient.v b/rtl/fde_gradient.v
      wire idle = waiting && !pipeline_busy && !memory_select && (credit == 5'd0);
  
      always @(posedge clk or negedge reset_n) begin
-@@ -656,7 +676,7 @@
+@@ -656,8 +687,9 @@
      end
  
      // Drive the outputs
 -    assign pixel_ready = (phase == PHASE_COLUMNS) && !flushing && room;
+-    assign feature_valid = (queue_count != 5'd0);
 +    assign pixel_ready = phase[COLUMNS_BIT] && !flushing && room;
-     assign feature_valid = (queue_count != 5'd0);
++    // Hold the feature back while a count is past its range, so that no stale entry is taken
++    assign feature_valid = (queue_count != 5'd0) && !credit_fault;
      assign feature_data = queue_head[7:0];
      assign feature_row_last = queue_head[8];
+     assign feature_level_last = queue_head[9];
+diff -ruN a/rtl/fde_regs.v b/rtl/fde_regs.v
+--- a/rtl/fde_regs.v
++++ b/rtl/fde_regs.v
+@@ -36,7 +36,8 @@
+     output wire [7:0]   weight_address,
+     output wire [31:0]  weight_write_data,
+     input  wire [31:0]  weight_read_data,
+-    input  wire         weight_done
++    input  wire         weight_done,
++    input  wire         weight_busy
+ );
+ 
+     // Register addresses
+@@ -255,6 +256,11 @@
+     // Zero lanes 14 and 15, which weight group 3 lacks
+     wire [31:0] weight_value = (held_addr[1:0] == 2'd3) ? {16'd0, weight_read_data[15:0]} : weight_read_data;
+ 
++    // Flag a weight access that is waited for but not in flight
++    // The flag then clears, and the held access is performed again.
++    wire weight_lost = weight_pending && !weight_request_pulse && !weight_busy;
++    wire any_fault = fault || weight_lost;
++
+     // Raise the acknowledge and drop it after the request falls
+     always @(posedge clk or negedge reset_n) begin
+         if (!reset_n) begin
+@@ -265,7 +271,7 @@
+             weight_request_pulse <= weight_go;
+             if (weight_go) begin
+                 weight_pending <= 1'b1;
+-            end else if (weight_done) begin
++            end else if (weight_done || weight_lost) begin
+                 weight_pending <= 1'b0;
+             end
+             if (direct || (weight_pending && weight_done)) begin
+@@ -295,10 +301,10 @@
+             frame_abort_pulse <= 1'b0;
+         end else begin
+             frame_start_pulse <= legal_start;
+-            frame_abort_pulse <= fault && busy_state;
++            frame_abort_pulse <= any_fault && busy_state;
+             if (legal_start) begin
+                 busy_state <= 1'b1;
+-            end else if (frame_end || fault) begin
++            end else if (frame_end || any_fault) begin
+                 busy_state <= 1'b0;
+             end
+         end
+@@ -313,11 +319,11 @@
+             stream_error_flag <= 1'b0;
+             fault_flag <= 1'b0;
+         end else begin
+-            frame_done <= frame_end || (frame_done && !(status_write && held_wdata[1]) && !legal_start);
++            frame_done <= (frame_end && !any_fault) || (frame_done && !(status_write && held_wdata[1]) && !legal_start);
+             access_error <= access_error_set || (access_error && !(status_write && held_wdata[2]));
+             config_error <= config_error_set || (config_error && !(status_write && held_wdata[3]));
+             stream_error_flag <= stream_error || (stream_error_flag && !(status_write && held_wdata[4]));
+-            fault_flag <= fault || (fault_flag && !(status_write && held_wdata[5]));
++            fault_flag <= any_fault || (fault_flag && !(status_write && held_wdata[5]));
+         end
+     end
+ 
 diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
 --- a/rtl/fde_scaler.v
 +++ b/rtl/fde_scaler.v
@@ -324,18 +501,25 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
      wire emit = engine_go && emit_now;
      wire beat_complete = engine_go && (!emit_now || !emit_next);
      wire line_end = beat_complete && (beat == beat_last);
-@@ -291,6 +306,10 @@
+@@ -291,6 +306,17 @@
      wire mark_row_last = (column == width_last);
      wire mark_level_last = mark_row_last && (row == height_last);
  
 +    // Flag a phase pattern with more than one bit set, or idle while a frame runs
 +    // Idle is no bit set. While busy it is legal only in the start cycle, before the first level begins.
-+    assign fault = ((phase & (phase - 8'd1)) != 8'd0) || ((phase == PHASE_IDLE) && busy && !frame_start);
++    wire phase_fault = ((phase & (phase - 8'd1)) != 8'd0) || ((phase == PHASE_IDLE) && busy && !frame_start);
++
++    // Flag counts past their range
++    // Positions are checked only in the beats phase, since each is cleared before it is used again. Past its range
++    // a position would count on through its wrap and wait for beats that the port never takes.
++    wire credit_fault = (credit > QUEUE_DEPTH[3:0]) || (queue_count > QUEUE_DEPTH[3:0]);
++    wire position_fault = phase[BEATS_BIT] && ((line >= cfg_height) || (beat >= cfg_width[8:1]) || (level >= cfg_levels));
++    assign fault = phase_fault || credit_fault || position_fault;
 +
      // Run the frame, level and line sequence
      always @(posedge clock_front or negedge reset_n) begin
          if (!reset_n) begin
-@@ -348,27 +367,28 @@
+@@ -348,27 +374,28 @@
                  done <= 1'b0;
                  read_active <= 1'b0;
              end else begin
@@ -370,7 +554,7 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                          div_count <= div_count + 4'd1;
                          if (div_last) begin
                              phase <= PHASE_LINE;
-@@ -378,7 +398,7 @@
+@@ -378,7 +405,7 @@
                              row <= 8'd0;
                          end
                      end
@@ -379,7 +563,7 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                          phase <= PHASE_BEATS;
                          beat <= 8'd0;
                          beat_written <= 1'b0;
-@@ -390,7 +410,7 @@
+@@ -390,7 +417,7 @@
                          read_active <= role_blend;
                          read_word <= 8'd0;
                      end
@@ -388,7 +572,17 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                          if (emit) begin
                              column <= column + 9'd1;
                              if (mark_row_last) begin
-@@ -420,7 +440,7 @@
+@@ -403,7 +430,8 @@
+                         if (beat_complete) begin
+                             beat_written <= 1'b0;
+                             beat <= beat + 8'd1;
+-                            error_pulse <= (head_user != ((beat == 8'd0) && (line == 8'd0))) || (head_last != (beat == beat_last));
++                            // Leave a beat past its range to the fault alone, so that it sets no stream error too
++                            error_pulse <= !position_fault && ((head_user != ((beat == 8'd0) && (line == 8'd0))) || (head_last != (beat == beat_last)));
+                         end
+                         if (line_end) begin
+                             if (line_direct || line_blend) begin
+@@ -420,7 +448,7 @@
                              end
                          end
                      end
@@ -397,14 +591,14 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                          if ((credit == 4'd0) && !level_offer) begin
                              done <= 1'b1;
                          end
-@@ -430,30 +450,37 @@
+@@ -430,30 +458,37 @@
                      end
                  endcase
              end
 +
 +            // Return an unused pattern to idle
 +            // This assignment comes last so that it overrides every transition above.
-+            if (fault) begin
++            if (phase_fault) begin
 +                phase <= PHASE_IDLE;
 +            end
          end
@@ -440,7 +634,7 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
                  word_last <= last_word;
                  div_remainder <= {1'b0, source_line_last, 12'd0};
                  div_divisor <= {step, 8'd0};
-@@ -462,16 +489,16 @@
+@@ -462,16 +497,16 @@
              default: begin
              end
          endcase
@@ -460,3 +654,48 @@ diff -ruN a/rtl/fde_scaler.v b/rtl/fde_scaler.v
              row_fraction <= row_weight;
              column_position <= 17'd0;
              column_position_next <= {5'd0, step};
+@@ -736,6 +771,13 @@
+             end
+             queue_count <= queue_count + {3'd0, stage4_valid} - {3'd0, pixel_taken};
+             credit <= credit + {3'd0, emit} - {3'd0, pixel_taken};
++
++            // Return the counts to zero when either is past its range
++            // Both are zero between frames, and an abort follows in a frame.
++            if (credit_fault) begin
++                queue_count <= 4'd0;
++                credit <= 4'd0;
++            end
+         end
+     end
+ 
+@@ -749,7 +791,8 @@
+     assign level_index = offer_index;
+     assign level_width = width_last + 9'd1;
+     assign level_height = height_last + 8'd1;
+-    assign pixel_valid = (queue_count != 4'd0);
++    // Hold the pixel back while a count is past its range, so that no stale entry is taken
++    assign pixel_valid = (queue_count != 4'd0) && !credit_fault;
+     assign pixel_data = queue_head[7:0];
+     assign pixel_row_last = queue_head[8];
+     assign pixel_level_last = queue_head[9];
+diff -ruN a/rtl/fde_weight_store.v b/rtl/fde_weight_store.v
+--- a/rtl/fde_weight_store.v
++++ b/rtl/fde_weight_store.v
+@@ -17,7 +17,8 @@
+     input  wire [7:0]   weight_address,         // 4 x (14 x stage + column) + lane group
+     input  wire [31:0]  weight_write_data,
+     output reg  [31:0]  weight_read_data,
+-    output reg          weight_done
++    output reg          weight_done,
++    output wire         weight_busy
+ );
+ 
+     // Hold a register access for one SRAM cycle
+@@ -145,4 +146,7 @@
+         end
+     end
+ 
++    // Report an access in flight, from its capture to its done
++    assign weight_busy = access | read_issued | write_issued | read_captured | write_finished | weight_done;
++
+ endmodule

@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -327,3 +327,16 @@
+@@ -327,3 +327,20 @@
    that the mutant loaded at the end of c + 2. ``flushing`` can change at the end of c + 3 at the earliest, with the third
    drain step after the row's last column. Drain steps repeat the edge column in the horizontal window and never use their
    taps.
@@ -18,3 +18,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  included, and the QVGA frame of ``make frame-rate`` with every record equal to the model. A probe in a second copy, run
 +  through the twelve runs of this bench, found the two values different in 974 beat cycles, each the first of its line and 336
 +  of them in blended lines, and never in a cycle that formed a blended pixel.
++* ``u_cascade.counting`` with its idle term inverted, so that the controller checks its outstanding and finished-level counts
++  only while idle. No run of this bench forces a count, so every count stays in its range and no run can tell the two designs
++  apart. The forced-state run of the counts catches the mutant: ``make unused-state-mutant`` builds a copy of the patched RTL
++  with it, and the eight mid-frame cases of the outstanding and finished-level counts then end in a hang, with no fault flagged.

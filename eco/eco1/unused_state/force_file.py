@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Force targets of the phase registers
+# Force targets of the state registers
 
 import argparse
 import re
@@ -22,6 +22,28 @@ UNITS = {
         "names": ["SETUP", "DRAIN", "COLUMNS"],
         "required": [0, 1, 2],
     },
+}
+
+# Binary counts and flags that the run forces, and registers that it only reads to find its moments
+# Each is one plain flip-flop a bit in the netlists, named register[i]$_DFF... after the RTL.
+REGISTERS = {
+    "scaler.credit": ("u_scaler", "fde_scaler", "credit", 4),
+    "scaler.queue_count": ("u_scaler", "fde_scaler", "queue_count", 4),
+    "scaler.line": ("u_scaler", "fde_scaler", "line", 8),
+    "scaler.beat": ("u_scaler", "fde_scaler", "beat", 8),
+    "scaler.level": ("u_scaler", "fde_scaler", "level", 4),
+    "gradient.credit": ("u_gradient", "fde_gradient", "credit", 5),
+    "gradient.queue_count": ("u_gradient", "fde_gradient", "queue_count", 5),
+    "columns.ahead_received": ("u_columns", "fde_column_store", "ahead_received", 4),
+    "cascade.outstanding": ("u_cascade", "fde_cascade", "outstanding", 3),
+    "cascade.offset": ("u_cascade", "fde_cascade", "offset", 2),
+    "cascade.levels_done": ("u_cascade", "fde_cascade", "levels_done", 4),
+    "regs.weight_pending": ("u_regs", "fde_regs", "weight_pending", 1),
+}
+WATCHED = {
+    "regs.busy_state": ("u_regs", "fde_regs", "busy_state", 1),
+    "cascade.state": ("u_cascade", "fde_cascade", "state", 3),
+    "columns.level_active": ("u_columns", "fde_column_store", "level_active", 1),
 }
 
 # Flip-flop cells of the kit that clear to 0 on RESET_B
@@ -70,150 +92,163 @@ def netlist_flops(text, instance, register):
 
 
 # Check that every bit is one flop and that no bit is unexpected
-def check_flops(flops, unit):
-    spec = UNITS[unit]
+def check_flops(flops, what, width, required):
     found = sorted(flops)
     for bit in found:
-        if bit >= spec["bits"]:
-            raise CannotRun(f"{unit} phase[{bit}] lies outside the {spec['bits']} bits of its one-hot register")
+        if bit >= width:
+            raise CannotRun(f"{what}[{bit}] lies outside the {width} bits of the register")
         if len(flops[bit]) != 1:
-            raise CannotRun(f"{unit} phase[{bit}] is held by {len(flops[bit])} flip-flops")
-    missing = [bit for bit in spec["required"] if bit not in flops]
+            raise CannotRun(f"{what}[{bit}] is held by {len(flops[bit])} flip-flops")
+    missing = [bit for bit in required if bit not in flops]
     if missing:
-        raise CannotRun(f"found no flip-flop for {unit} phase{missing}, found bits {found}")
+        raise CannotRun(f"found no flip-flop for {what}{missing}, found bits {found}")
 
 
-# Find the declaration of a unit's phase register in the RTL
-def rtl_range(files, unit):
-    spec = UNITS[unit]
+# Find the declaration of a register in the RTL
+def rtl_range(files, module_name, register):
     for path in files:
         text = Path(path).read_text(errors="replace")
-        module = re.search(rf"^\s*module\s+{spec['module']}\b.*?^\s*endmodule", text, re.M | re.S)
+        module = re.search(rf"^\s*module\s+{module_name}\b.*?^\s*endmodule", text, re.M | re.S)
         if module is None:
             continue
-        declaration = re.search(r"^\s*(?:\(\*.*?\*\)\s*)?(?:reg|logic)\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*phase\s*;",
-                                module.group(0), re.M)
+        declaration = re.search(rf"^\s*(?:\(\*.*?\*\)\s*)?(?:reg|logic)\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*"
+                                rf"{re.escape(register)}\s*;", module.group(0), re.M)
         if declaration is None:
-            raise CannotRun(f"{path}: module {spec['module']} declares no phase register as reg [N:M] phase")
+            raise CannotRun(f"{path}: module {module_name} declares no register {register} as reg [N:M] {register}")
+        if declaration.group(1) is None:
+            return 0, 0, path
         return int(declaration.group(1)), int(declaration.group(2)), path
-    raise CannotRun(f"no file of the list holds module {spec['module']}")
-
-
-# Force one more register for the inventory, or nothing
-def probe_lines(text, probe):
-    if probe is None:
-        return ["  localparam int UNUSED_PROBE_WIDTH = 1;", "  localparam logic [0:0] UNUSED_PROBE_PRESENT = 1'b0;",
-                "  logic [0:0] unused_probe_value = '0;", "",
-                "  function automatic logic [0:0] unused_probe_phase();", "    return 1'b0;", "  endfunction", "",
-                "  task automatic unused_probe_force();", "  endtask", "",
-                "  task automatic unused_probe_release();", "  endtask", ""], []
-    instance, register = probe
-    flops, hierarchical = netlist_flops(text, instance, register)
-    if not flops:
-        raise CannotRun(f"found no flip-flop of {instance}.{register}")
-    width = max(flops) + 1
-    if width > 9 or any(len(flops[bit]) != 1 for bit in flops):
-        raise CannotRun(f"{instance}.{register} is wider than 9 bits or has a bit in several flops")
-    value = "unused_probe_value"
-    read_terms, force_lines, release_lines, retain_lines, report = [], [], [], [], []
-    for bit in reversed(range(width)):
-        if bit not in flops:
-            read_terms.append("1'b0")
-            continue
-        flop = flops[bit][0]
-        stored = f"~{value}[{bit}]" if flop["inverted"] else f"{value}[{bit}]"
-        read_terms.append(f"~{flop['path']}" if flop["inverted"] else flop["path"])
-        force_lines.append(f"    force {flop['path']} = {stored};")
-        release_lines.append(f"    release {flop['path']};")
-        retain_lines.append(f"    {flop['path']} = {stored};")
-        report.append(f"probe {instance}.{register}[{bit}] is {flop['cell']} \\{flop['name']}, stored "
-                      f"{'inverted' if flop['inverted'] else 'as is'}")
-    lines = [f"  localparam int UNUSED_PROBE_WIDTH = {width};",
-             f"  localparam logic [{width - 1}:0] UNUSED_PROBE_PRESENT = {bits_literal(width, sorted(flops))};",
-             f"  logic [{width - 1}:0] {value} = '0;", "",
-             f"  function automatic logic [{width - 1}:0] unused_probe_phase();",
-             "    return {" + ", ".join(read_terms) + "};", "  endfunction", "",
-             "  task automatic unused_probe_force();", *force_lines, "  endtask", "",
-             "  task automatic unused_probe_release();", *release_lines, *retain_lines, "  endtask", ""]
-    return lines, report
+    raise CannotRun(f"no file of the list holds module {module_name}")
 
 
 def bits_literal(width, bits):
     return f"{width}'b" + "".join("1" if bit in bits else "0" for bit in reversed(range(width)))
 
 
-# Write the include file of force, release and read for every unit
+# Write the read, force and release branches of one target
 # Verilator gives a released variable back the value that its own process wrote during the force, so the release
-# task writes the forced value once more. The stored value then keeps the pattern until the flop's next clock edge,
-# as the language defines a release and as after an upset, also while the unit's clock is stopped.
+# writes the forced value once more. The stored value then keeps the pattern until the flop's next clock edge, as the
+# language defines a release and as after an upset, also while the unit's clock is stopped.
+class Branches:
+    def __init__(self):
+        self.read, self.present, self.width, self.force, self.release = [], [], [], [], []
+
+    def add(self, target, width, present, read_expression, force_lines, release_lines, forced=True):
+        self.read.append((target, read_expression))
+        self.present.append((target, bits_literal(9, present)))
+        self.width.append((target, str(width)))
+        if forced:
+            self.force.append((target, force_lines))
+            self.release.append((target, release_lines))
+
+    def lines(self):
+        text = ["  logic [8:0] unused_force_value = '0;", ""]
+        text += ["  function automatic logic [8:0] unused_read(input string target);", "    logic [8:0] value;",
+                 "    value = '0;"]
+        for index, (target, expression) in enumerate(self.read):
+            text.append(f"    {'if' if index == 0 else 'else if'} (target == \"{target}\") {expression}")
+        text += ["    return value;", "  endfunction", ""]
+        for name, items, kind in (("unused_present", self.present, "logic [8:0]"), ("unused_width", self.width, "int")):
+            text.append(f"  function automatic {kind} {name}(input string target);")
+            for target, value in items:
+                text.append(f"    if (target == \"{target}\") return {value};")
+            text += ["    return 0;", "  endfunction", ""]
+        for name, items in (("unused_target_force", self.force), ("unused_target_release", self.release)):
+            text.append(f"  task automatic {name}(input string target);")
+            for index, (target, body) in enumerate(items):
+                text.append(f"    {'if' if index == 0 else 'else if'} (target == \"{target}\") begin")
+                text += [f"      {line}" for line in body]
+                text.append("    end")
+            text += ["  endtask", ""]
+        text += ["  function automatic bit unused_forcible(input string target);"]
+        for target, body in self.force:
+            text.append(f"    if (target == \"{target}\") return 1'b1;")
+        text += ["    return 1'b0;", "  endfunction", ""]
+        return text
+
+
+# Add one register of a netlist, found by its flop names
+def netlist_target(branches, text, target, instance, register, width, required, names=None, forced=True):
+    flops, hierarchical = netlist_flops(text, instance, register)
+    check_flops(flops, f"{instance}.{register}", width, required)
+    terms, force_lines, release_lines, retain_lines, report = [], [], [], [], []
+    for bit in reversed(range(width)):
+        if bit not in flops:
+            terms.append("1'b0")
+            continue
+        flop = flops[bit][0]
+        stored = f"~unused_force_value[{bit}]" if flop["inverted"] else f"unused_force_value[{bit}]"
+        terms.append(f"~{flop['path']}" if flop["inverted"] else flop["path"])
+        force_lines.append(f"force {flop['path']} = {stored};")
+        release_lines.append(f"release {flop['path']};")
+        retain_lines.append(f"{flop['path']} = {stored};")
+        meaning = f" ({names[bit]})" if names else ""
+        report.append(f"{target}[{bit}]{meaning} is {flop['cell']} \\{flop['name']} with Q net {flop['net']}, stored "
+                      f"{'inverted' if flop['inverted'] else 'as is'}")
+    for bit in range(width):
+        if bit not in flops:
+            meaning = f" ({names[bit]})" if names else ""
+            report.append(f"{target}[{bit}]{meaning} has no flip-flop in this netlist")
+    read = "value[{}:0] = {{{}}};".format(width - 1, ", ".join(terms))
+    branches.add(target, width, sorted(flops), read, force_lines, release_lines + retain_lines, forced)
+    report.append(f"{target}: {'hierarchical' if hierarchical else 'flat'} netlist, bits {sorted(flops)} present")
+    return report
+
+
+# Add one register of the RTL, forced as a whole
+def rtl_target(branches, files, target, module_name, instance, register, width, bottoms, forced=True):
+    top, bottom, path = rtl_range(files, module_name, register)
+    if top != width - 1 or bottom not in bottoms:
+        wanted = " or ".join(f"[{width - 1}:{low}]" for low in bottoms)
+        raise CannotRun(f"{path}: {instance}.{register} is [{top}:{bottom}], the run needs {instance}.{register}{wanted}")
+    reference = f"dut.{instance}.{register}"
+    part = f"unused_force_value[{top}:{bottom}]"
+    read = f"value[{top}:{bottom}] = {reference};"
+    branches.add(target, width, range(bottom, top + 1), read, [f"force {reference} = {part};"],
+                 [f"release {reference};", f"{reference} = {part};"], forced)
+    return [f"{target}: {reference}[{top}:{bottom}] in {path}"]
+
+
+# Write the include file for a source list
 def write_rtl(files, out):
-    lines = ["// Generated by eco/eco1/unused_state/force_file.py from the RTL, do not edit", ""]
+    branches = Branches()
     report = []
     for unit, spec in UNITS.items():
-        top, bottom, path = rtl_range(files, unit)
-        width = spec["bits"]
-
-        # Accept the bits of the netlist, where the scaler's idle may be the pattern with no bit set
-        if top != width - 1 or bottom not in (0, min(spec["required"])):
-            raise CannotRun(f"{path}: {spec['instance']}.phase is [{top}:{bottom}], the run needs the one-hot "
-                            f"{spec['instance']}.phase[{width - 1}:0]" + (" or [8:1]" if unit == "scaler" else ""))
-        target = f"dut.{spec['instance']}.phase"
-        part = f"unused_{unit}_value[{top}:{bottom}]"
-        lines += [f"  localparam logic [{width - 1}:0] UNUSED_{unit.upper()}_PRESENT = "
-                  f"{bits_literal(width, range(bottom, top + 1))};",
-                  f"  logic [{width - 1}:0] unused_{unit}_value = '0;", "",
-                  f"  function automatic logic [{width - 1}:0] unused_{unit}_phase();",
-                  f"    logic [{width - 1}:0] value;", "    value = '0;", f"    value[{top}:{bottom}] = {target};",
-                  "    return value;", "  endfunction", "",
-                  f"  task automatic unused_{unit}_force();",
-                  f"    force {target} = {part};", "  endtask", "",
-                  f"  task automatic unused_{unit}_release();",
-                  f"    release {target};", f"    {target} = {part};", "  endtask", ""]
-        report.append(f"{unit}: {target}[{top}:{bottom}] in {path}")
-    lines += probe_lines("", None)[0]
+        bottoms = (0, min(spec["required"]))
+        report += rtl_target(branches, files, f"{unit}.phase", spec["module"], spec["instance"], "phase", spec["bits"],
+                             bottoms)
+    for target, (instance, module_name, register, width) in REGISTERS.items():
+        report += rtl_target(branches, files, target, module_name, instance, register, width, (0,))
+    for target, (instance, module_name, register, width) in WATCHED.items():
+        report += rtl_target(branches, files, target, module_name, instance, register, width, (0,), forced=False)
+    lines = ["// Generated by eco/eco1/unused_state/force_file.py from the RTL, do not edit", ""] + branches.lines()
     Path(out).write_text("\n".join(lines))
     return report
 
 
+# Write the include file for a netlist, with one more register as a probe if asked
 def write_netlist(netlist, out, probe=None):
     text = Path(netlist).read_text(errors="replace")
-    lines = ["// Generated by eco/eco1/unused_state/force_file.py from " + str(netlist) + ", do not edit", ""]
+    branches = Branches()
     report = []
     for unit, spec in UNITS.items():
-        flops, hierarchical = netlist_flops(text, spec["instance"], "phase")
-        check_flops(flops, unit)
-        width = spec["bits"]
-        present = sorted(flops)
-        read_terms = []
-        force_lines = []
-        release_lines = []
-        retain_lines = []
-        for bit in reversed(range(width)):
-            if bit not in flops:
-                read_terms.append("1'b0")
-                continue
-            flop = flops[bit][0]
-            stored = f"~unused_{unit}_value[{bit}]" if flop["inverted"] else f"unused_{unit}_value[{bit}]"
-            read_terms.append(f"~{flop['path']}" if flop["inverted"] else flop["path"])
-            force_lines.append(f"    force {flop['path']} = {stored};")
-            release_lines.append(f"    release {flop['path']};")
-            retain_lines.append(f"    {flop['path']} = {stored};")
-            report.append(f"{unit} phase[{bit}] ({spec['names'][bit]}) is {flop['cell']} \\{flop['name']} with Q net "
-                          f"{flop['net']}, stored {'inverted' if flop['inverted'] else 'as is'}")
-        for bit in range(width):
-            if bit not in flops:
-                report.append(f"{unit} phase[{bit}] ({spec['names'][bit]}) has no flip-flop in this netlist")
-        lines += [f"  localparam logic [{width - 1}:0] UNUSED_{unit.upper()}_PRESENT = {bits_literal(width, present)};",
-                  f"  logic [{width - 1}:0] unused_{unit}_value = '0;", "",
-                  f"  function automatic logic [{width - 1}:0] unused_{unit}_phase();",
-                  "    return {" + ", ".join(read_terms) + "};", "  endfunction", "",
-                  f"  task automatic unused_{unit}_force();", *force_lines, "  endtask", "",
-                  f"  task automatic unused_{unit}_release();", *release_lines, *retain_lines, "  endtask", ""]
-        report.append(f"{unit}: {'hierarchical' if hierarchical else 'flat'} netlist, bits {present} present")
-    extra, probe_report = probe_lines(text, probe)
-    lines += extra
-    report += probe_report
-    Path(out).write_text("\n".join(lines))
+        report += netlist_target(branches, text, f"{unit}.phase", spec["instance"], "phase", spec["bits"],
+                                 spec["required"], spec["names"])
+    for target, (instance, module_name, register, width) in REGISTERS.items():
+        report += netlist_target(branches, text, target, instance, register, width, range(width))
+    for target, (instance, module_name, register, width) in WATCHED.items():
+        report += netlist_target(branches, text, target, instance, register, width, range(width), forced=False)
+    if probe is not None:
+        instance, register = probe
+        flops, hierarchical = netlist_flops(text, instance, register)
+        if not flops:
+            raise CannotRun(f"found no flip-flop of {instance}.{register}")
+        width = max(flops) + 1
+        if width > 9:
+            raise CannotRun(f"{instance}.{register} is wider than 9 bits")
+        report += netlist_target(branches, text, "probe", instance, register, width, [])
+    lines = ["// Generated by eco/eco1/unused_state/force_file.py from " + str(netlist) + ", do not edit", ""]
+    Path(out).write_text("\n".join(lines + branches.lines()))
     return report
 
 

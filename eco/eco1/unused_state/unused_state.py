@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Forced unused phase codes of the scaler and the gradient
+# Forced unused codes of the state registers and counts
 
 import argparse
 import os
@@ -15,20 +15,59 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 sys.path.insert(0, str(HERE))
 sys.dont_write_bytecode = True
-from force_file import UNITS, CannotRun, write_netlist, write_rtl
+from force_file import REGISTERS, UNITS, CannotRun, write_netlist, write_rtl
 
 THREADS = 4
-# The scaler's idle phase is the code with no bit set, so that case between frames is legal on either release.
-LEGAL = {"scaler_no_bit_between_frames"}
-CASES = [
-    ("scaler_no_bit_mid_frame", "scaler", "none", "mid"),
-    ("scaler_two_bits_mid_frame", "scaler", "two", "mid"),
-    ("scaler_no_bit_between_frames", "scaler", "none", "between"),
-    ("scaler_two_bits_between_frames", "scaler", "two", "between"),
-    ("gradient_no_bit_mid_frame", "gradient", "none", "mid"),
-    ("gradient_two_bits_mid_frame", "gradient", "two", "mid"),
-    ("gradient_no_bit_between_frames", "gradient", "none", "between"),
-    ("gradient_two_bits_between_frames", "gradient", "two", "between"),
+LEVEL_CASE = "stalls"
+MOMENTS = ["beat:1", "beat:614", "lastbeat", "level:1"]
+
+# Phase codes: name, register, pattern in mid-frame, pattern between frames
+# Two bits set is the state that the unit is in plus one more: BEATS and LINE or COLUMNS and DRAIN in mid-frame,
+# DONE and LEVEL or COLUMNS and SETUP between frames.
+PHASES = [
+    ("scaler_no_bit", "scaler.phase", 0, 0),
+    ("scaler_two_bits", "scaler.phase", 0b1_0001_0000, 0b0_0010_0010),
+    ("gradient_no_bit", "gradient.phase", 0, 0),
+    ("gradient_two_bits", "gradient.phase", 0b110, 0b101),
+]
+
+# Unused codes of the counts: register, kinds with their values, and when the unit checks them
+# A value may depend on the forced frame: its height is the first line past the level's last source line, its beats
+# a line the first beat past the line's last, and its level count plus one the first level count past the last.
+COUNTS = [
+    ("scaler.credit", [("lowest", 9), ("highest", 15)], "always"),
+    ("scaler.queue_count", [("lowest", 9), ("highest", 15)], "always"),
+    ("scaler.line", [("lowest", "height"), ("highest", 255)], "running"),
+    ("scaler.beat", [("lowest", "beats a line"), ("highest", 255)], "running"),
+    ("scaler.level", [("lowest", "levels"), ("highest", 15)], "running"),
+    ("gradient.credit", [("lowest", 17), ("highest", 31)], "always"),
+    ("gradient.queue_count", [("lowest", 17), ("highest", 31)], "always"),
+    ("columns.ahead_received", [("only", 15)], "running"),
+    ("cascade.outstanding", [("lowest", 5), ("highest", 7)], "running"),
+    ("cascade.offset", [("only", 3)], "running"),
+    ("cascade.levels_done", [("lowest", "levels plus one"), ("highest", 15)], "running"),
+    ("regs.weight_pending", [("set", 1)], "always"),
+]
+
+
+def count_value(value, frame):
+    if isinstance(value, int):
+        return value
+    return {"height": frame["height"], "beats a line": frame["width"] // 2, "levels": frame["levels"],
+            "levels plus one": frame["levels"] + 1}[value]
+
+
+# Codes forced in the frame's last cycle: name, register, value, expected outcome
+# A fault there must end the frame without frame_done. The cascade leaves its counts unchecked once it is done, and
+# the control case forces the scaler's own code, so that both frames end as normal at that edge.
+LAST_CYCLE = [
+    ("scaler_two_bits_last_cycle", "scaler.phase", 0b0_0010_0010, "fault"),
+    ("gradient_two_bits_last_cycle", "gradient.phase", 0b110, "fault"),
+    ("scaler_credit_highest_last_cycle", "scaler.credit", 15, "fault"),
+    ("gradient_queue_count_highest_last_cycle", "gradient.queue_count", 31, "fault"),
+    ("regs_weight_pending_set_last_cycle", "regs.weight_pending", 1, "fault"),
+    ("cascade_outstanding_highest_last_cycle", "cascade.outstanding", 7, "done"),
+    ("scaler_same_code_last_cycle", "scaler.phase", "same", "done"),
 ]
 
 parser = argparse.ArgumentParser()
@@ -41,10 +80,13 @@ parser.add_argument("--bench", default=str(ROOT / "tb/fde_tb.sv"))
 parser.add_argument("--cases", default=str(ROOT / "tests/cases"))
 parser.add_argument("--out", default=str(ROOT / "build/unused-state/run"))
 parser.add_argument("--expect", choices=("pass", "known-miss"), default="pass",
-                    help="known-miss: every case must fail, as on release 1.0")
-parser.add_argument("--break", dest="broken", choices=("flop-names",),
-                    help="rename the phase flip-flops in a copy of the netlist, the run must then be unable to run")
-parser.add_argument("--only", nargs="*", help="run only these cases")
+                    help="known-miss: every case with a checked code must fail, as on release 1.0")
+parser.add_argument("--break", dest="broken", choices=("flop-names", "count-names"),
+                    help="rename the phase flip-flops, or those of the counts, in a copy of the netlist, the run must "
+                         "then be unable to run")
+parser.add_argument("--only", nargs="*", help="run only these cases, by name with or without @moment")
+parser.add_argument("--moments", nargs="*", default=MOMENTS,
+                    help="moments of the mid-frame cases: beat:N, lastbeat or level:K (of the multi-level case)")
 parser.add_argument("--probe", nargs="*", metavar="UNIT.REGISTER=BITS@MOMENT",
                     help="instead of the cases, force another register of a netlist to a value in mid-frame (mid) or "
                          "between frames (between), for the inventory of state registers")
@@ -111,11 +153,15 @@ def derive_bench(bench, out):
     return copy
 
 
-# Rename the phase flip-flops in a copy of the netlist
+# Rename the phase flip-flops, or the flip-flops of the counts, in a copy of the netlist
 def damage(netlist, out):
     text = Path(netlist).read_text()
-    text, count = re.subn(r"\\((?:u_scaler/|u_gradient/)?)phase\[(\d+)\]\$", r"\\\1phase_state[\2]$", text)
-    say(f"renamed {count} phase flip-flops in a copy of the netlist on purpose, this run must be unable to run")
+    if arguments.broken == "flop-names":
+        names = "phase"
+    else:
+        names = "|".join(sorted({register for instance, module, register, width in REGISTERS.values()}))
+    text, count = re.subn(rf"\\((?:u_\w+/|u_\w+\.)?)({names})((?:\[\d+\])?)\$", r"\\\1\2_renamed\3$", text)
+    say(f"renamed {count} flip-flops of {names} in a copy of the netlist on purpose, this run must be unable to run")
     copy = out / "netlist_renamed.v"
     copy.write_text(text)
     return copy
@@ -201,7 +247,7 @@ def check_mapping(log):
     if released is None:
         return [], ["the watch run printed no release of the reset"]
     release = int(released.group(1))
-    height, levels = case_geometry("workload")
+    height, levels = frame_geometry("workload")["height"], frame_geometry("workload")["levels"]
     findings = []
     problems = []
     for unit in UNITS:
@@ -241,10 +287,77 @@ def check_mapping(log):
     return findings, problems
 
 
-def case_geometry(name):
+# Find the frame's last cycle in the watch run, counted in cycles from the last record
+def end_offset(log):
+    found = re.search(r"^UNUSED_STATE watch frame_end last_record_cycle=(-?\d+) busy_fall_cycle=(-?\d+)", log, re.M)
+    if found is None:
+        raise CannotRun("the watch run printed no frame end")
+    last_record, busy_fall = int(found.group(1)), int(found.group(2))
+    if last_record < 0 or busy_fall <= last_record:
+        raise CannotRun(f"the watch run saw the last record in cycle {last_record} and busy fall in cycle {busy_fall}")
+    return last_record, busy_fall, busy_fall - 1 - last_record
+
+
+def frame_geometry(name):
     words = [line.strip() for line in (Path(arguments.cases) / f"{name}_expect.hex").read_text().splitlines()
              if line.strip() and not line.startswith("//")]
-    return int(words[7], 16), int(words[8], 16)
+    return {"beats": int(words[0], 16), "width": int(words[6], 16), "height": int(words[7], 16),
+            "levels": int(words[8], 16)}
+
+
+# List the cases, each mid-frame case once for every moment
+def label(moment):
+    return moment.replace(":", "")
+
+
+def make_cases():
+    frames = {"workload": frame_geometry("workload"), LEVEL_CASE: frame_geometry(LEVEL_CASE)}
+
+    # Check the moments against the two frames
+    for moment in arguments.moments:
+        if not re.fullmatch(r"beat:\d+|lastbeat|level:\d+", moment):
+            raise CannotRun(f"cannot read the moment {moment}")
+        if moment.startswith("level:") and not 0 < int(moment[6:]) < frames[LEVEL_CASE]["levels"]:
+            raise CannotRun(f"case {LEVEL_CASE} has no level {moment[6:]} after its first")
+        if moment.startswith("beat:") and not 0 < int(moment[5:]) <= frames["workload"]["beats"]:
+            raise CannotRun(f"the workload has no beat {moment[5:]}")
+    cases = []
+
+    def add(name, target, value, moment, expect, irq, hold=False, cleared=False):
+        frame = LEVEL_CASE if moment.startswith("level:") else "workload"
+        cases.append({"name": name, "base": name.split("@")[0], "target": target, "value": value, "moment": moment,
+                      "expect": expect, "frame": frame, "irq": irq, "hold": hold,
+                      "cleared": cleared and expect == "fault"})
+
+    # Add the phase cases
+    # irq is enabled in half of them, and the scaler's idle code is legal between frames.
+    for base, target, mid, between in PHASES:
+        none = mid == 0
+        for moment in arguments.moments:
+            add(f"{base}_mid_frame@{label(moment)}", target, mid, moment, "fault", none)
+        legal = target == "scaler.phase" and none
+        add(f"{base}_between_frames", target, between, "between", "none" if legal else "fault", not none)
+
+    # Add the count cases
+    # A fault must leave every count at 0 after a few cycles but those of the cascade, which the next start clears.
+    # The weight request flag is forced while a STATUS read waits at the port.
+    for target, kinds, checked in COUNTS:
+        name = target.replace(".", "_")
+        hold = target == "regs.weight_pending"
+        cleared = not target.startswith("cascade.")
+        for kind_index, (kind, value) in enumerate(kinds):
+            for moment_index, moment in enumerate(arguments.moments):
+                frame = frames[LEVEL_CASE if moment.startswith("level:") else "workload"]
+                add(f"{name}_{kind}_mid_frame@{label(moment)}", target, count_value(value, frame), moment, "fault",
+                    (kind_index + moment_index) % 2 == 0, hold, cleared)
+            add(f"{name}_{kind}_between_frames", target, count_value(value, frames["workload"]), "between",
+                "fault" if checked == "always" else "none", (kind_index + len(arguments.moments)) % 2 == 0, hold,
+                cleared)
+
+    # Add the cases in the frame's last cycle, irq enabled
+    for name, target, value, expect in LAST_CYCLE:
+        add(name, target, value, "last", expect, True, False, target in REGISTERS and not target.startswith("cascade."))
+    return cases
 
 
 def fields(line):
@@ -252,7 +365,9 @@ def fields(line):
 
 
 # Judge one case from its log
-def judge(status, log, legal=False):
+# The bench checks the contract itself, and the judge reads its report lines again, so that a line that is missing or
+# wrong fails the case too.
+def judge(status, log, case):
     lines = [line for line in log.splitlines() if line.strip()]
     ours = [line[len("UNUSED_STATE "):] for line in lines if line.startswith("UNUSED_STATE ")]
     errors = [line for line in lines if line.startswith("ERROR")]
@@ -260,37 +375,65 @@ def judge(status, log, legal=False):
     find = lambda key: next((fields(line) for line in ours if line.startswith(key + " ")), None)
     blocked = next((line for line in ours if line.startswith("cannot-run")), None)
     if status is None:
-        return "cannot run", f"no end within {arguments.timeout} s of wall time"
+        return "cannot run", f"no end within {arguments.timeout} s of wall time", False
     if blocked:
-        return "cannot run", blocked[len("cannot-run "):]
+        return "cannot run", blocked[len("cannot-run "):], False
     if verdict is None:
-        return "cannot run", f"the simulation exited with {status} without a bench verdict"
+        return "cannot run", f"the simulation exited with {status} without a bench verdict", False
     forced = find("forced")
     if forced is None:
         first = errors[0] if errors else verdict
-        return "cannot run", f"stopped before the force: {first}"
+        return "cannot run", f"stopped before the force: {first}", False
 
     # Describe what was seen
+    expect = case["expect"]
     contract = find("contract")
     cleared = find("cleared")
     started = find("start")
     watchdog = find("watchdog")
     following = find("next")
-    seen = [f"forced {forced['from']} to {forced['to']} at beat {forced['beat']}"]
+    edge = find("edge")
+    held = find("held")
+    after = next((fields(line) for line in ours if line.startswith("after cycle=")), None)
+    seen = [f"forced {forced['from']} to {forced['to']} at beat {forced['beat']} of {forced['beats']}"]
     good = True
+    fault_seen = False
+    if case["moment"] == "last":
+        if edge is None:
+            good = False
+            seen.append("no report of the frame's last edge")
+        else:
+            seen.append(f"busy {edge['busy_before']} before the last edge and {edge['busy_after']} after it")
+            good &= edge["busy_before"] == "1" and edge["busy_after"] == "0"
+    if case["hold"]:
+        if held is None:
+            good = False
+            seen.append("no report of the held access")
+        else:
+            seen.append("held access acknowledged" if held["acknowledged"] == "1" else "held access never acknowledged")
+            good &= held["acknowledged"] == "1"
+    if after is not None:
+        seen.append(f"value {after['value']} {after['cycle']} cycles after the force")
+        if case["cleared"]:
+            good &= after["number"] == "0"
+    elif case["cleared"]:
+        good = False
     if contract:
         busy_low = int(contract["busy_low_cycles"])
-        if busy_low < 0:
+        if contract["answered"] != "1":
+            seen.append("the first STATUS read after the force was not answered")
+        elif busy_low < 0:
             seen.append(f"busy still high {contract['observed_us']} us after the force")
         else:
             seen.append(f"busy low in the STATUS read answered {busy_low} cycles after the force")
         irq_text = "as enabled" if contract["irq"] == contract["irq_expected"] else f"expected {contract['irq_expected']}"
         seen.append(f"fault {contract['fault']}, frame_done {contract['frame_done']}, irq {contract['irq']} ({irq_text})")
         seen.append(f"pix_tready high in {contract['ready_high']} cycles, {contract['beats_late']} beats and "
-                    f"{contract['records_late']} records taken after cycle 8, phase {contract['phase']}")
+                    f"{contract['records_late']} records taken after cycle 8")
         first = int(contract["first_status"], 16)
-        flagged = bool(first & 0x20) != legal
-        good &= bool(not first & 1 and flagged and not first & 2 and contract["frame_done"] == "0"
+        fault_seen = bool(first & 0x20)
+        frame_done = bool(first & 2) or contract["frame_done"] == "1"
+        good &= bool(contract["answered"] == "1" and not first & 1 and fault_seen == (expect == "fault") and frame_done == (expect == "done")
                      and contract["irq"] == contract["irq_expected"] and contract["ready_high"] == "0"
                      and contract["beats_late"] == "0" and contract["records_late"] == "0")
     else:
@@ -314,7 +457,7 @@ def judge(status, log, legal=False):
         frame = f"the {watchdog['frame']} frame"
         seen.append(f"hang: watchdog after {watchdog['after_us']} us without a beat or record in {frame}, "
                     f"{watchdog['since_force_us']} us after the force, STATUS {watchdog['status']}, "
-                    f"pix_tready {watchdog['pix_tready']}, phase {watchdog['phase']}")
+                    f"pix_tready {watchdog['pix_tready']}, value {watchdog['value']}")
         good = False
     if following:
         equal = "all equal to the model" if following["errors"] == "0" else f"{following['errors']} errors"
@@ -324,19 +467,29 @@ def judge(status, log, legal=False):
         good = False
     good &= status == 0 and verdict == "BENCH PASS" and not errors
     if not good and errors and not watchdog:
-        seen.append(f"first error: {errors[0]}")
-    return ("PASS" if good else "FAIL"), "; ".join(seen)
+        seen.append(f"first error: {errors[0][errors[0].find(': ') + 2:]}")
+    return ("PASS" if good else "FAIL"), "; ".join(seen), fault_seen
 
 
 def simulate(obj, name, plusargs, out):
     command = [obj / "bench", "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}", "+test=unused_state",
                f"+seed={arguments.seed}", f"+cases={arguments.cases}", *plusargs]
     started = time.time()
-    status, log = run(command, out / f"run.{name}.log", arguments.timeout)
+    status, log = run(command, out / f"run.{name.replace('@', '.')}.log", arguments.timeout)
     return status, log, time.time() - started
 
 
+def plusargs(case, offset):
+    items = [f"+unused_target={case['target']}", f"+unused_value={case['value']}", f"+unused_moment={case['moment']}",
+             f"+unused_expect={case['expect']}", f"+unused_frame={case['frame']}", f"+unused_irq={int(case['irq'])}",
+             f"+unused_hold={int(case['hold'])}"]
+    if case["moment"] == "last":
+        items.append(f"+unused_end_offset={offset}")
+    return items
+
+
 def body():
+    wall = time.time()
     out = Path(arguments.out).resolve()
     if out.exists():
         shutil.rmtree(out)
@@ -347,10 +500,31 @@ def body():
     test = HERE / "unused_state_test.svh"
     if not test.exists() or not Path(arguments.bench).exists():
         raise CannotRun(f"no file {test} or {arguments.bench}")
-    for name in ("workload", "regfile"):
+    for name in ("workload", "regfile", LEVEL_CASE):
         for kind in ("expect", "beats", "boxes", "regs", "weights"):
             if not (Path(arguments.cases) / f"{name}_{kind}.hex").exists():
                 raise CannotRun(f"no case file {name}_{kind}.hex in {arguments.cases}")
+
+    # List the cases
+    if arguments.probe:
+        if arguments.source != "netlist":
+            raise CannotRun("probes run on a netlist only")
+        cases = []
+        for item in arguments.probe:
+            match = re.fullmatch(r"(\w+)\.(\w+)=([01]+)@(mid|between)", item)
+            if match is None:
+                raise CannotRun(f"cannot read the probe {item}")
+            moment = "beat:614" if match.group(4) == "mid" else "between"
+            cases.append({"name": f"probe_{match.group(2)}_{match.group(3)}_{match.group(4)}", "target": "probe",
+                          "value": int(match.group(3), 2), "moment": moment, "expect": "describe", "frame": "workload",
+                          "irq": True, "hold": False, "cleared": False})
+    else:
+        cases = make_cases()
+        if arguments.only:
+            unknown = [name for name in arguments.only if not any(name in (case["name"], case["base"]) for case in cases)]
+            if unknown:
+                raise CannotRun(f"unknown case in {unknown}")
+            cases = [case for case in cases if case["name"] in arguments.only or case["base"] in arguments.only]
 
     # Build the bench with the force compiled in
     started = time.time()
@@ -365,9 +539,9 @@ def body():
         raise CannotRun(f"the bench did not build, see {out}/compile.log")
     say(f"built in {time.time() - started:.0f} s")
 
-    # Confirm the bit mapping on a normal frame
-    say("running a normal frame and watching the phase flops")
-    status, log, seconds = simulate(out / "obj", "watch", ["+unused_unit=watch"], out)
+    # Confirm the bit mapping and find the frame's last cycle on a normal frame
+    say("running a normal frame and watching the phase flops and busy")
+    status, log, seconds = simulate(out / "obj", "watch", ["+unused_target=watch"], out)
     done = re.search(r"^UNUSED_STATE watch done (.*)$", log, re.M)
     if status is None:
         raise CannotRun(f"the normal frame had no end within {arguments.timeout} s of wall time, see {out}/run.watch.log")
@@ -378,54 +552,58 @@ def body():
         say(f"mapping {line}")
     if problems:
         raise CannotRun("the bit mapping is not the one assumed: " + "; ".join(problems))
+    last_record, busy_fall, offset = end_offset(log)
     say(f"mapping confirmed, normal frame {done.group(1)} in {seconds:.0f} s")
+    say(f"frame end: last record in cycle {last_record}, busy falls in cycle {busy_fall}, so the last cycle is "
+        f"{offset} cycles after the last record")
 
     # Run the cases, four at a time
-    cases = [case for case in CASES if not arguments.only or case[0] in arguments.only]
-    if arguments.probe:
-        if arguments.source != "netlist":
-            raise CannotRun("probes run on a netlist only")
-        cases = []
-        for item in arguments.probe:
-            match = re.fullmatch(r"(\w+)\.(\w+)=([01]+)@(mid|between)", item)
-            if match is None:
-                raise CannotRun(f"cannot read the probe {item}")
-            cases.append((f"probe_{match.group(2)}_{match.group(3)}_{match.group(4)}", "probe", match.group(3), match.group(4)))
-    if arguments.only and len(cases) != len(arguments.only):
-        raise CannotRun(f"unknown case in {arguments.only}")
     say(f"running {len(cases)} cases")
     with ThreadPoolExecutor(max_workers=THREADS) as pool:
-        jobs = {case[0]: pool.submit(simulate, out / "obj", case[0],
-                                     [f"+unused_unit={case[1]}", f"+unused_code={case[2]}", f"+unused_moment={case[3]}",
-                                      f"+unused_value={case[2]}"], out)
+        jobs = {case["name"]: pool.submit(simulate, out / "obj", case["name"], plusargs(case, offset), out)
                 for case in cases}
         results = {}
-        for name, unit, code, moment in cases:
+        for case in cases:
+            name = case["name"]
             status, log, seconds = jobs[name].result()
-            results[name] = judge(status, log, name in LEGAL)
+            results[name] = judge(status, log, case)
             say(f"{name}: {results[name][0]} ({seconds:.0f} s) {results[name][1]}")
 
     # Sum up against the expectation
-    blocked = [name for name, (verdict, text) in results.items() if verdict == "cannot run"]
-    passed = [name for name, (verdict, text) in results.items() if verdict == "PASS"]
-    failed = [name for name, (verdict, text) in results.items() if verdict == "FAIL"]
+    # Cases that expect no fault (a code that is legal, or not checked at that moment) pass on either release.
+    blocked = [name for name, (verdict, text, fault) in results.items() if verdict == "cannot run"]
+    passed = [name for name, (verdict, text, fault) in results.items() if verdict == "PASS"]
+    failed = [name for name, (verdict, text, fault) in results.items() if verdict == "FAIL"]
+    legal = {case["name"] for case in cases if case["expect"] in ("none", "done")}
+    say(f"wall time {time.time() - wall:.0f} s")
     if blocked:
         raise CannotRun(f"{len(blocked)} cases could not run: {', '.join(blocked)}")
     if arguments.probe:
         say("probes describe the netlist and have no expected outcome")
         return True
     if arguments.expect == "known-miss":
+        wrong = []
         for name in failed:
-            say(f"{name}: 1.0's known miss, no defined exit from this code, fixed in 1.1")
-        for name in passed:
-            if name in LEGAL:
-                say(f"{name}: passes, the code is legal in 1.0 too")
+            if name in legal:
+                say(f"{name}: FAIL, no fault is expected here, so release 1.0 must pass it too")
+                wrong.append(name)
+            elif results[name][2]:
+                say(f"{name}: FAIL, but release 1.0 flagged a fault, so it fails for another reason")
+                wrong.append(name)
             else:
-                say(f"{name}: FAIL, passes although release 1.0 has no defined exit from this code")
-        wrong = [name for name in passed if name not in LEGAL] + [name for name in failed if name in LEGAL]
-        say(f"{len(failed)} of {len(results)} cases fail, as expected of release 1.0 (known miss of 1.0)")
+                say(f"{name}: 1.0's known miss, no fault flagged for this code, fixed in 1.1")
+        for name in passed:
+            if name in legal:
+                say(f"{name}: passes, no fault is expected here in either release")
+            else:
+                say(f"{name}: FAIL, passes although release 1.0 has no check of this code")
+                wrong.append(name)
+        say(f"{len(failed)} of {len(results)} cases fail, {len(failed) - len([n for n in failed if n in legal])} of "
+            f"{len(results) - len(legal)} with a checked code, as expected of release 1.0 (known miss of 1.0)")
         return not wrong
     say(f"{len(passed)} of {len(results)} cases pass")
+    for name in failed:
+        say(f"failed: {name}")
     return not failed
 
 
@@ -436,7 +614,7 @@ def main():
         say(f"cannot run: {error}")
         say("FAIL")
         sys.exit(2)
-    expected = " (every case with an unused code fails, as expected)" if arguments.expect == "known-miss" else ""
+    expected = " (every case with a checked code fails, as expected)" if arguments.expect == "known-miss" else ""
     say(f"PASS{expected}" if good else "FAIL")
     sys.exit(0 if good else 1)
 

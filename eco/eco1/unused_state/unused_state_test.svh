@@ -1,16 +1,18 @@
-  // Unused phase codes of the scaler and the gradient
+  // Unused codes of the state registers and counts
 
   // The run script includes this file into a copy of the top-level bench, so the tasks below use the bench's own
   // drivers, model records and frame checks. The force file is generated for each netlist or RTL.
 `include "unused_state_force.svh"
 
   localparam int UNUSED_SETTLE = 8;
+  localparam int UNUSED_LIVE_LIMIT = 200000;
   localparam real UNUSED_OBSERVE_NS = 50.0e3;
   localparam real UNUSED_WATCHDOG_NS = 400.0e3;
 
-  string unused_unit = "";
-  string unused_code = "";
+  string unused_target = "";
   string unused_moment = "";
+  string unused_expect = "";
+  string unused_frame = "";
   bit unused_counting = 1'b0;
   int unused_cycle = 0;
   int unused_ready_high = 0;
@@ -29,36 +31,12 @@
     end
   end
 
-  function automatic logic [8:0] unused_phase(input string unit);
-    logic [8:0] value;
-    value = '0;
-    if (unit == "scaler") value = unused_scaler_phase();
-    else if (unit == "gradient") value[2:0] = unused_gradient_phase();
-    else value[UNUSED_PROBE_WIDTH-1:0] = unused_probe_phase();
-    return value;
-  endfunction
-
-  function automatic logic [8:0] unused_present(input string unit);
-    logic [8:0] value;
-    value = '0;
-    if (unit == "scaler") value = UNUSED_SCALER_PRESENT;
-    else if (unit == "gradient") value[2:0] = UNUSED_GRADIENT_PRESENT;
-    else value[UNUSED_PROBE_WIDTH-1:0] = UNUSED_PROBE_PRESENT;
-    return value;
-  endfunction
-
-  function automatic int unused_width(input string unit);
-    if (unit == "scaler") return 9;
-    if (unit == "gradient") return 3;
-    return UNUSED_PROBE_WIDTH;
-  endfunction
-
-  function automatic string unused_bits(input string unit, input logic [8:0] pattern);
+  function automatic string unused_bits(input string target, input logic [8:0] pattern);
     string text;
     logic [8:0] present;
     text = "";
-    present = unused_present(unit);
-    for (int bit_index = unused_width(unit) - 1; bit_index >= 0; bit_index--) begin
+    present = unused_present(target);
+    for (int bit_index = unused_width(target) - 1; bit_index >= 0; bit_index--) begin
       if (!present[bit_index]) text = {text, "-"};
       else text = {text, pattern[bit_index] ? "1" : "0"};
     end
@@ -74,19 +52,52 @@
     $display("UNUSED_STATE %s", text);
   endfunction
 
+  function automatic void unused_cannot(input string text);
+    unused_say({"cannot-run ", text});
+    fail({"unused_state: ", text});
+    finish_bench();
+  endfunction
+
+  // Tell whether the unit checks the target now
+  // A phase is forced in its working state, a count checked only while running in a state that checks it.
+  function automatic bit unused_live(input string target);
+    logic [8:0] state;
+    if (target == "scaler.phase" || target == "scaler.line" || target == "scaler.beat" || target == "scaler.level") begin
+      return unused_read("scaler.phase") === 9'b1_0000_0000;
+    end
+    if (target == "gradient.phase") return unused_read("gradient.phase") === 9'b0_0000_0100;
+    // Wait for a level to run for the offset and the read-ahead count, which each level start sets again
+    if (target == "cascade.offset" || target == "columns.ahead_received") begin
+      state = unused_read("cascade.state");
+      return state === 9'd3 || state === 9'd4 || state === 9'd5;
+    end
+    if (target.len() > 8 && target.substr(0, 7) == "cascade.") begin
+      state = unused_read("cascade.state");
+      return state !== 9'd0 && state !== 9'd6 && state !== 9'd7;
+    end
+    return 1'b1;
+  endfunction
+
   // Print every change of both phase registers on falling clk edges until told to stop
+  // The same loop finds the frame's last cycle: the edge at which busy falls, counted from the last record.
   bit unused_watching = 1'b0;
 
   task automatic unused_watch_phases();
     logic [8:0] scaler_before;
     logic [8:0] gradient_before;
+    logic [8:0] busy_before;
     bit released;
     int cycle;
+    int last_record;
+    int busy_fall;
     cycle = 0;
-    scaler_before = unused_phase("scaler");
-    gradient_before = unused_phase("gradient");
-    unused_say($sformatf("watch scaler cycle=0 phase=%s", unused_bits("scaler", scaler_before)));
-    unused_say($sformatf("watch gradient cycle=0 phase=%s", unused_bits("gradient", gradient_before)));
+    last_record = -1;
+    busy_fall = -1;
+    scaler_before = unused_read("scaler.phase");
+    gradient_before = unused_read("gradient.phase");
+    busy_before = unused_read("regs.busy_state");
+    unused_say($sformatf("watch scaler cycle=0 phase=%s", unused_bits("scaler.phase", scaler_before)));
+    unused_say($sformatf("watch gradient cycle=0 phase=%s", unused_bits("gradient.phase", gradient_before)));
     released = 1'b0;
     while (unused_watching) begin
       @(negedge clk);
@@ -95,15 +106,19 @@
         released = 1'b1;
         unused_say($sformatf("watch released cycle=%0d", cycle));
       end
-      if (unused_phase("scaler") !== scaler_before) begin
-        scaler_before = unused_phase("scaler");
-        unused_say($sformatf("watch scaler cycle=%0d phase=%s", cycle, unused_bits("scaler", scaler_before)));
+      if (unused_read("scaler.phase") !== scaler_before) begin
+        scaler_before = unused_read("scaler.phase");
+        unused_say($sformatf("watch scaler cycle=%0d phase=%s", cycle, unused_bits("scaler.phase", scaler_before)));
       end
-      if (unused_phase("gradient") !== gradient_before) begin
-        gradient_before = unused_phase("gradient");
-        unused_say($sformatf("watch gradient cycle=%0d phase=%s", cycle, unused_bits("gradient", gradient_before)));
+      if (unused_read("gradient.phase") !== gradient_before) begin
+        gradient_before = unused_read("gradient.phase");
+        unused_say($sformatf("watch gradient cycle=%0d phase=%s", cycle, unused_bits("gradient.phase", gradient_before)));
       end
+      if (last_record < 0 && box_mode == 1 && case_boxes > 0 && boxes_seen >= case_boxes) last_record = cycle;
+      if (last_record >= 0 && busy_fall < 0 && busy_before === 9'd1 && unused_read("regs.busy_state") === 9'd0) busy_fall = cycle;
+      busy_before = unused_read("regs.busy_state");
     end
+    unused_say($sformatf("watch frame_end last_record_cycle=%0d busy_fall_cycle=%0d", last_record, busy_fall));
   endtask
 
   // Run a normal workload frame and print the phase sequence, for the bit mapping
@@ -124,56 +139,23 @@
     repeat (4) @(negedge clk);
     unused_watching = 1'b0;
     @(negedge clk);
+    @(negedge clk);
     unused_say($sformatf("watch done records=%0d expected=%0d errors=%0d", boxes_seen, case_boxes, errors));
   endtask
 
-  // Choose the pattern of a case
-  // Two bits set is the state that the unit is in plus one more: BEATS and LINE or COLUMNS and DRAIN in mid-frame,
-  // DONE and LEVEL or COLUMNS and SETUP between frames.
-  function automatic logic [8:0] unused_pattern(input string unit, input string code, input string moment);
-    if (code == "none") return 9'd0;
-    if (unit == "scaler") return (moment == "mid") ? 9'b1_0001_0000 : 9'b0_0010_0010;
-    return (moment == "mid") ? 9'b110 : 9'b101;
-  endfunction
-
-  // Wait on a falling edge until the unit is in its working state
-  task automatic unused_wait_state(input string unit, input logic [8:0] wanted, output bit reached);
-    int cycles;
-    cycles = 0;
-    reached = 1'b0;
-    while (cycles < 100000) begin
-      @(negedge clk);
-      if (unused_phase(unit) === wanted) begin
-        reached = 1'b1;
-        return;
-      end
-      cycles++;
-    end
-  endtask
-
-  // Force the stored value of the phase flops from a falling edge across one rising edge, then release it
-  task automatic unused_force(input string unit, input logic [8:0] pattern, output logic [8:0] seen);
-    if (unit == "scaler") begin
-      unused_scaler_value = pattern;
-      unused_scaler_force();
-    end else if (unit == "gradient") begin
-      unused_gradient_value = pattern[2:0];
-      unused_gradient_force();
-    end else begin
-      unused_probe_value = pattern[UNUSED_PROBE_WIDTH-1:0];
-      unused_probe_force();
-    end
+  // Force the stored value of the target's flops from a falling edge across one rising edge, then release it
+  task automatic unused_force(input string target, input logic [8:0] pattern, output logic [8:0] seen);
+    unused_force_value = pattern;
+    unused_target_force(target);
     unused_cycle = 0;
     unused_ready_high = 0;
     unused_beats_late = 0;
     unused_records_late = 0;
     unused_counting = 1'b1;
     #1.0;
-    seen = unused_phase(unit);
+    seen = unused_read(target);
     @(negedge clk);
-    if (unit == "scaler") unused_scaler_release();
-    else if (unit == "gradient") unused_gradient_release();
-    else unused_probe_release();
+    unused_target_release(target);
   endtask
 
   // Poll STATUS until busy falls, with a watchdog on beats and records
@@ -195,9 +177,9 @@
         beats_before = pix_sent;
         boxes_before = boxes_seen;
       end else if (status_now[0] && $realtime - last_change > UNUSED_WATCHDOG_NS) begin
-        unused_say($sformatf("watchdog frame=%s after_us=%0.1f since_force_us=%0.1f status=%08h beats=%0d of %0d records=%0d pix_tready=%0d phase=%s",
+        unused_say($sformatf("watchdog frame=%s after_us=%0.1f since_force_us=%0.1f status=%08h beats=%0d of %0d records=%0d pix_tready=%0d value=%s",
                              what, UNUSED_WATCHDOG_NS / 1000.0, ($realtime - forced_time) / 1000.0, status_now, pix_sent,
-                             case_beats, boxes_seen, pix_tready, unused_bits(unused_unit, unused_phase(unused_unit))));
+                             case_beats, boxes_seen, pix_tready, unused_bits(unused_target, unused_read(unused_target))));
         fail($sformatf("unused_state: busy with no beat or record for %0.0f us in the %s frame", UNUSED_WATCHDOG_NS / 1000.0,
                        what));
         finish_bench();
@@ -205,55 +187,96 @@
     end
   endtask
 
+  // Bring the forced frame to its moment
+  // beat:N waits for the Nth beat, lastbeat for the frame's last beat and level:K for the first beat of level K, each
+  // then for a cycle in which the unit checks the target. last waits for the last record and then the cycles that
+  // the watch run measured to the frame's last cycle.
+  task automatic unused_reach(input int end_offset);
+    int count;
+    int cycles;
+    if (unused_moment.len() > 5 && unused_moment.substr(0, 4) == "beat:") count = unused_moment.substr(5, unused_moment.len() - 1).atoi();
+    else if (unused_moment == "lastbeat") count = case_beats;
+    else if (unused_moment.len() > 6 && unused_moment.substr(0, 5) == "level:") begin
+      count = unused_moment.substr(6, unused_moment.len() - 1).atoi() * case_width / 2 * case_height + 1;
+    end else if (unused_moment == "last") begin
+      wait_boxes(case_boxes, 2000000, "unused_state: before the frame's last record");
+      repeat (end_offset) @(negedge clk);
+      return;
+    end else count = -1;
+    if (count < 1 || count > case_beats) unused_cannot($sformatf("moment %s lies outside the %0d beats of case %s", unused_moment,
+                                                              case_beats, case_name));
+    wait_beats(count, 400000, "unused_state: before the force");
+    if (pix_sent < count) unused_cannot($sformatf("beat %0d of %0d never taken", count, case_beats));
+    cycles = 0;
+    while (!unused_live(unused_target) && cycles < UNUSED_LIVE_LIMIT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (!unused_live(unused_target)) unused_cannot($sformatf("%s is not checked within %0d cycles of beat %0d", unused_target,
+                                                            UNUSED_LIVE_LIMIT, count));
+  endtask
+
   task automatic test_unused_state();
-    logic [8:0] wanted;
     logic [8:0] pattern;
     logic [8:0] previous;
     logic [8:0] seen;
+    logic [8:0] after;
+    logic [8:0] busy_before;
+    logic [8:0] busy_after;
     logic [31:0] status;
     logic [31:0] first_status;
     logic [31:0] cleared;
     logic [31:0] started;
+    logic [31:0] held_status;
+    string value_text;
     bit irq_on;
-    bit unused_legal;
-    bit reached;
+    bit hold;
+    bit held_done;
+    bit started_frame;
     bit irq_seen;
     bit irq_expected;
+    bit expect_fault;
+    bit expect_done;
+    bit describe;
+    int held_outcome;
+    int first_outcome;
+    int irq_number;
+    int hold_number;
+    int end_offset;
     int busy_low_cycles;
     int forced_beat;
     int forced_record;
     int errors_before;
-    logic [8:0] probe_value;
     int mismatches;
     real observe_start;
     real forced_time;
     string problems;
 
-    if (!$value$plusargs("unused_unit=%s", unused_unit)) unused_unit = "";
-    if (!$value$plusargs("unused_code=%s", unused_code)) unused_code = "";
-    if (!$value$plusargs("unused_moment=%s", unused_moment)) unused_moment = "";
-    if (unused_unit == "watch") begin
+    // Read the case
+    if (!$value$plusargs("unused_target=%s", unused_target)) unused_target = "";
+    if (unused_target == "watch") begin
       unused_watch();
       return;
     end
-    // A probe forces another register to the value given, for the inventory of state registers
-    if (unused_unit == "probe" && !$value$plusargs("unused_value=%b", probe_value)) unused_unit = "";
-    if (!(unused_unit == "scaler" || unused_unit == "gradient" || unused_unit == "probe")
-        || !(unused_code == "none" || unused_code == "two" || unused_unit == "probe")
-        || !(unused_moment == "mid" || unused_moment == "between")) begin
-      unused_say($sformatf("cannot-run unknown case unit=%s code=%s moment=%s", unused_unit, unused_code, unused_moment));
-      fail("unused_state: unknown case");
-      finish_bench();
+    if (!$value$plusargs("unused_moment=%s", unused_moment)) unused_moment = "";
+    if (!$value$plusargs("unused_expect=%s", unused_expect)) unused_expect = "";
+    if (!$value$plusargs("unused_frame=%s", unused_frame)) unused_frame = "workload";
+    if (!$value$plusargs("unused_value=%s", value_text)) value_text = "";
+    if (!$value$plusargs("unused_irq=%d", irq_number)) irq_number = 0;
+    if (!$value$plusargs("unused_hold=%d", hold_number)) hold_number = 0;
+    irq_on = irq_number != 0;
+    hold = hold_number != 0;
+    if (!$value$plusargs("unused_end_offset=%d", end_offset)) end_offset = -1;
+    if (!unused_forcible(unused_target) || value_text == ""
+        || !(unused_expect == "fault" || unused_expect == "none" || unused_expect == "done" || unused_expect == "describe")
+        || (unused_moment == "last" && end_offset < 0)) begin
+      unused_cannot($sformatf("unknown case target=%s value=%s moment=%s expect=%s end_offset=%0d", unused_target, value_text,
+                              unused_moment, unused_expect, end_offset));
     end
-
-    // Take the scaler's idle code between frames as legal
-    // Idle is no bit set, so between frames the force changes nothing and no fault may follow.
-    unused_legal = (unused_unit == "scaler") && (unused_code == "none") && (unused_moment == "between");
-
-    // Enable irq in half of the cases
-    irq_on = (unused_code == "none") == (unused_moment == "mid");
-    pattern = unused_pattern(unused_unit, unused_code, unused_moment) & unused_present(unused_unit);
-    if (unused_unit == "probe") pattern = probe_value & unused_present(unused_unit);
+    expect_fault = unused_expect == "fault";
+    expect_done = unused_expect == "done";
+    describe = unused_expect == "describe";
+    pattern = value_text.atoi();
     power_on();
 
     // Run a small frame to its end first, so that the force meets the units as a finished frame leaves them
@@ -270,8 +293,8 @@
       pix_mode = 0;
     end
 
-    // Program the workload frame
-    load_case("workload");
+    // Program the forced frame
+    load_case(unused_frame);
     program_case(1'b1);
     case_ctrl = irq_on ? (case_ctrl | IRQ_ENABLE) : (case_ctrl & ~IRQ_ENABLE);
     reg_write(CTRL, case_ctrl);
@@ -280,17 +303,19 @@
     box_long_stalls = 1'b0;
 
     // Bring the unit to the moment of the force
-    if (unused_moment == "mid") begin
-      start_frame(2);
-      wait_beats(case_beats * 2 / 5, 100000, "unused_state: before the force");
-      wanted = (unused_unit == "scaler") ? 9'b1_0000_0000 : 9'b100;
-      reached = 1'b1;
-      if (unused_unit != "probe") unused_wait_state(unused_unit, wanted, reached);
-      if (!reached) begin
-        unused_say($sformatf("cannot-run the %s never reached phase %s", unused_unit, unused_bits(unused_unit, wanted)));
-        fail("unused_state: working state not reached");
-        finish_bench();
-      end
+    // The frame that ends at the force checks its records on the way, the others keep them. The start runs on beside
+    // the wait, because the port takes the first beats before the start's acknowledge is back.
+    started_frame = 1'b1;
+    if (unused_moment != "between") begin
+      started_frame = 1'b0;
+      fork
+        begin
+          start_frame((unused_moment == "last") ? 1 : 2);
+          started_frame = 1'b1;
+        end
+      join_none
+      @(negedge clk);
+      unused_reach(end_offset);
     end else begin
       @(negedge clk);
       pix_sent = 0;
@@ -299,31 +324,56 @@
       pix_mode = 1;
       repeat (24) @(negedge clk);
     end
+    busy_before = unused_read("regs.busy_state");
+    if (unused_moment == "last" && busy_before !== 9'd1) unused_cannot("the frame had ended before the cycle measured as its last");
+    if (value_text == "same") pattern = unused_read(unused_target);
+    pattern = pattern & unused_present(unused_target);
+
+    // Hold a STATUS read at the port while the flag is forced
+    held_done = 1'b0;
+    if (hold) begin
+      wait (started_frame);
+      @(negedge clk);
+      fork
+        begin
+          reg_access(1'b0, STATUS, 32'h0, held_status, held_outcome);
+          held_done = 1'b1;
+        end
+      join_none
+      wait (reg_req === 1'b1);
+      @(negedge clk);
+    end
 
     // Force the pattern for one clock
-    previous = unused_phase(unused_unit);
+    previous = unused_read(unused_target);
     forced_beat = pix_sent;
     forced_record = boxes_seen;
     forced_time = $realtime;
-    unused_force(unused_unit, pattern, seen);
-    unused_say($sformatf("forced unit=%s from=%s to=%s seen=%s beat=%0d of %0d record=%0d time_ns=%0.1f irq_enable=%0d",
-                         unused_unit, unused_bits(unused_unit, previous), unused_bits(unused_unit, pattern),
-                         unused_bits(unused_unit, seen), forced_beat, case_beats, forced_record, forced_time, irq_on));
-    if ((seen & unused_present(unused_unit)) !== pattern) begin
-      unused_say("cannot-run the force did not reach the phase flops");
-      fail("unused_state: the force did not take");
-      finish_bench();
+    unused_force(unused_target, pattern, seen);
+    busy_after = unused_read("regs.busy_state");
+    unused_say($sformatf("forced target=%s from=%s to=%s seen=%s value=%0d moment=%s beat=%0d beats=%0d record=%0d records=%0d time_ns=%0.1f irq_enable=%0d",
+                         unused_target, unused_bits(unused_target, previous), unused_bits(unused_target, pattern),
+                         unused_bits(unused_target, seen), pattern, unused_moment, forced_beat, case_beats, forced_record,
+                         case_boxes, forced_time, irq_on));
+    if ((seen & unused_present(unused_target)) !== pattern) unused_cannot("the force did not reach the flip-flops");
+    if (unused_moment == "last") begin
+      unused_say($sformatf("edge busy_before=%0d busy_after=%0d", busy_before[0], busy_after[0]));
+      if (busy_after !== 9'd0) fail("unused_state: busy did not fall at the frame's last cycle");
     end
-    unused_say($sformatf("after release=%s", unused_bits(unused_unit, unused_phase(unused_unit))));
-    @(negedge clk);
-    unused_say($sformatf("after cycle=1 phase=%s", unused_bits(unused_unit, unused_phase(unused_unit))));
-    repeat (UNUSED_SETTLE - 2) @(negedge clk);
-    unused_say($sformatf("after cycle=%0d phase=%s", unused_cycle, unused_bits(unused_unit, unused_phase(unused_unit))));
+    unused_say($sformatf("after release=%s", unused_bits(unused_target, unused_read(unused_target))));
+    if (hold) begin
+      wait (held_done);
+      unused_say($sformatf("held outcome=%0d acknowledged=%0d status=%08h", held_outcome, held_outcome == ACKED, held_status));
+      if (held_outcome != ACKED) fail("unused_state: the held register access was never acknowledged");
+    end
+    while (unused_cycle < UNUSED_SETTLE || !started_frame) @(negedge clk);
+    after = unused_read(unused_target);
+    unused_say($sformatf("after cycle=%0d value=%s number=%0d", unused_cycle, unused_bits(unused_target, after), after));
 
     // Poll STATUS until busy is low or the observation time has passed
     busy_low_cycles = -1;
     observe_start = $realtime;
-    reg_read(STATUS, first_status);
+    reg_access(1'b0, STATUS, 32'h0, first_status, first_outcome);
     status = first_status;
     if (!status[0]) busy_low_cycles = unused_cycle;
     while (status[0] && $realtime - observe_start < UNUSED_OBSERVE_NS) begin
@@ -333,22 +383,26 @@
     repeat (8) @(posedge pclk);
     @(negedge pclk);
     irq_seen = irq;
-    irq_expected = irq_on && !unused_legal;
-    unused_say($sformatf("contract first_status=%08h busy_low_cycles=%0d observed_us=%0.1f status=%08h fault=%0d frame_done=%0d busy=%0d irq=%0d irq_expected=%0d ready_high=%0d beats_late=%0d records_late=%0d phase=%s",
-                         first_status, busy_low_cycles, ($realtime - forced_time) / 1000.0, status, status[5], status[1],
+    irq_expected = irq_on && (expect_fault || expect_done);
+    unused_say($sformatf("contract answered=%0d first_status=%08h busy_low_cycles=%0d observed_us=%0.1f status=%08h fault=%0d frame_done=%0d busy=%0d irq=%0d irq_expected=%0d ready_high=%0d beats_late=%0d records_late=%0d value=%s",
+                         first_outcome == ACKED, first_status, busy_low_cycles, ($realtime - forced_time) / 1000.0, status, status[5], status[1],
                          status[0], irq_seen, irq_expected, unused_ready_high, unused_beats_late, unused_records_late,
-                         unused_bits(unused_unit, unused_phase(unused_unit))));
+                         unused_bits(unused_target, unused_read(unused_target))));
     problems = "";
+    if (first_outcome != ACKED) problems = unused_join(problems, "the first STATUS read was not answered");
     if (first_status[0]) problems = unused_join(problems, "busy set at the first read");
-    if (!unused_legal && !first_status[5]) problems = unused_join(problems, "fault clear at the first read");
-    if (unused_legal && first_status[5]) problems = unused_join(problems, "fault set for the legal idle code");
-    if (status[1] || first_status[1]) problems = unused_join(problems, "frame_done set");
+    if (expect_fault && !first_status[5]) problems = unused_join(problems, "fault clear at the first read");
+    if (!expect_fault && first_status[5]) problems = unused_join(problems, "fault set for a code that is not checked here");
+    if (!expect_done && (status[1] || first_status[1])) problems = unused_join(problems, "frame_done set");
+    if (expect_done && !first_status[1]) problems = unused_join(problems, "frame_done clear after the frame's end");
     if (irq_seen !== irq_expected) problems = unused_join(problems, $sformatf("irq %0d", irq_seen));
     if (unused_ready_high != 0) problems = unused_join(problems, $sformatf("pix_tready high in %0d cycles", unused_ready_high));
     if (unused_beats_late != 0) problems = unused_join(problems, $sformatf("%0d beats taken", unused_beats_late));
     if (unused_records_late != 0) problems = unused_join(problems, $sformatf("%0d records taken", unused_records_late));
-    if (problems != "") fail($sformatf("unused_state %s %s %s: the fault contract is not met, %s", unused_unit, unused_code,
-                                       unused_moment, problems));
+    if (problems != "" && !describe) begin
+      fail($sformatf("unused_state %s %s %s: the fault contract is not met, %s", unused_target, value_text, unused_moment,
+                     problems));
+    end
 
     // Recover as documented: stop the source, take an offered record, clear the flag and start a new frame
     @(negedge clk);
@@ -368,7 +422,7 @@
       reg_read(STATUS, started);
       unused_say($sformatf("start status=%08h busy=%0d access_error=%0d config_error=%0d refused=%0d", started, started[0],
                            started[2], started[3], started[2] || started[3]));
-      fail("unused_state: busy still high after the recovery steps, so the start of the next frame is refused");
+      if (!describe) fail("unused_state: busy still high after the recovery steps, so the start of the next frame is refused");
       @(negedge clk);
       pix_mode = 1;
       unused_wait_idle("forced", forced_time);
@@ -386,7 +440,11 @@
       unused_say("restart after the forced frame ended");
     end
 
-    // Start the next frame
+    // Start the next frame, always the workload
+    if (case_name != "workload") begin
+      load_case("workload");
+      program_case(1'b1);
+    end
     errors_before = errors;
     start_frame(1);
     reg_read(STATUS, started);
@@ -400,4 +458,3 @@
     @(negedge clk);
     pix_mode = 0;
   endtask
-
