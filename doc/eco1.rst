@@ -15,20 +15,21 @@ with no bit set. runs/unused-states-1.rst shows the hang that follows.
 
 ``eco/eco1/rtl.patch`` writes both registers in the netlist's own encoding and bit order, flags an unused code (and the
 scaler's idle code while a frame runs), returns the register to idle in the next cycle and opens the unit's clock gate for that
-cycle. The top level ORs the two new faults with the cascade controller's into the register block's ``fault`` input. The cascade controller takes the frame
-abort, returns to idle, drops its units in flight and stops its cycle count. Every other register reads the phase through single
-bits, as the recoded netlist did, so its next state is the same as in 1.0 for every code. ``eco/eco1/tests.patch`` ties the new
-abort input low in the controller's unit benches, and ``eco/eco1/tb.patch`` adds the argument for one new mutant survivor.
+cycle. The top level ORs the two new faults with the cascade controller's into the register block's ``fault`` input. The
+cascade controller takes the frame abort, returns to idle, drops its units in flight and stops its cycle count. Every other
+register reads the phase through single bits, as the recoded netlist did, so its next state is the same as in 1.0 for every
+code. ``eco/eco1/tests.patch`` ties the new abort and read-ahead inputs low in the controller's unit benches.
 
 The same patch checks the counts that the inventory of runs/unused-states-1.rst found able to stop the engine. The scaler's
-and the gradient's queue count and credit are flagged above their queue depth and return to 0. The scaler's line, beat and
-level are flagged in the beats phase when they reach the configured height, half width or level count. The cascade controller
-flags an outstanding count above 4, the unused column offset 3 and a finished-level count above the configured one, from the
-start until the frame is scored, and the column store's read-ahead count at 15 while a level runs. The abort and the next
-start or level start clear them. The weight store reports an access in flight, and the register block flags a weight request
-flag that is set with none in flight, clears it and performs the held access again. The register block also sets
-``frame_done`` only at a frame end without a fault in the same cycle, for every unit. The other registers of the inventory spoil at most the records of a frame and
-are left as in 1.0.
+and the gradient's queue count and credit are flagged above their queue depth and return to 0, and the unit holds its output
+valid low meanwhile. The scaler's line, beat and level are flagged in the beats phase when they reach the configured height,
+half width or level count, and a beat past its range sets no stream error. The cascade controller flags an outstanding count
+above 4 and a finished-level count above the configured one from the start until the frame is scored, and the unused column
+offset 3 and the column store's read-ahead count at 15 while a level runs. The abort and the next start or level start clear
+them. The weight store reports an access in flight, and the register block flags a weight request flag that is set with none
+in flight, clears it and performs the held access again. The register block also sets ``frame_done`` only at a frame end
+without a fault in the same cycle, for every unit. The other registers of the inventory spoil at most the records of a frame
+and are left as in 1.0. ``eco/eco1/tb.patch`` argues the two new mutant survivors.
 
 Encoding decision
 -----------------

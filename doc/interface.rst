@@ -326,9 +326,9 @@ value outside that time is harmless and not reported.
      - always
      - 1.1
    * - scaler
-     - ``u_scaler.line``, ``beat`` and ``level``, and the pixel port's ``port_line``, ``port_beat`` and ``port_level``
+     - ``u_scaler.line``, ``beat`` (8 bits each) and ``level`` (4 bits)
      - a line above the last source line, a beat above the last beat of a line, a level above the last level
-     - while the engine is in its beats phase, and while the port runs
+     - while the engine is in its beats phase
      - 1.1
    * - gradient
      - ``u_gradient.phase[2:0]``, one bit a phase: 0 setup, 1 drain, 2 columns. Bit 0 is stored inverted, so its flip-flop

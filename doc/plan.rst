@@ -329,9 +329,10 @@ bit set), sends the register back to idle in the next cycle and opens its clock 
 clears too.
 
 Release 1.1 also flags the counts whose unused values can stop the engine. The scaler's and the gradient's queue count and
-credit return to 0 when either passes the queue depth, at any time. The scaler's line, beat and level positions, in the engine
-and at the pixel port, are checked while they count, and so are the cascade controller's outstanding windows, column offset and
-finished levels from the start until the frame is scored, and the column store's read-ahead count while a level runs. A
+credit return to 0 when either passes the queue depth, at any time, and the unit holds its output valid low meanwhile, so that
+no stale entry is taken. The scaler's line, beat and level positions are checked while they count, the cascade controller's
+outstanding windows and finished levels from the start until the frame is scored, and its column offset and the column
+store's read-ahead count while a level runs. A
 weight access that the register block waits for but that no stage of the weight store holds also counts as a fault. The flag
 then clears, and the held access is performed again. The top level ORs the unit faults into the register block's fault input,
 and the register block sets ``frame_done`` only at a frame end without a fault in the same cycle.

@@ -8,23 +8,26 @@ is the current release. Release 1.0 stays buildable from its own commit.
 Release 1.1
 -----------
 
-Release 1.1 is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). It is commit ``e2b2a01``, and
-run release-1.1 signed it off (runs/release-1.1.rst). Every figure below comes from that run unless the table names another.
+Release 1.1 is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). It is commit ``d420679``, and run
+release-1.1-2 signed it off in the working build folder (runs/release-1.1-2.rst). Every figure below comes from that run unless
+the table names another. A first cut of 1.1, commit ``e2b2a01`` (run release-1.1, runs/release-1.1.rst), checked the phase
+registers only. It is withdrawn, and its views are replaced by those of views/.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
 Synthesis of release 1.0 recoded the scaler's and the gradient's phase registers as one-hot, and the netlist held codes that the
-RTL could not name. An upset to such a code hung the engine in mid-frame until ``rst_n`` (runs/unused-states-1.rst). In 1.1 both
-registers flag their unused codes, and the scaler also flags its idle code while a frame runs. The unit returns to idle and the
-engine ends the frame with the contract of the interface specification's section "Unit fault", which release 1.0 gave the
-cascade controller alone: ``fault`` set, ``irq`` where enabled, ``busy`` low, ``pix_tready`` low, and a clean next frame after
-software clears the flag and starts. The cascade controller now also takes the frame abort, so that it stops with the other
-units, and the front end's done is held back while it faults. Software sees no new register or bit.
+RTL could not name. An upset to such a code hung the engine in mid-frame until ``rst_n`` (runs/unused-states-1.rst). The same
+record lists the counts whose unused values stop the engine too: the queue counts and credits of the scaler and the gradient,
+the scaler's line, beat and level, the column store's read-ahead count, the cascade controller's outstanding windows, column
+offset and finished levels, and the register block's weight request flag. In 1.1 every one of these flags its unused codes,
+and the engine ends the frame with the contract of the interface specification's section "Unit fault", which release 1.0 gave
+the cascade controller's state alone: ``fault`` set, ``irq`` where enabled, ``busy`` low, ``pix_tready`` low, no
+``frame_done``, and a clean next frame after software clears the flag and starts. Software sees no new register or bit.
 
 The change is an ECO on the routed 1.0 database. ``make eco1`` synthesizes the patched RTL, copies the changed cones into the
-layout and routes them. It added 141 cells and removed 48, resized and moved none, kept every pin, the outline, the scan chains
-and the clock tree, and routed 444 nets again (sign-off's ``frozen`` figures).
+layout and routes them. It added 520 cells and removed 176, sized 8 cells of the scoring loop in place, moved none, kept every
+pin, the outline, the scan chains and the clock tree, and routed 1,258 nets again (sign-off's ``frozen`` figures).
 
 How to rebuild either release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -60,126 +63,118 @@ holds the 1.1 views. For the views of release 1.0, check out ``43060a1`` and run
 
    * - figure
      - release-1.0
-     - release-1.1
+     - first cut, release-1.1
+     - release-1.1-2
    * - setup slack, slow corner, ``func`` / ``shift`` (ns)
      - +0.091 / +1.295
      - +0.088 / +1.028
-   * - hold slack, fast / typical / slow corner (ns)
+     - +0.124 / +1.096
+   * - hold slack, fast / typical / slow corner, ``func`` (ns)
      - +0.048 / +0.118 / +0.210
      - +0.049 / +0.119 / +0.206
+     - +0.048 / +0.111 / +0.207
    * - scoring loop, worst end (store clock gate) / pending row / column index (ns)
      - +0.091 / +0.288 / +0.814
      - +0.088 / +0.228 / +0.789
+     - +0.124 / +0.722 / +0.844
    * - ports against a late neighbour: box setup / box hold (ns)
      - +0.173 / +0.066
      - +0.172 / +0.066
+     - +0.173 / +0.065
    * - mean ``clk`` insertion, slow / typical / fast (ns)
      - 2.193 / 1.424 / 0.995
      - 2.193 / 1.425 / 0.995
+     - 2.200 / 1.430 / 0.999
    * - latest clock pin and skew, slow corner (ns)
      - 2.455, 0.482
      - 2.454, 0.484
+     - 2.455, 0.485
    * - latest clock pin and skew, fast corner (ns)
      - 1.172, 0.280
      - 1.173, 0.285
+     - 1.178, 0.290
    * - port skew (ns)
      - 0.159
      - 0.159
+     - 0.137
    * - cell area (um2)
      - 987,491
      - 988,422
+     - 991,880
    * - cells added / removed / resized / moved (``frozen``)
-     - 
+     -
      - 141 / 48 / 0 / 0
+     - 520 / 176 / 8 / 0
    * - nets routed again (``frozen``)
-     - 
+     -
      - 444
+     - 1,258
    * - wire length (um)
      - 2,553,560
      - 2,569,340
+     - 2,613,821
    * - typical power on the workload (mW)
      - 58.66
      - 58.68
+     - 58.71
    * - static IR drop, worst rail
+     - 0.072%
      - 0.072%
      - 0.072%
    * - worst grid segment against its DC limit (Metal1)
      - 12.0%
      - 12.0%
+     - 11.9%
    * - DRC markers, LVS
      - 0, pass
      - 0, pass
-   * - stricter antenna deck
-     - no item
-     - no item
-   * - frames a second on the QVGA pyramid (RTL)
-     - 32.42
-     - 32.42
+     - 0, pass
+   * - lines / branches covered on the bench
+     - 99.6% / 99.1%
+     - 99.6% / 99.1%
+     - 99.2% / 98.8%
    * - unused-state run
-     - 7 of 7 unused codes hang or end wrongly (known miss)
-     - 8 of 8 cases pass on the RTL and both netlists
-   * - die, outline, pins, scan chains
-     - 2,120.64 x 1,413.72 um, 16 chains
-     - unchanged (``frozen`` ports, pins, pin order, outline)
+     - 117 of 117 checked codes fail (known miss)
+     - 8 of 8 phase cases pass
+     - 132 of 132 cases pass on the RTL and both netlists
 
 What was run
 ~~~~~~~~~~~~
 
-Run release-1.1 started from a clean checkout of ``cf94991`` with its build folder linked to an empty folder. ``make signoff``
-rebuilt the 1.0 layout, whose final netlist equals run release-1.0's, applied ECO 1 (the same edits and the same final netlist
-as trial 3 of runs/eco1-1.rst), wrote the 1.1 views, all nine equal to the committed ones, and signed off both layouts side by
-side. Sign-off passed on the 1.0 layout with every own check. On the 1.1 layout every check passed but ``faults``: three planted
-faults were not caught, because the sign-off command inherited make's ``LAYOUT=eco1``, so the planted faults' own checks judged
-the undamaged 1.1 layout instead of the damaged 1.0 one. Commits ``1a0bbce`` and ``e2b2a01`` make ``make signoff`` clear make's
-variables for the sign-off command and change no other code. In the same build folder, where the layouts and views were up to
-date, ``make signoff`` at that commit then ran both sign-offs, every own check and the unused-state runs again, and ``signoff
-run signoff/fde-eco1.toml --release`` ran beside it. Both sign-offs passed (``SIGNOFF PASS fde: 31 passed`` and ``SIGNOFF PASS
-fde-eco1: 33 passed``), every own check passed on both layouts, the unused-state runs passed, and ``make signoff`` ended in
-``signoff.mk: PASS``. The release run gave ``SIGNOFF PASS fde-eco1: 33 passed``, with 14 of 14 planted faults caught and 9 of 9
-views equal to those rebuilt. runs/release-1.1.rst gives the times and the reports' lines.
+Run release-1.1-2 ran in the working build folder, where the 1.0 layout of run release-1.0 and the ECO's trial 9
+(runs/eco1-2.rst) had been built. It ran sign-off of the 1.1 layout with every own check (``make signoff-layout LAYOUT=eco1``),
+which passed (``SIGNOFF PASS fde-eco1: 32 passed``, with ``record`` renewed rather than compared), and the forced-state run on the
+1.1 RTL and both 1.1 netlists (132 of 132 cases each) and on the 1.0 netlist (117 known misses). runs/release-1.1-2.rst gives
+the reports' lines. No step ran from an empty build folder, and no ``--release`` run was made at this commit.
 
-The unused-state run passed all 8 cases on the 1.1 RTL, on its synthesized netlist and on the ECO's final netlist, and showed
-release 1.0's known miss on the 1.0 netlist: 7 cases with an unused code fail there, and the scaler's idle code between frames
-passes on both, since it is legal.
+The first cut of 1.1 (run release-1.1, runs/release-1.1.rst) was signed off from an empty build folder in two parts and with
+``--release``. Its figures are in the middle column.
 
 Open and known items of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No sign-off check is open or waived. After run release-1.1, signoff/pending lists five of the items below as the project's own
-(``unused_state_registers``, ``loop_slack``, ``unit_fault_last_cycle``, ``eco1_faults`` and ``signoff_from_empty``). Besides the items of release 1.0 below, which hold for 1.1 too, these are open
-or known in 1.1.
+No sign-off check is open or waived. signoff/pending lists one item of the project's own, ``signoff_from_empty``. Besides the
+items of release 1.0 below, which hold for 1.1 too, these are open or known in 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - reason
-   * - more registers can hang the block on an upset
-     - the inventory in runs/unused-states-1.rst lists the credit and queue counters of four units, the scaler's line and beat
-       counters, the cascade's window offset, outstanding count and level count, the column store's read-ahead count and the
-       register port's weight request flag; ECO 1 covers only the three sequencing registers with unused codes
-   * - the scoring loop lost up to 60 ps
-     - the ECO's copied cones of the controller load the decision's nets; every end still meets timing (runs/loop-slack.rst)
-   * - ``make signoff`` from an empty build folder at the release commit
-     - run only at ``cf94991``, where the 1.1 sign-off caught 8 of 11 planted faults because make's ``LAYOUT`` reached them;
-       at ``e2b2a01`` it passed in the same build folder with the layouts and views up to date
-   * - a unit fault in a frame's last cycle (DR-24)
-     - covered by an argument only; the unused-state run forces each code at one moment of one frame
-   * - one new mutant survivor (``u_scaler.row_fraction``)
-     - argued in the 1.1 copy of tb/README.rst (``eco/eco1/tb.patch``) and checked by a run of the mutant through every bench
-       run
+   * - ``make signoff`` from an empty build folder and ``--release`` at the release commit
+     - not run; release 1.1 was signed off in the working build folder, where the ECO stage ran step by step
+   * - five groups of the scoring loop lost 2 to 137 ps
+     - the controller state and unit tags are the patch's own cones; the column fetch, accumulator and decision record keep
+       over 0.5 ns; the loop's worst end gained 33 ps (runs/loop-slack.rst)
+   * - two new mutant survivors (``u_scaler.row_fraction``, ``u_cascade.counting``)
+     - argued in the 1.1 copy of tb/README.rst (``eco/eco1/tb.patch``); the second is caught by ``make unused-state-mutant``
    * - the ECO's cone plan selects cones by random simulation
      - cut points must also read the same leaves; sign-off's ``equiv`` proves the final netlist against the patched RTL's
        netlist, and ``rtl`` against the patched RTL
-   * - the planted faults of signoff/fde-eco1.toml
-     - they are release 1.0's and damage the 1.0 layout and sources; the own checks run on the 1.1 layout are the same scripts
-   * - release 1.0's views
-     - views/ holds 1.1's, so signoff/fde.toml no longer checks views; a checkout of ``43060a1`` rebuilds 1.0's
-   * - no spare cells
-     - the 1.0 and 1.1 layouts hold none, so every later fix is an ECO on all layers, as ECO 1 is
-   * - shift-mode models
-     - they hold only with ``test_mode`` at 1; ``scan_en`` and the resets carry setup arcs and no hold arc, and
-       ``scan_out[15]`` comes out up to 6 ps early at the fast corner (doc/integration.rst)
+   * - registers whose unused codes spoil at most the records of a frame
+     - not checked (runs/unused-states-1.rst lists them); software keeps a time-out on ``busy``
+   * - the forced-state run
+     - one seed, cells of no delay, and a force that holds a code across one clock edge (runs/unused-states-2.rst)
 
 Release 1.0
 -----------
@@ -389,10 +384,11 @@ stated as limits.
    * - the cascade's unit recovery bench does not catch stale unit tags after a recovery
      - it never forces a state while a window's last unit is in flight; the top-level fault run catches it (planted fault
        ``cascade_stale_tags``)
-   * - Yosys re-encodes the scaler's and gradient's phase registers as one-hot
-     - only the cascade controller's encoding is kept on purpose; an unused code of either hangs the engine until ``rst_n``
-       (runs/unused-states-1.rst). This is release 1.0's known miss, fixed in release 1.1, and ``make signoff`` shows it on the
-       1.0 netlist in ``make unused-state-1.0``
+   * - Yosys re-encodes the scaler's and gradient's phase registers as one-hot, and no count is checked for its range
+     - only the cascade controller's encoding is kept on purpose; an unused code of either phase, or of a count of the "Unit
+       fault" table, can hang the engine until ``rst_n`` (runs/unused-states-1.rst). This is release 1.0's known miss, fixed in
+       release 1.1, and ``make signoff`` shows it on the 1.0 netlist in ``make unused-state-1.0``: 117 of 117 cases with a
+       checked code fail there (runs/unused-states-2.rst)
    * - the layout has no spare cells
      - every later change is an ECO on all layers, as ECO 1 is
    * - chain 2 begins at ``u_reset_core.stage1``, the first stage of the core reset synchronizer

@@ -107,65 +107,90 @@ example 0.091497 ns at the store clock gate and 0.288067 ns at ``pending_row[1]`
    * - group, slow corner, ``func``, sign-off's SPEF
      - worst end in 1.0
      - 1.0, run release-1.0 (ns)
-     - 1.1, run release-1.1 (ns)
+     - 1.1 first cut, run release-1.1 (ns)
+     - 1.1, run release-1.1-2 (ns)
    * - column index
      - ``column_index[3]``
      - 0.814
      - 0.789
+     - 0.844
    * - weight address
      - ``u_weights_b`` ``A_ADDR[3]``
      - 2.085
      - 2.096
+     - 2.214
    * - accumulator
      - ``acc[21]``
      - 1.256
      - 1.230
+     - 1.250
    * - store clock gate
      - ``u_gate_store.u_cell/GATE``
      - 0.091
      - 0.088
+     - 0.124
    * - pending row
      - ``pending_row[1]``
      - 0.288
      - 0.228
+     - 0.722
    * - pending window
      - ``pending_y[6]``
      - 0.568
      - 0.497
+     - 0.622
    * - issuing window
      - ``window_row[1]``
      - 0.421
      - 0.360
+     - 0.432
    * - controller state
      - ``state[1]``
      - 1.758
      - 1.320
+     - 1.621
    * - unit tags
      - ``tag_stage1[0]``
      - 1.679
      - 1.525
+     - 1.572
    * - column fetch
      - ``ahead_row[1]``
      - 0.587
      - 0.577
+     - 0.568
    * - frame progress
      - ``levels_done[2]``
      - 0.365
      - 0.335
+     - 0.680
    * - decision record
      - ``decision_pulse``
      - 2.494
      - 2.468
+     - 2.492
    * - scoring counters
      - ``row_end_pulse``
      - 0.421
      - 0.421
+     - 0.427
    * - whole loop
      - store clock gate
      - 0.091
      - 0.088
+     - 0.124
 
-In release 1.1 the loop still meets timing at every end, but ECO 1 took slack from most groups, up to 60 ps at the pending row
+The last column comes from the sign-off of run release-1.1-2 (``make signoff-layout LAYOUT=eco1``, its ``loop-slack`` step on
+that run's slow-corner SPEF). The second cut of ECO 1 keeps the patch's new readers off the loop's nets and sizes eight weak
+1.0 stages of the loop in place (``eco/eco1/loop_fix.tcl``, runs/eco1-2.rst). The whole loop gained 33 ps (+0.091 to +0.124 ns),
+and the pending row 434 ps, since ``place17217`` is now a ``buf_2``. Five groups are still below 1.0: the controller state
+(137 ps) and the unit tags (107 ps), whose cones are the patch's own and read the decision behind a buffer, the column fetch
+(19 ps), whose 1.0 driver ``_26625_`` drives 141 fF at 0.92 ns of slew, the accumulator (6 ps) and the decision record
+(2 ps). Each of them keeps more than 0.5 ns.
+
+The rest of this section describes the first cut.
+
+In the first cut of release 1.1 the loop still met timing at every end, but ECO 1 took slack from most groups, up to 60 ps at the pending row
 and 3 ps at the worst end, the store clock gate. The ECO copied the cones of the controller's state, unit tags and cycle count
 from the patched netlist, and those cones read the decision's nets (``restart``, ``finish``) besides the 1.0 gates that they
 replaced, so the decision drives more load. On the path to the store clock gate the net of ``_21647_`` carries 2 fF more

@@ -34,3 +34,11 @@ eco1-trial-2,ECO 1 extended patch (a wrong cut point gave -4.158 ns in round 1; 
 eco1-trial-3,ECO 1 as committed (sign-off with --record on 18 checks passed),0.088,0.00,0.049,,,988422
 release-1.1,make signoff from an empty build folder at cf94991 (fde-eco1 faults missed through make's LAYOUT) then make signoff and signoff run --release at e2b2a01 in the same build (SIGNOFF PASS both; signoff.mk PASS),0.088,0.00,0.049,0,0,988422
 unused-states-1,forced unused phase codes on the 1.0 netlist (7 of 8 cases fail as the known miss; 8 of 8 pass later on the 1.1 RTL and netlists),,,,,,
+eco1-trial-4,ECO 1 with the counts (304 cells; frame-end path through the front end's done),-0.118,,0.050,,,
+eco1-trial-5,ECO 1 with the register block's frame-end mask (290 cells; pending row +0.203),0.097,,0.049,,,
+eco1-trial-6,ECO 1 with the valid masks (415 cells; a far branch on a 1.0 state decode),-0.846,,0.049,,,
+eco1-trial-7,ECO 1 with shield buffers (stopped after round 1; fault OR on a long net),-0.356,,0.050,,,
+eco1-trial-8,ECO 1 with drive buffers and the loop fix (sign-off equiv failed on unit outputs),0.120,,0.049,,,
+eco1-trial-9,ECO 1 as committed at d420679 (equiv frozen rtl pass),0.124,,0.048,,,991880
+release-1.1-2,make signoff-layout LAYOUT=eco1 with --record in the working build at d420679 (SIGNOFF PASS fde-eco1 and every own check; not from empty),0.124,0.00,0.048,0,0,991880
+unused-states-2,forced unused codes of the phases and counts (132 of 132 pass on the 1.1 RTL and netlists; 117 known misses on 1.0),,,,,,

@@ -7,20 +7,26 @@ suppresses non-maxima and sends 64-bit box records out on AXI4-Stream. Threshold
 acknowledge port on a 50 MHz peripheral clock. The block holds about 37,000 logic cells and seven SRAM macros on a
 2,120.64 x 1,413.72 um die.
 
-**Release 1.1** is commit `e2b2a01`, signed off by run release-1.1 (runs/release-1.1.rst). It is the routed layout of release 1.0
-with functional ECO 1 applied (doc/eco1.rst). Synthesis of 1.0 had recoded the scaler's and the gradient's phase registers as
-one-hot, and an upset to a code that the RTL cannot name hung the engine until `rst_n` (runs/unused-states-1.rst). In 1.1 both
-units flag such a code, the scaler also flags its idle code while a frame runs, and the engine ends the frame with the unit fault
-contract of doc/interface.rst that 1.0 gave the cascade controller alone. The ECO added 141 cells and removed 48 on the 1.0
-layout and kept every pin, the outline, the scan chains and the clock tree. The views in views/ are 1.1's and now include timing
-models of the shift mode.
+**Release 1.1** is commit `d420679`, signed off by run release-1.1-2 (runs/release-1.1-2.rst). It is the routed layout of release
+1.0 with functional ECO 1 applied (doc/eco1.rst). Synthesis of 1.0 had recoded the scaler's and the gradient's phase registers as
+one-hot, and an upset to a code that the RTL cannot name hung the engine until `rst_n` (runs/unused-states-1.rst). The same
+record found more counts whose unused values can stop the engine. In 1.1 the scaler, the gradient, the column store, the
+cascade controller and the register block flag every such code, and the engine ends the frame with the unit fault contract of
+doc/interface.rst ("Unit fault") that 1.0 gave the cascade controller's state alone. The ECO added 520 cells, removed 176,
+sized 8 cells of the scoring loop in place, and kept every pin, the outline, the placement of every other cell, the scan chains
+and the clock tree. The views in views/ are 1.1's and include timing models of the shift mode.
+
+Run release-1.1-2 signed the layout off in the working build folder, where it was built step by step. A `make signoff` from an
+empty build folder has not been run at this commit (see "What is closed and what is open"). The first cut of 1.1, commit
+`e2b2a01` (run release-1.1), checked the phase registers only and is withdrawn. The commits after `d420679` change only
+documents, records and the two layout pictures.
 
 In a checkout of this commit, `make signoff` builds the 1.0 layout (`make final`), applies ECO 1 (`make eco1`), writes the 1.1
 views (`make views`), signs off both layouts with every own check, and shows 1.0's known miss (`make unused-state-1.0`). Release
 1.0 is commit `43060a1` (run release-1.0, runs/release-1.0.rst). Its RTL, constraints and flow are unchanged here, so
 `make final` still gives its layout exactly, and a checkout of `43060a1` rebuilds its views. doc/release.rst lists both
 releases with their figures, what was run and what is open, and doc/integration.rst tells you how to place, connect and time the
-block. The commits after `e2b2a01` change only documents and records, and add `make eco1-scenario`.
+block.
 
 | hand-off item (release 1.1) | file | how to rebuild it |
 |---|---|---|
@@ -35,89 +41,85 @@ block. The commits after `e2b2a01` change only documents and records, and add `m
 | constraints by mode as the flow reads them | `constraints/func.sdc`, `constraints/shift.sdc`, `constraints/fde.sdc` | |
 
 The GDS, netlists and SPEF are build products, not committed. The flow and the ECO stage repeat exactly on their 8 threads, so
-`make eco1` and `make views` in a checkout of the release commit give the files of run release-1.1, and sign-off's `rebuilt`
+`make eco1` and `make views` in a checkout of the release commit give the files of run release-1.1-2, and sign-off's `rebuilt`
 check holds the committed views to those just built.
 
 ![routed layout](doc/routed.png)
 
-The picture shows the routed layout of run release-1.1: the three SRAM rows, the north logic band (scaler, gradient, feature
+The picture shows the routed layout of run release-1.1-2: the three SRAM rows, the north logic band (scaler, gradient, feature
 buffer) and the south band (column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by
 unit, and doc/congestion.png gives the global route of the 1.0 layout, which the ECO routed only incrementally.
 
-The figures below come from run release-1.1 at commit `e2b2a01` unless a row names release-1.0.
+The figures below come from run release-1.1-2 (runs/release-1.1-2.rst) on the layout of commit `d420679` unless a row names
+release-1.0.
 
 ## Targets and results
 
-| target (specification) | result (run release-1.1) | source |
+| target (specification) | result (run release-1.1-2) | source |
 |---|---|---|
-| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.088 ns at the slow corner in `func` (1.0: +0.091), +1.028 ns in `shift` (1.0: +1.295); hold +0.049 ns at the fast corner, +0.119 ns typical, +0.206 ns slow, both modes | runs/release-1.1.rst |
-| register port clock 50 MHz, asynchronous; crossings bounded at 8 ns | met; crossings check passes | runs/release-1.1.rst |
-| modes `func` and `shift`, full scan and clock gating | both modes timed at three corners; every flip-flop is a scan flip-flop; 16 clock gates | runs/release-1.1.rst |
-| pixel 3.4 ns, box 4.2 ns, register port 9 ns budgets | in the constraints, from the mean clock arrival; port skew 0.159 ns | constraints/, runs/release-1.1.rst |
-| pixel and box ports against a neighbour anywhere in the insertion window (1.65 to 2.7 ns at the slow corner) | met: worst +0.172 ns of setup (`box_tready`) and +0.066 ns of hold (`box_tdata`) | runs/release-1.1.rst, `make port-timing` |
-| insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns, every corner and mode | met: 2.454 ns at most (an SRAM clock pin), skew 0.484 ns at the slow corner; 1.173 ns and 0.285 ns at the fast corner; both modes | `make clock-tree` |
-| mean `clk` insertion 2.2 ns within 0.25 ns at the slow corner, with 50 ps to each edge | met: 2.193 ns (1.425 ns typical, 0.995 ns fast), 0.24 ns inside either edge | sign-off clocks, `make clock-tree` |
+| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.124 ns at the slow corner in `func` (1.0: +0.091), +1.096 ns in `shift` (1.0: +1.295); hold +0.048 ns at the fast corner, +0.111 ns typical, +0.207 ns slow, both modes | runs/release-1.1-2.rst |
+| register port clock 50 MHz, asynchronous; crossings bounded at 8 ns | met; crossings check passes | runs/release-1.1-2.rst |
+| modes `func` and `shift`, full scan and clock gating | both modes timed at three corners; every flip-flop is a scan flip-flop; 16 clock gates | runs/release-1.1-2.rst |
+| pixel 3.4 ns, box 4.2 ns, register port 9 ns budgets | in the constraints, from the mean clock arrival; port skew 0.137 ns | constraints/, runs/release-1.1-2.rst |
+| pixel and box ports against a neighbour anywhere in the insertion window (1.65 to 2.7 ns at the slow corner) | met: worst +0.173 ns of setup (`box_tready`) and +0.065 ns of hold (`box_tdata`) | runs/release-1.1-2.rst, `make port-timing` |
+| insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns, every corner and mode | met: 2.455 ns at most (an SRAM clock pin), skew 0.485 ns at the slow corner; 1.178 ns and 0.290 ns at the fast corner; both modes | `make clock-tree` |
+| mean `clk` insertion 2.2 ns within 0.25 ns at the slow corner, with 50 ps to each edge | met: 2.200 ns (1.430 ns typical, 0.999 ns fast), 0.24 ns inside either edge | sign-off clocks, `make clock-tree` |
 | 3:2 outline at 53% starting utilization, die at most 3,000,000 um2 | met: 2,120.64 x 1,413.72 um (2,997,991 um2, 2,009 um2 under the goal), sized at 0.530 in release 1.0 and kept | sign-off goals, `frozen` |
 | pixels west, boxes east, register port and interrupt south, scan in west and out east | met | `scripts/check_floorplan.tcl` |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the SoC | met; no TopMetal2 shape in the GDS | `make topmetal2`, sign-off routing |
-| static IR drop at most 3% per rail, within the LEF's DC current limits | met: 0.072% drop on each rail; worst grid segment (Metal1) at 12.0% of its DC limit | sign-off ir, `make power-grid-em` |
-| DRC with no waiver, LVS, antennas | met: 0 DRC markers, LVS passes, sign-off's antenna check passes, and the kit's stricter antenna deck finds no item | runs/release-1.1.rst, `make antenna-strict` |
-| 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the 1.1 RTL (every record equal to the model); 32.42 on 1.0 | runs/release-1.1.rst, `make frame-rate` |
+| static IR drop at most 3% per rail, within the LEF's DC current limits | met: 0.072% drop on each rail; worst grid segment (Metal1) at 11.9% of its DC limit | sign-off ir, `make power-grid-em` |
+| DRC with no waiver, LVS, antennas | met: 0 DRC markers, LVS passes, sign-off's antenna check passes, and the kit's stricter antenna deck finds no item | runs/release-1.1-2.rst, `make antenna-strict` |
+| 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the 1.1 RTL (every record equal to the model); 32.42 on 1.0 | runs/release-1.1-2.rst, `make frame-rate` |
 | 14 cycles a stage, plus at most 6 a pass or row end, on the 64x48 level | 34,429 scoring cycles for 2,340 evaluations, 740 passes and 34 row ends, 2,975 under the limit | bench run `test=workload`, runs/mission-1.rst |
 | 16 scan chains of at most 600 flip-flops, none mixing clocks | 15 `clk` chains of 516 or 517 and one `pclk` chain of 88 (7,839 flip-flops), each shifted in simulation | `make scan-shift`, check_floorplan |
-| about 36,000 logic cells after synthesis (the plan's estimate) | 1.0 has 37,378 logic cells (40,008 from synthesis with ABC's buffers); the ECO added 141 cells and removed 48 | runs/synth-lanes.rst, runs/release-1.1.rst |
-| hand-off views | abstract, timing models of `func` and `shift` at three corners and two mode constraints committed and equal to those rebuilt (sign-off `rebuilt`, 9 of 9); GDS, netlists and SPEF built by `make views`; the views check passes at every corner and mode | runs/release-1.1.rst, `make views` |
-| bench, coverage and mutants | 12 runs pass on the 1.1 RTL; lines 99.6%, branches 99.1%; mutants 27 of 30 and 16 of 20 caught, the rest argued in tb/README.rst (one new argument in `eco/eco1/tb.patch`) | `make eco1-bench`, sign-off of signoff/fde-eco1.toml |
-| scoring loop's routed slack at the slow corner, recorded | +0.088 ns at the loop's worst end, the enable of the column store's clock gate, over 190 ends in 13 groups found by query (1.0: +0.091); 0.228 ns to the pending row, 0.789 ns to the column index, 2.096 ns to the weight address, with sign-off's parasitics | `make loop-slack`, runs/loop-slack.rst |
-| cascade scenario coverage and illegal-state recovery | 7 of 7 states, 13 of 13 transitions, 9 of 9 ordered sequences; the fault run passes on the RTL and on the synthesized netlist; the unused-state run passes 8 of 8 cases on the 1.1 RTL, its synthesized netlist and its final netlist, and shows 7 known misses on 1.0 | `make scenario`, `make fault`, `make netlist-fault`, `make unused-state-all`, runs/mission-1.rst |
+| about 36,000 logic cells after synthesis (the plan's estimate) | 1.0 has 37,378 logic cells (40,008 from synthesis with ABC's buffers); the ECO added 520 cells, removed 176 and sized 8 | runs/synth-lanes.rst, runs/release-1.1-2.rst |
+| hand-off views | abstract, timing models of `func` and `shift` at three corners and two mode constraints committed and equal to those rebuilt (sign-off `rebuilt`, 9 of 9); GDS, netlists and SPEF built by `make views`; the views check passes at every corner and mode | runs/release-1.1-2.rst, `make views` |
+| bench, coverage and mutants | 12 runs pass on the 1.1 RTL; lines 99.2%, branches 98.8%; mutants 27 of 30 and 15 of 20 caught, the rest argued in tb/README.rst (two new arguments in `eco/eco1/tb.patch`, one of them a mutant that `make unused-state-mutant` catches) | `make eco1-bench`, sign-off of signoff/fde-eco1.toml |
+| scoring loop's routed slack at the slow corner, recorded | +0.124 ns at the loop's worst end, the enable of the column store's clock gate, over 190 ends in 13 groups found by query (1.0: +0.091); 0.722 ns to the pending row, 0.844 ns to the column index, 2.214 ns to the weight address, with sign-off's parasitics | `make loop-slack`, runs/loop-slack.rst |
+| cascade scenario coverage and illegal-state recovery | 7 of 7 states, 13 of 13 transitions, 9 of 9 ordered sequences; the fault run passes on the RTL and on the synthesized netlist; the unused-state run passes 132 of 132 cases on the 1.1 RTL, its synthesized netlist and its final netlist, and shows 117 known misses on 1.0 | `make scenario`, `make fault`, `make netlist-fault`, `make unused-state-all`, runs/mission-1.rst |
 
 ## What is closed and what is open
 
-Closed: releases 1.0 and 1.1. The specification (doc/plan.rst, doc/interface.rst, with the unit fault of each release), the
-review table (doc/design_review.rst, DR-1 to DR-27, the review of ECO 1 included), the bit-exact reference model with its
-generated cases, the RTL with all seven SRAMs at full size and its source list, the top-level bench under `signoff`, the cascade
-scenario coverage and its fault recovery, constraints for `func` and `shift`, the flow from synthesis to GDS, ECO 1 as a
-scripted stage with its own sign-off configuration (signoff/fde-eco1.toml, with a `[frozen]` table and bounds on its size), the
-unused-state run, the hand-off views with shift-mode models, the integration notes, the project's own checks with a planted
-fault for each (tests/README.rst), and the release records (doc/release.rst, runs/release-1.0.rst, runs/release-1.1.rst).
-Sign-off's own items in signoff/pending are empty. After run release-1.1, signoff/pending lists five of the project's own
-items with their figures: `loop_slack`, `unused_state_registers`, `signoff_from_empty`, `eco1_faults` and
-`unit_fault_last_cycle`, all described below.
+Closed: release 1.0, and release 1.1 as signed off in the working build. The specification (doc/plan.rst, doc/interface.rst,
+with the unit fault of each release), the review table (doc/design_review.rst, DR-1 to DR-27, the review of ECO 1 included),
+the bit-exact reference model with its generated cases, the RTL with all seven SRAMs at full size and its source list, the
+top-level bench under `signoff`, the cascade scenario coverage and its fault recovery, constraints for `func` and `shift`, the
+flow from synthesis to GDS, ECO 1 as a scripted stage with its own sign-off configuration (signoff/fde-eco1.toml, with a
+`[frozen]` table and bounds on its size), the forced-state run of every register that can stop the engine (132 cases, with the
+frame's last cycle), planted faults of the 1.1 patch and layout (signoff/faults_eco1.toml), the hand-off views with shift-mode
+models, the integration notes, the project's own checks with a planted fault for each (tests/README.rst), and the release
+records (doc/release.rst, runs/release-1.0.rst, runs/release-1.1.rst, runs/release-1.1-2.rst). Sign-off's own items in
+signoff/pending are empty. signoff/pending lists one of the project's own items, `signoff_from_empty`, described below.
 
 Open:
 
-- ECO 1 covers the three sequencing registers that hold unused codes (the cascade state, and the scaler's and gradient's phase).
-  The inventory in runs/unused-states-1.rst lists more registers whose upset can hang the block: the credit and queue counters
-  of the scaler, gradient, suppression and box output, the scaler's line and beat counters, the cascade's window offset,
-  outstanding count and level count, the column store's read-ahead count and the register port's weight request flag. Each needs
-  a range or consistency check of its own, and none is in 1.1. Software must keep a time-out on `busy` with `rst_n` as the last
-  resort (doc/interface.rst, "Unit fault").
-- The ECO made the scoring loop slower at several ends, although every end still meets timing: the worst end by 3 ps (+0.091 to
-  +0.088 ns) and the pending row by 60 ps (+0.288 to +0.228 ns). The cascade's new abort logic reads the decision's nets and adds
-  load to them (runs/loop-slack.rst). The review of 1.0 asked that the ECO not make this path worse, so this stays open. Putting
-  the abort in front of the flip-flops' inputs, instead of copying their cones, or sizing the loop's weak stages would win it
-  back.
-- `make signoff` ended in `signoff.mk: PASS` only in its second run in the release build, after a fix to its own make file that
-  is described in runs/release-1.1.rst.
+- Release 1.1 is signed off only in the working build folder (run release-1.1-2). A `make signoff` from an empty build folder
+  and `signoff run signoff/fde-eco1.toml --release` have not been run at this commit, so the release-mode planted fault of the
+  1.1 clock tree has not run on this layout either.
 
-Margins to watch: setup at the slow corner is +0.088 ns, hold at the fast corner +0.049 ns, hold at the box outputs against a late
-neighbour +0.066 ns, and the die lies 2,009 um2 under the outline goal. The layouts of 1.0 and 1.1 hold no spare cells, so any
-later fix is again an ECO on all layers. The items that are allowed by name, the limits of the models and the weaknesses found
-are listed in doc/release.rst.
+Margins to watch: setup at the slow corner is +0.124 ns, hold at the fast corner +0.048 ns, hold at the box outputs against a late
+neighbour +0.065 ns (1 ps under 1.0's), and the die lies 2,009 um2 under the outline goal. The layouts of 1.0 and 1.1 hold no
+spare cells, so any later fix is again an ECO on all layers. The items that are allowed by name, the limits of the models and
+the weaknesses found are listed in doc/release.rst.
 
 Checks that do not apply: flat timing across levels, because `fde` is one flat macro, and an own clock-slew check, because the
 constraints set no `set_max_transition` on clock paths (sign-off's clocks check judges the clock-pin slew).
 
 Noticed and left as they are:
 
-- The seven mutant survivors of the 1.1 RTL are argued in tb/README.rst (the one in the scaler's row fraction in the 1.1
-  copy only). Two of the arguments (`u_nms.center_middle`, `u_gradient.read_stage1`) rest on the kit's behavioural SRAM model holding
-  `A_DOUT` through a write, which its datasheet does not promise.
+- Five groups of the scoring loop's ends lost slack against 1.0 while the loop's worst end gained 33 ps: the controller state
+  (137 ps) and the unit tags (107 ps), whose cones are the patch's own, the column fetch (19 ps), the accumulator (6 ps) and the
+  decision record (2 ps). Each keeps over 0.5 ns (runs/loop-slack.rst).
+- The eight mutant survivors of the 1.1 RTL are argued in tb/README.rst (two in the 1.1 copy only). Two of the arguments
+  (`u_nms.center_middle`, `u_gradient.read_stage1`) rest on the kit's behavioural SRAM model holding `A_DOUT` through a write,
+  which its datasheet does not promise.
 - The fault and unused-state runs need a force inside `dut`, which sign-off's bench may not contain, so they run in their own
-  builds and sign-off's coverage and mutants do not count them. The unused-state run forces each code at one moment of one
-  frame, and the case of a fault in a frame's last cycle (DR-24) rests on an argument.
-- The planted faults of signoff/fde-eco1.toml are those of release 1.0 and damage the 1.0 layout and sources. The own checks of
-  the 1.1 layout are the same scripts, run on it by `make signoff`.
+  builds and sign-off's coverage and mutants do not count them. The unused-state run uses one seed and cells of no delay.
+- Registers whose unused codes spoil at most the records of a frame (the scaler's input count and read queue, the gradient's
+  slots, the feature queue, the suppression queue, the box queue and pointers, the register block's settle count) are not
+  checked in either release. An upset to a legal but wrong value is not seen by any check, so software keeps a time-out on
+  `busy` with `rst_n` as the last resort (doc/interface.rst, "Unit fault").
+- The ECO stage puts a drive buffer on every new gate with a net of over 300 um (64 in 1.1), more than timing needs.
 - The benches under tests/cascade/ share about 80 lines of DUT hookup.
 
 ## Using it
@@ -127,7 +129,7 @@ with the IHP SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Ica
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`, about 12 minutes): model check, bench, coverage, mutants, scenario coverage, the fault run, four-state check, the file list check, the flow through placement with its gate, the early sign-off run and the floorplan check, the fault run on CI's synthesized netlist, and lock, design and bench of signoff/fde-eco1.toml on the 1.1 RTL |
+| `make ci` | what CI runs (`.ci/run`, about 13 minutes): model check, bench, coverage, mutants, scenario coverage, the fault run, four-state check, the file list check, the flow through placement with its gate, the early sign-off run and the floorplan check, the fault run on CI's synthesized netlist, and lock, design and bench of signoff/fde-eco1.toml on the 1.1 RTL |
 | `make model` | regenerates tests/cases/ from the reference model |
 | `make bench`, `make coverage`, `make mutants` | sign-off's function checks |
 | `make scenario` | cascade unit bench, scenario checker and its self-tests |
@@ -137,7 +139,7 @@ with the IHP SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Ica
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the physical flow into build/flow/, each stage redone when its inputs change |
 | `make final` | the final layout of release 1.0: the finish stage runs the sizing ECO on the routed base, then fill, report and GDS |
 | `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1` | ECO 1: the patched sources in build/eco1/src, their synthesis, the cone plan, and the stage that applies it to the 1.0 layout (build/flow/results/ihp-sg13g2/fde/eco1/) |
-| `make unused-state-all`, `make unused-state-1.0` | the unused-state run on the 1.1 RTL and both 1.1 netlists, and on the 1.0 netlist, where every unused code must fail |
+| `make unused-state-all`, `make unused-state-1.0`, `make unused-state-mutant` | the unused-state run on the 1.1 RTL and both 1.1 netlists, on the 1.0 netlist, where every checked code must fail, and on a copy with mutant 110, which it must catch |
 | `make signoff` | rebuilds both layouts and the 1.1 views, signs off each layout with every own check side by side, and runs the unused-state runs; 60 minutes for the sign-off steps once the layouts and views are built, which took 63 minutes from an empty build folder (run release-1.1) (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make views` | hand-off views from the 1.1 layout: GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC by mode, with their check |
 | `make views-commit`, `make views-flat` | copy the text views into views/, and time the netlist flat with the views alone |
