@@ -9,7 +9,7 @@ Release 1.1
 -----------
 
 Release 1.1 is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). It is commit ``d420679``, and run
-release-1.1-2 signed it off in the working build folder (runs/release-1.1-2.rst). Every figure below comes from that run unless
+release-1.1-2 signed it off in the working build folder, the release run included (runs/release-1.1-2.rst). Every figure below comes from that run unless
 the table names another. A first cut of 1.1, commit ``e2b2a01`` (run release-1.1, runs/release-1.1.rst), checked the phase
 registers only. It is withdrawn, and its views are replaced by those of views/.
 
@@ -145,7 +145,9 @@ Run release-1.1-2 ran in the working build folder, where the 1.0 layout of run r
 (runs/eco1-2.rst) had been built. It ran sign-off of the 1.1 layout with every own check (``make signoff-layout LAYOUT=eco1``),
 which passed (``SIGNOFF PASS fde-eco1: 32 passed``, with ``record`` renewed rather than compared), and the forced-state run on the
 1.1 RTL and both 1.1 netlists (132 of 132 cases each) and on the 1.0 netlist (117 known misses). runs/release-1.1-2.rst gives
-the reports' lines. No step ran from an empty build folder, and no ``--release`` run was made at this commit.
+the reports' lines. ``signoff run signoff/fde-eco1.toml --release`` then passed in the same build folder (``SIGNOFF PASS
+fde-eco1: 33 passed``, 20 of 20 planted faults caught, 9 of 9 views equal to those rebuilt, the record compared). No step ran
+from an empty build folder. A second ``make eco1`` from the 1.0 layout gave the same final netlist and DEF byte for byte.
 
 The first cut of 1.1 (run release-1.1, runs/release-1.1.rst) was signed off from an empty build folder in two parts and with
 ``--release``. Its figures are in the middle column.
@@ -161,8 +163,9 @@ items of release 1.0 below, which hold for 1.1 too, these are open or known in 1
 
    * - item
      - reason
-   * - ``make signoff`` from an empty build folder and ``--release`` at the release commit
-     - not run; release 1.1 was signed off in the working build folder, where the ECO stage ran step by step
+   * - ``make signoff`` from an empty build folder at the release commit
+     - not run; release 1.1 was signed off, the release run included, in the working build folder, where the ECO stage ran
+       step by step
    * - five groups of the scoring loop lost 2 to 137 ps
      - the controller state and unit tags are the patch's own cones; the column fetch, accumulator and decision record keep
        over 0.5 ns; the loop's worst end gained 33 ps (runs/loop-slack.rst)

@@ -4,7 +4,8 @@ Run release-1.1-2
 This run signed off the second cut of release 1.1, the release 1.0 layout with ECO 1 extended to the counts of the interface
 specification's section "Unit fault". It ran in the working build folder of the repository, in which the 1.0 layout had been
 built by ``make final`` and the ECO by ``make eco1`` in trial 9 of runs/eco1-2.rst, from the same patch, plan and scripts as
-commit ``d420679``. No step ran from an empty build folder, and no ``--release`` run was made.
+commit ``d420679``. No step ran from an empty build folder. ``signoff run signoff/fde-eco1.toml --release`` ran afterwards in
+the same build folder.
 
 What was run
 ------------
@@ -27,6 +28,12 @@ What was run
    * - ``make signoff-layout LAYOUT=eco1 SIGNOFF_FLAGS=--record``: sign-off, then every own check of the 1.1 layout
      - 11:23
      - 12:19 (56 minutes)
+   * - ``signoff run signoff/fde-eco1.toml --release --out build/signoff-eco1-release -j 8``
+     - 12:26
+     - 12:57 (31 minutes)
+   * - ``make eco1`` again, from the 1.0 layout in a third copy of the flow's work folder, to see that the stage repeats
+     - 12:29
+     - 12:47
    * - ``make unused-state`` on the 1.1 synthesized netlist, then on the final netlist (the RTL and the 1.0 netlist ran on the
        same patch and scripts before trial 9, at 10:02 and 10:06)
      - 10:53 and 11:17
@@ -49,7 +56,22 @@ Sign-off passed, with the record renewed::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS fde-eco1: 32 passed; not applicable: levels, record
 
-The own checks of the 1.1 layout, from the same log::
+The release run passed too, with every planted fault caught, the record compared, and the views equal to those rebuilt::
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 261 s
+            note: placement: frozen.except allows 176 changes
+    PASS  drc          3 of 3 items passed, 733 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       20 of 20 items passed, 1141 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fde-eco1: 33 passed; not applicable: levels
+
+The faults include the six of 1.1, ``eco1_phase_clock_delay`` among them (``clock_tree: FAIL skew/func/slow_1p08V_125C``). The
+second ``make eco1`` gave a final netlist and DEF equal to trial 9's byte for byte (MD5 ``dab1f89b5848fbe881eb3dbfc8c49646`` and
+``ee4e606114fcb741a63d83ef15514654``).
+
+The own checks of the 1.1 layout, from the sign-off log::
 
     scan: chain lengths 516, 517, 517, 516, 517, 517, 517, 516, 517, 517, 517, 516, 517, 517, 517, 88
     clock_tree: pass insertion/func/slow_1p08V_125C: 2.455 ns at u_feature/u_feature_a/u_macro/A_CLK (limit 2.7 ns; 0 of 7758 pins over)
@@ -158,7 +180,7 @@ loop figures those of ``make loop-slack``, all on the SPEF of each run's sign-of
 What was not run
 ----------------
 
-- ``make signoff`` from an empty build folder at this commit, and ``signoff run signoff/fde-eco1.toml --release``. The
-  release-mode fault of the clock tree (``eco1_phase_clock_delay``) therefore ran only in a faults-only run on an earlier layout.
-- The record check compared nothing in this run, since the run wrote runs/signoff.csv.
+- ``make signoff`` from an empty build folder at this commit. The 1.1 layout was built step by step in the working build
+  folder, and the stage's repeat from the 1.0 layout is the only evidence that a clean build gives the same layout.
+- The record check compared nothing in the sign-off run, since that run wrote runs/signoff.csv. The release run compared it.
 - The sign-off of the 1.0 layout, which nothing here changed.

@@ -40,5 +40,5 @@ eco1-trial-6,ECO 1 with the valid masks (415 cells; a far branch on a 1.0 state 
 eco1-trial-7,ECO 1 with shield buffers (stopped after round 1; fault OR on a long net),-0.356,,0.050,,,
 eco1-trial-8,ECO 1 with drive buffers and the loop fix (sign-off equiv failed on unit outputs),0.120,,0.049,,,
 eco1-trial-9,ECO 1 as committed at d420679 (equiv frozen rtl pass),0.124,,0.048,,,991880
-release-1.1-2,make signoff-layout LAYOUT=eco1 with --record in the working build at d420679 (SIGNOFF PASS fde-eco1 and every own check; not from empty),0.124,0.00,0.048,0,0,991880
+release-1.1-2,make signoff-layout LAYOUT=eco1 with --record then signoff run --release in the working build at d420679 (SIGNOFF PASS fde-eco1 both; every own check; not from empty),0.124,0.00,0.048,0,0,991880
 unused-states-2,forced unused codes of the phases and counts (132 of 132 pass on the 1.1 RTL and netlists; 117 known misses on 1.0),,,,,,

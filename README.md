@@ -16,8 +16,9 @@ doc/interface.rst ("Unit fault") that 1.0 gave the cascade controller's state al
 sized 8 cells of the scoring loop in place, and kept every pin, the outline, the placement of every other cell, the scan chains
 and the clock tree. The views in views/ are 1.1's and include timing models of the shift mode.
 
-Run release-1.1-2 signed the layout off in the working build folder, where it was built step by step. A `make signoff` from an
-empty build folder has not been run at this commit (see "What is closed and what is open"). The first cut of 1.1, commit
+Run release-1.1-2 signed the layout off in the working build folder, where it was built step by step, with sign-off, every own
+check and `signoff run signoff/fde-eco1.toml --release` passing. A `make signoff` from an empty build folder has not been run at
+this commit (see "What is closed and what is open"). The first cut of 1.1, commit
 `e2b2a01` (run release-1.1), checked the phase registers only and is withdrawn. The commits after `d420679` change only
 documents, records and the two layout pictures.
 
@@ -93,9 +94,9 @@ signoff/pending are empty. signoff/pending lists one of the project's own items,
 
 Open:
 
-- Release 1.1 is signed off only in the working build folder (run release-1.1-2). A `make signoff` from an empty build folder
-  and `signoff run signoff/fde-eco1.toml --release` have not been run at this commit, so the release-mode planted fault of the
-  1.1 clock tree has not run on this layout either.
+- Release 1.1 is signed off only in the working build folder (run release-1.1-2: sign-off, every own check and the release
+  run). A `make signoff` from an empty build folder has not been run at this commit. A second `make eco1` from the 1.0 layout
+  gave the same final netlist and DEF byte for byte.
 
 Margins to watch: setup at the slow corner is +0.124 ns, hold at the fast corner +0.048 ns, hold at the box outputs against a late
 neighbour +0.065 ns (1 ps under 1.0's), and the die lies 2,009 um2 under the outline goal. The layouts of 1.0 and 1.1 hold no
