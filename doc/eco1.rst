@@ -124,7 +124,9 @@ fault between frames. ``make unused-state-all`` runs all 132 cases on the patche
 ECO's final netlist, where each must pass. ``make unused-state-1.0`` runs them on the 1.0 netlist, where every case with a
 checked code must fail and the 15 cases without one must pass. ``make unused-state-break`` renames the phase flip-flops, and
 then those of the counts, in copies of the 1.0 netlist and passes only if each run reports that it cannot run. ``make signoff``
-runs the first two, and prints the 1.0 result as release 1.0's known miss.
+runs the first two, and prints the 1.0 result as release 1.0's known miss. ``make unused-state-mutant`` runs the cascade's
+count cases on a copy of the patched RTL with mutant 110 of sign-off's mutant run, which the bench leaves alive, and passes only
+if all eight of them fail.
 
 signoff/faults_eco1.toml plants six faults of 1.1, which the ECO configuration includes beside 1.0's. Two drop a term of a
 phase check from the patch, which the unused-state run on the patched RTL must catch. Three damage the 1.1 layout (a scan pin

@@ -9,8 +9,8 @@ Release 1.1
 -----------
 
 Release 1.1 is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). It is commit ``d420679``, and run
-release-1.1-2 signed it off in the working build folder, the release run included (runs/release-1.1-2.rst). Every figure below comes from that run unless
-the table names another. A first cut of 1.1, commit ``e2b2a01`` (run release-1.1, runs/release-1.1.rst), checked the phase
+release-1.1-2 signed it off in the working build folder, the release run included (runs/release-1.1-2.rst). Every figure below
+comes from that run unless the table names another. A first cut of 1.1, commit ``e2b2a01`` (run release-1.1, runs/release-1.1.rst), checked the phase
 registers only. It is withdrawn, and its views are replaced by those of views/.
 
 What changed and why

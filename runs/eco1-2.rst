@@ -9,7 +9,7 @@ runs/release-1.1-2.rst signs off.
 Trial 4: range compares and a new frame-end path
 ------------------------------------------------
 
-The first patch with the counts gave 442 cells to add. Most were the scaler's range compares, copied from the patched netlist
+The first patch with the counts gave 442 cells to add, and its stage was stopped during routing. Most were the scaler's range compares, copied from the patched netlist
 together with the buffers that synthesis had put in them. The plan now passes through a synthesis buffer and lets the stage
 buffer new nets by their own load, and the scaler's positions are compared with the configuration directly. The port counters
 were dropped from the patch, because an unused value there does not stop the engine. With 304 cells, setup ended at -0.118 ns
@@ -128,7 +128,9 @@ nets at their synthesized drivers, where the gates they replace had read them be
 net grew 2 fF. ``eco/eco1/loop_fix.tcl`` notes the nets under 1.0 ns of setup slack at the start, moves each new reader of
 such a net behind an existing buffer of it with slack to spare, starts a new cell that still reads one beside the net's driver,
 and sizes eight weak 1.0 stages of the loop in place, where free sites to their right allow it. Frozen placement keeps every
-1.0 cell's origin.
+1.0 cell's origin. On the first cut's patch, in a scratch copy of the flow's work folder with the flow's own extraction, the fix
+brought the loop's worst end from +0.088 to +0.134 ns and the pending row from +0.228 to +0.771 ns before it was taken into
+trial 8.
 
 What failed or went unchecked
 -----------------------------

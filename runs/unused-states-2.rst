@@ -86,7 +86,8 @@ Each check of the run was seen to fail on a bad input. On the 1.0 netlist every 
 the first cut's RTL without its hold on the front end's done, the last-cycle phase cases ended with ``fault`` and
 ``frame_done`` both set. Moving the last-cycle moment one cycle early gives ``busy did not fall at the frame's last cycle``.
 ``make unused-state-break`` renames the phase flip-flops, and then those of the counts, and requires ``cannot run`` with exit
-status 2 from both.
+status 2 from both. ``make unused-state-mutant`` catches mutant 110 with 8 of 8 cases, and its judge, run by hand on an
+unmutated copy, where the same eight cases pass, reports a failure.
 
 Not checked
 -----------
