@@ -141,7 +141,7 @@ with the IHP SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Ica
 | `make final` | the final layout of release 1.0: the finish stage runs the sizing ECO on the routed base, then fill, report and GDS |
 | `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1` | ECO 1: the patched sources in build/eco1/src, their synthesis, the cone plan, and the stage that applies it to the 1.0 layout (build/flow/results/ihp-sg13g2/fde/eco1/) |
 | `make unused-state-all`, `make unused-state-1.0`, `make unused-state-mutant` | the unused-state run on the 1.1 RTL and both 1.1 netlists, on the 1.0 netlist, where every checked code must fail, and on a copy with mutant 110, which it must catch |
-| `make signoff` | rebuilds both layouts and the 1.1 views, signs off each layout with every own check side by side, and runs the unused-state runs; 60 minutes for the sign-off steps once the layouts and views are built, which took 63 minutes from an empty build folder (run release-1.1) (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | rebuilds both layouts and the 1.1 views, signs off each layout with every own check side by side, and runs the unused-state runs; about 60 minutes for the sign-off steps once the layouts and views are built; the 1.0 layout takes about 45 minutes from an empty build folder (run release-1.1), the ECO stage 18 and the views 7 (run release-1.1-2) (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make views` | hand-off views from the 1.1 layout: GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC by mode, with their check |
 | `make views-commit`, `make views-flat` | copy the text views into views/, and time the netlist flat with the views alone |
 | `make filelist`, `make integration-tables` | elaborate the RTL source list, and write the pin, supply and chain tables of doc/integration.rst |
