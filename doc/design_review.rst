@@ -252,3 +252,50 @@ and on a Yosys netlist of it.
        changed. Sign-off's equivalence check proves the final netlist against the patched RTL's netlist with no hint from the
        plan.
      - sign-off ``equiv`` of signoff/fde-eco1.toml
+
+Review of the counts in ECO 1
+-----------------------------
+
+The extension of the contract to the counts (interface specification, section "Unit fault") was reviewed after run
+release-1.1-2, not before the layout run, by a reviewer who had no part in it and read only the specification and the patch.
+The reviewer simulated the patched RTL with Icarus, with a model of the clock gate cell of its own, injecting each code of the
+table at random times and in the cycle before a decision, with random back-pressure on the box output. Every code of the table
+set ``fault`` alone, cleared ``busy`` and gave a clean next frame in the normal case, no false fault was seen in normal frames
+from 14x14 to part of a 320x240 frame, and the weight access recovery performed each access once with the right data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-28
+     - serious
+     - A fault of any unit other than the cascade controller's state, one cycle before a decision, lets that decision reach
+       suppression after the abort: the unit tag of the last stage was loaded before the abort acted, so ``decide`` fires in
+       the abort cycle and ``decision_valid`` one cycle later. 155 of 166 such runs took a late decision, 9 offered a new
+       record after the abort, and when the late decision was a level's last window, suppression flushed its row after the
+       abort (57 records of a 320x14 frame). Suppression clears on the abort only, so a quick restart ran into the flush and
+       the next frame gave 112 records against 57. Release 1.0's own fault gates ``decide`` with the legal decode and does not
+       leak. The first cut of 1.1 has the same fault for the scaler and the gradient.
+     - Open. Qualify ``decide`` and ``decision_valid`` with ``frame_abort``, and clear suppression's queue and flush on a frame
+       start as well, then add a forced-state case in the cycle before a decision and a level's last window. Needs an ECO run
+       and a sign-off of its own.
+     - none yet: the forced-state run never forces in the cycle before a decision
+   * - DR-29
+     - moderate
+     - The table of the interface specification said that it gives each code as the netlist holds it, and gave the gradient's
+       unused codes as "no bit or two bits set". Read on the flip-flops, whose bit 0 is inverted, that calls the three legal
+       codes faults and misses three unused ones.
+     - The specification now says that codes are bit values before any inversion, and gives the legal codes in both forms.
+     - documentation
+   * - DR-30
+     - minor
+     - "Performs the held access again" is inexact for a weight request flag set during a frame: no weight access can start
+       while busy, so the held access is a blocked one, performed for the first time. The fault also ends the frame, which
+       the text did not say.
+     - The specification now says that the held access is performed once, and that this fault ends a running frame too.
+     - documentation; the reviewer's simulation saw one access and one acknowledge

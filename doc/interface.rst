@@ -292,8 +292,8 @@ Unit fault
 ----------
 
 An unused code of a control register can only come from an upset, since no transition leads to one. The table gives
-each register that can stop the engine with such a code, as the netlist holds it, and the release from which the code is a
-fault. Positions and counts that are checked only while they count are cleared before they are used again, so an unused
+each register that can stop the engine with such a code, with its bits as the netlist holds them, and the release from which
+the code is a fault. Codes are given by the value of each bit, before any inversion in a flip-flop. Positions and counts that are checked only while they count are cleared before they are used again, so an unused
 value outside that time is harmless and not reported.
 
 .. list-table::
@@ -333,7 +333,8 @@ value outside that time is harmless and not reported.
    * - gradient
      - ``u_gradient.phase[2:0]``, one bit a phase: 0 setup, 1 drain, 2 columns. Bit 0 is stored inverted, so its flip-flop
        is 0 in setup.
-     - no bit set, or two or more bits set
+     - no bit set, or two or more bits set, in bit values. The legal codes 001 (setup), 010 (drain) and 100 (columns) are
+       000, 011 and 101 in the flip-flops, whose bit 0 is inverted
      - always
      - 1.1
    * - gradient
@@ -354,8 +355,9 @@ value outside that time is harmless and not reported.
 
 When a register holds an unused code, the unit reports the fault to the register block. A phase register returns to
 idle in the next ``clk`` cycle, a queue count or credit returns to 0, and the other counts are cleared by the abort and the next
-start or level start. A lost weight access clears its flag, and the register block then performs the
-held access again and acknowledges it. The engine then does the following:
+start or level start. A weight request flag set with no access in flight clears, and the register block then performs the
+register access that it holds, once, and acknowledges it. This fault also ends a running frame, like every other. The engine
+then does the following:
 
 - ``fault`` in ``STATUS`` is set, and ``irq`` rises when ``irq_enable`` is set. The flag is set in the same way while the engine is
   idle.
@@ -375,6 +377,12 @@ The gradient returns to setup, which passes to its waiting phase by itself. Ever
 software cannot tell which unit faulted. The recovery is the same for each, and release 1.1 changes the layout of release 1.0
 by an ECO without new flip-flops, so no cause bits were added to ``STATUS``. A fault in the cycle in which the frame would
 end also ends it without ``frame_done``.
+
+Release 1.1 has a known fault in this contract (DR-28 of the design review). A fault of any unit other than the cascade
+controller's state, one cycle before a window's decision, lets that decision reach suppression after the abort. Records of
+the ended frame can then still be offered after ``busy`` clears, a whole row of them when the window was a level's last, and a
+new frame started soon after can carry them. Until this is fixed, discard every record that arrives after a fault, and pulse
+``rst_n`` before the next start when the next frame must be clean.
 
 In release 1.0 only the cascade controller's ``state`` is checked. Any other unused code of the table is not detected,
 and in mid-frame it can stop the engine. ``busy`` then stays high, ``pix_tready`` stays low and a new start is refused, until

@@ -155,14 +155,18 @@ The first cut of 1.1 (run release-1.1, runs/release-1.1.rst) was signed off from
 Open and known items of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No sign-off check is open or waived. signoff/pending lists one item of the project's own, ``signoff_from_empty``. Besides the
-items of release 1.0 below, which hold for 1.1 too, these are open or known in 1.1.
+No sign-off check is open or waived. signoff/pending lists two items of the project's own, ``unit_fault_late_decision`` and
+``signoff_from_empty``. Besides the items of release 1.0 below, which hold for 1.1 too, these are open or known in 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - reason
+   * - a unit fault one cycle before a decision lets the decision reach suppression after the abort (DR-28)
+     - found by a review of the change after run release-1.1-2; late records of the ended frame, up to a row, and a quick
+       restart that carries them (112 records against 57); the fix needs an ECO run and a sign-off of its own; software
+       discards late records and pulses ``rst_n`` before a start that must be clean (doc/interface.rst, "Unit fault")
    * - ``make signoff`` from an empty build folder at the release commit
      - not run; release 1.1 was signed off, the release run included, in the working build folder, where the ECO stage ran
        step by step

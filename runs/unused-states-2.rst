@@ -97,6 +97,8 @@ Not checked
 - The last cycle is taken from a watched normal frame and relies on the simulation repeating exactly, which the check that
   ``busy`` falls at that edge guards.
 - Seed 1 only, with cells of no delay, as in ``make netlist-fault``.
+- No case forces a code in the cycle before a window's decision. A review of the change later found that a fault there lets
+  the decision reach suppression after the abort (DR-28 of the design review), which this run does not see.
 - Registers of the inventory that spoil at most the records of a frame (the scaler's input count and read queue, the
   gradient's slots, the feature queue, the suppression queue, the box queue and pointers, the register block's settle count)
   are not checked in 1.1 and not forced here.

@@ -19,7 +19,8 @@ and the clock tree. The views in views/ are 1.1's and include timing models of t
 Run release-1.1-2 signed the layout off in the working build folder, where it was built step by step, with sign-off, every own
 check and `signoff run signoff/fde-eco1.toml --release` passing. A `make signoff` from an empty build folder has not been run at
 this commit (see "What is closed and what is open"). The first cut of 1.1, commit
-`e2b2a01` (run release-1.1), checked the phase registers only and is withdrawn. The commits after `d420679` change only
+`e2b2a01` (run release-1.1), checked the phase registers only and is withdrawn. A review of the change after the sign-off found
+that a unit fault one cycle before a window's decision can still leak records past the abort (DR-28), which 1.1 does not fix. The commits after `d420679` change only
 documents, records and the two layout pictures.
 
 In a checkout of this commit, `make signoff` builds the 1.0 layout (`make final`), applies ECO 1 (`make eco1`), writes the 1.1
@@ -82,7 +83,7 @@ release-1.0.
 ## What is closed and what is open
 
 Closed: release 1.0, and release 1.1 as signed off in the working build. The specification (doc/plan.rst, doc/interface.rst,
-with the unit fault of each release), the review table (doc/design_review.rst, DR-1 to DR-27, the review of ECO 1 included),
+with the unit fault of each release), the review table (doc/design_review.rst, DR-1 to DR-30, the reviews of ECO 1 included, DR-28 open),
 the bit-exact reference model with its generated cases, the RTL with all seven SRAMs at full size and its source list, the
 top-level bench under `signoff`, the cascade scenario coverage and its fault recovery, constraints for `func` and `shift`, the
 flow from synthesis to GDS, ECO 1 as a scripted stage with its own sign-off configuration (signoff/fde-eco1.toml, with a
@@ -90,10 +91,17 @@ flow from synthesis to GDS, ECO 1 as a scripted stage with its own sign-off conf
 frame's last cycle), planted faults of the 1.1 patch and layout (signoff/faults_eco1.toml), the hand-off views with shift-mode
 models, the integration notes, the project's own checks with a planted fault for each (tests/README.rst), and the release
 records (doc/release.rst, runs/release-1.0.rst, runs/release-1.1.rst, runs/release-1.1-2.rst). Sign-off's own items in
-signoff/pending are empty. signoff/pending lists one of the project's own items, `signoff_from_empty`, described below.
+signoff/pending are empty. signoff/pending lists two of the project's own items, `unit_fault_late_decision` and
+`signoff_from_empty`, described below.
 
 Open:
 
+- A fault of any unit other than the cascade controller's state, one cycle before a window's decision, lets that decision reach
+  suppression after the abort (DR-28, found by a review of the change after run release-1.1-2, in 155 of 166 simulated runs).
+  Records of the ended frame can then come out after `busy` clears, up to a whole row for a level's last window, and a quick
+  restart gave 112 records against 57. The first cut had the same fault for the scaler and the gradient. The fix needs an ECO
+  run and a sign-off of its own and is not in this release. doc/interface.rst ("Unit fault") tells software to discard late
+  records and to pulse `rst_n` before a start that must be clean. It is the row `unit_fault_late_decision` of signoff/pending.
 - Release 1.1 is signed off only in the working build folder (run release-1.1-2: sign-off, every own check and the release
   run). A `make signoff` from an empty build folder has not been run at this commit. A second `make eco1` from the 1.0 layout
   gave the same final netlist and DEF byte for byte.
