@@ -42,3 +42,4 @@ eco1-trial-8,ECO 1 with drive buffers and the loop fix (sign-off equiv failed on
 eco1-trial-9,ECO 1 as committed at d420679 (equiv frozen rtl pass),0.124,,0.048,,,991880
 release-1.1-2,make signoff-layout LAYOUT=eco1 with --record then signoff run --release in the working build at d420679 (SIGNOFF PASS fde-eco1 both; every own check; not from empty),0.124,0.00,0.048,0,0,991880
 unused-states-2,forced unused codes of the phases and counts (132 of 132 pass on the 1.1 RTL and netlists; 117 known misses on 1.0),,,,,,
+review-counts,fresh review of the counts change with its own Icarus simulation of the patched RTL (DR-28 open: late decision after a unit fault in 155 of 166 runs; DR-29 and DR-30 fixed in the text; doc/design_review.rst),,,,,,
