@@ -281,10 +281,14 @@ from 14x14 to part of a 320x240 frame, and the weight access recovery performed 
        abort (57 records of a 320x14 frame). Suppression clears on the abort only, so a quick restart ran into the flush and
        the next frame gave 112 records against 57. Release 1.0's own fault gates ``decide`` with the legal decode and does not
        leak. The first cut of 1.1 has the same fault for the scaler and the gradient.
-     - Open. Qualify ``decide`` and ``decision_valid`` with ``frame_abort``, and clear suppression's queue and flush on a frame
-       start as well, then add a forced-state case in the cycle before a decision and a level's last window. Needs an ECO run
-       and a sign-off of its own.
-     - none yet: the forced-state run never forces in the cycle before a decision
+     - Fixed in the third cut of 1.1. The cascade controller loads ``decision_pulse`` with ``finish`` only outside the abort
+       cycle, so no decision follows the abort into suppression, which the abort has emptied. ``decide`` itself is left as
+       it is, since it lies on the scoring loop and its other effects are cleared by the next start. Suppression is then
+       empty after every abort, so it needs no clear on the frame start.
+     - The unused-state run forces six codes of four units one and two cycles ahead of a window's decision, for a
+       window in mid-frame and for the first level's last window, and counts decisions toward suppression after the abort
+       (24 cases). The 12 cases one cycle ahead failed on the second cut's RTL and pass with the fix, and the planted fault
+       ``eco1_late_decision`` drops the fix again (runs/unused-states-3.rst).
    * - DR-29
      - moderate
      - The table of the interface specification said that it gives each code as the netlist holds it, and gave the gradient's

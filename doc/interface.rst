@@ -378,11 +378,10 @@ software cannot tell which unit faulted. The recovery is the same for each, and 
 by an ECO without new flip-flops, so no cause bits were added to ``STATUS``. A fault in the cycle in which the frame would
 end also ends it without ``frame_done``.
 
-Release 1.1 has a known fault in this contract (DR-28 of the design review). A fault of any unit other than the cascade
-controller's state, one cycle before a window's decision, lets that decision reach suppression after the abort. Records of
-the ended frame can then still be offered after ``busy`` clears, a whole row of them when the window was a level's last, and a
-new frame started soon after can carry them. Until this is fixed, discard every record that arrives after a fault, and pulse
-``rst_n`` before the next start when the next frame must be clean.
+A window whose decision falls in the cycle of the abort is dropped with the others, so suppression sees no decision of
+the ended frame after the abort. The first two cuts of release 1.1 let that one decision through (DR-28 of the design
+review), and suppression could then still offer records of the ended frame after ``busy`` cleared. The release signed off
+as 1.1 has the fix.
 
 In release 1.0 only the cascade controller's ``state`` is checked. Any other unused code of the table is not detected,
 and in mid-frame it can stop the engine. ``busy`` then stays high, ``pix_tready`` stays low and a new start is refused, until

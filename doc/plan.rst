@@ -337,6 +337,11 @@ weight access that the register block waits for but that no stage of the weight 
 then clears, and the held access is performed again. The top level ORs the unit faults into the register block's fault input,
 and the register block sets ``frame_done`` only at a frame end without a fault in the same cycle.
 
+A unit's fault reaches the datapath one cycle later, as the abort, while the cascade controller's own fault stops it in the same
+cycle. A window whose last unit is already in the scorer can therefore be decided in the abort cycle itself. From the third cut
+of release 1.1 the controller drops that decision instead of sending it to suppression, which the abort empties in the same
+cycle, so that no record of the ended frame follows the abort (DR-28).
+
 Scoring counters
 ~~~~~~~~~~~~~~~~
 

@@ -18,6 +18,13 @@ build = "python3 eco/eco1/faults/phase_check.py scaler_two_bits"
 command = "make -W eco/eco1/rtl.patch eco1-src && make unused-state UNUSED_STATE_SOURCE=rtl UNUSED_STATE_FILELIST=build/eco1/src/rtl/fde.f UNUSED_STATE_BENCH=build/eco1/src/tb/fde_tb.sv UNUSED_STATE_OUT=build/unused-state/rtl-1.1"
 says = "unused-state: scaler_two_bits_between_frames: FAIL"
 
+# The same run must see a window's decision reach suppression after the abort once the abort term is dropped
+[[fault]]
+name = "eco1_late_decision"
+build = "python3 eco/eco1/faults/phase_check.py late_decision"
+command = "make -W eco/eco1/rtl.patch eco1-src && make unused-state UNUSED_STATE_SOURCE=rtl UNUSED_STATE_FILELIST=build/eco1/src/rtl/fde.f UNUSED_STATE_BENCH=build/eco1/src/tb/fde_tb.sv UNUSED_STATE_OUT=build/unused-state/rtl-1.1"
+says = "unused-state: scaler_two_bits_decide1_window: FAIL"
+
 # Scan, floorplan and TopMetal2 of the 1.1 layout
 [[fault]]
 name = "eco1_phase_scan_swap"

@@ -28,14 +28,24 @@ except = [
     "_26926_",
     "_26927_",
     "_28664_",
+    "_28665_",
+    "_28666_",
+    "_28668_",
+    "_28670_",
+    "_28671_",
+    "_28672_",
     "_28673_",
     "_28674_",
+    "_28687_",
+    "_28688_",
     "_28689_",
     "_28690_",
     "_28691_",
     "_28692_",
     "_28693_",
     "_28694_",
+    "_29905_",
+    "_29906_",
     "_29907_",
     "_29908_",
     "_29932_",
@@ -183,6 +193,7 @@ except = [
     "u_scaler/_7456_",
     "u_scaler/_7457_",
     "u_scaler/_7458_",
+    "u_scaler/_7459_",
     "u_scaler/_7460_",
     "u_scaler/_7462_",
     "u_scaler/_7463_",
@@ -209,8 +220,8 @@ max = 560
 
 [[goal]]
 figure = "cells_removed"
-max = 176
+max = 187
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1300
+max = 1320

@@ -162,7 +162,17 @@ diff -ruN a/rtl/fde_cascade.v b/rtl/fde_cascade.v
              tag_last[1] <= ~restart & unit_last;
              tag_last[2] <= tag_last[1];
              tag_last[3] <= tag_last[2];
-@@ -535,7 +540,10 @@
+@@ -490,7 +495,8 @@
+             decision_row_last <= 1'b0;
+             decision_level_last <= 1'b0;
+         end else begin
+-            decision_pulse <= finish;
++            // Drop the decision of the abort cycle, since suppression has already been cleared by then
++            decision_pulse <= finish & ~frame_abort;
+             decision_survivor <= pass & tag_final4;
+             if (decide) begin
+                 decision_score <= acc_sat;
+@@ -535,7 +541,10 @@
              pass_pulse <= 1'b0;
              row_end_pulse <= 1'b0;
          end else begin
@@ -174,7 +184,7 @@ diff -ruN a/rtl/fde_cascade.v b/rtl/fde_cascade.v
                  scoring <= 1'b1;
              else if (finish & pending_level_last)
                  scoring <= 1'b0;
-@@ -563,6 +571,17 @@
+@@ -563,6 +572,17 @@
  
      assign score_done = legal & scored;
  

@@ -1,6 +1,7 @@
-# Phase check weakened in the ECO's RTL patch
-# Plants a deliberate test bug: one term of a unit's phase check is dropped from an added line of eco/eco1/rtl.patch,
-# so that the patched copy no longer flags that unused code. The line count of the patch stays as it is.
+# Unit fault check weakened in the ECO's RTL patch
+# Plants a deliberate test bug: one term of a unit's phase check, or the abort term of the cascade's decision, is
+# dropped from an added line of eco/eco1/rtl.patch, so that the patched copy no longer flags that unused code or lets a
+# decision reach suppression after the abort. The line count of the patch stays as it is.
 
 import sys
 from pathlib import Path
@@ -12,6 +13,7 @@ FAULTS = {
     "gradient_no_bit": ("(phase == 3'd0) || ((phase & (phase - 3'd1)) != 3'd0)", "((phase & (phase - 3'd1)) != 3'd0)"),
     "scaler_two_bits": ("((phase & (phase - 8'd1)) != 8'd0) || ((phase == PHASE_IDLE) && busy && !frame_start)",
                         "((phase == PHASE_IDLE) && busy && !frame_start)"),
+    "late_decision": ("decision_pulse <= finish & ~frame_abort;", "decision_pulse <= finish;"),
 }
 
 if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:

@@ -57,6 +57,21 @@ def count_value(value, frame):
             "levels plus one": frame["levels"] + 1}[value]
 
 
+# Codes forced one or two cycles ahead of a window's decision: name, register, value
+# A fault there must keep that decision from suppression, as the abort has cleared it. The window is the first one
+# decided after beat 614, or the first level's last window, whose decision would start the flush of its last rows. Each
+# code is checked at that moment, and one unit of each kind of check is chosen.
+DECISION_MOMENTS = ["decide1:window", "decide2:window", "decide1:levelend", "decide2:levelend"]
+DECISION_CASES = [
+    ("scaler_two_bits", "scaler.phase", 0b1_0001_0000),
+    ("gradient_two_bits", "gradient.phase", 0b110),
+    ("scaler_credit_highest", "scaler.credit", 15),
+    ("gradient_queue_count_highest", "gradient.queue_count", 31),
+    ("cascade_outstanding_highest", "cascade.outstanding", 7),
+    ("columns_ahead_received_only", "columns.ahead_received", 15),
+]
+DECISION_BEAT = 614
+
 # Codes forced in the frame's last cycle: name, register, value, expected outcome
 # A fault there must end the frame without frame_done. The cascade leaves its counts unchecked once it is done, and
 # the control case forces the scaler's own code, so that both frames end as normal at that edge.
@@ -87,6 +102,8 @@ parser.add_argument("--break", dest="broken", choices=("flop-names", "count-name
 parser.add_argument("--only", nargs="*", help="run only these cases, by name with or without @moment")
 parser.add_argument("--moments", nargs="*", default=MOMENTS,
                     help="moments of the mid-frame cases: beat:N, lastbeat or level:K (of the multi-level case)")
+parser.add_argument("--decide-moments", nargs="*", default=DECISION_MOMENTS,
+                    help="moments ahead of a decision: decideL:window or decideL:levelend, L cycles ahead")
 parser.add_argument("--probe", nargs="*", metavar="UNIT.REGISTER=BITS@MOMENT",
                     help="instead of the cases, force another register of a netlist to a value in mid-frame (mid) or "
                          "between frames (between), for the inventory of state registers")
@@ -354,6 +371,14 @@ def make_cases():
                 "fault" if checked == "always" else "none", (kind_index + len(arguments.moments)) % 2 == 0, hold,
                 cleared)
 
+    # Add the cases ahead of a decision, irq enabled in half of them
+    for moment in arguments.decide_moments:
+        if not re.fullmatch(r"decide[12]:(window|levelend)", moment):
+            raise CannotRun(f"cannot read the moment {moment}")
+    for case_index, (name, target, value) in enumerate(DECISION_CASES):
+        for moment_index, moment in enumerate(arguments.decide_moments):
+            add(f"{name}_{moment.replace(':', '_')}", target, value, moment, "fault", (case_index + moment_index) % 2 == 0)
+
     # Add the cases in the frame's last cycle, irq enabled
     for name, target, value, expect in LAST_CYCLE:
         add(name, target, value, "last", expect, True, False, target in REGISTERS and not target.startswith("cascade."))
@@ -387,6 +412,11 @@ def judge(status, log, case):
 
     # Describe what was seen
     expect = case["expect"]
+    if case["moment"].startswith("decide"):
+        unit = find("decide")
+        following_unit = find("decide_next")
+        if unit is None or following_unit is None or following_unit["unit"] != "1":
+            return "cannot run", "the force did not meet a unit one cycle nearer its decision in the next cycle", False
     contract = find("contract")
     cleared = find("cleared")
     started = find("start")
@@ -430,12 +460,18 @@ def judge(status, log, case):
         seen.append(f"fault {contract['fault']}, frame_done {contract['frame_done']}, irq {contract['irq']} ({irq_text})")
         seen.append(f"pix_tready high in {contract['ready_high']} cycles, {contract['beats_late']} beats and "
                     f"{contract['records_late']} records taken after cycle 8")
+        if not all(key in contract for key in ("abort_cycle", "decisions_late", "offers_late")):
+            return "cannot run", "the contract line has no count of decisions and offers after the abort", False
+        if contract["abort_cycle"] != "-1":
+            seen.append(f"abort in cycle {contract['abort_cycle']}, then {contract['decisions_late']} decisions toward "
+                        f"suppression and {contract['offers_late']} new record offers")
         first = int(contract["first_status"], 16)
         fault_seen = bool(first & 0x20)
         frame_done = bool(first & 2) or contract["frame_done"] == "1"
         good &= bool(contract["answered"] == "1" and not first & 1 and fault_seen == (expect == "fault") and frame_done == (expect == "done")
                      and contract["irq"] == contract["irq_expected"] and contract["ready_high"] == "0"
-                     and contract["beats_late"] == "0" and contract["records_late"] == "0")
+                     and contract["beats_late"] == "0" and contract["records_late"] == "0"
+                     and contract["decisions_late"] == "0" and contract["offers_late"] == "0")
     else:
         good = False
     next_start = find("next_start")
@@ -480,12 +516,32 @@ def simulate(obj, name, plusargs, out):
 
 
 def plusargs(case, offset):
-    items = [f"+unused_target={case['target']}", f"+unused_value={case['value']}", f"+unused_moment={case['moment']}",
+    moment = "decide" if case["moment"].startswith("decide") else case["moment"]
+    items = [f"+unused_target={case['target']}", f"+unused_value={case['value']}", f"+unused_moment={moment}",
              f"+unused_expect={case['expect']}", f"+unused_frame={case['frame']}", f"+unused_irq={int(case['irq'])}",
              f"+unused_hold={int(case['hold'])}"]
     if case["moment"] == "last":
         items.append(f"+unused_end_offset={offset}")
+    if moment == "decide":
+        lead, index, beat, level_last = case["decide"]
+        items += [f"+unused_decide_lead={lead}", f"+unused_decide_index={index}", f"+unused_decide_beat={beat}",
+                  f"+unused_decide_level_last={level_last}"]
     return items
+
+
+# Find the units ahead of the chosen decisions in the watch run
+def decision_units(log):
+    units = {}
+    for lead, index, beat, level_last in re.findall(
+            r"^UNUSED_STATE watch decide lead=(\d+) index=(\d+) beat=(\d+) level_last=(\d+)", log, re.M):
+        lead, index, beat, level_last = int(lead), int(index), int(beat), int(level_last)
+        window = f"decide{lead}:window"
+        if window not in units and level_last == 0 and beat >= DECISION_BEAT:
+            units[window] = (lead, index, beat, level_last)
+        levelend = f"decide{lead}:levelend"
+        if levelend not in units and level_last == 1:
+            units[levelend] = (lead, index, beat, level_last)
+    return units
 
 
 def body():
@@ -556,6 +612,16 @@ def body():
     say(f"mapping confirmed, normal frame {done.group(1)} in {seconds:.0f} s")
     say(f"frame end: last record in cycle {last_record}, busy falls in cycle {busy_fall}, so the last cycle is "
         f"{offset} cycles after the last record")
+
+    # Find the units ahead of the chosen decisions
+    units = decision_units(log)
+    for case in cases:
+        if case["moment"].startswith("decide"):
+            if case["moment"] not in units:
+                raise CannotRun(f"the normal frame has no decision for the moment {case['moment']}")
+            case["decide"] = units[case["moment"]]
+    for moment, (lead, index, beat, level_last) in sorted(units.items()):
+        say(f"moment {moment}: unit {index} of those {lead} cycles ahead of a decision, at beat {beat}")
 
     # Run the cases, four at a time
     say(f"running {len(cases)} cases")

@@ -18,8 +18,15 @@
   int unused_ready_high = 0;
   int unused_beats_late = 0;
   int unused_records_late = 0;
+  int unused_abort_cycle = -1;
+  int unused_decisions_late = 0;
+  int unused_offers_late = 0;
+  bit unused_offered_before = 1'b0;
+  bit unused_taken_before = 1'b0;
 
   // Count what the ports do after the force
+  // Each cycle is sampled at its closing edge. A decision toward suppression after the abort cycle, or a record
+  // offered anew after it, breaks the contract however early it comes.
   always @(posedge clk) begin
     if (unused_counting) begin
       unused_cycle++;
@@ -28,6 +35,14 @@
         if (pix_tvalid && pix_tready) unused_beats_late++;
         if (box_tvalid && box_tready) unused_records_late++;
       end
+      if (unused_abort_cycle >= 0) begin
+        if (unused_read("cascade.decision_pulse") === 9'd1) unused_decisions_late++;
+        if (box_tvalid && (!unused_offered_before || unused_taken_before)) unused_offers_late++;
+      end else if (unused_read("regs.frame_abort_pulse") === 9'd1) begin
+        unused_abort_cycle = unused_cycle;
+      end
+      unused_offered_before = box_tvalid;
+      unused_taken_before = box_tvalid && box_tready;
     end
   end
 
@@ -83,6 +98,12 @@
   bit unused_watching = 1'b0;
 
   task automatic unused_watch_phases();
+    bit tag2[$];
+    bit tag3[$];
+    bit level_last[$];
+    bit decided[$];
+    int beat[$];
+    int index;
     logic [8:0] scaler_before;
     logic [8:0] gradient_before;
     logic [8:0] busy_before;
@@ -117,8 +138,27 @@
       if (last_record < 0 && box_mode == 1 && case_boxes > 0 && boxes_seen >= case_boxes) last_record = cycle;
       if (last_record >= 0 && busy_fall < 0 && busy_before === 9'd1 && unused_read("regs.busy_state") === 9'd0) busy_fall = cycle;
       busy_before = unused_read("regs.busy_state");
+      tag2.push_back(unused_read("cascade.tag_valid") & unused_read("cascade.tag_last") & 9'b0_0000_0100 ? 1'b1 : 1'b0);
+      tag3.push_back(unused_read("cascade.tag_valid") & unused_read("cascade.tag_last") & 9'b0_0000_1000 ? 1'b1 : 1'b0);
+      level_last.push_back(unused_read("cascade.pending_level_last") === 9'd1);
+      decided.push_back(unused_read("cascade.decision_pulse") === 9'd1);
+      beat.push_back(pix_sent);
     end
     unused_say($sformatf("watch frame_end last_record_cycle=%0d busy_fall_cycle=%0d", last_record, busy_fall));
+
+    // List the units that lead a window's decision by one or two cycles, and those decisions that reached suppression
+    for (int lead = 1; lead <= 2; lead++) begin
+      index = 0;
+      for (int c = 0; c + lead + 1 < decided.size(); c++) begin
+        if (lead == 1 ? tag3[c] : tag2[c]) begin
+          index++;
+          if (decided[c + lead + 1]) begin
+            unused_say($sformatf("watch decide lead=%0d index=%0d beat=%0d level_last=%0d", lead, index, beat[c],
+                                 level_last[c]));
+          end
+        end
+      end
+    end
   endtask
 
   // Run a normal workload frame and print the phase sequence, for the bit mapping
@@ -151,6 +191,11 @@
     unused_ready_high = 0;
     unused_beats_late = 0;
     unused_records_late = 0;
+    unused_abort_cycle = -1;
+    unused_decisions_late = 0;
+    unused_offers_late = 0;
+    unused_offered_before = box_tvalid;
+    unused_taken_before = 1'b0;
     unused_counting = 1'b1;
     #1.0;
     seen = unused_read(target);
@@ -187,6 +232,43 @@
     end
   endtask
 
+  // Stop at a unit that leads a window's decision by one or two cycles
+  // The run script finds the unit's number in the normal frame, in which that decision reached suppression. The
+  // beat count and the window's level flag must match, or the frame has run differently.
+  int unused_decide_lead = 0;
+  int unused_decide_index = 0;
+  int unused_decide_beat = -1;
+  int unused_decide_level_last = -1;
+
+  task automatic unused_reach_decision();
+    logic [8:0] mask;
+    int index;
+    int cycles;
+    if (!$value$plusargs("unused_decide_lead=%d", unused_decide_lead)) unused_decide_lead = 0;
+    if (!$value$plusargs("unused_decide_index=%d", unused_decide_index)) unused_decide_index = 0;
+    if (!$value$plusargs("unused_decide_beat=%d", unused_decide_beat)) unused_decide_beat = -1;
+    if (!$value$plusargs("unused_decide_level_last=%d", unused_decide_level_last)) unused_decide_level_last = -1;
+    if (unused_decide_lead < 1 || unused_decide_lead > 2 || unused_decide_index < 1 || unused_decide_beat < 0
+        || unused_decide_level_last < 0) begin
+      unused_cannot($sformatf("decide moment without lead, index, beat and level flag (%0d, %0d, %0d, %0d)", unused_decide_lead,
+                              unused_decide_index, unused_decide_beat, unused_decide_level_last));
+    end
+    mask = (unused_decide_lead == 1) ? 9'b0_0000_1000 : 9'b0_0000_0100;
+    index = 0;
+    cycles = 0;
+    while (index < unused_decide_index && cycles < 4000000) begin
+      @(negedge clk);
+      cycles++;
+      if ((unused_read("cascade.tag_valid") & unused_read("cascade.tag_last") & mask) != 0) index++;
+    end
+    if (index < unused_decide_index) unused_cannot($sformatf("unit %0d of lead %0d never seen", unused_decide_index, unused_decide_lead));
+    unused_say($sformatf("decide lead=%0d index=%0d beat=%0d level_last=%0d expected_beat=%0d expected_level_last=%0d",
+                         unused_decide_lead, index, pix_sent, unused_read("cascade.pending_level_last"), unused_decide_beat,
+                         unused_decide_level_last));
+    if (pix_sent != unused_decide_beat || unused_read("cascade.pending_level_last") !== 9'(unused_decide_level_last))
+      unused_cannot("the forced frame reached this unit at another beat or window than the normal frame");
+  endtask
+
   // Bring the forced frame to its moment
   // beat:N waits for the Nth beat, lastbeat for the frame's last beat and level:K for the first beat of level K, each
   // then for a cycle in which the unit checks the target. last waits for the last record and then the cycles that
@@ -201,6 +283,9 @@
     end else if (unused_moment == "last") begin
       wait_boxes(case_boxes, 2000000, "unused_state: before the frame's last record");
       repeat (end_offset) @(negedge clk);
+      return;
+    end else if (unused_moment == "decide") begin
+      unused_reach_decision();
       return;
     end else count = -1;
     if (count < 1 || count > case_beats) unused_cannot($sformatf("moment %s lies outside the %0d beats of case %s", unused_moment,
@@ -356,6 +441,11 @@
                          unused_bits(unused_target, seen), pattern, unused_moment, forced_beat, case_beats, forced_record,
                          case_boxes, forced_time, irq_on));
     if ((seen & unused_present(unused_target)) !== pattern) unused_cannot("the force did not reach the flip-flops");
+    if (unused_moment == "decide") begin
+      unused_say($sformatf("decide_next unit=%0d",
+                           (unused_read("cascade.tag_valid") & unused_read("cascade.tag_last")
+                            & (unused_decide_lead == 1 ? 9'b0_0001_0000 : 9'b0_0000_1000)) != 0));
+    end
     if (unused_moment == "last") begin
       unused_say($sformatf("edge busy_before=%0d busy_after=%0d", busy_before[0], busy_after[0]));
       if (busy_after !== 9'd0) fail("unused_state: busy did not fall at the frame's last cycle");
@@ -384,9 +474,10 @@
     @(negedge pclk);
     irq_seen = irq;
     irq_expected = irq_on && (expect_fault || expect_done);
-    unused_say($sformatf("contract answered=%0d first_status=%08h busy_low_cycles=%0d observed_us=%0.1f status=%08h fault=%0d frame_done=%0d busy=%0d irq=%0d irq_expected=%0d ready_high=%0d beats_late=%0d records_late=%0d value=%s",
+    unused_say($sformatf("contract answered=%0d first_status=%08h busy_low_cycles=%0d observed_us=%0.1f status=%08h fault=%0d frame_done=%0d busy=%0d irq=%0d irq_expected=%0d ready_high=%0d beats_late=%0d records_late=%0d abort_cycle=%0d decisions_late=%0d offers_late=%0d value=%s",
                          first_outcome == ACKED, first_status, busy_low_cycles, ($realtime - forced_time) / 1000.0, status, status[5], status[1],
                          status[0], irq_seen, irq_expected, unused_ready_high, unused_beats_late, unused_records_late,
+                         unused_abort_cycle, unused_decisions_late, unused_offers_late,
                          unused_bits(unused_target, unused_read(unused_target))));
     problems = "";
     if (first_outcome != ACKED) problems = unused_join(problems, "the first STATUS read was not answered");
@@ -399,6 +490,8 @@
     if (unused_ready_high != 0) problems = unused_join(problems, $sformatf("pix_tready high in %0d cycles", unused_ready_high));
     if (unused_beats_late != 0) problems = unused_join(problems, $sformatf("%0d beats taken", unused_beats_late));
     if (unused_records_late != 0) problems = unused_join(problems, $sformatf("%0d records taken", unused_records_late));
+    if (unused_decisions_late != 0) problems = unused_join(problems, $sformatf("%0d decisions after the abort", unused_decisions_late));
+    if (unused_offers_late != 0) problems = unused_join(problems, $sformatf("%0d records offered after the abort", unused_offers_late));
     if (problems != "" && !describe) begin
       fail($sformatf("unused_state %s %s %s: the fault contract is not met, %s", unused_target, value_text, unused_moment,
                      problems));
