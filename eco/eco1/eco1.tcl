@@ -221,10 +221,24 @@ proc has_loads {net} {
     return 0
 }
 
+# Sort database objects by name
+# A handle's text holds its address, so sorting handles would give an order that changes from one run to the next.
+proc by_name {objects} {
+    set named {}
+    foreach object $objects {
+        lappend named [list [$object getName] $object]
+    }
+    set sorted {}
+    foreach item [lsort -unique -index 0 $named] {
+        lappend sorted [lindex $item 1]
+    }
+    return $sorted
+}
+
 # Remove the logic that drives nothing now
 # Only the cones that lost a load are swept, gate by gate back from the moved pins.
 set removed {}
-set queue [lsort -unique $released]
+set queue [by_name $released]
 while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -573,11 +587,12 @@ proc route_edits {edited extra round} {
 }
 
 set released_left {}
-foreach net [lsort -unique $released] {
+foreach net $released {
     if {![catch {$net getName}] && [$block findNet [$net getName]] ne "NULL"} {
-        lappend released_left $net
+        lappend released_left [$block findNet [$net getName]]
     }
 }
+set released_left [by_name $released_left]
 set rerouted [route_edits $added [concat $released_left $sized_nets] 1]
 report_state "after round 1"
 
