@@ -286,7 +286,7 @@ from 14x14 to part of a 320x240 frame, and the weight access recovery performed 
        it is, since it lies on the scoring loop and its other effects are cleared by the next start. Suppression is then
        empty after every abort, so it needs no clear on the frame start.
      - The unused-state run forces six codes of four units one and two cycles ahead of a window's decision, for a
-       window in mid-frame and for the first level's last window, and counts decisions toward suppression after the abort
+       window in mid-frame and for the last window of the one-level workload frame, and counts decisions toward suppression after the abort
        (24 cases). The 12 cases one cycle ahead failed on the second cut's RTL and pass with the fix, and the planted fault
        ``eco1_late_decision`` drops the fix again (runs/unused-states-3.rst).
    * - DR-29

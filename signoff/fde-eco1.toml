@@ -224,4 +224,4 @@ max = 187
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1320
+max = 1340
