@@ -8,10 +8,12 @@ is the current release. Release 1.0 stays buildable from its own commit.
 Release 1.1
 -----------
 
-Release 1.1 is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). It is commit ``d420679``, and run
-release-1.1-2 signed it off in the working build folder, the release run included (runs/release-1.1-2.rst). Every figure below
-comes from that run unless the table names another. A first cut of 1.1, commit ``e2b2a01`` (run release-1.1, runs/release-1.1.rst), checked the phase
-registers only. It is withdrawn, and its views are replaced by those of views/.
+Release 1.1 is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). It is commit ``6afe816``, and
+run release-1.1-3 signed it off, the release run included (runs/release-1.1-3.rst). Every figure below comes from that run
+unless the table names another. Two earlier cuts are withdrawn, and their views are replaced by those of views/. The first,
+commit ``e2b2a01`` (run release-1.1, runs/release-1.1.rst), checked the phase registers only. The second, commit ``d420679``
+(run release-1.1-2, runs/release-1.1-2.rst), let a window's decision reach suppression after a unit fault (DR-28), and its ECO
+stage gave another layout in another build folder.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -23,11 +25,13 @@ the scaler's line, beat and level, the column store's read-ahead count, the casc
 offset and finished levels, and the register block's weight request flag. In 1.1 every one of these flags its unused codes,
 and the engine ends the frame with the contract of the interface specification's section "Unit fault", which release 1.0 gave
 the cascade controller's state alone: ``fault`` set, ``irq`` where enabled, ``busy`` low, ``pix_tready`` low, no
-``frame_done``, and a clean next frame after software clears the flag and starts. Software sees no new register or bit.
+``frame_done``, and a clean next frame after software clears the flag and starts. A decision that falls in the abort cycle is
+dropped, so no record of the ended frame follows the abort. Software sees no new register or bit.
 
 The change is an ECO on the routed 1.0 database. ``make eco1`` synthesizes the patched RTL, copies the changed cones into the
-layout and routes them. It added 520 cells and removed 176, sized 8 cells of the scoring loop in place, moved none, kept every
-pin, the outline, the scan chains and the clock tree, and routed 1,258 nets again (sign-off's ``frozen`` figures).
+layout and routes them. It added 540 cells and removed 187, sized 8 cells of the scoring loop in place, moved none, kept every
+pin, the outline, the scan chains and the clock tree, and routed 1,329 nets again (sign-off's ``frozen`` figures). The stage
+sorts the nets it sweeps by name, so it gives the same layout in any build folder.
 
 How to rebuild either release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,59 +67,59 @@ holds the 1.1 views. For the views of release 1.0, check out ``43060a1`` and run
 
    * - figure
      - release-1.0
-     - first cut, release-1.1
-     - release-1.1-2
+     - second cut, release-1.1-2
+     - release-1.1-3
    * - setup slack, slow corner, ``func`` / ``shift`` (ns)
      - +0.091 / +1.295
-     - +0.088 / +1.028
      - +0.124 / +1.096
+     - +0.096 / +1.095
    * - hold slack, fast / typical / slow corner, ``func`` (ns)
      - +0.048 / +0.118 / +0.210
-     - +0.049 / +0.119 / +0.206
      - +0.048 / +0.111 / +0.207
+     - +0.050 / +0.115 / +0.207
    * - scoring loop, worst end (store clock gate) / pending row / column index (ns)
      - +0.091 / +0.288 / +0.814
-     - +0.088 / +0.228 / +0.789
      - +0.124 / +0.722 / +0.844
+     - +0.096 / +0.726 / +0.824
    * - ports against a late neighbour: box setup / box hold (ns)
      - +0.173 / +0.066
-     - +0.172 / +0.066
+     - +0.173 / +0.065
      - +0.173 / +0.065
    * - mean ``clk`` insertion, slow / typical / fast (ns)
      - 2.193 / 1.424 / 0.995
-     - 2.193 / 1.425 / 0.995
      - 2.200 / 1.430 / 0.999
+     - 2.199 / 1.429 / 0.999
    * - latest clock pin and skew, slow corner (ns)
      - 2.455, 0.482
-     - 2.454, 0.484
      - 2.455, 0.485
+     - 2.456, 0.485
    * - latest clock pin and skew, fast corner (ns)
      - 1.172, 0.280
-     - 1.173, 0.285
      - 1.178, 0.290
+     - 1.175, 0.286
    * - port skew (ns)
      - 0.159
-     - 0.159
      - 0.137
+     - 0.147
    * - cell area (um2)
      - 987,491
-     - 988,422
      - 991,880
+     - 992,094
    * - cells added / removed / resized / moved (``frozen``)
      -
-     - 141 / 48 / 0 / 0
      - 520 / 176 / 8 / 0
+     - 540 / 187 / 8 / 0
    * - nets routed again (``frozen``)
      -
-     - 444
      - 1,258
+     - 1,329
    * - wire length (um)
      - 2,553,560
-     - 2,569,340
      - 2,613,821
+     - 2,618,790
    * - typical power on the workload (mW)
      - 58.66
-     - 58.68
+     - 58.71
      - 58.71
    * - static IR drop, worst rail
      - 0.072%
@@ -123,7 +127,7 @@ holds the 1.1 views. For the views of release 1.0, check out ``43060a1`` and run
      - 0.072%
    * - worst grid segment against its DC limit (Metal1)
      - 12.0%
-     - 12.0%
+     - 11.9%
      - 11.9%
    * - DRC markers, LVS
      - 0, pass
@@ -131,48 +135,49 @@ holds the 1.1 views. For the views of release 1.0, check out ``43060a1`` and run
      - 0, pass
    * - lines / branches covered on the bench
      - 99.6% / 99.1%
-     - 99.6% / 99.1%
      - 99.2% / 98.8%
+     - 99.2% / 98.8%
+   * - mutants caught, all / control
+     - 27 of 30 / 15 of 20
+     - 27 of 30 / 15 of 20
+     - 27 of 30 / 15 of 20
    * - unused-state run
-     - 117 of 117 checked codes fail (known miss)
-     - 8 of 8 phase cases pass
+     - 141 of 141 checked codes fail (known miss, on this run's 156 cases)
      - 132 of 132 cases pass on the RTL and both netlists
+     - 156 of 156 cases pass on the RTL and both netlists
 
 What was run
 ~~~~~~~~~~~~
 
-Run release-1.1-2 ran in the working build folder, where the 1.0 layout of run release-1.0 and the ECO's trial 9
-(runs/eco1-2.rst) had been built. It ran sign-off of the 1.1 layout with every own check (``make signoff-layout LAYOUT=eco1``),
-which passed (``SIGNOFF PASS fde-eco1: 32 passed``, with ``record`` renewed rather than compared), and the forced-state run on the
-1.1 RTL and both 1.1 netlists (132 of 132 cases each) and on the 1.0 netlist (117 known misses). runs/release-1.1-2.rst gives
-the reports' lines. ``signoff run signoff/fde-eco1.toml --release`` then passed in the same build folder (``SIGNOFF PASS
-fde-eco1: 33 passed``, 20 of 20 planted faults caught, 9 of 9 views equal to those rebuilt, the record compared). No step ran
-from an empty build folder. A second ``make eco1`` from the 1.0 layout gave the same final netlist and DEF byte for byte.
-
-The first cut of 1.1 (run release-1.1, runs/release-1.1.rst) was signed off from an empty build folder in two parts and with
-``--release``. Its figures are in the middle column.
+Run release-1.1-3 ran in a build folder whose 1.0 layout is a file copy of the one that ``make signoff`` built from an empty
+folder at ``74c890e``, from the same 1.0 sources. There ``make eco1`` and ``make views`` built the 1.1 layout and views, and
+``make signoff SIGNOFF_FLAGS=--record`` at ``d782866`` signed off both layouts with every own check (``SIGNOFF PASS fde: 29
+passed``, ``SIGNOFF PASS fde-eco1: 31 passed``, ``lock`` not applicable there, since the folder had no lock) and ran the
+unused-state runs. ``signoff run signoff/fde-eco1.toml --release`` then ran at ``6afe816``, which adds the record that the
+sign-off wrote, and passed (``SIGNOFF PASS fde-eco1: 33 passed``, 21 of 21 planted faults caught, 9 of 9 views equal to those
+rebuilt, the record compared). runs/release-1.1-3.rst gives the reports' lines and the three attempts before it. The same ECO stage gave the
+same final netlist and DEF in a second folder, from a 1.0 layout built from empty at another commit.
 
 Open and known items of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No sign-off check is open or waived. signoff/pending lists two items of the project's own, ``unit_fault_late_decision`` and
-``signoff_from_empty``. Besides the items of release 1.0 below, which hold for 1.1 too, these are open or known in 1.1.
+No sign-off check is open or waived. signoff/pending lists one item of the project's own, ``signoff_from_empty``. Besides the
+items of release 1.0 below, which hold for 1.1 too, these are open or known in 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - reason
-   * - a unit fault one cycle before a decision lets the decision reach suppression after the abort (DR-28)
-     - found by a review of the change after run release-1.1-2; late records of the ended frame, up to a row, and a quick
-       restart that carries them (112 records against 57); the fix needs an ECO run and a sign-off of its own; software
-       discards late records and pulses ``rst_n`` before a start that must be clean (doc/interface.rst, "Unit fault")
    * - ``make signoff`` from an empty build folder at the release commit
-     - not run; release 1.1 was signed off, the release run included, in the working build folder, where the ECO stage ran
-       step by step
-   * - five groups of the scoring loop lost 2 to 137 ps
-     - the controller state and unit tags are the patch's own cones; the column fetch, accumulator and decision record keep
-       over 0.5 ns; the loop's worst end gained 33 ps (runs/loop-slack.rst)
+     - not run as one run; the 1.0 layout of run release-1.1-3 came from such a run at ``74c890e`` and was copied, and the ECO
+       stage, views and sign-offs ran in the release run's own folder
+   * - five groups of the scoring loop lost 7 to 553 ps against 1.0
+     - the controller state and unit tags are the patch's own cones; the column fetch, accumulator and scoring counters keep
+       over 0.4 ns; the loop's worst end is 5 ps better than 1.0's and 28 ps worse than the second cut's, where the DR-28 fix
+       reads the decision's net (runs/loop-slack.rst)
+   * - bounds on cells removed and nets routed again
+     - raised after the third cut's runs, from 176 to 187 and from 1,300 to 1,340 (doc/eco1.rst)
    * - two new mutant survivors (``u_scaler.row_fraction``, ``u_cascade.counting``)
      - argued in the 1.1 copy of tb/README.rst (``eco/eco1/tb.patch``); the second is caught by ``make unused-state-mutant``
    * - the ECO's cone plan selects cones by random simulation
@@ -181,7 +186,9 @@ No sign-off check is open or waived. signoff/pending lists two items of the proj
    * - registers whose unused codes spoil at most the records of a frame
      - not checked (runs/unused-states-1.rst lists them); software keeps a time-out on ``busy``
    * - the forced-state run
-     - one seed, cells of no delay, and a force that holds a code across one clock edge (runs/unused-states-2.rst)
+     - one seed, cells of no delay, a force that holds a code across one clock edge, and decision cases that judge the
+       decision toward suppression rather than every record it could cause (runs/unused-states-2.rst,
+       runs/unused-states-3.rst)
 
 Release 1.0
 -----------
@@ -394,8 +401,8 @@ stated as limits.
    * - Yosys re-encodes the scaler's and gradient's phase registers as one-hot, and no count is checked for its range
      - only the cascade controller's encoding is kept on purpose; an unused code of either phase, or of a count of the "Unit
        fault" table, can hang the engine until ``rst_n`` (runs/unused-states-1.rst). This is release 1.0's known miss, fixed in
-       release 1.1, and ``make signoff`` shows it on the 1.0 netlist in ``make unused-state-1.0``: 117 of 117 cases with a
-       checked code fail there (runs/unused-states-2.rst)
+       release 1.1, and ``make signoff`` shows it on the 1.0 netlist in ``make unused-state-1.0``: 141 of 141 cases with a
+       checked code fail there (runs/unused-states-3.rst)
    * - the layout has no spare cells
      - every later change is an ECO on all layers, as ECO 1 is
    * - chain 2 begins at ``u_reset_core.stage1``, the first stage of the core reset synchronizer

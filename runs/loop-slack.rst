@@ -108,79 +108,102 @@ example 0.091497 ns at the store clock gate and 0.288067 ns at ``pending_row[1]`
      - worst end in 1.0
      - 1.0, run release-1.0 (ns)
      - 1.1 first cut, run release-1.1 (ns)
-     - 1.1, run release-1.1-2 (ns)
+     - 1.1 second cut, run release-1.1-2 (ns)
+     - 1.1, run release-1.1-3 (ns)
    * - column index
      - ``column_index[3]``
      - 0.814
      - 0.789
      - 0.844
+     - 0.824
    * - weight address
      - ``u_weights_b`` ``A_ADDR[3]``
      - 2.085
      - 2.096
      - 2.214
+     - 2.134
    * - accumulator
      - ``acc[21]``
      - 1.256
      - 1.230
      - 1.250
+     - 1.244
    * - store clock gate
      - ``u_gate_store.u_cell/GATE``
      - 0.091
      - 0.088
      - 0.124
+     - 0.096
    * - pending row
      - ``pending_row[1]``
      - 0.288
      - 0.228
      - 0.722
+     - 0.726
    * - pending window
      - ``pending_y[6]``
      - 0.568
      - 0.497
      - 0.622
+     - 0.628
    * - issuing window
      - ``window_row[1]``
      - 0.421
      - 0.360
      - 0.432
+     - 0.478
    * - controller state
      - ``state[1]``
      - 1.758
      - 1.320
      - 1.621
+     - 1.205
    * - unit tags
      - ``tag_stage1[0]``
      - 1.679
      - 1.525
      - 1.572
+     - 1.493
    * - column fetch
      - ``ahead_row[1]``
      - 0.587
      - 0.577
      - 0.568
+     - 0.551
    * - frame progress
      - ``levels_done[2]``
      - 0.365
      - 0.335
      - 0.680
+     - 0.671
    * - decision record
      - ``decision_pulse``
      - 2.494
      - 2.468
      - 2.492
+     - 2.615
    * - scoring counters
      - ``row_end_pulse``
      - 0.421
      - 0.421
      - 0.427
+     - 0.414
    * - whole loop
      - store clock gate
      - 0.091
      - 0.088
      - 0.124
+     - 0.096
 
-The last column comes from the sign-off of run release-1.1-2 (``make signoff-layout LAYOUT=eco1``, its ``loop-slack`` step on
+The last column comes from the sign-off of run release-1.1-3 (its ``make signoff``, the ``loop-slack`` step on that run's
+slow-corner SPEF), the layout of the third cut, which adds the fix of DR-28. The fix's inverter reads the decision's net
+``_21647_`` beside its driver, so that net carries five loads and 35 fF, and the store clock gate lost 28 ps against the second
+cut (+0.124 to +0.096 ns), 5 ps better than 1.0. The controller state lost 416 ps against the second cut (1.621 to 1.205 ns),
+since resynthesis of the flat controller gave its cone another shape. Five groups are below 1.0: the controller state (553 ps),
+the unit tags (186 ps), the column fetch (36 ps), the accumulator (12 ps) and the scoring counters (7 ps). Each keeps more
+than 0.4 ns.
+
+The column before it comes from the sign-off of run release-1.1-2 (``make signoff-layout LAYOUT=eco1``, its ``loop-slack`` step on
 that run's slow-corner SPEF). The second cut of ECO 1 keeps the patch's new readers off the loop's nets and sizes eight weak
 1.0 stages of the loop in place (``eco/eco1/loop_fix.tcl``, runs/eco1-2.rst). The whole loop gained 33 ps (+0.091 to +0.124 ns),
 and the pending row 434 ps, since ``place17217`` is now a ``buf_2``. Five groups are still below 1.0: the controller state

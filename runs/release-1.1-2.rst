@@ -7,6 +7,9 @@ built by ``make final`` and the ECO by ``make eco1`` in trial 9 of runs/eco1-2.r
 commit ``d420679``. No step ran from an empty build folder. ``signoff run signoff/fde-eco1.toml --release`` ran afterwards in
 the same build folder.
 
+The second cut is withdrawn. It let a window's decision reach suppression after a unit fault (DR-28), and its ECO stage gave
+another layout in another build folder. Run release-1.1-3 signs off the third cut (runs/release-1.1-3.rst).
+
 What was run
 ------------
 

@@ -43,3 +43,8 @@ eco1-trial-9,ECO 1 as committed at d420679 (equiv frozen rtl pass),0.124,,0.048,
 release-1.1-2,make signoff-layout LAYOUT=eco1 with --record then signoff run --release in the working build at d420679 (SIGNOFF PASS fde-eco1 both; every own check; not from empty),0.124,0.00,0.048,0,0,991880
 unused-states-2,forced unused codes of the phases and counts (132 of 132 pass on the 1.1 RTL and netlists; 117 known misses on 1.0),,,,,,
 review-counts,fresh review of the counts change with its own Icarus simulation of the patched RTL (DR-28 open: late decision after a unit fault in 155 of 166 runs; DR-29 and DR-30 fixed in the text; doc/design_review.rst),,,,,,
+eco1-trial-10,ECO 1 third cut with the DR-28 fix in the working build at 74c890e (SIGNOFF PASS fde-eco1 and every own check; stage order by handle so not the released layout),0.107,,0.050,,0,992078
+release-1.1-3-empty,make signoff from an empty build folder at 74c890e then at cabb39c in the same folder (stopped: views of the working build differed; then SIGNOFF PASS fde and SIGNOFF FAIL fde-eco1 on record),0.093,,0.050,,,
+eco1-trial-11,ECO 1 stage sorted by name in two folders from two 1.0 layouts built from empty (same final netlist and DEF),0.096,,0.050,,,
+unused-states-3,decision cases of the unused-state run (12 of 24 fail on the second cut; 156 of 156 pass on the third cut's RTL and synthesized netlist; 141 known misses on 1.0; the review's bench 0 late decisions in 166 runs),,,,,,
+release-1.1-3,make signoff with --record at d782866 in a folder holding a copy of the 1.0 layout built from empty then signoff run --release at 6afe816 (SIGNOFF PASS fde and fde-eco1; signoff.mk PASS; release 33 passed with 21 of 21 faults; not one from-empty run),0.096,0.00,0.050,0,0,992094

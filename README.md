@@ -7,21 +7,23 @@ suppresses non-maxima and sends 64-bit box records out on AXI4-Stream. Threshold
 acknowledge port on a 50 MHz peripheral clock. The block holds about 37,000 logic cells and seven SRAM macros on a
 2,120.64 x 1,413.72 um die.
 
-**Release 1.1** is commit `d420679`, signed off by run release-1.1-2 (runs/release-1.1-2.rst). It is the routed layout of release
-1.0 with functional ECO 1 applied (doc/eco1.rst). Synthesis of 1.0 had recoded the scaler's and the gradient's phase registers as
-one-hot, and an upset to a code that the RTL cannot name hung the engine until `rst_n` (runs/unused-states-1.rst). The same
-record found more counts whose unused values can stop the engine. In 1.1 the scaler, the gradient, the column store, the
-cascade controller and the register block flag every such code, and the engine ends the frame with the unit fault contract of
-doc/interface.rst ("Unit fault") that 1.0 gave the cascade controller's state alone. The ECO added 520 cells, removed 176,
-sized 8 cells of the scoring loop in place, and kept every pin, the outline, the placement of every other cell, the scan chains
-and the clock tree. The views in views/ are 1.1's and include timing models of the shift mode.
+**Release 1.1** is commit `6afe816`, signed off by run release-1.1-3 (runs/release-1.1-3.rst). It is the routed layout of
+release 1.0 with functional ECO 1 applied (doc/eco1.rst). Synthesis of 1.0 had recoded the scaler's and the gradient's phase
+registers as one-hot, and an upset to a code that the RTL cannot name hung the engine until `rst_n` (runs/unused-states-1.rst).
+The same record found more counts whose unused values can stop the engine. In 1.1 the scaler, the gradient, the column store,
+the cascade controller and the register block flag every such code, and the engine ends the frame with the unit fault contract
+of doc/interface.rst ("Unit fault") that 1.0 gave the cascade controller's state alone. A decision that falls in the abort
+cycle is dropped, so no record of the ended frame follows the abort (DR-28, runs/unused-states-3.rst). The ECO added 540 cells,
+removed 187, sized 8 cells of the scoring loop in place, and kept every pin, the outline, the placement of every other cell,
+the scan chains and the clock tree. The views in views/ are 1.1's and include timing models of the shift mode.
 
-Run release-1.1-2 signed the layout off in the working build folder, where it was built step by step, with sign-off, every own
-check and `signoff run signoff/fde-eco1.toml --release` passing. A `make signoff` from an empty build folder has not been run at
-this commit (see "What is closed and what is open"). The first cut of 1.1, commit
-`e2b2a01` (run release-1.1), checked the phase registers only and is withdrawn. A review of the change after the sign-off found
-that a unit fault one cycle before a window's decision can still leak records past the abort (DR-28), which 1.1 does not fix. The commits after `d420679` change only
-documents, records and the two layout pictures.
+Run release-1.1-3 signed the layout off with `make signoff` (both layouts, every own check, the unused-state runs) at
+`d782866` and `signoff run signoff/fde-eco1.toml --release` at `6afe816`, which adds only the record that the sign-off
+wrote. Its build folder held a copy of the 1.0 layout that `make signoff` had built from an empty folder, and the ECO stage,
+views and sign-offs ran there. No single `make signoff` from an empty build folder has run at the release commit (see "What
+is closed and what is open"). Two earlier cuts are withdrawn: the first, `e2b2a01` (run release-1.1), checked the phase
+registers only, and the second, `d420679` (run release-1.1-2), let a decision through after a unit fault (DR-28) and came
+from an ECO stage that did not repeat across build folders. The commits after `6afe816` change only documents and records.
 
 In a checkout of this commit, `make signoff` builds the 1.0 layout (`make final`), applies ECO 1 (`make eco1`), writes the 1.1
 views (`make views`), signs off both layouts with every own check, and shows 1.0's known miss (`make unused-state-1.0`). Release
@@ -42,71 +44,68 @@ block.
 | RTL and its source list | `build/eco1/src/rtl/`, `build/eco1/src/rtl/fde.f` (rtl/ with `eco/eco1/rtl.patch`) | `make eco1-src` |
 | constraints by mode as the flow reads them | `constraints/func.sdc`, `constraints/shift.sdc`, `constraints/fde.sdc` | |
 
-The GDS, netlists and SPEF are build products, not committed. The flow and the ECO stage repeat exactly on their 8 threads, so
-`make eco1` and `make views` in a checkout of the release commit give the files of run release-1.1-2, and sign-off's `rebuilt`
-check holds the committed views to those just built.
+The GDS, netlists and SPEF are build products, not committed. The flow and the ECO stage repeat exactly on their 8 threads, in
+any build folder since the stage sorts its nets by name (two folders gave the same netlist and DEF), so `make eco1` and `make views` in a checkout of the release commit
+give the files of run release-1.1-3, and sign-off's `rebuilt` check holds the committed views to those just built.
 
 ![routed layout](doc/routed.png)
 
-The picture shows the routed layout of run release-1.1-2: the three SRAM rows, the north logic band (scaler, gradient, feature
+The picture shows the routed layout of run release-1.1-3: the three SRAM rows, the north logic band (scaler, gradient, feature
 buffer) and the south band (column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by
 unit, and doc/congestion.png gives the global route of the 1.0 layout, which the ECO routed only incrementally.
 
-The figures below come from run release-1.1-2 (runs/release-1.1-2.rst) on the layout of commit `d420679` unless a row names
+The figures below come from run release-1.1-3 (runs/release-1.1-3.rst) on the layout of commit `d782866` unless a row names
 release-1.0.
 
 ## Targets and results
 
-| target (specification) | result (run release-1.1-2) | source |
+| target (specification) | result (run release-1.1-3) | source |
 |---|---|---|
-| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.124 ns at the slow corner in `func` (1.0: +0.091), +1.096 ns in `shift` (1.0: +1.295); hold +0.048 ns at the fast corner, +0.111 ns typical, +0.207 ns slow, both modes | runs/release-1.1-2.rst |
-| register port clock 50 MHz, asynchronous; crossings bounded at 8 ns | met; crossings check passes | runs/release-1.1-2.rst |
-| modes `func` and `shift`, full scan and clock gating | both modes timed at three corners; every flip-flop is a scan flip-flop; 16 clock gates | runs/release-1.1-2.rst |
-| pixel 3.4 ns, box 4.2 ns, register port 9 ns budgets | in the constraints, from the mean clock arrival; port skew 0.137 ns | constraints/, runs/release-1.1-2.rst |
-| pixel and box ports against a neighbour anywhere in the insertion window (1.65 to 2.7 ns at the slow corner) | met: worst +0.173 ns of setup (`box_tready`) and +0.065 ns of hold (`box_tdata`) | runs/release-1.1-2.rst, `make port-timing` |
-| insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns, every corner and mode | met: 2.455 ns at most (an SRAM clock pin), skew 0.485 ns at the slow corner; 1.178 ns and 0.290 ns at the fast corner; both modes | `make clock-tree` |
-| mean `clk` insertion 2.2 ns within 0.25 ns at the slow corner, with 50 ps to each edge | met: 2.200 ns (1.430 ns typical, 0.999 ns fast), 0.24 ns inside either edge | sign-off clocks, `make clock-tree` |
+| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.096 ns at the slow corner in `func` (1.0: +0.091), +1.095 ns in `shift` (1.0: +1.295); hold +0.050 ns at the fast corner, +0.115 ns typical, +0.207 ns slow, both modes | runs/release-1.1-3.rst |
+| register port clock 50 MHz, asynchronous; crossings bounded at 8 ns | met; crossings check passes | runs/release-1.1-3.rst |
+| modes `func` and `shift`, full scan and clock gating | both modes timed at three corners; every flip-flop is a scan flip-flop; 16 clock gates | runs/release-1.1-3.rst |
+| pixel 3.4 ns, box 4.2 ns, register port 9 ns budgets | in the constraints, from the mean clock arrival; port skew 0.147 ns | constraints/, runs/release-1.1-3.rst |
+| pixel and box ports against a neighbour anywhere in the insertion window (1.65 to 2.7 ns at the slow corner) | met: worst +0.173 ns of setup (`box_tready`) and +0.065 ns of hold (`box_tdata`) | runs/release-1.1-3.rst, `make port-timing` |
+| insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns, every corner and mode | met: 2.456 ns at most (an SRAM clock pin), skew 0.485 ns at the slow corner; 1.175 ns and 0.286 ns at the fast corner; both modes | `make clock-tree` |
+| mean `clk` insertion 2.2 ns within 0.25 ns at the slow corner, with 50 ps to each edge | met: 2.199 ns (1.429 ns typical, 0.999 ns fast), 0.24 ns inside either edge | sign-off clocks, `make clock-tree` |
 | 3:2 outline at 53% starting utilization, die at most 3,000,000 um2 | met: 2,120.64 x 1,413.72 um (2,997,991 um2, 2,009 um2 under the goal), sized at 0.530 in release 1.0 and kept | sign-off goals, `frozen` |
 | pixels west, boxes east, register port and interrupt south, scan in west and out east | met | `scripts/check_floorplan.tcl` |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the SoC | met; no TopMetal2 shape in the GDS | `make topmetal2`, sign-off routing |
 | static IR drop at most 3% per rail, within the LEF's DC current limits | met: 0.072% drop on each rail; worst grid segment (Metal1) at 11.9% of its DC limit | sign-off ir, `make power-grid-em` |
-| DRC with no waiver, LVS, antennas | met: 0 DRC markers, LVS passes, sign-off's antenna check passes, and the kit's stricter antenna deck finds no item | runs/release-1.1-2.rst, `make antenna-strict` |
-| 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the 1.1 RTL (every record equal to the model); 32.42 on 1.0 | runs/release-1.1-2.rst, `make frame-rate` |
+| DRC with no waiver, LVS, antennas | met: 0 DRC markers, LVS passes, sign-off's antenna check passes, and the kit's stricter antenna deck finds no item | runs/release-1.1-3.rst, `make antenna-strict` |
+| 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the 1.1 RTL (every record equal to the model); 32.42 on 1.0 | runs/release-1.1-3.rst, `make frame-rate` |
 | 14 cycles a stage, plus at most 6 a pass or row end, on the 64x48 level | 34,429 scoring cycles for 2,340 evaluations, 740 passes and 34 row ends, 2,975 under the limit | bench run `test=workload`, runs/mission-1.rst |
 | 16 scan chains of at most 600 flip-flops, none mixing clocks | 15 `clk` chains of 516 or 517 and one `pclk` chain of 88 (7,839 flip-flops), each shifted in simulation | `make scan-shift`, check_floorplan |
-| about 36,000 logic cells after synthesis (the plan's estimate) | 1.0 has 37,378 logic cells (40,008 from synthesis with ABC's buffers); the ECO added 520 cells, removed 176 and sized 8 | runs/synth-lanes.rst, runs/release-1.1-2.rst |
-| hand-off views | abstract, timing models of `func` and `shift` at three corners and two mode constraints committed and equal to those rebuilt (sign-off `rebuilt`, 9 of 9); GDS, netlists and SPEF built by `make views`; the views check passes at every corner and mode | runs/release-1.1-2.rst, `make views` |
+| about 36,000 logic cells after synthesis (the plan's estimate) | 1.0 has 37,378 logic cells (40,008 from synthesis with ABC's buffers); the ECO added 540 cells, removed 187 and sized 8 | runs/synth-lanes.rst, runs/release-1.1-3.rst |
+| hand-off views | abstract, timing models of `func` and `shift` at three corners and two mode constraints committed and equal to those rebuilt (sign-off `rebuilt`, 9 of 9); GDS, netlists and SPEF built by `make views`; the views check passes at every corner and mode | runs/release-1.1-3.rst, `make views` |
 | bench, coverage and mutants | 12 runs pass on the 1.1 RTL; lines 99.2%, branches 98.8%; mutants 27 of 30 and 15 of 20 caught, the rest argued in tb/README.rst (two new arguments in `eco/eco1/tb.patch`, one of them a mutant that `make unused-state-mutant` catches) | `make eco1-bench`, sign-off of signoff/fde-eco1.toml |
-| scoring loop's routed slack at the slow corner, recorded | +0.124 ns at the loop's worst end, the enable of the column store's clock gate, over 190 ends in 13 groups found by query (1.0: +0.091); 0.722 ns to the pending row, 0.844 ns to the column index, 2.214 ns to the weight address, with sign-off's parasitics | `make loop-slack`, runs/loop-slack.rst |
-| cascade scenario coverage and illegal-state recovery | 7 of 7 states, 13 of 13 transitions, 9 of 9 ordered sequences; the fault run passes on the RTL and on the synthesized netlist; the unused-state run passes 132 of 132 cases on the 1.1 RTL, its synthesized netlist and its final netlist, and shows 117 known misses on 1.0 | `make scenario`, `make fault`, `make netlist-fault`, `make unused-state-all`, runs/mission-1.rst |
+| scoring loop's routed slack at the slow corner, recorded | +0.096 ns at the loop's worst end, the enable of the column store's clock gate, over 190 ends in 13 groups found by query (1.0: +0.091); 0.726 ns to the pending row, 0.824 ns to the column index, 2.134 ns to the weight address, with sign-off's parasitics | `make loop-slack`, runs/loop-slack.rst |
+| cascade scenario coverage and illegal-state recovery | 7 of 7 states, 13 of 13 transitions, 9 of 9 ordered sequences; the fault run passes on the RTL and on the synthesized netlist; the unused-state run passes 156 of 156 cases on the 1.1 RTL, its synthesized netlist and its final netlist, 24 of them ahead of a window's decision, and shows 141 known misses on 1.0 | `make scenario`, `make fault`, `make netlist-fault`, `make unused-state-all`, runs/mission-1.rst |
 
 ## What is closed and what is open
 
-Closed: release 1.0, and release 1.1 as signed off in the working build. The specification (doc/plan.rst, doc/interface.rst,
-with the unit fault of each release), the review table (doc/design_review.rst, DR-1 to DR-30, the reviews of ECO 1 included, DR-28 open),
-the bit-exact reference model with its generated cases, the RTL with all seven SRAMs at full size and its source list, the
-top-level bench under `signoff`, the cascade scenario coverage and its fault recovery, constraints for `func` and `shift`, the
-flow from synthesis to GDS, ECO 1 as a scripted stage with its own sign-off configuration (signoff/fde-eco1.toml, with a
-`[frozen]` table and bounds on its size), the forced-state run of every register that can stop the engine (132 cases, with the
-frame's last cycle), planted faults of the 1.1 patch and layout (signoff/faults_eco1.toml), the hand-off views with shift-mode
-models, the integration notes, the project's own checks with a planted fault for each (tests/README.rst), and the release
-records (doc/release.rst, runs/release-1.0.rst, runs/release-1.1.rst, runs/release-1.1-2.rst). Sign-off's own items in
-signoff/pending are empty. signoff/pending lists two of the project's own items, `unit_fault_late_decision` and
-`signoff_from_empty`, described below.
+Closed: release 1.0 and release 1.1 (run release-1.1-3). The specification (doc/plan.rst, doc/interface.rst, with the unit
+fault of each release), the review table (doc/design_review.rst, DR-1 to DR-30, the reviews of ECO 1 included, DR-28 fixed in
+the third cut), the bit-exact reference model with its generated cases, the RTL with all seven SRAMs at full size and its
+source list, the top-level bench under `signoff`, the cascade scenario coverage and its fault recovery, constraints for `func`
+and `shift`, the flow from synthesis to GDS, ECO 1 as a scripted stage that repeats in any build folder, with its own sign-off
+configuration (signoff/fde-eco1.toml, with a `[frozen]` table and bounds on its size), the forced-state run of every register
+that can stop the engine (156 cases, with the frame's last cycle and the cycles ahead of a decision), planted faults of the 1.1
+patch and layout (signoff/faults_eco1.toml), the hand-off views with shift-mode models, the integration notes, the project's
+own checks with a planted fault for each (tests/README.rst), and the release records (doc/release.rst, runs/release-1.0.rst,
+runs/release-1.1.rst, runs/release-1.1-2.rst, runs/release-1.1-3.rst). Sign-off's own items in signoff/pending are empty.
+signoff/pending lists one of the project's own items, `signoff_from_empty`, described below.
 
 Open:
 
-- A fault of any unit other than the cascade controller's state, one cycle before a window's decision, lets that decision reach
-  suppression after the abort (DR-28, found by a review of the change after run release-1.1-2, in 155 of 166 simulated runs).
-  Records of the ended frame can then come out after `busy` clears, up to a whole row for a level's last window, and a quick
-  restart gave 112 records against 57. The first cut had the same fault for the scaler and the gradient. The fix needs an ECO
-  run and a sign-off of its own and is not in this release. doc/interface.rst ("Unit fault") tells software to discard late
-  records and to pulse `rst_n` before a start that must be clean. It is the row `unit_fault_late_decision` of signoff/pending.
-- Release 1.1 is signed off only in the working build folder (run release-1.1-2: sign-off, every own check and the release
-  run). A `make signoff` from an empty build folder has not been run at this commit. A second `make eco1` from the 1.0 layout
-  gave the same final netlist and DEF byte for byte.
+- No single `make signoff` from an empty build folder has run at the release commit. Run release-1.1-3 used a copy of the 1.0
+  layout that `make signoff` built from an empty folder at `74c890e` (the same 1.0 sources), and made the ECO stage, views,
+  sign-offs and the release run in its own folder. Until `9f5051b` the ECO stage ordered its sweep by Tcl handle, so its result
+  changed with the build folder (550, 547 and 549 added cells from three equal 1.0 databases). Sorted by name, it gave the same
+  netlist and DEF from two 1.0 layouts built from empty in two folders. A from-empty run takes about 2.5 hours and did not fit.
+  It is the row `signoff_from_empty` of signoff/pending.
 
-Margins to watch: setup at the slow corner is +0.124 ns, hold at the fast corner +0.048 ns, hold at the box outputs against a late
+Margins to watch: setup at the slow corner is +0.096 ns, hold at the fast corner +0.050 ns, hold at the box outputs against a late
 neighbour +0.065 ns (1 ps under 1.0's), and the die lies 2,009 um2 under the outline goal. The layouts of 1.0 and 1.1 hold no
 spare cells, so any later fix is again an ECO on all layers. The items that are allowed by name, the limits of the models and
 the weaknesses found are listed in doc/release.rst.
@@ -116,9 +115,10 @@ constraints set no `set_max_transition` on clock paths (sign-off's clocks check 
 
 Noticed and left as they are:
 
-- Five groups of the scoring loop's ends lost slack against 1.0 while the loop's worst end gained 33 ps: the controller state
-  (137 ps) and the unit tags (107 ps), whose cones are the patch's own, the column fetch (19 ps), the accumulator (6 ps) and the
-  decision record (2 ps). Each keeps over 0.5 ns (runs/loop-slack.rst).
+- Five groups of the scoring loop's ends lost slack against 1.0 while the loop's worst end gained 5 ps: the controller state
+  (553 ps) and the unit tags (186 ps), whose cones are the patch's own, the column fetch (36 ps), the accumulator (12 ps) and
+  the scoring counters (7 ps). Each keeps over 0.4 ns (runs/loop-slack.rst). The worst end lost 28 ps against the second cut,
+  where the DR-28 fix reads the decision's net.
 - The eight mutant survivors of the 1.1 RTL are argued in tb/README.rst (two in the 1.1 copy only). Two of the arguments
   (`u_nms.center_middle`, `u_gradient.read_stage1`) rest on the kit's behavioural SRAM model holding `A_DOUT` through a write,
   which its datasheet does not promise.
@@ -129,6 +129,10 @@ Noticed and left as they are:
   checked in either release. An upset to a legal but wrong value is not seen by any check, so software keeps a time-out on
   `busy` with `rst_n` as the last resort (doc/interface.rst, "Unit fault").
 - The ECO stage puts a drive buffer on every new gate with a net of over 300 um (64 in 1.1), more than timing needs.
+- The bounds on cells removed and nets routed again were raised after the third cut's runs (176 to 187, 1,300 to 1,340), since
+  resynthesis of the flat cascade controller matched 11 fewer 1.0 gates (doc/eco1.rst).
+- The decision cases of the unused-state run judge the decision that reaches suppression. On the 17-record workload frame no
+  late decision of the second cut kept a box, so no case saw a late record on the port (runs/unused-states-3.rst).
 - The benches under tests/cascade/ share about 80 lines of DUT hookup.
 
 ## Using it
@@ -149,7 +153,7 @@ with the IHP SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Ica
 | `make final` | the final layout of release 1.0: the finish stage runs the sizing ECO on the routed base, then fill, report and GDS |
 | `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1` | ECO 1: the patched sources in build/eco1/src, their synthesis, the cone plan, and the stage that applies it to the 1.0 layout (build/flow/results/ihp-sg13g2/fde/eco1/) |
 | `make unused-state-all`, `make unused-state-1.0`, `make unused-state-mutant` | the unused-state run on the 1.1 RTL and both 1.1 netlists, on the 1.0 netlist, where every checked code must fail, and on a copy with mutant 110, which it must catch |
-| `make signoff` | rebuilds both layouts and the 1.1 views, signs off each layout with every own check side by side, and runs the unused-state runs; about 60 minutes for the sign-off steps once the layouts and views are built; the 1.0 layout takes about 45 minutes from an empty build folder (run release-1.1), the ECO stage 18 and the views 7 (run release-1.1-2) (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | rebuilds both layouts and the 1.1 views, signs off each layout with every own check side by side, and runs the unused-state runs; about 60 minutes for the sign-off steps once the layouts and views are built; the 1.0 layout takes about 47 minutes from an empty build folder, the ECO stage 20 and the views 7 (run release-1.1-3) (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make views` | hand-off views from the 1.1 layout: GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC by mode, with their check |
 | `make views-commit`, `make views-flat` | copy the text views into views/, and time the netlist flat with the views alone |
 | `make filelist`, `make integration-tables` | elaborate the RTL source list, and write the pin, supply and chain tables of doc/integration.rst |
