@@ -76,7 +76,8 @@ Results
      - 100 s
 
 The run on the ECO's final netlist is part of ``make unused-state-all`` in ``make signoff``, and its result is in the release
-record. A failing case of the second cut, as the run prints it::
+record (156 of 156). With the changed run script, ``make unused-state-mutant`` still catches mutant 110 with 8 of 8 cases, and
+``make unused-state-break`` still ends in ``cannot run`` for both renamed copies (run on the build of run release-1.1-3). A failing case of the second cut, as the run prints it::
 
     unused-state: cascade_outstanding_highest_decide1_levelend: FAIL (1 s) forced 001 to 111 at beat 1536 of 1536; ...
     abort in cycle 2, then 1 decisions toward suppression and 0 new record offers; next frame 17 of 17 records, all equal to
