@@ -8,9 +8,10 @@ is the current release. Release 1.0 stays buildable from its own commit.
 Release 1.1
 -----------
 
-Release 1.1 is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). It is commit ``6afe816``, and
-run release-1.1-3 signed it off, the release run included (runs/release-1.1-3.rst). Every figure below comes from that run
-unless the table names another. Two earlier cuts are withdrawn, and their views are replaced by those of views/. The first,
+Release 1.1 is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). It is commit ``f1db2a3``, and
+run release-1.1-4 built it from an empty build folder and signed it off, the release run included (runs/release-1.1-4.rst).
+Every figure below comes from that run unless the table names another. They equal those of run release-1.1-3, which signed off
+the same design files at ``6afe816`` (runs/release-1.1-3.rst). Two earlier cuts are withdrawn, and their views are replaced by those of views/. The first,
 commit ``e2b2a01`` (run release-1.1, runs/release-1.1.rst), checked the phase registers only. The second, commit ``d420679``
 (run release-1.1-2, runs/release-1.1-2.rst), let a window's decision reach suppression after a unit fault (DR-28), and its ECO
 stage gave another layout in another build folder.
@@ -68,7 +69,7 @@ holds the 1.1 views. For the views of release 1.0, check out ``43060a1`` and run
    * - figure
      - release-1.0
      - second cut, release-1.1-2
-     - release-1.1-3
+     - release-1.1-4 (equal to release-1.1-3)
    * - setup slack, slow corner, ``func`` / ``shift`` (ns)
      - +0.091 / +1.295
      - +0.124 / +1.096
@@ -149,19 +150,21 @@ holds the 1.1 views. For the views of release 1.0, check out ``43060a1`` and run
 What was run
 ~~~~~~~~~~~~
 
-Run release-1.1-3 ran in a build folder whose 1.0 layout is a file copy of the one that ``make signoff`` built from an empty
-folder at ``74c890e``, from the same 1.0 sources. There ``make eco1`` and ``make views`` built the 1.1 layout and views, and
-``make signoff SIGNOFF_FLAGS=--record`` at ``d782866`` signed off both layouts with every own check (``SIGNOFF PASS fde: 29
-passed``, ``SIGNOFF PASS fde-eco1: 31 passed``, ``lock`` not applicable there, since the folder had no lock) and ran the
-unused-state runs. ``signoff run signoff/fde-eco1.toml --release`` then ran at ``6afe816``, which adds the record that the
-sign-off wrote, and passed (``SIGNOFF PASS fde-eco1: 33 passed``, 21 of 21 planted faults caught, 9 of 9 views equal to those
-rebuilt, the record compared). runs/release-1.1-3.rst gives the reports' lines and the three attempts before it. The same ECO stage gave the
-same final netlist and DEF in a second folder, from a 1.0 layout built from empty at another commit.
+Run release-1.1-4 ran in a new clone of main at ``f1db2a3`` with its build folder linked to an empty folder. ``make signoff``
+built the 1.0 layout (41 minutes), applied ECO 1 (15 minutes), wrote the views with their check (6 minutes), signed off both
+layouts with every own check side by side (48 minutes, ``SIGNOFF PASS fde: 31 passed``, ``SIGNOFF PASS fde-eco1: 33 passed``,
+the lock and the record compared in both) and ran the unused-state runs (23 minutes), and it ended in ``signoff.mk: PASS``.
+``signoff run signoff/fde-eco1.toml --release --out build/signoff-eco1-release`` then passed in the same folder in 24 minutes
+(``SIGNOFF PASS fde-eco1: 33 passed``, 21 of 21 planted faults caught, 9 of 9 views equal to those rebuilt, the record
+compared). The ECO stage gave the final netlist and DEF of run release-1.1-3. runs/release-1.1-4.rst gives the reports' lines.
+
+Run release-1.1-3 had signed off the same design files at ``d782866`` and ``6afe816`` in a folder whose 1.0 layout was a file
+copy of a from-empty build (runs/release-1.1-3.rst).
 
 Open and known items of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No sign-off check is open or waived. signoff/pending lists one item of the project's own, ``signoff_from_empty``. Besides the
+No sign-off check is open or waived, and signoff/pending is empty. Besides the
 items of release 1.0 below, which hold for 1.1 too, these are open or known in 1.1.
 
 .. list-table::
@@ -169,9 +172,6 @@ items of release 1.0 below, which hold for 1.1 too, these are open or known in 1
 
    * - item
      - reason
-   * - ``make signoff`` from an empty build folder at the release commit
-     - not run as one run; the 1.0 layout of run release-1.1-3 came from such a run at ``74c890e`` and was copied, and the ECO
-       stage, views and sign-offs ran in the release run's own folder
    * - five groups of the scoring loop lost 7 to 553 ps against 1.0
      - the controller state and unit tags are the patch's own cones; the column fetch, accumulator and scoring counters keep
        over 0.4 ns; the loop's worst end is 5 ps better than 1.0's and 28 ps worse than the second cut's, where the DR-28 fix

@@ -203,6 +203,9 @@ since resynthesis of the flat controller gave its cone another shape. Five group
 the unit tags (186 ps), the column fetch (36 ps), the accumulator (12 ps) and the scoring counters (7 ps). Each keeps more
 than 0.4 ns.
 
+Run release-1.1-4, the from-empty build of the release commit ``f1db2a3``, gave every figure of the release-1.0 and
+release-1.1-3 columns again, group by group, on its own sign-off SPEF of each layout.
+
 The column before it comes from the sign-off of run release-1.1-2 (``make signoff-layout LAYOUT=eco1``, its ``loop-slack`` step on
 that run's slow-corner SPEF). The second cut of ECO 1 keeps the patch's new readers off the loop's nets and sizes eight weak
 1.0 stages of the loop in place (``eco/eco1/loop_fix.tcl``, runs/eco1-2.rst). The whole loop gained 33 ps (+0.091 to +0.124 ns),

@@ -217,7 +217,8 @@ What was not run
 - A single ``make signoff`` from an empty build folder at the release commit. The 1.0 layout of this run was built from an
   empty folder by ``make signoff`` at ``74c890e``, whose 1.0 sources are the same, and copied here. The ECO stage, views and
   sign-offs ran in this folder at ``d782866``. The stage's repeat from two 1.0 layouts built from empty is the evidence that a
-  clean build gives this layout. The row ``signoff_from_empty`` of signoff/pending stays open.
+  clean build gives this layout. The row ``signoff_from_empty`` of signoff/pending stays open. Run release-1.1-4
+  (runs/release-1.1-4.rst) later made that run at ``f1db2a3`` and got the same netlist, DEF and figures.
 - The record check compared nothing in the sign-off run, which wrote runs/signoff.csv. The release run compared it.
 - ``lock`` in the sign-off runs of attempt 4, which had no lock folder. It passed in attempt 3, in ``signoff lock`` in this
   checkout and in the release run.

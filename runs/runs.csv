@@ -48,3 +48,4 @@ release-1.1-3-empty,make signoff from an empty build folder at 74c890e then at c
 eco1-trial-11,ECO 1 stage sorted by name in two folders from two 1.0 layouts built from empty (same final netlist and DEF),0.096,,0.050,,,
 unused-states-3,decision cases of the unused-state run (12 of 24 fail on the second cut; 156 of 156 pass on the third cut's RTL and synthesized netlist; 141 known misses on 1.0; the review's bench 0 late decisions in 166 runs),,,,,,
 release-1.1-3,make signoff with --record at d782866 in a folder holding a copy of the 1.0 layout built from empty then signoff run --release at 6afe816 (SIGNOFF PASS fde and fde-eco1; signoff.mk PASS; release 33 passed with 21 of 21 faults; not one from-empty run),0.096,0.00,0.050,0,0,992094
+release-1.1-4,make signoff from an empty build folder at f1db2a3 then signoff run --release in the same folder (SIGNOFF PASS fde 31 and fde-eco1 33 with lock and record; signoff.mk PASS; release 33 passed with 21 of 21 faults; same netlist and DEF as release-1.1-3),0.096,0.00,0.050,0,0,992094

@@ -7,8 +7,8 @@ suppresses non-maxima and sends 64-bit box records out on AXI4-Stream. Threshold
 acknowledge port on a 50 MHz peripheral clock. The block holds about 37,000 logic cells and seven SRAM macros on a
 2,120.64 x 1,413.72 um die.
 
-**Release 1.1** is commit `6afe816`, signed off by run release-1.1-3 (runs/release-1.1-3.rst). It is the routed layout of
-release 1.0 with functional ECO 1 applied (doc/eco1.rst). Synthesis of 1.0 had recoded the scaler's and the gradient's phase
+**Release 1.1** is commit `f1db2a3`, built from an empty build folder and signed off by run release-1.1-4
+(runs/release-1.1-4.rst). It is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). Synthesis of 1.0 had recoded the scaler's and the gradient's phase
 registers as one-hot, and an upset to a code that the RTL cannot name hung the engine until `rst_n` (runs/unused-states-1.rst).
 The same record found more counts whose unused values can stop the engine. In 1.1 the scaler, the gradient, the column store,
 the cascade controller and the register block flag every such code, and the engine ends the frame with the unit fault contract
@@ -17,13 +17,14 @@ cycle is dropped, so no record of the ended frame follows the abort (DR-28, runs
 removed 187, sized 8 cells of the scoring loop in place, and kept every pin, the outline, the placement of every other cell,
 the scan chains and the clock tree. The views in views/ are 1.1's and include timing models of the shift mode.
 
-Run release-1.1-3 signed the layout off with `make signoff` (both layouts, every own check, the unused-state runs) at
-`d782866` and `signoff run signoff/fde-eco1.toml --release` at `6afe816`, which adds only the record that the sign-off
-wrote. Its build folder held a copy of the 1.0 layout that `make signoff` had built from an empty folder, and the ECO stage,
-views and sign-offs ran there. No single `make signoff` from an empty build folder has run at the release commit (see "What
-is closed and what is open"). Two earlier cuts are withdrawn: the first, `e2b2a01` (run release-1.1), checked the phase
-registers only, and the second, `d420679` (run release-1.1-2), let a decision through after a unit fault (DR-28) and came
-from an ECO stage that did not repeat across build folders. The commits after `6afe816` change only documents and records.
+Run release-1.1-4 ran `make signoff` from an empty build folder in a new clone at `f1db2a3` (the 1.0 layout, ECO 1, the
+views, both layouts signed off with every own check, the unused-state runs), then `signoff run signoff/fde-eco1.toml --release`
+in the same folder: SIGNOFF PASS for fde and for fde-eco1, `signoff.mk: PASS`, and a release run with 33 checks passed, in
+2 hours 37 minutes. It gave the netlist and DEF of run release-1.1-3, which had signed off the same design files at `6afe816`
+from a copied 1.0 layout, and every figure of the two runs is the same. Between `6afe816` and `f1db2a3` only documents and
+records changed. Two earlier cuts are withdrawn: the first, `e2b2a01` (run release-1.1), checked the phase registers
+only, and the second, `d420679` (run release-1.1-2), let a decision through after a unit fault (DR-28) and came from an ECO
+stage that did not repeat across build folders. The commits after `f1db2a3` change only documents and records.
 
 In a checkout of this commit, `make signoff` builds the 1.0 layout (`make final`), applies ECO 1 (`make eco1`), writes the 1.1
 views (`make views`), signs off both layouts with every own check, and shows 1.0's known miss (`make unused-state-1.0`). Release
@@ -46,45 +47,46 @@ block.
 
 The GDS, netlists and SPEF are build products, not committed. The flow and the ECO stage repeat exactly on their 8 threads, in
 any build folder since the stage sorts its nets by name (two folders gave the same netlist and DEF), so `make eco1` and `make views` in a checkout of the release commit
-give the files of run release-1.1-3, and sign-off's `rebuilt` check holds the committed views to those just built.
+give the files of runs release-1.1-3 and release-1.1-4, and sign-off's `rebuilt` check holds the committed views to those just built.
 
 ![routed layout](doc/routed.png)
 
-The picture shows the routed layout of run release-1.1-3: the three SRAM rows, the north logic band (scaler, gradient, feature
+The picture shows the routed layout of run release-1.1-3, which run release-1.1-4 built again with the same DEF: the three SRAM rows, the north logic band (scaler, gradient, feature
 buffer) and the south band (column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by
 unit, and doc/congestion.png gives the global route of the 1.0 layout, which the ECO routed only incrementally.
 
-The figures below come from run release-1.1-3 (runs/release-1.1-3.rst) on the layout of commit `d782866` unless a row names
+The figures below come from run release-1.1-4 (runs/release-1.1-4.rst) at commit `f1db2a3`, equal to those of run
+release-1.1-3, unless a row names
 release-1.0.
 
 ## Targets and results
 
-| target (specification) | result (run release-1.1-3) | source |
+| target (specification) | result (run release-1.1-4) | source |
 |---|---|---|
-| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.096 ns at the slow corner in `func` (1.0: +0.091), +1.095 ns in `shift` (1.0: +1.295); hold +0.050 ns at the fast corner, +0.115 ns typical, +0.207 ns slow, both modes | runs/release-1.1-3.rst |
-| register port clock 50 MHz, asynchronous; crossings bounded at 8 ns | met; crossings check passes | runs/release-1.1-3.rst |
-| modes `func` and `shift`, full scan and clock gating | both modes timed at three corners; every flip-flop is a scan flip-flop; 16 clock gates | runs/release-1.1-3.rst |
-| pixel 3.4 ns, box 4.2 ns, register port 9 ns budgets | in the constraints, from the mean clock arrival; port skew 0.147 ns | constraints/, runs/release-1.1-3.rst |
-| pixel and box ports against a neighbour anywhere in the insertion window (1.65 to 2.7 ns at the slow corner) | met: worst +0.173 ns of setup (`box_tready`) and +0.065 ns of hold (`box_tdata`) | runs/release-1.1-3.rst, `make port-timing` |
+| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.096 ns at the slow corner in `func` (1.0: +0.091), +1.095 ns in `shift` (1.0: +1.295); hold +0.050 ns at the fast corner, +0.115 ns typical, +0.207 ns slow, both modes | runs/release-1.1-4.rst |
+| register port clock 50 MHz, asynchronous; crossings bounded at 8 ns | met; crossings check passes | runs/release-1.1-4.rst |
+| modes `func` and `shift`, full scan and clock gating | both modes timed at three corners; every flip-flop is a scan flip-flop; 16 clock gates | runs/release-1.1-4.rst |
+| pixel 3.4 ns, box 4.2 ns, register port 9 ns budgets | in the constraints, from the mean clock arrival; port skew 0.147 ns | constraints/, runs/release-1.1-4.rst |
+| pixel and box ports against a neighbour anywhere in the insertion window (1.65 to 2.7 ns at the slow corner) | met: worst +0.173 ns of setup (`box_tready`) and +0.065 ns of hold (`box_tdata`) | runs/release-1.1-4.rst, `make port-timing` |
 | insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns, every corner and mode | met: 2.456 ns at most (an SRAM clock pin), skew 0.485 ns at the slow corner; 1.175 ns and 0.286 ns at the fast corner; both modes | `make clock-tree` |
 | mean `clk` insertion 2.2 ns within 0.25 ns at the slow corner, with 50 ps to each edge | met: 2.199 ns (1.429 ns typical, 0.999 ns fast), 0.24 ns inside either edge | sign-off clocks, `make clock-tree` |
 | 3:2 outline at 53% starting utilization, die at most 3,000,000 um2 | met: 2,120.64 x 1,413.72 um (2,997,991 um2, 2,009 um2 under the goal), sized at 0.530 in release 1.0 and kept | sign-off goals, `frozen` |
 | pixels west, boxes east, register port and interrupt south, scan in west and out east | met | `scripts/check_floorplan.tcl` |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the SoC | met; no TopMetal2 shape in the GDS | `make topmetal2`, sign-off routing |
 | static IR drop at most 3% per rail, within the LEF's DC current limits | met: 0.072% drop on each rail; worst grid segment (Metal1) at 11.9% of its DC limit | sign-off ir, `make power-grid-em` |
-| DRC with no waiver, LVS, antennas | met: 0 DRC markers, LVS passes, sign-off's antenna check passes, and the kit's stricter antenna deck finds no item | runs/release-1.1-3.rst, `make antenna-strict` |
-| 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the 1.1 RTL (every record equal to the model); 32.42 on 1.0 | runs/release-1.1-3.rst, `make frame-rate` |
+| DRC with no waiver, LVS, antennas | met: 0 DRC markers, LVS passes, sign-off's antenna check passes, and the kit's stricter antenna deck finds no item | runs/release-1.1-4.rst, `make antenna-strict` |
+| 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the 1.1 RTL (every record equal to the model); 32.42 on 1.0 | runs/release-1.1-4.rst, `make frame-rate` |
 | 14 cycles a stage, plus at most 6 a pass or row end, on the 64x48 level | 34,429 scoring cycles for 2,340 evaluations, 740 passes and 34 row ends, 2,975 under the limit | bench run `test=workload`, runs/mission-1.rst |
 | 16 scan chains of at most 600 flip-flops, none mixing clocks | 15 `clk` chains of 516 or 517 and one `pclk` chain of 88 (7,839 flip-flops), each shifted in simulation | `make scan-shift`, check_floorplan |
-| about 36,000 logic cells after synthesis (the plan's estimate) | 1.0 has 37,378 logic cells (40,008 from synthesis with ABC's buffers); the ECO added 540 cells, removed 187 and sized 8 | runs/synth-lanes.rst, runs/release-1.1-3.rst |
-| hand-off views | abstract, timing models of `func` and `shift` at three corners and two mode constraints committed and equal to those rebuilt (sign-off `rebuilt`, 9 of 9); GDS, netlists and SPEF built by `make views`; the views check passes at every corner and mode | runs/release-1.1-3.rst, `make views` |
+| about 36,000 logic cells after synthesis (the plan's estimate) | 1.0 has 37,378 logic cells (40,008 from synthesis with ABC's buffers); the ECO added 540 cells, removed 187 and sized 8 | runs/synth-lanes.rst, runs/release-1.1-4.rst |
+| hand-off views | abstract, timing models of `func` and `shift` at three corners and two mode constraints committed and equal to those rebuilt (sign-off `rebuilt`, 9 of 9); GDS, netlists and SPEF built by `make views`; the views check passes at every corner and mode | runs/release-1.1-4.rst, `make views` |
 | bench, coverage and mutants | 12 runs pass on the 1.1 RTL; lines 99.2%, branches 98.8%; mutants 27 of 30 and 15 of 20 caught, the rest argued in tb/README.rst (two new arguments in `eco/eco1/tb.patch`, one of them a mutant that `make unused-state-mutant` catches) | `make eco1-bench`, sign-off of signoff/fde-eco1.toml |
 | scoring loop's routed slack at the slow corner, recorded | +0.096 ns at the loop's worst end, the enable of the column store's clock gate, over 190 ends in 13 groups found by query (1.0: +0.091); 0.726 ns to the pending row, 0.824 ns to the column index, 2.134 ns to the weight address, with sign-off's parasitics | `make loop-slack`, runs/loop-slack.rst |
 | cascade scenario coverage and illegal-state recovery | 7 of 7 states, 13 of 13 transitions, 9 of 9 ordered sequences; the fault run passes on the RTL and on the synthesized netlist; the unused-state run passes 156 of 156 cases on the 1.1 RTL, its synthesized netlist and its final netlist, 24 of them ahead of a window's decision, and shows 141 known misses on 1.0 | `make scenario`, `make fault`, `make netlist-fault`, `make unused-state-all`, runs/mission-1.rst |
 
 ## What is closed and what is open
 
-Closed: release 1.0 and release 1.1 (run release-1.1-3). The specification (doc/plan.rst, doc/interface.rst, with the unit
+Closed: release 1.0 and release 1.1 (run release-1.1-4, built from an empty build folder). The specification (doc/plan.rst, doc/interface.rst, with the unit
 fault of each release), the review table (doc/design_review.rst, DR-1 to DR-30, the reviews of ECO 1 included, DR-28 fixed in
 the third cut), the bit-exact reference model with its generated cases, the RTL with all seven SRAMs at full size and its
 source list, the top-level bench under `signoff`, the cascade scenario coverage and its fault recovery, constraints for `func`
@@ -93,17 +95,10 @@ configuration (signoff/fde-eco1.toml, with a `[frozen]` table and bounds on its 
 that can stop the engine (156 cases, with the frame's last cycle and the cycles ahead of a decision), planted faults of the 1.1
 patch and layout (signoff/faults_eco1.toml), the hand-off views with shift-mode models, the integration notes, the project's
 own checks with a planted fault for each (tests/README.rst), and the release records (doc/release.rst, runs/release-1.0.rst,
-runs/release-1.1.rst, runs/release-1.1-2.rst, runs/release-1.1-3.rst). Sign-off's own items in signoff/pending are empty.
-signoff/pending lists one of the project's own items, `signoff_from_empty`, described below.
+runs/release-1.1.rst, runs/release-1.1-2.rst, runs/release-1.1-3.rst, runs/release-1.1-4.rst). signoff/pending is empty: no
+item of sign-off or of the project's own is open.
 
-Open:
-
-- No single `make signoff` from an empty build folder has run at the release commit. Run release-1.1-3 used a copy of the 1.0
-  layout that `make signoff` built from an empty folder at `74c890e` (the same 1.0 sources), and made the ECO stage, views,
-  sign-offs and the release run in its own folder. Until `9f5051b` the ECO stage ordered its sweep by Tcl handle, so its result
-  changed with the build folder (550, 547 and 549 added cells from three equal 1.0 databases). Sorted by name, it gave the same
-  netlist and DEF from two 1.0 layouts built from empty in two folders. A from-empty run takes about 2.5 hours and did not fit.
-  It is the row `signoff_from_empty` of signoff/pending.
+Open: no item of release 1.1. The limits and weaknesses that stay with the design are listed below and in doc/release.rst.
 
 Margins to watch: setup at the slow corner is +0.096 ns, hold at the fast corner +0.050 ns, hold at the box outputs against a late
 neighbour +0.065 ns (1 ps under 1.0's), and the die lies 2,009 um2 under the outline goal. The layouts of 1.0 and 1.1 hold no
@@ -153,7 +148,7 @@ with the IHP SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Ica
 | `make final` | the final layout of release 1.0: the finish stage runs the sizing ECO on the routed base, then fill, report and GDS |
 | `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1` | ECO 1: the patched sources in build/eco1/src, their synthesis, the cone plan, and the stage that applies it to the 1.0 layout (build/flow/results/ihp-sg13g2/fde/eco1/) |
 | `make unused-state-all`, `make unused-state-1.0`, `make unused-state-mutant` | the unused-state run on the 1.1 RTL and both 1.1 netlists, on the 1.0 netlist, where every checked code must fail, and on a copy with mutant 110, which it must catch |
-| `make signoff` | rebuilds both layouts and the 1.1 views, signs off each layout with every own check side by side, and runs the unused-state runs; about 60 minutes for the sign-off steps once the layouts and views are built; the 1.0 layout takes about 47 minutes from an empty build folder, the ECO stage 20 and the views 7 (run release-1.1-3) (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | rebuilds both layouts and the 1.1 views, signs off each layout with every own check side by side, and runs the unused-state runs; from an empty build folder the 1.0 layout took 41 minutes, the ECO stage 15, the views 6, both sign-offs 48 and the unused-state runs 23 (run release-1.1-4) (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make views` | hand-off views from the 1.1 layout: GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC by mode, with their check |
 | `make views-commit`, `make views-flat` | copy the text views into views/, and time the netlist flat with the views alone |
 | `make filelist`, `make integration-tables` | elaborate the RTL source list, and write the pin, supply and chain tables of doc/integration.rst |
