@@ -8,7 +8,8 @@ commit ``d420679``. No step ran from an empty build folder. ``signoff run signof
 the same build folder.
 
 The second cut is withdrawn. It let a window's decision reach suppression after a unit fault (DR-28), and its ECO stage gave
-another layout in another build folder. Run release-1.1-3 signs off the third cut (runs/release-1.1-3.rst).
+another layout in another build folder. Run release-1.1-3 signs off the third cut (runs/release-1.1-3.rst). Release 1.1 is
+now commit ``f1db2a3`` (run release-1.1-4, runs/release-1.1-4.rst).
 
 What was run
 ------------

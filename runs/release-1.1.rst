@@ -5,6 +5,9 @@ This run signed off release 1.1, the release 1.0 layout with ECO 1 applied. It r
 ``build/`` linked to an empty folder on the same machine, in two parts, because the first part found a fault in
 ``make signoff`` itself.
 
+This first cut, commit ``e2b2a01``, is withdrawn, since its ECO checked the phase registers only. Release 1.1 is now commit
+``f1db2a3``, built from an empty build folder and signed off by run release-1.1-4 (runs/release-1.1-4.rst).
+
 First part: ``make signoff`` from empty at ``cf94991``
 -----------------------------------------------------
 
