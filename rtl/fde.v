@@ -72,6 +72,10 @@ module fde #(
     wire         stream_error;
     wire         score_done;
     wire         fault;
+    wire         cascade_fault;
+    wire         scaler_fault;
+    wire         gradient_fault;
+    wire         ahead_overflow;
     wire         queue_empty;
     wire         box_sent;
     wire         count_cycle;
@@ -84,6 +88,7 @@ module fde #(
     wire [31:0]  weight_write_data;
     wire [31:0]  weight_read_data;
     wire         weight_done;
+    wire         weight_busy;
 
     fde_regs u_regs (
         .pclk(pclk),
@@ -122,7 +127,8 @@ module fde #(
         .weight_address(weight_address),
         .weight_write_data(weight_write_data),
         .weight_read_data(weight_read_data),
-        .weight_done(weight_done)
+        .weight_done(weight_done),
+        .weight_busy(weight_busy)
     );
 
     // Scaler
@@ -163,7 +169,8 @@ module fde #(
         .pixel_ready(pixel_ready),
         .pixel_data(pixel_data),
         .pixel_row_last(pixel_row_last),
-        .pixel_level_last(pixel_level_last)
+        .pixel_level_last(pixel_level_last),
+        .fault(scaler_fault)
     );
 
     // Gradient
@@ -193,7 +200,8 @@ module fde #(
         .feature_ready(feature_ready),
         .feature_data(feature_data),
         .feature_row_last(feature_row_last),
-        .feature_level_last(feature_level_last)
+        .feature_level_last(feature_level_last),
+        .fault(gradient_fault)
     );
 
     // Feature buffer
@@ -252,6 +260,7 @@ module fde #(
         .store_load(store_load),
         .staging_valid(staging_valid),
         .ahead_valid(ahead_valid),
+        .ahead_overflow(ahead_overflow),
         .rows_written(rows_written),
         .read_valid(read_valid),
         .read_column(read_column),
@@ -284,7 +293,8 @@ module fde #(
         .weight_address(weight_address),
         .weight_write_data(weight_write_data),
         .weight_read_data(weight_read_data),
-        .weight_done(weight_done)
+        .weight_done(weight_done),
+        .weight_busy(weight_busy)
     );
 
     // Scoring array
@@ -318,6 +328,7 @@ module fde #(
         .clk(clk),
         .reset_n(reset_n),
         .frame_start(frame_start),
+        .frame_abort(frame_abort),
         .cfg_levels(cfg_levels),
         .cfg_stages(cfg_stages),
         .cfg_thresholds(cfg_thresholds),
@@ -332,6 +343,7 @@ module fde #(
         .start_last_row(start_last_row),
         .staging_valid(staging_valid),
         .ahead_valid(ahead_valid),
+        .ahead_overflow(ahead_overflow),
         .store_shift(store_shift),
         .store_load(store_load),
         .free_row(free_row),
@@ -357,8 +369,11 @@ module fde #(
         .count_pass(count_pass),
         .count_row_end(count_row_end),
         .score_done(score_done),
-        .fault(fault)
+        .fault(cascade_fault)
     );
+
+    // Any unit in an unused state or count ends the frame
+    assign fault = cascade_fault || scaler_fault || gradient_fault;
 
     // Suppression
     wire         box_valid;

@@ -7,6 +7,7 @@ module fde_cascade #(
 
     // frame configuration
     input  wire         frame_start,
+    input  wire         frame_abort,
     input  wire [3:0]   cfg_levels,
     input  wire [2:0]   cfg_stages,
     input  wire [95:0]  cfg_thresholds,         // threshold s in bits 24s+23:24s
@@ -25,6 +26,7 @@ module fde_cascade #(
     output reg  [10:0]  start_last_row,         // frame row of the level's last window row
     input  wire         staging_valid,          // staging holds the column after the store's column 13
     input  wire         ahead_valid,            // read-ahead holds columns 0-13 of the next window row
+    input  wire         ahead_overflow,         // read-ahead count past its range
     output wire         store_shift,            // store drops column 0 and takes the staged column
     output wire         store_load,             // store takes the 14 read-ahead columns
     output reg  [10:0]  free_row,               // feature rows below this frame row are no longer read
@@ -58,7 +60,7 @@ module fde_cascade #(
     output wire         count_pass,
     output wire         count_row_end,
     output wire         score_done,
-    output wire         fault                   // the state register holds an illegal code
+    output wire         fault                   // an illegal state code, or a count past its range
 );
 
     // Controller states
@@ -147,8 +149,6 @@ module fde_cascade #(
             default:    legal = 1'b0;
         endcase
     end
-
-    assign fault = ~legal;
 
     // Add the column sum and saturate
     wire [24:0] sum_wide = {acc[23], acc} + {{5{column_sum[19]}}, column_sum};
@@ -247,6 +247,10 @@ module fde_cascade #(
         // Begin the level sequence on a frame start from any legal state
         if (legal & frame_start)
             state_next = STATE_LEVEL;
+
+        // Return to idle when another unit's fault ends the frame
+        if (frame_abort)
+            state_next = STATE_IDLE;
     end
 
     always @(posedge clk or negedge reset_n) begin
@@ -442,10 +446,11 @@ module fde_cascade #(
         end else if (~legal | frame_start) begin
             tag_valid <= 4'd0;
         end else begin
-            tag_valid[1] <= issue | restart;
-            tag_valid[2] <= tag_valid[1] & ~restart;
-            tag_valid[3] <= tag_valid[2] & ~restart;
-            tag_valid[4] <= tag_valid[3] & ~restart;
+            // Drop the units in flight when another unit's fault ends the frame, so that no decision follows
+            tag_valid[1] <= (issue | restart) & ~frame_abort;
+            tag_valid[2] <= tag_valid[1] & ~restart & ~frame_abort;
+            tag_valid[3] <= tag_valid[2] & ~restart & ~frame_abort;
+            tag_valid[4] <= tag_valid[3] & ~restart & ~frame_abort;
             tag_last[1] <= ~restart & unit_last;
             tag_last[2] <= tag_last[1];
             tag_last[3] <= tag_last[2];
@@ -490,7 +495,8 @@ module fde_cascade #(
             decision_row_last <= 1'b0;
             decision_level_last <= 1'b0;
         end else begin
-            decision_pulse <= finish;
+            // Drop the decision of the abort cycle, since suppression has already been cleared by then
+            decision_pulse <= finish & ~frame_abort;
             decision_survivor <= pass & tag_final4;
             if (decide) begin
                 decision_score <= acc_sat;
@@ -535,7 +541,10 @@ module fde_cascade #(
             pass_pulse <= 1'b0;
             row_end_pulse <= 1'b0;
         end else begin
-            if (first_issue & (state == STATE_START))
+            // Stop the cycle count with an abort, so that it cannot run on into the next frame's count
+            if (frame_abort)
+                scoring <= 1'b0;
+            else if (first_issue & (state == STATE_START))
                 scoring <= 1'b1;
             else if (finish & pending_level_last)
                 scoring <= 1'b0;
@@ -562,6 +571,17 @@ module fde_cascade #(
     end
 
     assign score_done = legal & scored;
+
+    // Flag counts past their range while a frame is scored
+    // The counts are cleared by the next start, so once the frame is scored an unused count is left alone. The column
+    // offset and the column store's read-ahead count are set again for each level, so they are checked only from the
+    // cycle after its level start.
+    wire counting = (state != STATE_IDLE) & ~((state == STATE_DONE) & scored);
+    wire level_running = (state == STATE_WINDOW) | (state == STATE_ISSUE) | (state == STATE_DRAIN) |
+                         ((state == STATE_START) & ~level_start_pulse);
+    wire count_fault = (counting & ((outstanding > 3'd4) | (levels_done > cfg_levels))) |
+                       (level_running & ((offset == 2'd3) | ahead_overflow));
+    assign fault = ~legal | count_fault;
 
     // Start the column supply one cycle after a level is taken
     always @(posedge clk or negedge reset_n) begin

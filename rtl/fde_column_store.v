@@ -16,6 +16,7 @@ module fde_column_store #(
     input  wire                 store_load,
     output reg                  staging_valid,
     output wire                 ahead_valid,
+    output wire                 ahead_overflow,
 
     // column reads, data two cycles after the request
     input  wire [10:0]          rows_written,
@@ -57,6 +58,7 @@ module fde_column_store #(
     reg  [2:1]   fetch_to_ahead;
 
     assign ahead_valid = (ahead_received == 4'd14);
+    assign ahead_overflow = (ahead_received == 4'd15);
 
     // Fetch the staged column first, then read ahead once the next window row is written
     wire want_staging = staging_enable & ~staging_valid & ~staging_busy & (stage_column < width);

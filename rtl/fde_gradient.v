@@ -15,18 +15,27 @@ module fde_gradient (
     input  wire         feature_ready,
     output wire [7:0]   feature_data,
     output wire         feature_row_last,
-    output wire         feature_level_last
+    output wire         feature_level_last,
+    output wire         fault
 );
 
-    localparam [1:0] PHASE_SETUP = 2'd0;
-    localparam [1:0] PHASE_COLUMNS = 2'd1;
-    localparam [1:0] PHASE_DRAIN = 2'd2;
+    // Phase bits and codes, one-hot
+    // The bit order is the one that synthesis gave the phase register of release 1.0, so that the flip-flops of its
+    // layout keep their meaning.
+    localparam integer SETUP_BIT = 0;
+    localparam integer DRAIN_BIT = 1;
+    localparam integer COLUMNS_BIT = 2;
+
+    localparam [2:0] PHASE_SETUP = 3'd1 << SETUP_BIT;
+    localparam [2:0] PHASE_DRAIN = 3'd1 << DRAIN_BIT;
+    localparam [2:0] PHASE_COLUMNS = 3'd1 << COLUMNS_BIT;
 
     // Output queue depth, at least the pipeline latency plus one
     localparam integer QUEUE_DEPTH = 16;
 
     // Sequencer state
-    reg  [1:0]  phase;
+    (* fsm_encoding = "none" *)
+    reg  [2:0]  phase;
     reg         flushing;
     reg  [7:0]  line;
     reg  [2:0]  line_slot;
@@ -130,13 +139,14 @@ module fde_gradient (
     reg  [4:0]  queue_count;
 
     // Stop the clock while no level is under way
-    // The gate opens during reset too, so that the clears behind it act even for a reset that never fell.
+    // The gate opens during reset too, so that the clears behind it act even for a reset that never fell. It also opens
+    // on a phase fault, so that the phase returns to setup between frames too.
     reg  active;
     wire clock_gradient;
 
     fde_clock_gate u_gate_gradient (
         .clk(clk),
-        .enable(active || pixel_valid || frame_start || frame_abort || !reset_n),
+        .enable(active || pixel_valid || frame_start || frame_abort || !reset_n || fault),
         .test_enable(scan_en),
         .gated_clk(clock_gradient)
     );
@@ -162,10 +172,17 @@ module fde_gradient (
     wire [1:0] group_column = column[1:0];
     wire [6:0] group_last = width_last[8:2];
     wire next_group = row_output && (group < group_last);
-    wire input_event = (phase == PHASE_COLUMNS) && !flushing && room && pixel_valid;
-    wire flush_event = (phase == PHASE_COLUMNS) && flushing && room;
+    wire input_event = phase[COLUMNS_BIT] && !flushing && room && pixel_valid;
+    wire flush_event = phase[COLUMNS_BIT] && flushing && room;
     wire column_event = input_event || flush_event;
-    wire drain_event = (phase == PHASE_DRAIN) && room;
+    wire drain_event = phase[DRAIN_BIT] && room;
+
+    // Flag a phase pattern with no bit or more than one bit set
+    wire phase_fault = (phase == 3'd0) || ((phase & (phase - 3'd1)) != 3'd0);
+
+    // Flag queue counts past their range
+    wire credit_fault = (credit > QUEUE_DEPTH[4:0]) || (queue_count > QUEUE_DEPTH[4:0]);
+    assign fault = phase_fault || credit_fault;
     wire row_end = input_event ? pixel_row_last : (column == width_last);
     wire [9:0] drained = {1'b0, width_last} + {8'd0, drain_count};
     wire drain_output = row_output && (drained >= 10'd2);
@@ -231,15 +248,16 @@ module fde_gradient (
             level_ending <= 1'b0;
             row_output <= 1'b0;
         end else begin
-            case (phase)
-                PHASE_SETUP: begin
+            (* parallel_case *)
+            case (1'b1)
+                phase[SETUP_BIT]: begin
                     phase <= PHASE_COLUMNS;
                     column <= 9'd0;
                     word_base <= 9'd0;
                     tap_slots <= {slot_below3, slot_below2, slot_below1, center_slot, slot_above1, slot_above2, slot_above3};
                     tap_pixel <= !flushing;
                 end
-                PHASE_COLUMNS: begin
+                phase[COLUMNS_BIT]: begin
                     if (column_event) begin
                         column <= column + 9'd1;
                         if (group_column == 2'd3) begin
@@ -257,7 +275,7 @@ module fde_gradient (
                         end
                     end
                 end
-                PHASE_DRAIN: begin
+                phase[DRAIN_BIT]: begin
                     if (drain_event) begin
                         drain_count <= drain_count + 2'd1;
                         if (drain_count == 2'd2) begin
@@ -291,6 +309,12 @@ module fde_gradient (
                     phase <= PHASE_SETUP;
                 end
             endcase
+
+            // Return an unused pattern to setup
+            // This assignment comes last so that it overrides every transition above.
+            if (phase_fault) begin
+                phase <= PHASE_SETUP;
+            end
         end
     end
 
@@ -637,6 +661,13 @@ module fde_gradient (
             end
             queue_count <= queue_count + {4'd0, rounded_valid} - {4'd0, feature_taken};
             credit <= credit + {4'd0, row_output && ((column_event && (column >= 9'd3)) || (drain_event && drain_output))} - {4'd0, feature_taken};
+
+            // Return the counts to zero when either is past its range
+            // Both are zero between frames, and an abort follows in a frame.
+            if (credit_fault) begin
+                queue_count <= 5'd0;
+                credit <= 5'd0;
+            end
         end
     end
 
@@ -644,7 +675,7 @@ module fde_gradient (
 
     // Keep the clock running until the level is out and the pipeline is empty
     wire pipeline_busy = (|token_valid) || tap_valid || pair_valid || vertical_valid || window_valid || horizontal_valid || gradient_valid || magnitude_valid || rounded_valid || read_stage1 || read_stage2;
-    wire waiting = (phase == PHASE_COLUMNS) && !flushing && (line == 8'd0) && (column == 9'd0);
+    wire waiting = phase[COLUMNS_BIT] && !flushing && (line == 8'd0) && (column == 9'd0);
     wire idle = waiting && !pipeline_busy && !memory_select && (credit == 5'd0);
 
     always @(posedge clk or negedge reset_n) begin
@@ -656,8 +687,9 @@ module fde_gradient (
     end
 
     // Drive the outputs
-    assign pixel_ready = (phase == PHASE_COLUMNS) && !flushing && room;
-    assign feature_valid = (queue_count != 5'd0);
+    assign pixel_ready = phase[COLUMNS_BIT] && !flushing && room;
+    // Hold the feature back while a count is past its range, so that no stale entry is taken
+    assign feature_valid = (queue_count != 5'd0) && !credit_fault;
     assign feature_data = queue_head[7:0];
     assign feature_row_last = queue_head[8];
     assign feature_level_last = queue_head[9];

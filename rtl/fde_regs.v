@@ -36,7 +36,8 @@ module fde_regs (
     output wire [7:0]   weight_address,
     output wire [31:0]  weight_write_data,
     input  wire [31:0]  weight_read_data,
-    input  wire         weight_done
+    input  wire         weight_done,
+    input  wire         weight_busy
 );
 
     // Register addresses
@@ -255,6 +256,11 @@ module fde_regs (
     // Zero lanes 14 and 15, which weight group 3 lacks
     wire [31:0] weight_value = (held_addr[1:0] == 2'd3) ? {16'd0, weight_read_data[15:0]} : weight_read_data;
 
+    // Flag a weight access that is waited for but not in flight
+    // The flag then clears, and the held access is performed again.
+    wire weight_lost = weight_pending && !weight_request_pulse && !weight_busy;
+    wire any_fault = fault || weight_lost;
+
     // Raise the acknowledge and drop it after the request falls
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -265,7 +271,7 @@ module fde_regs (
             weight_request_pulse <= weight_go;
             if (weight_go) begin
                 weight_pending <= 1'b1;
-            end else if (weight_done) begin
+            end else if (weight_done || weight_lost) begin
                 weight_pending <= 1'b0;
             end
             if (direct || (weight_pending && weight_done)) begin
@@ -295,10 +301,10 @@ module fde_regs (
             frame_abort_pulse <= 1'b0;
         end else begin
             frame_start_pulse <= legal_start;
-            frame_abort_pulse <= fault && busy_state;
+            frame_abort_pulse <= any_fault && busy_state;
             if (legal_start) begin
                 busy_state <= 1'b1;
-            end else if (frame_end || fault) begin
+            end else if (frame_end || any_fault) begin
                 busy_state <= 1'b0;
             end
         end
@@ -313,11 +319,11 @@ module fde_regs (
             stream_error_flag <= 1'b0;
             fault_flag <= 1'b0;
         end else begin
-            frame_done <= frame_end || (frame_done && !(status_write && held_wdata[1]) && !legal_start);
+            frame_done <= (frame_end && !any_fault) || (frame_done && !(status_write && held_wdata[1]) && !legal_start);
             access_error <= access_error_set || (access_error && !(status_write && held_wdata[2]));
             config_error <= config_error_set || (config_error && !(status_write && held_wdata[3]));
             stream_error_flag <= stream_error || (stream_error_flag && !(status_write && held_wdata[4]));
-            fault_flag <= fault || (fault_flag && !(status_write && held_wdata[5]));
+            fault_flag <= any_fault || (fault_flag && !(status_write && held_wdata[5]));
         end
     end
 

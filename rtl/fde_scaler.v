@@ -25,29 +25,43 @@ module fde_scaler (
     input  wire         pixel_ready,
     output wire [7:0]   pixel_data,
     output wire         pixel_row_last,
-    output wire         pixel_level_last
+    output wire         pixel_level_last,
+    output wire         fault
 );
 
-    localparam [3:0] PHASE_IDLE = 4'd0;
-    localparam [3:0] PHASE_LEVEL = 4'd1;
-    localparam [3:0] PHASE_DIVIDE_WIDTH = 4'd2;
-    localparam [3:0] PHASE_SUBTRACT = 4'd3;
-    localparam [3:0] PHASE_LAST_WORD = 4'd4;
-    localparam [3:0] PHASE_DIVIDE_HEIGHT = 4'd5;
-    localparam [3:0] PHASE_LINE = 4'd6;
-    localparam [3:0] PHASE_BEATS = 4'd7;
-    localparam [3:0] PHASE_DONE = 4'd8;
+    // Phase bits and codes, one-hot with idle as no bit set
+    // The bit order is the one that synthesis gave the phase register of release 1.0, so that the flip-flops of its
+    // layout keep their meaning.
+    localparam integer DONE_BIT = 1;
+    localparam integer LAST_WORD_BIT = 2;
+    localparam integer DIVIDE_WIDTH_BIT = 3;
+    localparam integer LINE_BIT = 4;
+    localparam integer LEVEL_BIT = 5;
+    localparam integer DIVIDE_HEIGHT_BIT = 6;
+    localparam integer SUBTRACT_BIT = 7;
+    localparam integer BEATS_BIT = 8;
+
+    localparam [8:1] PHASE_IDLE = 8'd0;
+    localparam [8:1] PHASE_DONE = 8'd1 << (DONE_BIT - 1);
+    localparam [8:1] PHASE_LAST_WORD = 8'd1 << (LAST_WORD_BIT - 1);
+    localparam [8:1] PHASE_DIVIDE_WIDTH = 8'd1 << (DIVIDE_WIDTH_BIT - 1);
+    localparam [8:1] PHASE_LINE = 8'd1 << (LINE_BIT - 1);
+    localparam [8:1] PHASE_LEVEL = 8'd1 << (LEVEL_BIT - 1);
+    localparam [8:1] PHASE_DIVIDE_HEIGHT = 8'd1 << (DIVIDE_HEIGHT_BIT - 1);
+    localparam [8:1] PHASE_SUBTRACT = 8'd1 << (SUBTRACT_BIT - 1);
+    localparam [8:1] PHASE_BEATS = 8'd1 << (BEATS_BIT - 1);
 
     // Output queue depth, at least the arithmetic latency plus one
     localparam integer QUEUE_DEPTH = 8;
 
     // Stop the front end clock between frames
-    // The gate opens during reset and for an abort too, so that the clears behind it act, busy being low by then.
+    // The gate opens during reset and for an abort too, so that the clears behind it act, busy being low by then. It
+    // also opens on a phase fault, so that the phase returns to idle between frames too.
     wire clock_front;
 
     fde_clock_gate u_gate_scaler (
         .clk(clk),
-        .enable(busy || frame_abort || !reset_n),
+        .enable(busy || frame_abort || !reset_n || fault),
         .test_enable(scan_en),
         .gated_clk(clock_front)
     );
@@ -58,7 +72,8 @@ module fde_scaler (
     wire [3:0] level_last_index = cfg_levels - 4'd1;
 
     // Control state
-    reg  [3:0]  phase;
+    (* fsm_encoding = "none" *)
+    reg  [8:1]  phase;
     reg  [3:0]  level;
     reg  [3:0]  offer_index;
     reg  [7:0]  line;
@@ -235,7 +250,7 @@ module fde_scaler (
     wire need_write = line_store && word_used && !beat_written;
     wire read_ready = !need_read || (read_count != 3'd0);
     wire credit_ok = (credit < QUEUE_DEPTH[3:0]);
-    wire engine_go = (phase == PHASE_BEATS) && input_valid && read_ready && (!emit_now || credit_ok);
+    wire engine_go = phase[BEATS_BIT] && input_valid && read_ready && (!emit_now || credit_ok);
     wire emit = engine_go && emit_now;
     wire beat_complete = engine_go && (!emit_now || !emit_next);
     wire line_end = beat_complete && (beat == beat_last);
@@ -290,6 +305,17 @@ module fde_scaler (
     wire [7:0] top_right = line_blend ? stored_right : current_right;
     wire mark_row_last = (column == width_last);
     wire mark_level_last = mark_row_last && (row == height_last);
+
+    // Flag a phase pattern with more than one bit set, or idle while a frame runs
+    // Idle is no bit set. While busy it is legal only in the start cycle, before the first level begins.
+    wire phase_fault = ((phase & (phase - 8'd1)) != 8'd0) || ((phase == PHASE_IDLE) && busy && !frame_start);
+
+    // Flag counts past their range
+    // Positions are checked only in the beats phase, since each is cleared before it is used again. Past its range
+    // a position would count on through its wrap and wait for beats that the port never takes.
+    wire credit_fault = (credit > QUEUE_DEPTH[3:0]) || (queue_count > QUEUE_DEPTH[3:0]);
+    wire position_fault = phase[BEATS_BIT] && ((line >= cfg_height) || (beat >= cfg_width[8:1]) || (level >= cfg_levels));
+    assign fault = phase_fault || credit_fault || position_fault;
 
     // Run the frame, level and line sequence
     always @(posedge clock_front or negedge reset_n) begin
@@ -348,27 +374,28 @@ module fde_scaler (
                 done <= 1'b0;
                 read_active <= 1'b0;
             end else begin
-                case (phase)
-                    PHASE_LEVEL: begin
+                (* parallel_case *)
+                case (1'b1)
+                    phase[LEVEL_BIT]: begin
                         if (!level_offer) begin
                             phase <= PHASE_DIVIDE_WIDTH;
                             div_count <= 4'd0;
                         end
                     end
-                    PHASE_DIVIDE_WIDTH: begin
+                    phase[DIVIDE_WIDTH_BIT]: begin
                         div_count <= div_count + 4'd1;
                         if (div_last) begin
                             phase <= PHASE_SUBTRACT;
                         end
                     end
-                    PHASE_SUBTRACT: begin
+                    phase[SUBTRACT_BIT]: begin
                         phase <= PHASE_LAST_WORD;
                     end
-                    PHASE_LAST_WORD: begin
+                    phase[LAST_WORD_BIT]: begin
                         phase <= PHASE_DIVIDE_HEIGHT;
                         div_count <= 4'd0;
                     end
-                    PHASE_DIVIDE_HEIGHT: begin
+                    phase[DIVIDE_HEIGHT_BIT]: begin
                         div_count <= div_count + 4'd1;
                         if (div_last) begin
                             phase <= PHASE_LINE;
@@ -378,7 +405,7 @@ module fde_scaler (
                             row <= 8'd0;
                         end
                     end
-                    PHASE_LINE: begin
+                    phase[LINE_BIT]: begin
                         phase <= PHASE_BEATS;
                         beat <= 8'd0;
                         beat_written <= 1'b0;
@@ -390,7 +417,7 @@ module fde_scaler (
                         read_active <= role_blend;
                         read_word <= 8'd0;
                     end
-                    PHASE_BEATS: begin
+                    phase[BEATS_BIT]: begin
                         if (emit) begin
                             column <= column + 9'd1;
                             if (mark_row_last) begin
@@ -403,7 +430,8 @@ module fde_scaler (
                         if (beat_complete) begin
                             beat_written <= 1'b0;
                             beat <= beat + 8'd1;
-                            error_pulse <= (head_user != ((beat == 8'd0) && (line == 8'd0))) || (head_last != (beat == beat_last));
+                            // Leave a beat past its range to the fault alone, so that it sets no stream error too
+                            error_pulse <= !position_fault && ((head_user != ((beat == 8'd0) && (line == 8'd0))) || (head_last != (beat == beat_last)));
                         end
                         if (line_end) begin
                             if (line_direct || line_blend) begin
@@ -420,7 +448,7 @@ module fde_scaler (
                             end
                         end
                     end
-                    PHASE_DONE: begin
+                    phase[DONE_BIT]: begin
                         if ((credit == 4'd0) && !level_offer) begin
                             done <= 1'b1;
                         end
@@ -430,30 +458,37 @@ module fde_scaler (
                     end
                 endcase
             end
+
+            // Return an unused pattern to idle
+            // This assignment comes last so that it overrides every transition above.
+            if (phase_fault) begin
+                phase <= PHASE_IDLE;
+            end
         end
     end
 
     // Compute the level sizes and keep the row and column positions
     always @(posedge clock_front) begin
-        case (phase)
-            PHASE_LEVEL: begin
+        (* parallel_case *)
+        case (1'b1)
+            phase[LEVEL_BIT]: begin
                 step <= level_step;
                 div_remainder <= {cfg_width - 9'd1, 12'd0};
                 div_divisor <= {level_step, 8'd0};
                 div_quotient <= 9'd0;
             end
-            PHASE_DIVIDE_WIDTH, PHASE_DIVIDE_HEIGHT: begin
+            phase[DIVIDE_WIDTH_BIT], phase[DIVIDE_HEIGHT_BIT]: begin
                 if (div_fits) begin
                     div_remainder <= div_difference;
                 end
                 div_quotient <= {div_quotient[7:0], div_fits};
                 div_divisor <= {1'b0, div_divisor[23:1]};
             end
-            PHASE_SUBTRACT: begin
+            phase[SUBTRACT_BIT]: begin
                 width_last <= div_quotient;
                 div_remainder <= {cfg_width - 9'd1, 12'd0} - div_remainder;
             end
-            PHASE_LAST_WORD: begin
+            phase[LAST_WORD_BIT]: begin
                 word_last <= last_word;
                 div_remainder <= {1'b0, source_line_last, 12'd0};
                 div_divisor <= {step, 8'd0};
@@ -462,16 +497,16 @@ module fde_scaler (
             default: begin
             end
         endcase
-        if ((phase == PHASE_DIVIDE_HEIGHT) && div_last) begin
+        if (phase[DIVIDE_HEIGHT_BIT] && div_last) begin
             height_last <= {div_quotient[6:0], div_fits};
             row_position <= 16'd0;
             row_position_next <= {4'd0, step};
         end
-        if ((phase == PHASE_BEATS) && line_end && (line_direct || line_blend)) begin
+        if (phase[BEATS_BIT] && line_end && (line_direct || line_blend)) begin
             row_position <= row_position_next[19:4];
             row_position_next <= row_position_next + {4'd0, step};
         end
-        if (phase == PHASE_LINE) begin
+        if (phase[LINE_BIT]) begin
             row_fraction <= row_weight;
             column_position <= 17'd0;
             column_position_next <= {5'd0, step};
@@ -736,6 +771,13 @@ module fde_scaler (
             end
             queue_count <= queue_count + {3'd0, stage4_valid} - {3'd0, pixel_taken};
             credit <= credit + {3'd0, emit} - {3'd0, pixel_taken};
+
+            // Return the counts to zero when either is past its range
+            // Both are zero between frames, and an abort follows in a frame.
+            if (credit_fault) begin
+                queue_count <= 4'd0;
+                credit <= 4'd0;
+            end
         end
     end
 
@@ -749,7 +791,8 @@ module fde_scaler (
     assign level_index = offer_index;
     assign level_width = width_last + 9'd1;
     assign level_height = height_last + 8'd1;
-    assign pixel_valid = (queue_count != 4'd0);
+    // Hold the pixel back while a count is past its range, so that no stale entry is taken
+    assign pixel_valid = (queue_count != 4'd0) && !credit_fault;
     assign pixel_data = queue_head[7:0];
     assign pixel_row_last = queue_head[8];
     assign pixel_level_last = queue_head[9];

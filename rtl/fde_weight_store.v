@@ -17,7 +17,8 @@ module fde_weight_store (
     input  wire [7:0]   weight_address,         // 4 x (14 x stage + column) + lane group
     input  wire [31:0]  weight_write_data,
     output reg  [31:0]  weight_read_data,
-    output reg          weight_done
+    output reg          weight_done,
+    output wire         weight_busy
 );
 
     // Hold a register access for one SRAM cycle
@@ -144,5 +145,8 @@ module fde_weight_store (
             end
         end
     end
+
+    // Report an access in flight, from its capture to its done
+    assign weight_busy = access | read_issued | write_issued | read_captured | write_finished | weight_done;
 
 endmodule
