@@ -41,10 +41,11 @@ include tests/tests.mk
 include tests/netlist/netlist.mk
 include scripts/integration.mk
 include scripts/mission.mk
-include eco/eco1/eco1.mk
+include scripts/reference.mk
+include scripts/same_function.mk
 
 # Continuous integration
-ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault eco1-bench
+ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault
 
 # CI's netlist comes from its own synthesis, which flow-ci runs first
 ci: FAULT_NETLIST = build/flow/results/ihp-sg13g2/fde/ci/1_2_yosys.v

@@ -53,6 +53,7 @@ export FASTROUTE_TCL = $(FDE_ROOT)/flow/fastroute.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FDE_ROOT)/flow/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FDE_ROOT)/flow/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FDE_ROOT)/flow/pins.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

@@ -108,6 +108,7 @@ while {[llength $queue]} {
 puts "fde cts: $held loop nets into the weight addresses held"
 
 # Repair setup and hold, then legalize
-repair_timing_helper
+# Load splitting would move loads off the held loop nets, which stops the resizer (ODB-0372), so it is left out.
+repair_timing_helper -sequence unbuffer,sizeup,swap,buffer,clone
 detailed_placement
 check_placement -verbose

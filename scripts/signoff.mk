@@ -6,55 +6,36 @@ SIGNOFF ?= signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-# Layout under check: base is release 1.0, eco1 is release 1.1
+# Layout under check
 LAYOUT ?= base
-SIGNOFF_CONFIG_base := signoff/fde.toml
-SIGNOFF_CONFIG_eco1 := signoff/fde-eco1.toml
-SIGNOFF_OUT_base := build/signoff-full
-SIGNOFF_OUT_eco1 := build/signoff-eco1
-OWN_OUT_base := build/own
-OWN_OUT_eco1 := build/own-eco1
-SOURCE_base := .
-SOURCE_eco1 := build/eco1/src
-SIGNOFF_OUT = $(SIGNOFF_OUT_$(LAYOUT))
-OWN_OUT = $(OWN_OUT_$(LAYOUT))
+SIGNOFF_CONFIG := signoff/fde.toml
+SIGNOFF_OUT := build/signoff-full
+OWN_OUT := build/own
 FINAL_RESULTS = build/flow/results/ihp-sg13g2/fde/$(LAYOUT)
 
 .PHONY: signoff signoff-layout scan-shift clock-tree power-grid-em topmetal2
 
-# Build both layouts and the views, then sign each off
-# The two layouts are signed off side by side, each in a log of its own that is printed when both are done, and
-# each sign-off run takes SIGNOFF_JOBS cores. The unused state run on the 1.0 netlist is 1.0's known miss: it must
-# fail there, and is printed apart. The target fails if any step did.
-SIGNOFF_JOBS ?= 7
+# Build the 1.1 reference, the 2.0 layout and its views, then sign 2.0 off
+# The reference layout is release 1.1's final database, which sign-off's frozen check compares 2.0 with. The
+# unused-state runs follow the layout's checks, and the target fails if any step did.
+SIGNOFF_JOBS ?= 12
 signoff:
+	$(MAKE) reference
 	$(MAKE) final
-	$(MAKE) eco1
 	$(MAKE) views
 	mkdir -p build/signoff-logs
 	status=0; failed=""; \
-	echo "signoff.mk: signing off release 1.0 (base) and release 1.1 (eco1) side by side"; \
-	$(MAKE) --no-print-directory signoff-layout LAYOUT=base > build/signoff-logs/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-layout LAYOUT=eco1 > build/signoff-logs/eco1.log 2>&1 & eco1=$$!; \
-	wait $$base || { status=1; failed="$$failed release-1.0"; }; \
-	wait $$eco1 || { status=1; failed="$$failed release-1.1"; }; \
-	cat build/signoff-logs/base.log build/signoff-logs/eco1.log; \
-	echo "signoff.mk: running unused-state-1.1"; \
-	if $(MAKE) --no-print-directory unused-state-all; then echo "signoff.mk: unused-state-1.1 passed"; \
-	else echo "signoff.mk: unused-state-1.1 FAILED"; status=1; failed="$$failed unused-state-1.1"; fi; \
-	echo "signoff.mk: running unused-state-1.0, the known miss of release 1.0 (fixed in 1.1)"; \
-	if $(MAKE) --no-print-directory unused-state-1.0; then \
-		echo "signoff.mk: unused-state-1.0 failed on the 1.0 netlist as expected: known miss of release 1.0, fixed in 1.1"; \
-	else \
-		echo "signoff.mk: unused-state-1.0 FAILED: the 1.0 netlist did not show its known miss"; status=1; \
-		failed="$$failed unused-state-1.0"; \
-	fi; \
+	echo "signoff.mk: signing off release 2.0 (base)"; \
+	$(MAKE) --no-print-directory signoff-layout || { status=1; failed="$$failed release-2.0"; }; \
+	echo "signoff.mk: running unused-state"; \
+	if $(MAKE) --no-print-directory unused-state; then echo "signoff.mk: unused-state passed"; \
+	else echo "signoff.mk: unused-state FAILED"; status=1; failed="$$failed unused-state"; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff.mk: FAIL:$$failed"; else echo "signoff.mk: PASS"; fi; \
 	exit $$status
 
 # Sign off one layout: the sign-off command, then every own check on it
 # Sign-off runs without this make's variables, because its planted faults run make in copies of the project, where
-# an inherited LAYOUT=eco1 would send their checks to the undamaged layout.
+# an inherited variable would send their checks to the undamaged layout.
 signoff-layout:
 	mkdir -p $(OWN_OUT)
 	status=0; failed=""; \
@@ -64,7 +45,7 @@ signoff-layout:
 		if "$$@"; then echo "signoff.mk: $(LAYOUT): $$name passed"; else echo "signoff.mk: $(LAYOUT): $$name FAILED"; status=1; failed="$$failed $$name"; fi; \
 	}; \
 	step signoff env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u LAYOUT \
-		$(SIGNOFF) run $(SIGNOFF_CONFIG_$(LAYOUT)) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	step scan-shift $(MAKE) --no-print-directory scan-shift LAYOUT=$(LAYOUT); \
 	step clock-tree $(MAKE) --no-print-directory clock-tree LAYOUT=$(LAYOUT); \
 	step port-timing $(MAKE) --no-print-directory port-timing PORT_ODB=$(FINAL_RESULTS)/6_final.odb \
@@ -77,11 +58,11 @@ signoff-layout:
 	step antenna-strict $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(CURDIR)/$(FINAL_RESULTS)/6_final.gds \
 		ANTENNA_DIR=$(CURDIR)/$(OWN_OUT)/antenna; \
 	step check-floorplan env CHECK_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -threads 8 -exit scripts/check_floorplan.tcl; \
-	step xcheck $(SOURCE_$(LAYOUT))/scripts/xcheck.sh --out $(CURDIR)/$(OWN_OUT)/xcheck; \
-	step fault $(SOURCE_$(LAYOUT))/tests/fault/run.sh --out $(CURDIR)/$(OWN_OUT)/fault; \
+	step xcheck scripts/xcheck.sh --out $(CURDIR)/$(OWN_OUT)/xcheck; \
+	step fault tests/fault/run.sh --out $(CURDIR)/$(OWN_OUT)/fault; \
 	step netlist-fault $(PYTHON) tests/netlist/netlist_fault.py --netlist $(FINAL_RESULTS)/1_2_yosys.v \
 		--out $(CURDIR)/$(OWN_OUT)/netlist-fault; \
-	step frame-rate env PYTHON=$(PYTHON) $(SOURCE_$(LAYOUT))/scripts/frame_rate.sh --out $(CURDIR)/$(OWN_OUT)/frame_rate \
+	step frame-rate env PYTHON=$(PYTHON) scripts/frame_rate.sh --out $(CURDIR)/$(OWN_OUT)/frame_rate \
 		--fps $(FRAME_RATE_FPS); \
 	if [ $$status -ne 0 ]; then echo "signoff.mk: $(LAYOUT): FAIL:$$failed"; else echo "signoff.mk: $(LAYOUT): PASS"; fi; \
 	exit $$status
