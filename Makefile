@@ -42,6 +42,7 @@ include tests/netlist/netlist.mk
 include scripts/integration.mk
 include scripts/mission.mk
 include eco/eco1/eco1.mk
+include scripts/power.mk
 
 # Continuous integration
 ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault eco1-bench
