@@ -7,3 +7,29 @@ RTL_ACTIVITY_RUN ?= +test=workload
 
 rtl-activity:
 	$(PYTHON) scripts/rtl_activity.py --out $(RTL_ACTIVITY_OUT) --plusargs "$(RTL_ACTIVITY_RUN)"
+
+# Tables of runs/power-1.rst from the 1.1 sign-off run and the RTL run
+POWER_SIGNOFF ?= /var/cache/fde-rel114/build/signoff-eco1
+POWER_INSTANCES ?= $(POWER_SIGNOFF)/power/instances.tsv
+POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_REPORT ?= $(POWER_SIGNOFF)/report.json
+POWER_ODB ?= /var/cache/fde-20/build/ref-1.1/build/flow/results/ihp-sg13g2/fde/eco1/6_final.odb
+POWER_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_RUN ?= release-1.1-4
+POWER_OUT ?= build/power-1
+
+.PHONY: power-1 power-1-check
+
+$(RTL_ACTIVITY_OUT)/registers.tsv:
+	$(MAKE) rtl-activity
+
+POWER_ARGS = --instances $(POWER_INSTANCES) --activity $(POWER_ACTIVITY) --report $(POWER_REPORT) \
+    --odb $(POWER_ODB) --liberty $(POWER_LIBERTY) --rtl-activity $(RTL_ACTIVITY_OUT) --run $(POWER_RUN) \
+    --out $(POWER_OUT)
+
+power-1: $(RTL_ACTIVITY_OUT)/registers.tsv
+	$(PYTHON) scripts/power_analysis.py $(POWER_ARGS)
+
+# Check that the record holds the tables as generated
+power-1-check: $(RTL_ACTIVITY_OUT)/registers.tsv
+	$(PYTHON) scripts/power_analysis.py $(POWER_ARGS) --record runs/power-1.rst
