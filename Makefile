@@ -43,6 +43,7 @@ include scripts/integration.mk
 include scripts/mission.mk
 include scripts/reference.mk
 include scripts/same_function.mk
+include scripts/power.mk
 
 # Continuous integration
 ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault
