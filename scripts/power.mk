@@ -8,12 +8,21 @@ RTL_ACTIVITY_RUN ?= +test=workload
 rtl-activity:
 	$(PYTHON) scripts/rtl_activity.py --out $(RTL_ACTIVITY_OUT) --plusargs "$(RTL_ACTIVITY_RUN)"
 
+# Sign-off's power run of the 1.1 reference layout
+# It runs in the reference worktree on that commit's own configuration, and only the power group.
+REFERENCE_POWER_OUT := build/signoff-power
+.PHONY: reference-power
+reference-power: reference
+	cd $(REFERENCE_DIR) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+		$(SIGNOFF) run signoff/fde-eco1.toml --only power --out $(REFERENCE_POWER_OUT) -j 4
+
 # Tables of runs/power-1.rst from the 1.1 sign-off run and the RTL run
-POWER_SIGNOFF ?= /var/cache/fde-rel114/build/signoff-eco1
+# Run release-1.1-4's own sign-off folder gives the same figures, since the reference build equals its layout.
+POWER_SIGNOFF ?= $(REFERENCE_DIR)/$(REFERENCE_POWER_OUT)
 POWER_INSTANCES ?= $(POWER_SIGNOFF)/power/instances.tsv
 POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
 POWER_REPORT ?= $(POWER_SIGNOFF)/report.json
-POWER_ODB ?= /var/cache/fde-20/build/ref-1.1/build/flow/results/ihp-sg13g2/fde/eco1/6_final.odb
+POWER_ODB ?= $(REFERENCE_ODB)
 POWER_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_RUN ?= release-1.1-4
 POWER_OUT ?= build/power-1
