@@ -22,13 +22,13 @@ module fde_nms (
 );
 
     // Decision queue
-    reg  [48:0] queue_entry [0:3];
+    reg  [195:0] queue_entries;
     reg  [1:0]  queue_head;
     reg  [1:0]  queue_tail;
     reg  [2:0]  queue_space;
 
     wire        queue_empty = queue_space == 3'd4;
-    wire [48:0] head_entry = queue_entry[queue_head];
+    wire [48:0] head_entry = queue_entries[49 * queue_head +: 49];
     wire [23:0] head_score = head_entry[23:0];
     wire        head_survivor = head_entry[24];
     wire [8:0]  head_x = head_entry[33:25];
@@ -56,15 +56,29 @@ module fde_nms (
     // A decision waits for room for two boxes and a flush step for one.
     wire        take = ~pipeline_busy & ~flushing & ~queue_empty & (queue_free >= 4'd2);
     wire        flush_step = ~pipeline_busy & flushing & (queue_free != 4'd0);
+    wire        flush_start = take & head_level_last;
 
     assign idle = queue_empty & ~pipeline_busy & ~flushing;
 
-    // Fill the queue
-    always @(posedge clk) begin
-        if (decision_valid)
-            queue_entry[queue_tail] <= {decision_level_last, decision_row_last, decision_level, decision_y, decision_x,
-                                        decision_survivor, decision_score};
-    end
+    // Fill the queue, each entry on its own gated clock
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+            wire entry_clk;
+
+            fde_clock_gate u_gate_entry (
+                .clk(clk),
+                .enable(decision_valid && (queue_tail == entry)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                queue_entries[49 * entry +: 49] <= {decision_level_last, decision_row_last, decision_level, decision_y,
+                                                    decision_x, decision_survivor, decision_score};
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -93,21 +107,38 @@ module fde_nms (
             flushing <= 1'b0;
         else if (frame_abort)
             flushing <= 1'b0;
-        else if (take & head_level_last)
+        else if (flush_start)
             flushing <= 1'b1;
         else if (flush_step & flush_row_last)
             flushing <= 1'b0;
     end
 
-    always @(posedge clk) begin
-        if (take & head_level_last) begin
-            flush_x <= 9'd0;
-            flush_last_x <= head_x;
-            flush_y <= head_y + 9'd1;
-            flush_level <= head_level;
-        end else if (flush_step) begin
-            flush_x <= flush_x + 9'd1;
-        end
+    // Load the flush position
+    wire        flush_clk;
+    wire        flush_x_clk;
+
+    fde_clock_gate u_gate_flush (
+        .clk(clk),
+        .enable(flush_start),
+        .test_enable(scan_en),
+        .gated_clk(flush_clk)
+    );
+
+    fde_clock_gate u_gate_flush_x (
+        .clk(clk),
+        .enable(flush_start | flush_step),
+        .test_enable(scan_en),
+        .gated_clk(flush_x_clk)
+    );
+
+    always @(posedge flush_clk) begin
+        flush_last_x <= head_x;
+        flush_y <= head_y + 9'd1;
+        flush_level <= head_level;
+    end
+
+    always @(posedge flush_x_clk) begin
+        flush_x <= flush_start ? 9'd0 : flush_x + 9'd1;
     end
 
     // Load the step
@@ -119,16 +150,33 @@ module fde_nms (
     reg         step_decision;
     reg         step_row_last;
 
-    always @(posedge clk) begin
+    // A flush step keeps the score of the last decision, so the score has a gate of its own.
+    wire        step_clk;
+    wire        step_score_clk;
+
+    fde_clock_gate u_gate_step (
+        .clk(clk),
+        .enable(take | flush_step),
+        .test_enable(scan_en),
+        .gated_clk(step_clk)
+    );
+
+    fde_clock_gate u_gate_step_score (
+        .clk(clk),
+        .enable(take),
+        .test_enable(scan_en),
+        .gated_clk(step_score_clk)
+    );
+
+    always @(posedge step_clk) begin
         if (take) begin
             step_x <= head_x;
             step_y <= head_y;
             step_level <= head_level;
             step_survivor <= head_survivor;
-            step_score <= head_score;
             step_decision <= 1'b1;
             step_row_last <= head_row_last;
-        end else if (flush_step) begin
+        end else begin
             step_x <= flush_x;
             step_y <= flush_y;
             step_level <= flush_level;
@@ -136,6 +184,10 @@ module fde_nms (
             step_decision <= 1'b0;
             step_row_last <= flush_row_last;
         end
+    end
+
+    always @(posedge step_score_clk) begin
+        step_score <= head_score;
     end
 
     always @(posedge clk or negedge reset_n) begin
@@ -189,7 +241,26 @@ module fde_nms (
     );
 
     // Capture the read word
-    always @(posedge clk) begin
+    // The SRAM output changes only after a read, so the word is clocked in the cycle after each read and during reset.
+    // The read flag ignores the abort, because a read issued in the abort cycle still changes the output.
+    reg         score_read;
+    wire        score_clk;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            score_read <= 1'b0;
+        else
+            score_read <= sram_select & ~sram_write;
+    end
+
+    fde_clock_gate u_gate_score (
+        .clk(clk),
+        .enable(score_read | !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(score_clk)
+    );
+
+    always @(posedge score_clk) begin
         score_word <= read_data[49:0];
     end
 
@@ -209,15 +280,22 @@ module fde_nms (
     reg  [24:0] center_middle;
     reg  [24:0] center_lower;
 
-    always @(posedge clk) begin
-        if (step_resolve) begin
-            left_upper <= center_upper;
-            left_middle <= center_middle;
-            left_lower <= center_lower;
-            center_upper <= right_upper;
-            center_middle <= right_middle;
-            center_lower <= right_lower;
-        end
+    wire        window_clk;
+
+    fde_clock_gate u_gate_window (
+        .clk(clk),
+        .enable(step_resolve),
+        .test_enable(scan_en),
+        .gated_clk(window_clk)
+    );
+
+    always @(posedge window_clk) begin
+        left_upper <= center_upper;
+        left_middle <= center_middle;
+        left_lower <= center_lower;
+        center_upper <= right_upper;
+        center_middle <= right_middle;
+        center_lower <= right_lower;
     end
 
     // Mask columns left of the row start
@@ -278,16 +356,26 @@ module fde_nms (
     always @(posedge clk) begin
         keep_center <= center_kept;
         keep_right <= right_kept;
-        if (step_release) begin
-            box_level <= step_level;
-            box_y <= step_y - 9'd1;
-            if (keep_center) begin
-                box_x <= step_x - 9'd1;
-                box_score <= left_middle[23:0];
-            end else begin
-                box_x <= step_x;
-                box_score <= center_middle[23:0];
-            end
+    end
+
+    wire        box_clk;
+
+    fde_clock_gate u_gate_box (
+        .clk(clk),
+        .enable(step_release),
+        .test_enable(scan_en),
+        .gated_clk(box_clk)
+    );
+
+    always @(posedge box_clk) begin
+        box_level <= step_level;
+        box_y <= step_y - 9'd1;
+        if (keep_center) begin
+            box_x <= step_x - 9'd1;
+            box_score <= left_middle[23:0];
+        end else begin
+            box_x <= step_x;
+            box_score <= center_middle[23:0];
         end
     end
 
