@@ -43,32 +43,57 @@ module fde_box_out (
     wire        ring_write = push & offer_valid;
     wire        ring_keep = ring_write & ~(pop & waiting_empty);
 
-    // Load the record on offer
-    // Reset the record on offer so that box_tdata is never unknown. An abort keeps a record already on offer until it
-    // is taken, as the stream requires, and drops the records behind it.
+    // Flag the record on offer
+    // An abort keeps a record already on offer until it is taken, as the stream requires, and drops the records behind
+    // it.
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             offer_valid <= 1'b0;
-            offer_record <= 46'd0;
         end else if (frame_abort) begin
             offer_valid <= offer_valid & ~box_tready;
         end else if (offer_load) begin
             offer_valid <= 1'b1;
-            offer_record <= offer_next;
         end else if (pop) begin
             offer_valid <= 1'b0;
         end
     end
 
+    // Load the record on offer
+    // The record is reset so that box_tdata is never unknown. Its gate opens for every load that box_tready could
+    // allow, and box_tready stays a load enable behind the gate, because the port arrives too late for a gate enable.
+    wire        offer_clk;
+
+    fde_clock_gate u_gate_offer (
+        .clk(clk),
+        .enable((~frame_abort & (push | (offer_valid & ~waiting_empty))) || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(offer_clk)
+    );
+
+    always @(posedge offer_clk or negedge reset_n) begin
+        if (!reset_n)
+            offer_record <= 46'd0;
+        else if (box_tready | ~offer_valid)
+            offer_record <= offer_next;
+    end
+
     // Fill the ring
     // Each entry has its own write enable, because a computed part-select on the left side was simulated
-    // wrongly after Yosys rewrote it.
+    // wrongly after Yosys rewrote it. The enable drives the entry's clock gate.
     genvar entry;
     generate
         for (entry = 0; entry < 7; entry = entry + 1) begin : g_entry
-            always @(posedge clk) begin
-                if (ring_write && write_pointer == entry)
-                    waiting_records[46 * entry +: 46] <= record_in;
+            wire entry_clk;
+
+            fde_clock_gate u_gate_entry (
+                .clk(clk),
+                .enable(ring_write && (write_pointer == entry)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                waiting_records[46 * entry +: 46] <= record_in;
             end
         end
     endgenerate
