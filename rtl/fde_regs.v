@@ -259,6 +259,7 @@ module fde_regs (
     // Flag a weight access that is waited for but not in flight
     // The flag then clears, and the held access is performed again.
     wire weight_lost = weight_pending && !weight_request_pulse && !weight_busy;
+    wire weight_answer = weight_pending && weight_done;
     wire any_fault = fault || weight_lost;
 
     // Raise the acknowledge and drop it after the request falls
@@ -274,7 +275,7 @@ module fde_regs (
             end else if (weight_done || weight_lost) begin
                 weight_pending <= 1'b0;
             end
-            if (direct || (weight_pending && weight_done)) begin
+            if (direct || weight_answer) begin
                 ack_level <= 1'b1;
             end else if (!request_seen) begin
                 ack_level <= 1'b0;
@@ -283,10 +284,19 @@ module fde_regs (
     end
 
     // Load the read data with the acknowledge
-    always @(posedge clk) begin
+    wire clock_read;
+
+    fde_clock_gate u_gate_read (
+        .clk(clk),
+        .enable(direct || weight_answer),
+        .test_enable(scan_en),
+        .gated_clk(clock_read)
+    );
+
+    always @(posedge clock_read) begin
         if (direct) begin
             read_data <= (held_we || address_weight) ? 32'd0 : read_value;
-        end else if (weight_pending && weight_done) begin
+        end else begin
             read_data <= held_we ? 32'd0 : weight_value;
         end
     end
@@ -328,35 +338,96 @@ module fde_regs (
     end
 
     // Count boxes and scoring events
-    always @(posedge clk or negedge reset_n) begin
+    // Each counter is clocked only when it counts or clears, and its gate also opens during reset.
+    wire box_counted = box_sent && (box_count != 16'hffff);
+    wire clock_box_count;
+    wire clock_score_cycles;
+    wire clock_stage_evals;
+    wire clock_stage_passes;
+    wire clock_row_ends;
+
+    fde_clock_gate u_gate_box_count (
+        .clk(clk),
+        .enable(box_counted || legal_start || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_box_count)
+    );
+
+    fde_clock_gate u_gate_score_cycles (
+        .clk(clk),
+        .enable(count_cycle || legal_start || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_score_cycles)
+    );
+
+    fde_clock_gate u_gate_stage_evals (
+        .clk(clk),
+        .enable(count_eval || legal_start || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_stage_evals)
+    );
+
+    fde_clock_gate u_gate_stage_passes (
+        .clk(clk),
+        .enable(count_pass || legal_start || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_stage_passes)
+    );
+
+    fde_clock_gate u_gate_row_ends (
+        .clk(clk),
+        .enable(count_row_end || legal_start || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_row_ends)
+    );
+
+    always @(posedge clock_box_count or negedge reset_n) begin
         if (!reset_n) begin
             box_count <= 16'd0;
-            score_cycles <= 32'd0;
-            stage_evals <= 32'd0;
-            stage_passes <= 32'd0;
-            row_ends <= 32'd0;
         end else if (legal_start) begin
             box_count <= 16'd0;
+        end else begin
+            box_count <= box_count + 16'd1;
+        end
+    end
+
+    always @(posedge clock_score_cycles or negedge reset_n) begin
+        if (!reset_n) begin
             score_cycles <= 32'd0;
+        end else if (legal_start) begin
+            score_cycles <= 32'd0;
+        end else begin
+            score_cycles <= score_cycles + 32'd1;
+        end
+    end
+
+    always @(posedge clock_stage_evals or negedge reset_n) begin
+        if (!reset_n) begin
             stage_evals <= 32'd0;
+        end else if (legal_start) begin
+            stage_evals <= 32'd0;
+        end else begin
+            stage_evals <= stage_evals + 32'd1;
+        end
+    end
+
+    always @(posedge clock_stage_passes or negedge reset_n) begin
+        if (!reset_n) begin
             stage_passes <= 32'd0;
+        end else if (legal_start) begin
+            stage_passes <= 32'd0;
+        end else begin
+            stage_passes <= stage_passes + 32'd1;
+        end
+    end
+
+    always @(posedge clock_row_ends or negedge reset_n) begin
+        if (!reset_n) begin
+            row_ends <= 32'd0;
+        end else if (legal_start) begin
             row_ends <= 32'd0;
         end else begin
-            if (box_sent && (box_count != 16'hffff)) begin
-                box_count <= box_count + 16'd1;
-            end
-            if (count_cycle) begin
-                score_cycles <= score_cycles + 32'd1;
-            end
-            if (count_eval) begin
-                stage_evals <= stage_evals + 32'd1;
-            end
-            if (count_pass) begin
-                stage_passes <= stage_passes + 32'd1;
-            end
-            if (count_row_end) begin
-                row_ends <= row_ends + 32'd1;
-            end
+            row_ends <= row_ends + 32'd1;
         end
     end
 
