@@ -241,8 +241,9 @@ module fde_nms (
     );
 
     // Capture the read word
-    // The SRAM output changes only after a read, so the word is clocked in the cycle after each read and during reset.
-    // The read flag ignores the abort, because a read issued in the abort cycle still changes the output.
+    // The SRAM output changes only after a read, so the word is clocked in the cycle after each read. A read issued in
+    // the cycle of an abort or of the edge that asserts reset still changes the output, so the flag ignores the abort
+    // and the gate also opens during reset.
     reg         score_read;
     wire        score_clk;
 
