@@ -304,6 +304,8 @@ module fde #(
         .LANES(LANES)
     ) u_mac (
         .clk(clk),
+        .scan_en(scan_en),
+        .column_valid(column_valid),
         .column(column),
         .column_half(column_half_selected),
         .weights(weights),
