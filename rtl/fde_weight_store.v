@@ -41,13 +41,20 @@ module fde_weight_store (
             access <= weight_request;
     end
 
-    always @(posedge clk) begin
-        if (weight_request) begin
-            access_write <= weight_write;
-            access_word <= weight_address[7:2];
-            access_group <= weight_address[1:0];
-            access_data <= weight_write_data;
-        end
+    wire access_clk;
+
+    fde_clock_gate u_gate_access (
+        .clk(clk),
+        .enable(weight_request),
+        .test_enable(scan_en),
+        .gated_clk(access_clk)
+    );
+
+    always @(posedge access_clk) begin
+        access_write <= weight_write;
+        access_word <= weight_address[7:2];
+        access_group <= weight_address[1:0];
+        access_data <= weight_write_data;
     end
 
     // Select the address. The decision reaches the pins through the last select only, so the hold delay
@@ -126,23 +133,36 @@ module fde_weight_store (
 
     assign weights = {captured_b, captured_a};
 
-    // Return the lane group of a read, with lanes 14 and 15 as zero
+    // Finish the access
     always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            weight_done <= 1'b0;
+        else
+            weight_done <= read_captured | write_finished;
+    end
+
+    // Return the lane group of a read, with lanes 14 and 15 as zero
+    wire result_clk;
+
+    fde_clock_gate u_gate_result (
+        .clk(clk),
+        .enable(read_captured | write_finished | ~reset_n),
+        .test_enable(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always @(posedge result_clk or negedge reset_n) begin
         if (!reset_n) begin
             weight_read_data <= 32'd0;
-            weight_done <= 1'b0;
+        end else if (read_captured) begin
+            case (captured_group)
+                2'd0:    weight_read_data <= captured_a[31:0];
+                2'd1:    weight_read_data <= captured_a[63:32];
+                2'd2:    weight_read_data <= captured_b[31:0];
+                default: weight_read_data <= {16'd0, captured_b[47:32]};
+            endcase
         end else begin
-            weight_done <= read_captured | write_finished;
-            if (read_captured) begin
-                case (captured_group)
-                    2'd0:    weight_read_data <= captured_a[31:0];
-                    2'd1:    weight_read_data <= captured_a[63:32];
-                    2'd2:    weight_read_data <= captured_b[31:0];
-                    default: weight_read_data <= {16'd0, captured_b[47:32]};
-                endcase
-            end else if (write_finished) begin
-                weight_read_data <= 32'd0;
-            end
+            weight_read_data <= 32'd0;
         end
     end
 
