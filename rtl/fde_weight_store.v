@@ -5,7 +5,10 @@ module fde_weight_store (
     input  wire         scan_en,
     input  wire         busy,
 
-    // scoring address, read every cycle of a frame
+    // scoring address, read in every cycle that can issue a column
+    input  wire         score_cycle,            // the controller's scoring cycle count pulse
+    input  wire         ahead_valid,            // the column store holds a window row, so a level can start
+    input  wire         column_valid,           // a column issued in the last cycle takes its weights now
     input  wire         weight_restart,
     input  wire [5:0]   weight_restart_address,
     input  wire [5:0]   weight_next_address,
@@ -57,6 +60,20 @@ module fde_weight_store (
         access_data <= weight_write_data;
     end
 
+    // Read for scoring only in cycles that can issue a column. The scoring pulse covers every issue of a level but
+    // its first, which finds the read-ahead row valid or follows the store's load of it in an earlier cycle. The
+    // loop's decision stays off this enable, because it would give the loop a new and later end.
+    reg          level_opening;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            level_opening <= 1'b0;
+        else
+            level_opening <= busy & (ahead_valid | (level_opening & ~score_cycle));
+    end
+
+    wire score_read = busy & (score_cycle | ahead_valid | level_opening);
+
     // Select the address. The decision reaches the pins through the last select only, so the hold delay
     // needed on the SRAM address goes on the register-fed inputs and never on the loop.
     wire [5:0] quiet_address = access ? access_word : weight_next_address;
@@ -65,8 +82,8 @@ module fde_weight_store (
     // Place lanes 0-7 in A and lanes 8-13 in B
     wire write_a = access & access_write & ~access_group[1];
     wire write_b = access & access_write & access_group[1];
-    wire select_a = busy | (access & ~(access_write & access_group[1]));
-    wire select_b = busy | (access & ~(access_write & ~access_group[1]));
+    wire select_a = score_read | (access & ~(access_write & access_group[1]));
+    wire select_b = score_read | (access & ~(access_write & ~access_group[1]));
     wire [63:0] mask_a = access_group[0] ? 64'hffffffff_00000000 : 64'h00000000_ffffffff;
     wire [47:0] mask_b = access_group[0] ? 48'hffff_00000000 : 48'h0000_ffffffff;
     wire [63:0] word_a;
@@ -119,9 +136,10 @@ module fde_weight_store (
         captured_group <= read_group;
     end
 
+    // Capture only the reads that an issued column or the register port takes
     fde_clock_gate u_gate_weights (
         .clk(clk),
-        .enable(busy | read_issued),
+        .enable(column_valid | read_issued),
         .test_enable(scan_en),
         .gated_clk(capture_clk)
     );
