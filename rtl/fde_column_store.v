@@ -74,7 +74,17 @@ module fde_column_store #(
             read_valid <= want_staging | want_ahead;
     end
 
-    always @(posedge clk) begin
+    // Load the read address only for a read, since the feature buffer and the fetch state use it only then
+    wire request_clk;
+
+    fde_clock_gate u_gate_request (
+        .clk(clk),
+        .enable(want_staging | want_ahead),
+        .test_enable(scan_en),
+        .gated_clk(request_clk)
+    );
+
+    always @(posedge request_clk) begin
         read_to_ahead <= ~want_staging;
         read_column <= want_staging ? stage_column : {5'd0, ahead_requested};
         read_rotate <= want_staging ? store_slot : ahead_row[3:0];
@@ -97,14 +107,37 @@ module fde_column_store #(
     wire staging_arrives = fetch_valid[2] & ~fetch_to_ahead[2];
     wire ahead_arrives = fetch_valid[2] & fetch_to_ahead[2];
 
-    // Sequence the fetches of a level
-    always @(posedge clk or negedge reset_n) begin
+    // Take the level's geometry
+    wire level_clk;
+
+    fde_clock_gate u_gate_level (
+        .clk(clk),
+        .enable(level_start | frame_abort | ~reset_n),
+        .test_enable(scan_en),
+        .gated_clk(level_clk)
+    );
+
+    always @(posedge level_clk or negedge reset_n) begin
         if (!reset_n) begin
             level_active <= 1'b0;
             width <= 9'd0;
+            last_row <= 11'd0;
+        end else if (frame_abort) begin
+            level_active <= 1'b0;
+            width <= 9'd0;
+            last_row <= 11'd0;
+        end else begin
+            level_active <= 1'b1;
+            width <= start_width;
+            last_row <= start_last_row;
+        end
+    end
+
+    // Sequence the fetches of a level
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             store_slot <= 4'd0;
             ahead_row <= 11'd0;
-            last_row <= 11'd0;
             staging_enable <= 1'b0;
             staging_valid <= 1'b0;
             staging_busy <= 1'b0;
@@ -112,11 +145,8 @@ module fde_column_store #(
             ahead_requested <= 4'd0;
             ahead_received <= 4'd0;
         end else if (frame_abort) begin
-            level_active <= 1'b0;
-            width <= 9'd0;
             store_slot <= 4'd0;
             ahead_row <= 11'd0;
-            last_row <= 11'd0;
             staging_enable <= 1'b0;
             staging_valid <= 1'b0;
             staging_busy <= 1'b0;
@@ -124,10 +154,7 @@ module fde_column_store #(
             ahead_requested <= 4'd0;
             ahead_received <= 4'd0;
         end else if (level_start) begin
-            level_active <= 1'b1;
-            width <= start_width;
             ahead_row <= start_row;
-            last_row <= start_last_row;
             staging_enable <= 1'b0;
             staging_valid <= 1'b0;
             staging_busy <= 1'b0;
