@@ -49,14 +49,23 @@ module fde_feature_buffer (
     wire write_now = (queue_count != 2'd0) & ~read_valid & slot_free;
 
     // Count positions in the frame
-    always @(posedge clk or negedge reset_n) begin
+    wire position_clk;
+
+    fde_clock_gate u_gate_position (
+        .clk(clk),
+        .enable(take | frame_start | frame_abort | ~reset_n),
+        .test_enable(scan_en),
+        .gated_clk(position_clk)
+    );
+
+    always @(posedge position_clk or negedge reset_n) begin
         if (!reset_n) begin
             input_column <= 9'd0;
             input_row <= 11'd0;
         end else if (frame_start | frame_abort) begin
             input_column <= 9'd0;
             input_row <= 11'd0;
-        end else if (take) begin
+        end else begin
             input_column <= feature_row_last ? 9'd0 : input_column + 9'd1;
             input_row <= feature_row_last ? input_row + 11'd1 : input_row;
         end
@@ -72,40 +81,61 @@ module fde_feature_buffer (
             queue_count <= queue_count + (take ? 2'd1 : 2'd0) - (write_now ? 2'd1 : 2'd0);
     end
 
-    always @(posedge clk) begin
-        if (write_now) begin
-            if (queue_count == 2'd2) begin
-                head_data <= tail_data;
-                head_column <= tail_column;
-                head_row <= tail_row;
-                head_row_last <= tail_row_last;
-            end else begin
-                head_data <= feature_data;
-                head_column <= input_column;
-                head_row <= input_row;
-                head_row_last <= feature_row_last;
-            end
-        end else if (take & (queue_count == 2'd0)) begin
+    // Move the tail up on a write from a full queue, and otherwise take the new feature
+    wire head_clk;
+    wire tail_clk;
+
+    fde_clock_gate u_gate_head (
+        .clk(clk),
+        .enable(write_now | (take & (queue_count == 2'd0))),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    fde_clock_gate u_gate_tail (
+        .clk(clk),
+        .enable(take & (queue_count == 2'd1) & ~write_now),
+        .test_enable(scan_en),
+        .gated_clk(tail_clk)
+    );
+
+    always @(posedge head_clk) begin
+        if (queue_count == 2'd2) begin
+            head_data <= tail_data;
+            head_column <= tail_column;
+            head_row <= tail_row;
+            head_row_last <= tail_row_last;
+        end else begin
             head_data <= feature_data;
             head_column <= input_column;
             head_row <= input_row;
             head_row_last <= feature_row_last;
         end
-        if (take & (queue_count == 2'd1) & ~write_now) begin
-            tail_data <= feature_data;
-            tail_column <= input_column;
-            tail_row <= input_row;
-            tail_row_last <= feature_row_last;
-        end
+    end
+
+    always @(posedge tail_clk) begin
+        tail_data <= feature_data;
+        tail_column <= input_column;
+        tail_row <= input_row;
+        tail_row_last <= feature_row_last;
     end
 
     // Count rows fully written
-    always @(posedge clk or negedge reset_n) begin
+    wire rows_clk;
+
+    fde_clock_gate u_gate_rows (
+        .clk(clk),
+        .enable((write_now & head_row_last) | frame_start | frame_abort | ~reset_n),
+        .test_enable(scan_en),
+        .gated_clk(rows_clk)
+    );
+
+    always @(posedge rows_clk or negedge reset_n) begin
         if (!reset_n)
             rows_written <= 11'd0;
         else if (frame_start | frame_abort)
             rows_written <= 11'd0;
-        else if (write_now & head_row_last)
+        else
             rows_written <= head_row + 11'd1;
     end
 
@@ -156,7 +186,6 @@ module fde_feature_buffer (
 
     always @(posedge clk) begin
         rotate_pending <= read_rotate;
-        rotate_captured <= rotate_pending;
     end
 
     fde_clock_gate u_gate_capture (
@@ -169,6 +198,7 @@ module fde_feature_buffer (
     always @(posedge capture_clk) begin
         captured_a <= read_word_a;
         captured_b <= read_word_b;
+        rotate_captured <= rotate_pending;
     end
 
     // Rotate the 16 slots so that lane l holds frame row top + l
