@@ -2,11 +2,12 @@
 
 RTL_ACTIVITY_OUT ?= build/rtl-activity
 RTL_ACTIVITY_RUN ?= +test=workload
+RTL_ACTIVITY_DESIGN ?= design.json
 
 .PHONY: rtl-activity
 
 rtl-activity:
-	$(PYTHON) scripts/rtl_activity.py --out $(RTL_ACTIVITY_OUT) --plusargs "$(RTL_ACTIVITY_RUN)"
+	$(PYTHON) scripts/rtl_activity.py --design $(RTL_ACTIVITY_DESIGN) --out $(RTL_ACTIVITY_OUT) --plusargs "$(RTL_ACTIVITY_RUN)"
 
 # Sign-off's power run of the 1.1 reference layout
 # It runs in the reference worktree on that commit's own configuration, and only the power group.
@@ -22,23 +23,25 @@ POWER_SIGNOFF ?= $(REFERENCE_DIR)/$(REFERENCE_POWER_OUT)
 POWER_INSTANCES ?= $(POWER_SIGNOFF)/power/instances.tsv
 POWER_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
 POWER_REPORT ?= $(POWER_SIGNOFF)/report.json
-POWER_ODB ?= $(REFERENCE_ODB)
+POWER_ODB ?= $(CURDIR)/$(REFERENCE_ODB)
 POWER_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_RUN ?= release-1.1-4
 POWER_OUT ?= build/power-1
 
 .PHONY: power-1 power-1-check
 
-$(RTL_ACTIVITY_OUT)/registers.tsv:
-	$(MAKE) rtl-activity
+# The RTL run of release 1.1 takes 1.1's RTL from its commit (make same-function's copy)
+POWER_RTL_ACTIVITY ?= build/rtl-activity-1.1
+$(POWER_RTL_ACTIVITY)/registers.tsv: $(SAME_DIR)/design.json
+	$(MAKE) rtl-activity RTL_ACTIVITY_DESIGN=$(SAME_DIR)/design.json RTL_ACTIVITY_OUT=$(POWER_RTL_ACTIVITY)
 
 POWER_ARGS = --instances $(POWER_INSTANCES) --activity $(POWER_ACTIVITY) --report $(POWER_REPORT) \
-    --odb $(POWER_ODB) --liberty $(POWER_LIBERTY) --rtl-activity $(RTL_ACTIVITY_OUT) --run $(POWER_RUN) \
+    --odb $(POWER_ODB) --liberty $(POWER_LIBERTY) --rtl-activity $(POWER_RTL_ACTIVITY) --run $(POWER_RUN) \
     --out $(POWER_OUT)
 
-power-1: $(RTL_ACTIVITY_OUT)/registers.tsv
+power-1: $(POWER_RTL_ACTIVITY)/registers.tsv
 	$(PYTHON) scripts/power_analysis.py $(POWER_ARGS)
 
 # Check that the record holds the tables as generated
-power-1-check: $(RTL_ACTIVITY_OUT)/registers.tsv
+power-1-check: $(POWER_RTL_ACTIVITY)/registers.tsv
 	$(PYTHON) scripts/power_analysis.py $(POWER_ARGS) --record runs/power-1.rst
