@@ -133,7 +133,7 @@ module fde_gradient (
     reg  [20:0] rounded;
 
     // Output queue
-    reg  [9:0]  queue_memory [0:QUEUE_DEPTH-1];
+    wire [9:0]  queue_memory [0:QUEUE_DEPTH-1];
     reg  [3:0]  queue_write;
     reg  [3:0]  queue_read;
     reg  [4:0]  queue_count;
@@ -142,11 +142,12 @@ module fde_gradient (
     // The gate opens during reset too, so that the clears behind it act even for a reset that never fell. It also opens
     // on a phase fault, so that the phase returns to setup between frames too.
     reg  active;
+    wire running = active || pixel_valid || fault;
     wire clock_gradient;
 
     fde_clock_gate u_gate_gradient (
         .clk(clk),
-        .enable(active || pixel_valid || frame_start || frame_abort || !reset_n || fault),
+        .enable(running || frame_start || frame_abort || !reset_n),
         .test_enable(scan_en),
         .gated_clk(clock_gradient)
     );
@@ -318,16 +319,42 @@ module fde_gradient (
         end
     end
 
-    always @(posedge clock_gradient) begin
-        if (input_event) begin
-            case (group_column)
-                2'd0: write_buffer[7:0] <= pixel_data;
-                2'd1: write_buffer[15:8] <= pixel_data;
-                2'd2: write_buffer[23:16] <= pixel_data;
-                default: begin
-                end
-            endcase
-        end
+    // Buffer the first three pixels of a group, one gate a column
+    wire clock_buffer0;
+    wire clock_buffer1;
+    wire clock_buffer2;
+
+    fde_clock_gate u_gate_buffer0 (
+        .clk(clk),
+        .enable(input_event && (group_column == 2'd0)),
+        .test_enable(scan_en),
+        .gated_clk(clock_buffer0)
+    );
+
+    fde_clock_gate u_gate_buffer1 (
+        .clk(clk),
+        .enable(input_event && (group_column == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(clock_buffer1)
+    );
+
+    fde_clock_gate u_gate_buffer2 (
+        .clk(clk),
+        .enable(input_event && (group_column == 2'd2)),
+        .test_enable(scan_en),
+        .gated_clk(clock_buffer2)
+    );
+
+    always @(posedge clock_buffer0) begin
+        write_buffer[7:0] <= pixel_data;
+    end
+
+    always @(posedge clock_buffer1) begin
+        write_buffer[15:8] <= pixel_data;
+    end
+
+    always @(posedge clock_buffer2) begin
+        write_buffer[23:16] <= pixel_data;
     end
 
     // Drive the line memory
@@ -351,19 +378,45 @@ module fde_gradient (
     end
 
     always @(posedge clock_gradient) begin
-        if (write_group) begin
-            memory_address <= word_base + {7'd0, line_slot[2:1]};
-            memory_write_pixels <= {pixel_data, pixel_column2, pixel_column1, pixel_column0};
-            memory_write_bytes <= write_bytes;
-        end else if (read_ahead) begin
-            memory_address <= word_base + 9'd3 + {7'd0, group_column};
+        if (read_ahead && !write_group) begin
             memory_word <= group_column;
-        end else if (read_prologue) begin
-            memory_address <= {7'd0, drain_count};
+        end else if (read_prologue && !write_group) begin
             memory_word <= drain_count;
         end
         read_word1 <= memory_word;
         read_word2 <= read_word1;
+    end
+
+    wire clock_address;
+    wire clock_write;
+
+    fde_clock_gate u_gate_address (
+        .clk(clk),
+        .enable(write_group || read_ahead || read_prologue),
+        .test_enable(scan_en),
+        .gated_clk(clock_address)
+    );
+
+    fde_clock_gate u_gate_write (
+        .clk(clk),
+        .enable(write_group),
+        .test_enable(scan_en),
+        .gated_clk(clock_write)
+    );
+
+    always @(posedge clock_address) begin
+        if (write_group) begin
+            memory_address <= word_base + {7'd0, line_slot[2:1]};
+        end else if (read_ahead) begin
+            memory_address <= word_base + 9'd3 + {7'd0, group_column};
+        end else begin
+            memory_address <= {7'd0, drain_count};
+        end
+    end
+
+    always @(posedge clock_write) begin
+        memory_write_pixels <= {pixel_data, pixel_column2, pixel_column1, pixel_column0};
+        memory_write_bytes <= write_bytes;
     end
 
     // Each pixel goes to both lanes of its column, and the byte mask picks the slot
@@ -381,51 +434,141 @@ module fde_gradient (
     );
 
     // Capture the read data at the macro
-    always @(posedge clock_gradient) begin
+    // Only the cycle after a read is captured, since the next words take the capture only two cycles after a read.
+    wire clock_capture;
+
+    fde_clock_gate u_gate_capture (
+        .clk(clk),
+        .enable(read_stage1),
+        .test_enable(scan_en),
+        .gated_clk(clock_capture)
+    );
+
+    always @(posedge clock_capture) begin
         memory_capture <= memory_read_data;
     end
 
     // Collect the next group, and hand it over as its first column reaches the tap select
-    always @(posedge clock_gradient) begin
-        if (read_stage2 && (read_word2 == 2'd0)) begin
-            next_word0 <= memory_capture;
-        end
-        if (read_stage2 && (read_word2 == 2'd1)) begin
-            next_word1 <= memory_capture;
-        end
-        if (read_stage2 && (read_word2 == 2'd2)) begin
-            next_word2 <= memory_capture;
-        end
-        if (token_valid[1] && token_group_first[1]) begin
-            held_word0 <= next_word0;
-            held_word1 <= next_word1;
-            held_word2 <= next_word2;
-        end
+    wire clock_next0;
+    wire clock_next1;
+    wire clock_next2;
+    wire clock_held;
+
+    fde_clock_gate u_gate_next0 (
+        .clk(clk),
+        .enable(read_stage2 && (read_word2 == 2'd0)),
+        .test_enable(scan_en),
+        .gated_clk(clock_next0)
+    );
+
+    fde_clock_gate u_gate_next1 (
+        .clk(clk),
+        .enable(read_stage2 && (read_word2 == 2'd1)),
+        .test_enable(scan_en),
+        .gated_clk(clock_next1)
+    );
+
+    fde_clock_gate u_gate_next2 (
+        .clk(clk),
+        .enable(read_stage2 && (read_word2 == 2'd2)),
+        .test_enable(scan_en),
+        .gated_clk(clock_next2)
+    );
+
+    fde_clock_gate u_gate_held (
+        .clk(clk),
+        .enable(token_valid[1] && token_group_first[1]),
+        .test_enable(scan_en),
+        .gated_clk(clock_held)
+    );
+
+    always @(posedge clock_next0) begin
+        next_word0 <= memory_capture;
+    end
+
+    always @(posedge clock_next1) begin
+        next_word1 <= memory_capture;
+    end
+
+    always @(posedge clock_next2) begin
+        next_word2 <= memory_capture;
+    end
+
+    always @(posedge clock_held) begin
+        held_word0 <= next_word0;
+        held_word1 <= next_word1;
+        held_word2 <= next_word2;
     end
 
     // Carry column tokens until the group data is held
+    wire token_issue = row_output && (column_event || drain_event);
+
     always @(posedge clock_gradient or negedge reset_n) begin
         if (!reset_n) begin
             token_valid <= 3'd0;
         end else if (frame_abort) begin
             token_valid <= 3'd0;
         end else begin
-            token_valid <= {token_valid[1:0], row_output && (column_event || drain_event)};
+            token_valid <= {token_valid[1:0], token_issue};
         end
     end
 
-    always @(posedge clock_gradient) begin
-        token_drain <= {token_drain[1:0], drain_event};
-        token_first <= {token_first[1:0], column_event && (column == 9'd0)};
-        token_group_first <= {token_group_first[0], column_event && (group_column == 2'd0)};
-        token_output <= {token_output[1:0], drain_event ? drain_output : (column >= 9'd3)};
-        token_row_last <= {token_row_last[1:0], drain_event && (drain_count == 2'd2)};
-        token_level_last <= {token_level_last[1:0], drain_event && (drain_count == 2'd2) && flushing && (rows_below == 2'd0)};
+    // Move each token stage with its token
+    // A stage holds its last token between tokens, and every later use of a stage is qualified by its valid bit.
+    wire clock_token0;
+    wire clock_token1;
+    wire clock_token2;
+
+    fde_clock_gate u_gate_token0 (
+        .clk(clk),
+        .enable(token_issue),
+        .test_enable(scan_en),
+        .gated_clk(clock_token0)
+    );
+
+    fde_clock_gate u_gate_token1 (
+        .clk(clk),
+        .enable(token_valid[0]),
+        .test_enable(scan_en),
+        .gated_clk(clock_token1)
+    );
+
+    fde_clock_gate u_gate_token2 (
+        .clk(clk),
+        .enable(token_valid[1]),
+        .test_enable(scan_en),
+        .gated_clk(clock_token2)
+    );
+
+    always @(posedge clock_token0) begin
+        token_drain[0] <= drain_event;
+        token_first[0] <= column_event && (column == 9'd0);
+        token_group_first[0] <= column_event && (group_column == 2'd0);
+        token_output[0] <= drain_event ? drain_output : (column >= 9'd3);
+        token_row_last[0] <= drain_event && (drain_count == 2'd2);
+        token_level_last[0] <= drain_event && (drain_count == 2'd2) && flushing && (rows_below == 2'd0);
         token_column0 <= group_column;
-        token_column1 <= token_column0;
-        token_column2 <= token_column1;
         token_pixel0 <= pixel_data;
+    end
+
+    always @(posedge clock_token1) begin
+        token_drain[1] <= token_drain[0];
+        token_first[1] <= token_first[0];
+        token_group_first[1] <= token_group_first[0];
+        token_output[1] <= token_output[0];
+        token_row_last[1] <= token_row_last[0];
+        token_level_last[1] <= token_level_last[0];
+        token_column1 <= token_column0;
         token_pixel1 <= token_pixel0;
+    end
+
+    always @(posedge clock_token2) begin
+        token_drain[2] <= token_drain[1];
+        token_first[2] <= token_first[1];
+        token_output[2] <= token_output[1];
+        token_row_last[2] <= token_row_last[1];
+        token_level_last[2] <= token_level_last[1];
+        token_column2 <= token_column1;
         token_pixel2 <= token_pixel1;
     end
 
@@ -491,7 +634,35 @@ module fde_gradient (
         end
     end
 
-    always @(posedge clock_gradient) begin
+    // Clock each stage of both passes on the valid bit of its input
+    // Between columns a stage holds its last column, which no later stage takes, because each one is qualified by the
+    // valid bit that travels with it.
+    wire clock_taps;
+    wire clock_pairs;
+    wire clock_vertical;
+
+    fde_clock_gate u_gate_taps (
+        .clk(clk),
+        .enable(token_valid[2]),
+        .test_enable(scan_en),
+        .gated_clk(clock_taps)
+    );
+
+    fde_clock_gate u_gate_pairs (
+        .clk(clk),
+        .enable(tap_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_pairs)
+    );
+
+    fde_clock_gate u_gate_vertical (
+        .clk(clk),
+        .enable(pair_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_vertical)
+    );
+
+    always @(posedge clock_taps) begin
         tap_flags <= {token_level_last[2], token_row_last[2], token_output[2], token_first[2], token_drain[2]};
         taps[7:0] <= slot_byte(column_slots, tap_slots[2:0]);
         taps[15:8] <= slot_byte(column_slots, tap_slots[5:3]);
@@ -503,7 +674,7 @@ module fde_gradient (
     end
 
     // Pair the taps around the center line
-    always @(posedge clock_gradient) begin
+    always @(posedge clock_pairs) begin
         pair_flags <= tap_flags;
         pair_sum3 <= {1'b0, taps[55:48]} + {1'b0, taps[7:0]};
         pair_sum2 <= {1'b0, taps[47:40]} + {1'b0, taps[15:8]};
@@ -523,7 +694,7 @@ module fde_gradient (
     wire [13:0] difference2 = {{5{pair_difference2[8]}}, pair_difference2};
     wire [13:0] difference1 = {{5{pair_difference1[8]}}, pair_difference1};
 
-    always @(posedge clock_gradient) begin
+    always @(posedge clock_vertical) begin
         vertical_flags <= pair_flags;
         vertical_smooth <= sum3 + (sum2 << 2) + (sum2 << 1) + (sum1 << 4) - sum1 + (center << 4) + (center << 2);
         vertical_derivative <= difference3 + (difference2 << 2) + (difference1 << 2) + difference1;
@@ -532,19 +703,25 @@ module fde_gradient (
     // Slide the seven-column window, repeating the edge columns
     wire vertical_drain = vertical_flags[0];
     wire vertical_first = vertical_flags[1];
+    wire clock_window;
 
-    always @(posedge clock_gradient) begin
-        if (vertical_valid) begin
-            if (vertical_first) begin
-                window_smooth <= {7{vertical_smooth}};
-                window_derivative <= {7{vertical_derivative}};
-            end else if (vertical_drain) begin
-                window_smooth <= {window_smooth[97:84], window_smooth[97:14]};
-                window_derivative <= {window_derivative[97:84], window_derivative[97:14]};
-            end else begin
-                window_smooth <= {vertical_smooth, window_smooth[97:14]};
-                window_derivative <= {vertical_derivative, window_derivative[97:14]};
-            end
+    fde_clock_gate u_gate_window (
+        .clk(clk),
+        .enable(vertical_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_window)
+    );
+
+    always @(posedge clock_window) begin
+        if (vertical_first) begin
+            window_smooth <= {7{vertical_smooth}};
+            window_derivative <= {7{vertical_derivative}};
+        end else if (vertical_drain) begin
+            window_smooth <= {window_smooth[97:84], window_smooth[97:14]};
+            window_derivative <= {window_derivative[97:84], window_derivative[97:14]};
+        end else begin
+            window_smooth <= {vertical_smooth, window_smooth[97:14]};
+            window_derivative <= {vertical_derivative, window_derivative[97:14]};
         end
         window_marks <= vertical_flags[4:3];
     end
@@ -571,6 +748,39 @@ module fde_gradient (
         end
     end
 
+    wire clock_horizontal;
+    wire clock_across;
+    wire clock_magnitude;
+    wire clock_rounded;
+
+    fde_clock_gate u_gate_horizontal (
+        .clk(clk),
+        .enable(window_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_horizontal)
+    );
+
+    fde_clock_gate u_gate_across (
+        .clk(clk),
+        .enable(horizontal_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_across)
+    );
+
+    fde_clock_gate u_gate_magnitude (
+        .clk(clk),
+        .enable(gradient_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_magnitude)
+    );
+
+    fde_clock_gate u_gate_rounded (
+        .clk(clk),
+        .enable(magnitude_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_rounded)
+    );
+
     // Pair the window columns around the center column
     wire [14:0] smooth0 = {1'b0, window_smooth[13:0]};
     wire [14:0] smooth1 = {1'b0, window_smooth[27:14]};
@@ -585,7 +795,7 @@ module fde_gradient (
     wire [14:0] derivative5 = {window_derivative[83], window_derivative[83:70]};
     wire [14:0] derivative6 = {window_derivative[97], window_derivative[97:84]};
 
-    always @(posedge clock_gradient) begin
+    always @(posedge clock_horizontal) begin
         horizontal_marks <= window_marks;
         smooth_difference3 <= smooth6 - smooth0;
         smooth_difference2 <= smooth5 - smooth1;
@@ -605,7 +815,7 @@ module fde_gradient (
     wire [19:0] along1 = {{5{derivative_sum1[14]}}, derivative_sum1};
     wire [19:0] along0 = {{6{derivative_center[13]}}, derivative_center};
 
-    always @(posedge clock_gradient) begin
+    always @(posedge clock_across) begin
         gradient_marks <= horizontal_marks;
         gradient_x <= across3 + (across2 << 2) + (across1 << 2) + across1;
         gradient_y <= along3 + (along2 << 2) + (along2 << 1) + (along1 << 4) - along1 + (along0 << 4) + (along0 << 2);
@@ -615,7 +825,7 @@ module fde_gradient (
     wire [19:0] sign_x = {20{gradient_x[19]}};
     wire [19:0] sign_y = {20{gradient_y[19]}};
 
-    always @(posedge clock_gradient) begin
+    always @(posedge clock_magnitude) begin
         magnitude_marks <= gradient_marks;
         magnitude <= (gradient_x ^ sign_x) + (gradient_y ^ sign_y) + {19'd0, gradient_x[19]} + {19'd0, gradient_y[19]};
     end
@@ -623,7 +833,7 @@ module fde_gradient (
     // Add half of the last kept step
     wire [20:0] half = (cfg_shift == 4'd0) ? 21'd0 : (21'd1 << (cfg_shift - 4'd1));
 
-    always @(posedge clock_gradient) begin
+    always @(posedge clock_rounded) begin
         rounded_marks <= magnitude_marks;
         rounded <= {1'b0, magnitude} + half;
     end
@@ -632,14 +842,29 @@ module fde_gradient (
     wire [20:0] shifted = rounded >> cfg_shift;
     wire [7:0] feature_value = (shifted[20:8] != 13'd0) ? 8'hff : shifted[7:0];
 
-    // Queue the features
+    // Queue the features, one gate an entry
     wire feature_taken = feature_valid && feature_ready;
 
-    always @(posedge clock_gradient) begin
-        if (rounded_valid) begin
-            queue_memory[queue_write] <= {rounded_marks, feature_value};
+    genvar entry;
+    generate
+        for (entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin : queue_entry
+            reg  [9:0] word;
+            wire clock_entry;
+
+            fde_clock_gate u_gate_entry (
+                .clk(clk),
+                .enable(rounded_valid && (queue_write == entry)),
+                .test_enable(scan_en),
+                .gated_clk(clock_entry)
+            );
+
+            always @(posedge clock_entry) begin
+                word <= {rounded_marks, feature_value};
+            end
+
+            assign queue_memory[entry] = word;
         end
-    end
+    endgenerate
 
     always @(posedge clock_gradient or negedge reset_n) begin
         if (!reset_n) begin
