@@ -222,30 +222,31 @@ module fde_gradient (
     wire [2:0] slot_below2 = (flushing && (rows_below < 2'd2)) ? last_slot : slot_offset(center_slot, 3'd2);
     wire [2:0] slot_below3 = flushing ? last_slot : slot_offset(center_slot, 3'd3);
 
-    // Sequence rows, lines and levels
+    // Decode the sequencer steps
+    // Each step follows the branch that the case statement below takes in simulation (setup, then columns, then
+    // drain). The setup step also waits for the gradient's own gate, as the phase does, whereas a column or drain event
+    // implies that gate.
+    wire sequence_clear = frame_start || frame_abort;
+    wire setup_step = phase[SETUP_BIT] && running && !sequence_clear;
+    wire column_step = !phase[SETUP_BIT] && column_event && !sequence_clear;
+    wire drain_step = !phase[SETUP_BIT] && !phase[COLUMNS_BIT] && drain_event && !sequence_clear;
+    wire row_done = drain_step && (drain_count == 2'd2);
+    wire line_step = row_done && !flushing && !level_ending;
+    wire flush_start = row_done && !flushing && level_ending;
+    wire flush_step = row_done && flushing && (rows_below != 2'd0);
+    wire flush_done = row_done && flushing && (rows_below == 2'd0);
+
+    // Sequence rows and levels
     always @(posedge clock_gradient or negedge reset_n) begin
         if (!reset_n) begin
             phase <= PHASE_SETUP;
             flushing <= 1'b0;
-            line <= 8'd0;
-            line_slot <= 3'd0;
-            flush_row <= 8'd0;
-            flush_slot <= 3'd0;
-            rows_below <= 2'd0;
-            last_slot <= 3'd0;
             level_ending <= 1'b0;
-            width_last <= 9'd0;
-            column <= 9'd0;
-            word_base <= 9'd0;
             drain_count <= 2'd0;
             row_output <= 1'b0;
-            tap_slots <= 21'd0;
-            tap_pixel <= 1'b0;
-        end else if (frame_start || frame_abort) begin
+        end else if (sequence_clear) begin
             phase <= PHASE_SETUP;
             flushing <= 1'b0;
-            line <= 8'd0;
-            line_slot <= 3'd0;
             level_ending <= 1'b0;
             row_output <= 1'b0;
         end else begin
@@ -253,26 +254,15 @@ module fde_gradient (
             case (1'b1)
                 phase[SETUP_BIT]: begin
                     phase <= PHASE_COLUMNS;
-                    column <= 9'd0;
-                    word_base <= 9'd0;
-                    tap_slots <= {slot_below3, slot_below2, slot_below1, center_slot, slot_above1, slot_above2, slot_above3};
-                    tap_pixel <= !flushing;
                 end
                 phase[COLUMNS_BIT]: begin
                     if (column_event) begin
-                        column <= column + 9'd1;
-                        if (group_column == 2'd3) begin
-                            word_base <= word_base + 9'd3;
-                        end
                         if (input_event && pixel_level_last) begin
                             level_ending <= 1'b1;
                         end
                         if (row_end) begin
                             phase <= PHASE_DRAIN;
                             drain_count <= 2'd0;
-                            if (!flushing && (line == 8'd0)) begin
-                                width_last <= column;
-                            end
                         end
                     end
                 end
@@ -282,25 +272,13 @@ module fde_gradient (
                         if (drain_count == 2'd2) begin
                             phase <= PHASE_SETUP;
                             if (!flushing && !level_ending) begin
-                                line <= line + 8'd1;
-                                line_slot <= slot_offset(line_slot, 3'd1);
                                 row_output <= (line >= 8'd2);
                             end else if (!flushing) begin
                                 flushing <= 1'b1;
                                 row_output <= 1'b1;
-                                flush_row <= (line >= 8'd2) ? (line - 8'd2) : 8'd0;
-                                flush_slot <= (line >= 8'd2) ? slot_offset(line_slot, 3'd4) : 3'd0;
-                                rows_below <= (line >= 8'd2) ? 2'd2 : line[1:0];
-                                last_slot <= line_slot;
-                            end else if (rows_below != 2'd0) begin
-                                flush_row <= flush_row + 8'd1;
-                                flush_slot <= slot_offset(flush_slot, 3'd1);
-                                rows_below <= rows_below - 2'd1;
-                            end else begin
+                            end else if (rows_below == 2'd0) begin
                                 flushing <= 1'b0;
                                 level_ending <= 1'b0;
-                                line <= 8'd0;
-                                line_slot <= 3'd0;
                                 row_output <= 1'b0;
                             end
                         end
@@ -316,6 +294,132 @@ module fde_gradient (
             if (phase_fault) begin
                 phase <= PHASE_SETUP;
             end
+        end
+    end
+
+    // Count lines
+    wire clock_line;
+
+    fde_clock_gate u_gate_line (
+        .clk(clk),
+        .enable(line_step || flush_done || sequence_clear || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_line)
+    );
+
+    always @(posedge clock_line or negedge reset_n) begin
+        if (!reset_n) begin
+            line <= 8'd0;
+            line_slot <= 3'd0;
+        end else if (line_step) begin
+            line <= line + 8'd1;
+            line_slot <= slot_offset(line_slot, 3'd1);
+        end else begin
+            line <= 8'd0;
+            line_slot <= 3'd0;
+        end
+    end
+
+    // Step through the flushed rows
+    wire clock_flush;
+
+    fde_clock_gate u_gate_flush (
+        .clk(clk),
+        .enable(flush_start || flush_step || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_flush)
+    );
+
+    // Load the last slot at every step, because the line slot holds still while the level flushes.
+    always @(posedge clock_flush or negedge reset_n) begin
+        if (!reset_n) begin
+            flush_row <= 8'd0;
+            flush_slot <= 3'd0;
+            rows_below <= 2'd0;
+            last_slot <= 3'd0;
+        end else begin
+            if (flush_start) begin
+                flush_row <= (line >= 8'd2) ? (line - 8'd2) : 8'd0;
+                flush_slot <= (line >= 8'd2) ? slot_offset(line_slot, 3'd4) : 3'd0;
+                rows_below <= (line >= 8'd2) ? 2'd2 : line[1:0];
+            end else begin
+                flush_row <= flush_row + 8'd1;
+                flush_slot <= slot_offset(flush_slot, 3'd1);
+                rows_below <= rows_below - 2'd1;
+            end
+            last_slot <= line_slot;
+        end
+    end
+
+    // Keep the width of the level's first row
+    wire clock_width;
+
+    fde_clock_gate u_gate_width (
+        .clk(clk),
+        .enable((column_step && row_end && !flushing && (line == 8'd0)) || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_width)
+    );
+
+    always @(posedge clock_width or negedge reset_n) begin
+        if (!reset_n) begin
+            width_last <= 9'd0;
+        end else begin
+            width_last <= column;
+        end
+    end
+
+    // Count columns and groups
+    wire clock_column;
+    wire clock_word;
+
+    fde_clock_gate u_gate_column (
+        .clk(clk),
+        .enable(setup_step || column_step || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_column)
+    );
+
+    fde_clock_gate u_gate_word (
+        .clk(clk),
+        .enable(setup_step || (column_step && (group_column == 2'd3)) || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_word)
+    );
+
+    always @(posedge clock_column or negedge reset_n) begin
+        if (!reset_n) begin
+            column <= 9'd0;
+        end else begin
+            column <= phase[SETUP_BIT] ? 9'd0 : (column + 9'd1);
+        end
+    end
+
+    always @(posedge clock_word or negedge reset_n) begin
+        if (!reset_n) begin
+            word_base <= 9'd0;
+        end else begin
+            word_base <= phase[SETUP_BIT] ? 9'd0 : (word_base + 9'd3);
+        end
+    end
+
+    // Place the taps at the row setup
+    wire clock_slots;
+
+    fde_clock_gate u_gate_slots (
+        .clk(clk),
+        .enable(setup_step || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_slots)
+    );
+
+    always @(posedge clock_slots or negedge reset_n) begin
+        if (!reset_n) begin
+            tap_slots <= 21'd0;
+            tap_pixel <= 1'b0;
+        end else begin
+            tap_slots <= {slot_below3, slot_below2, slot_below1, center_slot, slot_above1, slot_above2, slot_above3};
+            tap_pixel <= !flushing;
         end
     end
 
