@@ -45,3 +45,10 @@ power-1: $(POWER_RTL_ACTIVITY)/registers.tsv
 # Check that the record holds the tables as generated
 power-1-check: $(POWER_RTL_ACTIVITY)/registers.tsv
 	$(PYTHON) scripts/power_analysis.py $(POWER_ARGS) --record runs/power-1.rst
+
+# Spare cell table of doc/integration.rst
+SPARE_ODB ?= build/flow/results/ihp-sg13g2/fde/base/6_final.odb
+SPARE_OUT ?= build/spares.rst
+.PHONY: spare-table
+spare-table:
+	SPARE_ODB=$(SPARE_ODB) SPARE_OUT=$(SPARE_OUT) openroad -no_init -threads 4 -exit scripts/spare_table.tcl
