@@ -39,6 +39,7 @@ include scripts/ports.mk
 include flow/review.mk
 include tests/tests.mk
 include tests/netlist/netlist.mk
+include tests/lockstep/lockstep.mk
 include scripts/integration.mk
 include scripts/mission.mk
 include eco/eco1/eco1.mk
