@@ -43,6 +43,7 @@ include tests/lockstep/lockstep.mk
 include scripts/integration.mk
 include scripts/mission.mk
 include eco/eco1/eco1.mk
+include tests/unused_state/unused_state.mk
 
 # Continuous integration
 ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault eco1-bench
