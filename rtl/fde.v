@@ -284,6 +284,9 @@ module fde #(
         .reset_n(reset_n),
         .scan_en(scan_en),
         .busy(busy),
+        .score_cycle(count_cycle),
+        .ahead_valid(ahead_valid),
+        .column_valid(column_valid),
         .weight_restart(weight_restart),
         .weight_restart_address(weight_restart_address),
         .weight_next_address(weight_next_address),
@@ -304,6 +307,8 @@ module fde #(
         .LANES(LANES)
     ) u_mac (
         .clk(clk),
+        .scan_en(scan_en),
+        .column_valid(column_valid),
         .column(column),
         .column_half(column_half_selected),
         .weights(weights),
