@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -84,8 +85,9 @@ def head_sources(out):
         patch = Path(arguments.plant).resolve()
         if not patch.exists():
             raise CannotRun(f"no patch {patch}")
-        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-i", str(patch)], cwd=folder,
-                                capture_output=True, text=True)
+        # Take no fuzz, so that a patch which the head has outgrown fails instead of landing elsewhere
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--fuzz=0", "-i", str(patch)],
+                                cwd=folder, capture_output=True, text=True)
         if result.returncode != 0:
             raise CannotRun(f"the plant {patch.name} does not apply to the head's RTL: {result.stdout.strip()}")
         say(f"planted {patch.name} in the copy of the head's RTL")
@@ -335,7 +337,7 @@ def body():
                "--top-module", "fde_tb", "-Mdir", out / "obj", "-o", "lockstep", "-I" + str(out),
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", *models, *copies, HERE / "fde_lockstep.sv",
                ROOT / "tb/fde_tb.sv"]
-    (out / "build.cmd").write_text(" ".join(str(part) for part in command) + "\n")
+    (out / "build.cmd").write_text(shlex.join(str(part) for part in command) + "\n")
     status, log = run(command, out / "build.log", 1800)
     if status != 0:
         for line in [line for line in log.splitlines() if line.startswith("%Error")][:5]:
