@@ -39,8 +39,10 @@ include scripts/ports.mk
 include flow/review.mk
 include tests/tests.mk
 include tests/netlist/netlist.mk
+include tests/lockstep/lockstep.mk
 include scripts/integration.mk
 include scripts/mission.mk
+include tests/unused_state/unused_state.mk
 include scripts/reference.mk
 include scripts/same_function.mk
 include scripts/power.mk
