@@ -467,58 +467,105 @@ module fde_scaler (
         end
     end
 
-    // Compute the level sizes and keep the row and column positions
-    always @(posedge clock_front) begin
-        (* parallel_case *)
-        case (1'b1)
-            phase[LEVEL_BIT]: begin
-                step <= level_step;
-                div_remainder <= {cfg_width - 9'd1, 12'd0};
-                div_divisor <= {level_step, 8'd0};
-                div_quotient <= 9'd0;
+    // Gate the level sizes and the divider
+    // The gate opens in every phase that loads one of them. Inside, the phases take the priority of the control
+    // block's case, so that the last branch needs no hold.
+    wire divider_phase = phase[LEVEL_BIT] || phase[DIVIDE_WIDTH_BIT] || phase[DIVIDE_HEIGHT_BIT] || phase[SUBTRACT_BIT] ||
+        phase[LAST_WORD_BIT];
+    wire clock_divider;
+
+    fde_clock_gate u_gate_divider (
+        .clk(clk),
+        .enable(divider_phase),
+        .test_enable(scan_en),
+        .gated_clk(clock_divider)
+    );
+
+    // Compute the level sizes
+    always @(posedge clock_divider) begin
+        if (phase[LEVEL_BIT]) begin
+            step <= level_step;
+            div_remainder <= {cfg_width - 9'd1, 12'd0};
+            div_divisor <= {level_step, 8'd0};
+            div_quotient <= 9'd0;
+        end else if (phase[DIVIDE_WIDTH_BIT] || phase[DIVIDE_HEIGHT_BIT]) begin
+            if (div_fits) begin
+                div_remainder <= div_difference;
             end
-            phase[DIVIDE_WIDTH_BIT], phase[DIVIDE_HEIGHT_BIT]: begin
-                if (div_fits) begin
-                    div_remainder <= div_difference;
-                end
-                div_quotient <= {div_quotient[7:0], div_fits};
-                div_divisor <= {1'b0, div_divisor[23:1]};
-            end
-            phase[SUBTRACT_BIT]: begin
-                width_last <= div_quotient;
-                div_remainder <= {cfg_width - 9'd1, 12'd0} - div_remainder;
-            end
-            phase[LAST_WORD_BIT]: begin
-                word_last <= last_word;
-                div_remainder <= {1'b0, source_line_last, 12'd0};
-                div_divisor <= {step, 8'd0};
-                div_quotient <= 9'd0;
-            end
-            default: begin
-            end
-        endcase
+            div_quotient <= {div_quotient[7:0], div_fits};
+            div_divisor <= {1'b0, div_divisor[23:1]};
+        end else if (phase[SUBTRACT_BIT]) begin
+            width_last <= div_quotient;
+            div_remainder <= {cfg_width - 9'd1, 12'd0} - div_remainder;
+        end else begin
+            word_last <= last_word;
+            div_remainder <= {1'b0, source_line_last, 12'd0};
+            div_divisor <= {step, 8'd0};
+            div_quotient <= 9'd0;
+        end
         if (phase[DIVIDE_HEIGHT_BIT] && div_last) begin
             height_last <= {div_quotient[6:0], div_fits};
+        end
+    end
+
+    // Gate the row positions at a level start and at the end of a line that forms a row
+    wire row_start = phase[DIVIDE_HEIGHT_BIT] && div_last;
+    wire row_advance = phase[BEATS_BIT] && line_end && (line_direct || line_blend);
+    wire clock_row;
+
+    fde_clock_gate u_gate_row (
+        .clk(clk),
+        .enable(row_start || row_advance),
+        .test_enable(scan_en),
+        .gated_clk(clock_row)
+    );
+
+    always @(posedge clock_row) begin
+        if (row_advance) begin
+            row_position <= row_position_next[19:4];
+            row_position_next <= row_position_next + {4'd0, step};
+        end else begin
             row_position <= 16'd0;
             row_position_next <= {4'd0, step};
         end
-        if (phase[BEATS_BIT] && line_end && (line_direct || line_blend)) begin
-            row_position <= row_position_next[19:4];
-            row_position_next <= row_position_next + {4'd0, step};
-        end
+    end
+
+    // Gate the column positions at a line start and on an output pixel
+    wire clock_column;
+
+    fde_clock_gate u_gate_column (
+        .clk(clk),
+        .enable(phase[LINE_BIT] || emit),
+        .test_enable(scan_en),
+        .gated_clk(clock_column)
+    );
+
+    always @(posedge clock_column) begin
         if (phase[LINE_BIT]) begin
             row_fraction <= row_weight;
-            column_position <= 17'd0;
-            column_position_next <= {5'd0, step};
         end
         if (emit) begin
             column_position <= column_position_next[20:4];
             column_position_next <= column_position_next + {5'd0, step};
+        end else begin
+            column_position <= 17'd0;
+            column_position_next <= {5'd0, step};
         end
-        if (beat_complete) begin
-            previous_current <= current_high;
-            previous_stored <= stored_high;
-        end
+    end
+
+    // Keep the last pixels of the beat
+    wire clock_previous;
+
+    fde_clock_gate u_gate_previous (
+        .clk(clk),
+        .enable(beat_complete),
+        .test_enable(scan_en),
+        .gated_clk(clock_previous)
+    );
+
+    always @(posedge clock_previous) begin
+        previous_current <= current_high;
+        previous_stored <= stored_high;
     end
 
     // Keep the input queue and pix_tready
@@ -530,58 +577,81 @@ module fde_scaler (
         if (!reset_n) begin
             port_running <= 1'b0;
             ready <= 1'b0;
-            port_beat <= 8'd0;
-            port_line <= 8'd0;
-            port_level <= 4'd0;
             input_count <= 2'd0;
         end else if (frame_abort) begin
             port_running <= 1'b0;
             ready <= 1'b0;
-            port_beat <= 8'd0;
-            port_line <= 8'd0;
-            port_level <= 4'd0;
             input_count <= 2'd0;
         end else begin
             port_running <= running_next;
             ready <= running_next && (input_count_next <= 2'd1);
             input_count <= input_count_next;
-            if (frame_start) begin
-                port_beat <= 8'd0;
+        end
+    end
+
+    // Count the accepted beats
+    wire clock_source;
+
+    fde_clock_gate u_gate_source (
+        .clk(clk),
+        .enable(accept || frame_start || frame_abort || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_source)
+    );
+
+    always @(posedge clock_source or negedge reset_n) begin
+        if (!reset_n) begin
+            port_beat <= 8'd0;
+            port_line <= 8'd0;
+            port_level <= 4'd0;
+        end else if (frame_abort || frame_start) begin
+            port_beat <= 8'd0;
+            port_line <= 8'd0;
+            port_level <= 4'd0;
+        end else if (port_beat != beat_last) begin
+            port_beat <= port_beat + 8'd1;
+        end else begin
+            port_beat <= 8'd0;
+            if (port_line != source_line_last) begin
+                port_line <= port_line + 8'd1;
+            end else begin
                 port_line <= 8'd0;
-                port_level <= 4'd0;
-            end else if (accept) begin
-                if (port_beat != beat_last) begin
-                    port_beat <= port_beat + 8'd1;
-                end else begin
-                    port_beat <= 8'd0;
-                    if (port_line != source_line_last) begin
-                        port_line <= port_line + 8'd1;
-                    end else begin
-                        port_line <= 8'd0;
-                        port_level <= port_level + 4'd1;
-                    end
-                end
+                port_level <= port_level + 4'd1;
             end
         end
     end
 
-    always @(posedge clock_front) begin
-        if (input_pop) begin
-            if (input_count == 2'd2) begin
-                input_entry0 <= input_entry1;
-                if (accept) begin
-                    input_entry1 <= incoming;
-                end
-            end else if (accept) begin
-                input_entry0 <= incoming;
-            end
-        end else if (accept) begin
-            if (input_count == 2'd0) begin
-                input_entry0 <= incoming;
-            end else begin
-                input_entry1 <= incoming;
-            end
+    // Gate each input entry on its own writes
+    // The head takes a new beat when the queue is empty or moves on, and the tail's beat when two are queued.
+    wire head_load = (accept && (input_pop || (input_count == 2'd0))) || (input_pop && (input_count == 2'd2));
+    wire tail_load = accept && (input_pop ? (input_count == 2'd2) : (input_count != 2'd0));
+    wire clock_head;
+    wire clock_tail;
+
+    fde_clock_gate u_gate_head (
+        .clk(clk),
+        .enable(head_load),
+        .test_enable(scan_en),
+        .gated_clk(clock_head)
+    );
+
+    fde_clock_gate u_gate_tail (
+        .clk(clk),
+        .enable(tail_load),
+        .test_enable(scan_en),
+        .gated_clk(clock_tail)
+    );
+
+    always @(posedge clock_head) begin
+        if (input_pop && (input_count == 2'd2)) begin
+            input_entry0 <= input_entry1;
+        end else begin
+            input_entry0 <= incoming;
         end
+    end
+
+    always @(posedge clock_tail) begin
+        input_entry1 <= incoming;
     end
 
     // Drive the line memory: a pending write wins over a read ahead
@@ -607,15 +677,36 @@ module fde_scaler (
         end
     end
 
-    always @(posedge clock_front) begin
-        if (write_issue) begin
-            write_address <= beat;
-            write_data <= head_data;
-        end
+    // Hold the beat's write for its cycle at the port
+    wire clock_write;
+
+    fde_clock_gate u_gate_write (
+        .clk(clk),
+        .enable(write_issue),
+        .test_enable(scan_en),
+        .gated_clk(clock_write)
+    );
+
+    always @(posedge clock_write) begin
+        write_address <= beat;
+        write_data <= head_data;
+    end
+
+    // Load the port registers on an access only
+    wire clock_port;
+
+    fde_clock_gate u_gate_port (
+        .clk(clk),
+        .enable(write_pending || read_issue),
+        .test_enable(scan_en),
+        .gated_clk(clock_port)
+    );
+
+    always @(posedge clock_port) begin
         if (write_pending) begin
             memory_address <= write_address;
             memory_write_data <= write_data;
-        end else if (read_issue) begin
+        end else begin
             memory_address <= read_word;
         end
     end
@@ -631,7 +722,18 @@ module fde_scaler (
     );
 
     // Capture the read data at the macro
-    always @(posedge clock_front) begin
+    // The capture register also loads in the second cycle of a read. Its word is taken only in the cycle after a
+    // first cycle, in which it always loads.
+    wire clock_read;
+
+    fde_clock_gate u_gate_read (
+        .clk(clk),
+        .enable(read_stage1 || read_stage2),
+        .test_enable(scan_en),
+        .gated_clk(clock_read)
+    );
+
+    always @(posedge clock_read) begin
         memory_capture <= memory_read_data;
     end
 
@@ -657,7 +759,7 @@ module fde_scaler (
         end
     end
 
-    always @(posedge clock_front) begin
+    always @(posedge clock_read) begin
         if (read_stage2) begin
             case (read_put)
                 3'd0: read_entry0 <= memory_capture;
