@@ -794,7 +794,51 @@ module fde_scaler (
         end
     end
 
-    always @(posedge clock_front) begin
+    // Gate each stage's data on the valid bit that it takes
+    // A stage loads only when a pixel enters it. Its data is read only while its valid bit is set, so the values
+    // that release 1.1 loaded in the other cycles reached no output.
+    wire clock_stage0;
+    wire clock_stage1;
+    wire clock_stage2;
+    wire clock_stage3;
+    wire clock_stage4;
+
+    fde_clock_gate u_gate_stage0 (
+        .clk(clk),
+        .enable(emit),
+        .test_enable(scan_en),
+        .gated_clk(clock_stage0)
+    );
+
+    fde_clock_gate u_gate_stage1 (
+        .clk(clk),
+        .enable(stage0_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_stage1)
+    );
+
+    fde_clock_gate u_gate_stage2 (
+        .clk(clk),
+        .enable(stage1_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_stage2)
+    );
+
+    fde_clock_gate u_gate_stage3 (
+        .clk(clk),
+        .enable(stage2_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_stage3)
+    );
+
+    fde_clock_gate u_gate_stage4 (
+        .clk(clk),
+        .enable(stage3_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_stage4)
+    );
+
+    always @(posedge clock_stage0) begin
         stage0_top <= top_left;
         stage0_bottom <= current_left;
         stage0_top_delta <= {1'b0, top_right} - {1'b0, top_left};
@@ -805,7 +849,7 @@ module fde_scaler (
     end
 
     // Multiply by the column fraction
-    always @(posedge clock_front) begin
+    always @(posedge clock_stage1) begin
         stage1_top <= stage0_top;
         stage1_bottom <= stage0_bottom;
         stage1_top_product <= $signed(stage0_top_delta) * $signed({1'b0, stage0_fx});
@@ -818,7 +862,7 @@ module fde_scaler (
     wire [16:0] top_rounded = stage1_top_product + 17'd128;
     wire [16:0] bottom_rounded = stage1_bottom_product + 17'd128;
 
-    always @(posedge clock_front) begin
+    always @(posedge clock_stage2) begin
         stage2_top <= stage1_top + top_rounded[15:8];
         stage2_bottom <= stage1_bottom + bottom_rounded[15:8];
         stage2_fy <= stage1_fy;
@@ -826,7 +870,7 @@ module fde_scaler (
     end
 
     // Form the vertical difference
-    always @(posedge clock_front) begin
+    always @(posedge clock_stage3) begin
         stage3_top <= stage2_top;
         stage3_delta <= {1'b0, stage2_bottom} - {1'b0, stage2_top};
         stage3_fy <= stage2_fy;
@@ -834,7 +878,7 @@ module fde_scaler (
     end
 
     // Multiply by the row fraction
-    always @(posedge clock_front) begin
+    always @(posedge clock_stage4) begin
         stage4_top <= stage3_top;
         stage4_product <= $signed(stage3_delta) * $signed({1'b0, stage3_fy});
         stage4_marks <= stage3_marks;
@@ -847,10 +891,17 @@ module fde_scaler (
     // Queue the output pixels
     wire pixel_taken = pixel_valid && pixel_ready;
 
-    always @(posedge clock_front) begin
-        if (stage4_valid) begin
-            queue_memory[queue_write] <= {stage4_marks, pixel_value};
-        end
+    wire clock_queue;
+
+    fde_clock_gate u_gate_queue (
+        .clk(clk),
+        .enable(stage4_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_queue)
+    );
+
+    always @(posedge clock_queue) begin
+        queue_memory[queue_write] <= {stage4_marks, pixel_value};
     end
 
     always @(posedge clock_front or negedge reset_n) begin
