@@ -54,18 +54,6 @@ module fde_scaler (
     // Output queue depth, at least the arithmetic latency plus one
     localparam integer QUEUE_DEPTH = 8;
 
-    // Stop the front end clock between frames
-    // The gate opens during reset and for an abort too, so that the clears behind it act, busy being low by then. It
-    // also opens on a phase fault, so that the phase returns to idle between frames too.
-    wire clock_front;
-
-    fde_clock_gate u_gate_scaler (
-        .clk(clk),
-        .enable(busy || frame_abort || !reset_n || fault),
-        .test_enable(scan_en),
-        .gated_clk(clock_front)
-    );
-
     // Frame geometry
     wire [7:0] beat_last = cfg_width[8:1] - 8'd1;
     wire [7:0] source_line_last = cfg_height - 8'd1;
@@ -317,6 +305,22 @@ module fde_scaler (
     wire position_fault = phase[BEATS_BIT] && ((line >= cfg_height) || (beat >= cfg_width[8:1]) || (level >= cfg_levels));
     assign fault = phase_fault || credit_fault || position_fault;
 
+    // Gate the control state on its own events
+    // Outside these terms no control register changes, busy or not. The gate opens during reset and on a fault too,
+    // so that a phase fault between frames still returns the phase to idle.
+    wire divider_phase = phase[LEVEL_BIT] || phase[DIVIDE_WIDTH_BIT] || phase[DIVIDE_HEIGHT_BIT] || phase[SUBTRACT_BIT] ||
+        phase[LAST_WORD_BIT];
+    wire control_phase = divider_phase || phase[LINE_BIT] || (phase[DONE_BIT] && !done);
+    wire control_event = engine_go || accept || read_active || level_offer || error_pulse;
+    wire clock_front;
+
+    fde_clock_gate u_gate_scaler (
+        .clk(clk),
+        .enable(control_phase || control_event || frame_start || frame_abort || fault || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_front)
+    );
+
     // Run the frame, level and line sequence
     always @(posedge clock_front or negedge reset_n) begin
         if (!reset_n) begin
@@ -470,8 +474,6 @@ module fde_scaler (
     // Gate the level sizes and the divider
     // The gate opens in every phase that loads one of them. Inside, the phases take the priority of the control
     // block's case, so that the last branch needs no hold.
-    wire divider_phase = phase[LEVEL_BIT] || phase[DIVIDE_WIDTH_BIT] || phase[DIVIDE_HEIGHT_BIT] || phase[SUBTRACT_BIT] ||
-        phase[LAST_WORD_BIT];
     wire clock_divider;
 
     fde_clock_gate u_gate_divider (
@@ -655,7 +657,19 @@ module fde_scaler (
     end
 
     // Drive the line memory: a pending write wins over a read ahead
-    always @(posedge clock_front or negedge reset_n) begin
+    // The sequence gate opens from a write issue or a read ahead until every access has passed and every stored word
+    // has been taken, and at a start, an abort and during reset for the clears.
+    wire clock_sequence;
+
+    fde_clock_gate u_gate_sequence (
+        .clk(clk),
+        .enable(write_issue || write_pending || read_active || memory_select || read_stage1 || read_stage2 ||
+            (read_count != 3'd0) || frame_start || frame_abort || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_sequence)
+    );
+
+    always @(posedge clock_sequence or negedge reset_n) begin
         if (!reset_n) begin
             write_pending <= 1'b0;
             memory_select <= 1'b0;
@@ -738,8 +752,7 @@ module fde_scaler (
     end
 
     // Queue the stored words for the beats
-
-    always @(posedge clock_front or negedge reset_n) begin
+    always @(posedge clock_sequence or negedge reset_n) begin
         if (!reset_n) begin
             read_count <= 3'd0;
             read_put <= 3'd0;
@@ -771,8 +784,21 @@ module fde_scaler (
         end
     end
 
+    // Gate the valid bits, the queue pointers and the credit
+    // The gate opens for a pixel in the pipeline or taken, for a count past its range, and for the clears.
+    wire pixel_taken = pixel_valid && pixel_ready;
+    wire clock_flow;
+
+    fde_clock_gate u_gate_flow (
+        .clk(clk),
+        .enable(emit || stage0_valid || stage1_valid || stage2_valid || stage3_valid || stage4_valid || pixel_taken ||
+            credit_fault || frame_abort || !reset_n),
+        .test_enable(scan_en),
+        .gated_clk(clock_flow)
+    );
+
     // Form the horizontal differences
-    always @(posedge clock_front or negedge reset_n) begin
+    always @(posedge clock_flow or negedge reset_n) begin
         if (!reset_n) begin
             stage0_valid <= 1'b0;
             stage1_valid <= 1'b0;
@@ -889,8 +915,6 @@ module fde_scaler (
     wire [7:0] pixel_value = stage4_top + pixel_rounded[15:8];
 
     // Queue the output pixels
-    wire pixel_taken = pixel_valid && pixel_ready;
-
     wire clock_queue;
 
     fde_clock_gate u_gate_queue (
@@ -904,7 +928,7 @@ module fde_scaler (
         queue_memory[queue_write] <= {stage4_marks, pixel_value};
     end
 
-    always @(posedge clock_front or negedge reset_n) begin
+    always @(posedge clock_flow or negedge reset_n) begin
         if (!reset_n) begin
             queue_write <= 3'd0;
             queue_read <= 3'd0;
