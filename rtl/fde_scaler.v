@@ -54,6 +54,20 @@ module fde_scaler (
     // Output queue depth, at least the arithmetic latency plus one
     localparam integer QUEUE_DEPTH = 8;
 
+    // Stop the front end clock between frames
+    // The gate opens during reset and for an abort too, so that the clears behind it act, busy being low by then. It
+    // also opens on a phase fault, so that the phase returns to idle between frames too. Every other gate of the
+    // scaler opens only inside this enable, so that no register loads in a cycle in which release 1.1 held it.
+    wire front_enable = busy || frame_abort || !reset_n || fault;
+    wire clock_front;
+
+    fde_clock_gate u_gate_scaler (
+        .clk(clk),
+        .enable(front_enable),
+        .test_enable(scan_en),
+        .gated_clk(clock_front)
+    );
+
     // Frame geometry
     wire [7:0] beat_last = cfg_width[8:1] - 8'd1;
     wire [7:0] source_line_last = cfg_height - 8'd1;
@@ -306,23 +320,23 @@ module fde_scaler (
     assign fault = phase_fault || credit_fault || position_fault;
 
     // Gate the control state on its own events
-    // Outside these terms no control register changes, busy or not. The gate opens during reset and on a fault too,
-    // so that a phase fault between frames still returns the phase to idle.
+    // Outside these terms no control register changes. The gate opens during reset and on a fault too, so that a
+    // phase fault between frames still returns the phase to idle.
     wire divider_phase = phase[LEVEL_BIT] || phase[DIVIDE_WIDTH_BIT] || phase[DIVIDE_HEIGHT_BIT] || phase[SUBTRACT_BIT] ||
         phase[LAST_WORD_BIT];
     wire control_phase = divider_phase || phase[LINE_BIT] || (phase[DONE_BIT] && !done);
-    wire control_event = engine_go || accept || read_active || level_offer || error_pulse;
-    wire clock_front;
+    wire control_event = engine_go || read_active || level_offer || error_pulse;
+    wire clock_control;
 
-    fde_clock_gate u_gate_scaler (
+    fde_clock_gate u_gate_control (
         .clk(clk),
-        .enable(control_phase || control_event || frame_start || frame_abort || fault || !reset_n),
+        .enable(front_enable && (control_phase || control_event || frame_start || frame_abort || fault || !reset_n)),
         .test_enable(scan_en),
-        .gated_clk(clock_front)
+        .gated_clk(clock_control)
     );
 
     // Run the frame, level and line sequence
-    always @(posedge clock_front or negedge reset_n) begin
+    always @(posedge clock_control or negedge reset_n) begin
         if (!reset_n) begin
             phase <= PHASE_IDLE;
             level <= 4'd0;
@@ -471,40 +485,44 @@ module fde_scaler (
         end
     end
 
-    // Gate the level sizes and the divider
-    // The gate opens in every phase that loads one of them. Inside, the phases take the priority of the control
-    // block's case, so that the last branch needs no hold.
+    // Gate the level sizes and the divider in the phases that load them
     wire clock_divider;
 
     fde_clock_gate u_gate_divider (
         .clk(clk),
-        .enable(divider_phase),
+        .enable(front_enable && divider_phase),
         .test_enable(scan_en),
         .gated_clk(clock_divider)
     );
 
     // Compute the level sizes
     always @(posedge clock_divider) begin
-        if (phase[LEVEL_BIT]) begin
-            step <= level_step;
-            div_remainder <= {cfg_width - 9'd1, 12'd0};
-            div_divisor <= {level_step, 8'd0};
-            div_quotient <= 9'd0;
-        end else if (phase[DIVIDE_WIDTH_BIT] || phase[DIVIDE_HEIGHT_BIT]) begin
-            if (div_fits) begin
-                div_remainder <= div_difference;
+        (* parallel_case *)
+        case (1'b1)
+            phase[LEVEL_BIT]: begin
+                step <= level_step;
+                div_remainder <= {cfg_width - 9'd1, 12'd0};
+                div_divisor <= {level_step, 8'd0};
+                div_quotient <= 9'd0;
             end
-            div_quotient <= {div_quotient[7:0], div_fits};
-            div_divisor <= {1'b0, div_divisor[23:1]};
-        end else if (phase[SUBTRACT_BIT]) begin
-            width_last <= div_quotient;
-            div_remainder <= {cfg_width - 9'd1, 12'd0} - div_remainder;
-        end else begin
-            word_last <= last_word;
-            div_remainder <= {1'b0, source_line_last, 12'd0};
-            div_divisor <= {step, 8'd0};
-            div_quotient <= 9'd0;
-        end
+            phase[DIVIDE_WIDTH_BIT], phase[DIVIDE_HEIGHT_BIT]: begin
+                if (div_fits) begin
+                    div_remainder <= div_difference;
+                end
+                div_quotient <= {div_quotient[7:0], div_fits};
+                div_divisor <= {1'b0, div_divisor[23:1]};
+            end
+            phase[SUBTRACT_BIT]: begin
+                width_last <= div_quotient;
+                div_remainder <= {cfg_width - 9'd1, 12'd0} - div_remainder;
+            end
+            phase[LAST_WORD_BIT]: begin
+                word_last <= last_word;
+                div_remainder <= {1'b0, source_line_last, 12'd0};
+                div_divisor <= {step, 8'd0};
+                div_quotient <= 9'd0;
+            end
+        endcase
         if (phase[DIVIDE_HEIGHT_BIT] && div_last) begin
             height_last <= {div_quotient[6:0], div_fits};
         end
@@ -517,7 +535,7 @@ module fde_scaler (
 
     fde_clock_gate u_gate_row (
         .clk(clk),
-        .enable(row_start || row_advance),
+        .enable(front_enable && (row_start || row_advance)),
         .test_enable(scan_en),
         .gated_clk(clock_row)
     );
@@ -537,7 +555,7 @@ module fde_scaler (
 
     fde_clock_gate u_gate_column (
         .clk(clk),
-        .enable(phase[LINE_BIT] || emit),
+        .enable(front_enable && (phase[LINE_BIT] || emit)),
         .test_enable(scan_en),
         .gated_clk(clock_column)
     );
@@ -560,7 +578,7 @@ module fde_scaler (
 
     fde_clock_gate u_gate_previous (
         .clk(clk),
-        .enable(beat_complete),
+        .enable(front_enable && beat_complete),
         .test_enable(scan_en),
         .gated_clk(clock_previous)
     );
@@ -596,7 +614,7 @@ module fde_scaler (
 
     fde_clock_gate u_gate_source (
         .clk(clk),
-        .enable(accept || frame_start || frame_abort || !reset_n),
+        .enable(front_enable && (accept || frame_start || frame_abort || !reset_n)),
         .test_enable(scan_en),
         .gated_clk(clock_source)
     );
@@ -632,14 +650,14 @@ module fde_scaler (
 
     fde_clock_gate u_gate_head (
         .clk(clk),
-        .enable(head_load),
+        .enable(front_enable && head_load),
         .test_enable(scan_en),
         .gated_clk(clock_head)
     );
 
     fde_clock_gate u_gate_tail (
         .clk(clk),
-        .enable(tail_load),
+        .enable(front_enable && tail_load),
         .test_enable(scan_en),
         .gated_clk(clock_tail)
     );
@@ -663,8 +681,8 @@ module fde_scaler (
 
     fde_clock_gate u_gate_sequence (
         .clk(clk),
-        .enable(write_issue || write_pending || read_active || memory_select || read_stage1 || read_stage2 ||
-            (read_count != 3'd0) || frame_start || frame_abort || !reset_n),
+        .enable(front_enable && (write_issue || write_pending || read_active || memory_select || memory_write ||
+            read_stage1 || read_stage2 || (read_count != 3'd0) || frame_start || frame_abort || !reset_n)),
         .test_enable(scan_en),
         .gated_clk(clock_sequence)
     );
@@ -696,7 +714,7 @@ module fde_scaler (
 
     fde_clock_gate u_gate_write (
         .clk(clk),
-        .enable(write_issue),
+        .enable(front_enable && write_issue),
         .test_enable(scan_en),
         .gated_clk(clock_write)
     );
@@ -711,7 +729,7 @@ module fde_scaler (
 
     fde_clock_gate u_gate_port (
         .clk(clk),
-        .enable(write_pending || read_issue),
+        .enable(front_enable && (write_pending || read_issue)),
         .test_enable(scan_en),
         .gated_clk(clock_port)
     );
@@ -736,18 +754,7 @@ module fde_scaler (
     );
 
     // Capture the read data at the macro
-    // The capture register also loads in the second cycle of a read. Its word is taken only in the cycle after a
-    // first cycle, in which it always loads.
-    wire clock_read;
-
-    fde_clock_gate u_gate_read (
-        .clk(clk),
-        .enable(read_stage1 || read_stage2),
-        .test_enable(scan_en),
-        .gated_clk(clock_read)
-    );
-
-    always @(posedge clock_read) begin
+    always @(posedge clock_front) begin
         memory_capture <= memory_read_data;
     end
 
@@ -772,16 +779,23 @@ module fde_scaler (
         end
     end
 
+    wire clock_read;
+
+    fde_clock_gate u_gate_read (
+        .clk(clk),
+        .enable(front_enable && read_stage2),
+        .test_enable(scan_en),
+        .gated_clk(clock_read)
+    );
+
     always @(posedge clock_read) begin
-        if (read_stage2) begin
-            case (read_put)
-                3'd0: read_entry0 <= memory_capture;
-                3'd1: read_entry1 <= memory_capture;
-                3'd2: read_entry2 <= memory_capture;
-                3'd3: read_entry3 <= memory_capture;
-                default: read_entry4 <= memory_capture;
-            endcase
-        end
+        case (read_put)
+            3'd0: read_entry0 <= memory_capture;
+            3'd1: read_entry1 <= memory_capture;
+            3'd2: read_entry2 <= memory_capture;
+            3'd3: read_entry3 <= memory_capture;
+            default: read_entry4 <= memory_capture;
+        endcase
     end
 
     // Gate the valid bits, the queue pointers and the credit
@@ -791,8 +805,8 @@ module fde_scaler (
 
     fde_clock_gate u_gate_flow (
         .clk(clk),
-        .enable(emit || stage0_valid || stage1_valid || stage2_valid || stage3_valid || stage4_valid || pixel_taken ||
-            credit_fault || frame_abort || !reset_n),
+        .enable(front_enable && (emit || stage0_valid || stage1_valid || stage2_valid || stage3_valid || stage4_valid ||
+            pixel_taken || credit_fault || frame_abort || !reset_n)),
         .test_enable(scan_en),
         .gated_clk(clock_flow)
     );
@@ -820,51 +834,7 @@ module fde_scaler (
         end
     end
 
-    // Gate each stage's data on the valid bit that it takes
-    // A stage loads only when a pixel enters it. Its data is read only while its valid bit is set, so the values
-    // that release 1.1 loaded in the other cycles reached no output.
-    wire clock_stage0;
-    wire clock_stage1;
-    wire clock_stage2;
-    wire clock_stage3;
-    wire clock_stage4;
-
-    fde_clock_gate u_gate_stage0 (
-        .clk(clk),
-        .enable(emit),
-        .test_enable(scan_en),
-        .gated_clk(clock_stage0)
-    );
-
-    fde_clock_gate u_gate_stage1 (
-        .clk(clk),
-        .enable(stage0_valid),
-        .test_enable(scan_en),
-        .gated_clk(clock_stage1)
-    );
-
-    fde_clock_gate u_gate_stage2 (
-        .clk(clk),
-        .enable(stage1_valid),
-        .test_enable(scan_en),
-        .gated_clk(clock_stage2)
-    );
-
-    fde_clock_gate u_gate_stage3 (
-        .clk(clk),
-        .enable(stage2_valid),
-        .test_enable(scan_en),
-        .gated_clk(clock_stage3)
-    );
-
-    fde_clock_gate u_gate_stage4 (
-        .clk(clk),
-        .enable(stage3_valid),
-        .test_enable(scan_en),
-        .gated_clk(clock_stage4)
-    );
-
-    always @(posedge clock_stage0) begin
+    always @(posedge clock_front) begin
         stage0_top <= top_left;
         stage0_bottom <= current_left;
         stage0_top_delta <= {1'b0, top_right} - {1'b0, top_left};
@@ -875,7 +845,7 @@ module fde_scaler (
     end
 
     // Multiply by the column fraction
-    always @(posedge clock_stage1) begin
+    always @(posedge clock_front) begin
         stage1_top <= stage0_top;
         stage1_bottom <= stage0_bottom;
         stage1_top_product <= $signed(stage0_top_delta) * $signed({1'b0, stage0_fx});
@@ -888,7 +858,7 @@ module fde_scaler (
     wire [16:0] top_rounded = stage1_top_product + 17'd128;
     wire [16:0] bottom_rounded = stage1_bottom_product + 17'd128;
 
-    always @(posedge clock_stage2) begin
+    always @(posedge clock_front) begin
         stage2_top <= stage1_top + top_rounded[15:8];
         stage2_bottom <= stage1_bottom + bottom_rounded[15:8];
         stage2_fy <= stage1_fy;
@@ -896,7 +866,7 @@ module fde_scaler (
     end
 
     // Form the vertical difference
-    always @(posedge clock_stage3) begin
+    always @(posedge clock_front) begin
         stage3_top <= stage2_top;
         stage3_delta <= {1'b0, stage2_bottom} - {1'b0, stage2_top};
         stage3_fy <= stage2_fy;
@@ -904,7 +874,7 @@ module fde_scaler (
     end
 
     // Multiply by the row fraction
-    always @(posedge clock_stage4) begin
+    always @(posedge clock_front) begin
         stage4_top <= stage3_top;
         stage4_product <= $signed(stage3_delta) * $signed({1'b0, stage3_fy});
         stage4_marks <= stage3_marks;
@@ -919,7 +889,7 @@ module fde_scaler (
 
     fde_clock_gate u_gate_queue (
         .clk(clk),
-        .enable(stage4_valid),
+        .enable(front_enable && stage4_valid),
         .test_enable(scan_en),
         .gated_clk(clock_queue)
     );
