@@ -31,7 +31,7 @@ cell_dir=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="$sram_dir/RM_IHPSG13_1P_256x16_c2_bm_bist.v $sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.v
         $sram_dir/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v
         $cell_dir/sg13g2_udp.v $cell_dir/sg13g2_stdcell.v"
-probes="tests/power/gate_duty.sv tests/scaler/scaler_shadow.sv"
+probes="tests/scaler/gate_duty.sv tests/scaler/scaler_shadow.sv"
 for file in tb/fde_tb.sv $sources $models $probes; do
     [ -f "$file" ] || fail "missing $file"
 done
