@@ -56,12 +56,14 @@ module fde_scaler (
 
     // Stop the front end clock between frames
     // The gate opens during reset and for an abort too, so that the clears behind it act, busy being low by then. It
-    // also opens on a phase fault, so that the phase returns to idle between frames too.
+    // also opens on a phase fault, so that the phase returns to idle between frames too. Every other gate of the
+    // scaler opens only inside this enable, so that no register loads in a cycle in which release 1.1 held it.
+    wire front_enable = busy || frame_abort || !reset_n || fault;
     wire clock_front;
 
     fde_clock_gate u_gate_scaler (
         .clk(clk),
-        .enable(busy || frame_abort || !reset_n || fault),
+        .enable(front_enable),
         .test_enable(scan_en),
         .gated_clk(clock_front)
     );
@@ -317,8 +319,24 @@ module fde_scaler (
     wire position_fault = phase[BEATS_BIT] && ((line >= cfg_height) || (beat >= cfg_width[8:1]) || (level >= cfg_levels));
     assign fault = phase_fault || credit_fault || position_fault;
 
+    // Gate the control state on its own events
+    // Outside these terms no control register changes. The gate opens during reset and on a fault too, so that a
+    // phase fault between frames still returns the phase to idle.
+    wire divider_phase = phase[LEVEL_BIT] || phase[DIVIDE_WIDTH_BIT] || phase[DIVIDE_HEIGHT_BIT] || phase[SUBTRACT_BIT] ||
+        phase[LAST_WORD_BIT];
+    wire control_phase = divider_phase || phase[LINE_BIT] || (phase[DONE_BIT] && !done);
+    wire control_event = engine_go || read_active || level_offer || error_pulse;
+    wire clock_control;
+
+    fde_clock_gate u_gate_control (
+        .clk(clk),
+        .enable(front_enable && (control_phase || control_event || frame_start || frame_abort || fault || !reset_n)),
+        .test_enable(scan_en),
+        .gated_clk(clock_control)
+    );
+
     // Run the frame, level and line sequence
-    always @(posedge clock_front or negedge reset_n) begin
+    always @(posedge clock_control or negedge reset_n) begin
         if (!reset_n) begin
             phase <= PHASE_IDLE;
             level <= 4'd0;
@@ -467,8 +485,18 @@ module fde_scaler (
         end
     end
 
-    // Compute the level sizes and keep the row and column positions
-    always @(posedge clock_front) begin
+    // Gate the level sizes and the divider in the phases that load them
+    wire clock_divider;
+
+    fde_clock_gate u_gate_divider (
+        .clk(clk),
+        .enable(front_enable && divider_phase),
+        .test_enable(scan_en),
+        .gated_clk(clock_divider)
+    );
+
+    // Compute the level sizes
+    always @(posedge clock_divider) begin
         (* parallel_case *)
         case (1'b1)
             phase[LEVEL_BIT]: begin
@@ -494,31 +522,70 @@ module fde_scaler (
                 div_divisor <= {step, 8'd0};
                 div_quotient <= 9'd0;
             end
-            default: begin
-            end
         endcase
         if (phase[DIVIDE_HEIGHT_BIT] && div_last) begin
             height_last <= {div_quotient[6:0], div_fits};
+        end
+    end
+
+    // Gate the row positions at a level start and at the end of a line that forms a row
+    wire row_start = phase[DIVIDE_HEIGHT_BIT] && div_last;
+    wire row_advance = phase[BEATS_BIT] && line_end && (line_direct || line_blend);
+    wire clock_row;
+
+    fde_clock_gate u_gate_row (
+        .clk(clk),
+        .enable(front_enable && (row_start || row_advance)),
+        .test_enable(scan_en),
+        .gated_clk(clock_row)
+    );
+
+    always @(posedge clock_row) begin
+        if (row_advance) begin
+            row_position <= row_position_next[19:4];
+            row_position_next <= row_position_next + {4'd0, step};
+        end else begin
             row_position <= 16'd0;
             row_position_next <= {4'd0, step};
         end
-        if (phase[BEATS_BIT] && line_end && (line_direct || line_blend)) begin
-            row_position <= row_position_next[19:4];
-            row_position_next <= row_position_next + {4'd0, step};
-        end
+    end
+
+    // Gate the column positions at a line start and on an output pixel
+    wire clock_column;
+
+    fde_clock_gate u_gate_column (
+        .clk(clk),
+        .enable(front_enable && (phase[LINE_BIT] || emit)),
+        .test_enable(scan_en),
+        .gated_clk(clock_column)
+    );
+
+    always @(posedge clock_column) begin
         if (phase[LINE_BIT]) begin
             row_fraction <= row_weight;
-            column_position <= 17'd0;
-            column_position_next <= {5'd0, step};
         end
         if (emit) begin
             column_position <= column_position_next[20:4];
             column_position_next <= column_position_next + {5'd0, step};
+        end else begin
+            column_position <= 17'd0;
+            column_position_next <= {5'd0, step};
         end
-        if (beat_complete) begin
-            previous_current <= current_high;
-            previous_stored <= stored_high;
-        end
+    end
+
+    // Keep the last pixels of the beat
+    wire clock_previous;
+
+    fde_clock_gate u_gate_previous (
+        .clk(clk),
+        .enable(front_enable && beat_complete),
+        .test_enable(scan_en),
+        .gated_clk(clock_previous)
+    );
+
+    always @(posedge clock_previous) begin
+        previous_current <= current_high;
+        previous_stored <= stored_high;
     end
 
     // Keep the input queue and pix_tready
@@ -530,62 +597,97 @@ module fde_scaler (
         if (!reset_n) begin
             port_running <= 1'b0;
             ready <= 1'b0;
-            port_beat <= 8'd0;
-            port_line <= 8'd0;
-            port_level <= 4'd0;
             input_count <= 2'd0;
         end else if (frame_abort) begin
             port_running <= 1'b0;
             ready <= 1'b0;
-            port_beat <= 8'd0;
-            port_line <= 8'd0;
-            port_level <= 4'd0;
             input_count <= 2'd0;
         end else begin
             port_running <= running_next;
             ready <= running_next && (input_count_next <= 2'd1);
             input_count <= input_count_next;
-            if (frame_start) begin
-                port_beat <= 8'd0;
+        end
+    end
+
+    // Count the accepted beats
+    wire clock_source;
+
+    fde_clock_gate u_gate_source (
+        .clk(clk),
+        .enable(front_enable && (accept || frame_start || frame_abort || !reset_n)),
+        .test_enable(scan_en),
+        .gated_clk(clock_source)
+    );
+
+    always @(posedge clock_source or negedge reset_n) begin
+        if (!reset_n) begin
+            port_beat <= 8'd0;
+            port_line <= 8'd0;
+            port_level <= 4'd0;
+        end else if (frame_abort || frame_start) begin
+            port_beat <= 8'd0;
+            port_line <= 8'd0;
+            port_level <= 4'd0;
+        end else if (port_beat != beat_last) begin
+            port_beat <= port_beat + 8'd1;
+        end else begin
+            port_beat <= 8'd0;
+            if (port_line != source_line_last) begin
+                port_line <= port_line + 8'd1;
+            end else begin
                 port_line <= 8'd0;
-                port_level <= 4'd0;
-            end else if (accept) begin
-                if (port_beat != beat_last) begin
-                    port_beat <= port_beat + 8'd1;
-                end else begin
-                    port_beat <= 8'd0;
-                    if (port_line != source_line_last) begin
-                        port_line <= port_line + 8'd1;
-                    end else begin
-                        port_line <= 8'd0;
-                        port_level <= port_level + 4'd1;
-                    end
-                end
+                port_level <= port_level + 4'd1;
             end
         end
     end
 
-    always @(posedge clock_front) begin
-        if (input_pop) begin
-            if (input_count == 2'd2) begin
-                input_entry0 <= input_entry1;
-                if (accept) begin
-                    input_entry1 <= incoming;
-                end
-            end else if (accept) begin
-                input_entry0 <= incoming;
-            end
-        end else if (accept) begin
-            if (input_count == 2'd0) begin
-                input_entry0 <= incoming;
-            end else begin
-                input_entry1 <= incoming;
-            end
+    // Gate each input entry on its own writes
+    // The head takes a new beat when the queue is empty or moves on, and the tail's beat when two are queued.
+    wire head_load = (accept && (input_pop || (input_count == 2'd0))) || (input_pop && (input_count == 2'd2));
+    wire tail_load = accept && (input_pop ? (input_count == 2'd2) : (input_count != 2'd0));
+    wire clock_head;
+    wire clock_tail;
+
+    fde_clock_gate u_gate_head (
+        .clk(clk),
+        .enable(front_enable && head_load),
+        .test_enable(scan_en),
+        .gated_clk(clock_head)
+    );
+
+    fde_clock_gate u_gate_tail (
+        .clk(clk),
+        .enable(front_enable && tail_load),
+        .test_enable(scan_en),
+        .gated_clk(clock_tail)
+    );
+
+    always @(posedge clock_head) begin
+        if (input_pop && (input_count == 2'd2)) begin
+            input_entry0 <= input_entry1;
+        end else begin
+            input_entry0 <= incoming;
         end
+    end
+
+    always @(posedge clock_tail) begin
+        input_entry1 <= incoming;
     end
 
     // Drive the line memory: a pending write wins over a read ahead
-    always @(posedge clock_front or negedge reset_n) begin
+    // The sequence gate opens from a write issue or a read ahead until every access has passed and every stored word
+    // has been taken, and at a start, an abort and during reset for the clears.
+    wire clock_sequence;
+
+    fde_clock_gate u_gate_sequence (
+        .clk(clk),
+        .enable(front_enable && (write_issue || write_pending || read_active || memory_select || memory_write ||
+            read_stage1 || read_stage2 || (read_count != 3'd0) || frame_start || frame_abort || !reset_n)),
+        .test_enable(scan_en),
+        .gated_clk(clock_sequence)
+    );
+
+    always @(posedge clock_sequence or negedge reset_n) begin
         if (!reset_n) begin
             write_pending <= 1'b0;
             memory_select <= 1'b0;
@@ -607,15 +709,36 @@ module fde_scaler (
         end
     end
 
-    always @(posedge clock_front) begin
-        if (write_issue) begin
-            write_address <= beat;
-            write_data <= head_data;
-        end
+    // Hold the beat's write for its cycle at the port
+    wire clock_write;
+
+    fde_clock_gate u_gate_write (
+        .clk(clk),
+        .enable(front_enable && write_issue),
+        .test_enable(scan_en),
+        .gated_clk(clock_write)
+    );
+
+    always @(posedge clock_write) begin
+        write_address <= beat;
+        write_data <= head_data;
+    end
+
+    // Load the port registers on an access only
+    wire clock_port;
+
+    fde_clock_gate u_gate_port (
+        .clk(clk),
+        .enable(front_enable && (write_pending || read_issue)),
+        .test_enable(scan_en),
+        .gated_clk(clock_port)
+    );
+
+    always @(posedge clock_port) begin
         if (write_pending) begin
             memory_address <= write_address;
             memory_write_data <= write_data;
-        end else if (read_issue) begin
+        end else begin
             memory_address <= read_word;
         end
     end
@@ -636,8 +759,7 @@ module fde_scaler (
     end
 
     // Queue the stored words for the beats
-
-    always @(posedge clock_front or negedge reset_n) begin
+    always @(posedge clock_sequence or negedge reset_n) begin
         if (!reset_n) begin
             read_count <= 3'd0;
             read_put <= 3'd0;
@@ -657,20 +779,40 @@ module fde_scaler (
         end
     end
 
-    always @(posedge clock_front) begin
-        if (read_stage2) begin
-            case (read_put)
-                3'd0: read_entry0 <= memory_capture;
-                3'd1: read_entry1 <= memory_capture;
-                3'd2: read_entry2 <= memory_capture;
-                3'd3: read_entry3 <= memory_capture;
-                default: read_entry4 <= memory_capture;
-            endcase
-        end
+    wire clock_read;
+
+    fde_clock_gate u_gate_read (
+        .clk(clk),
+        .enable(front_enable && read_stage2),
+        .test_enable(scan_en),
+        .gated_clk(clock_read)
+    );
+
+    always @(posedge clock_read) begin
+        case (read_put)
+            3'd0: read_entry0 <= memory_capture;
+            3'd1: read_entry1 <= memory_capture;
+            3'd2: read_entry2 <= memory_capture;
+            3'd3: read_entry3 <= memory_capture;
+            default: read_entry4 <= memory_capture;
+        endcase
     end
 
+    // Gate the valid bits, the queue pointers and the credit
+    // The gate opens for a pixel in the pipeline or taken, for a count past its range, and for the clears.
+    wire pixel_taken = pixel_valid && pixel_ready;
+    wire clock_flow;
+
+    fde_clock_gate u_gate_flow (
+        .clk(clk),
+        .enable(front_enable && (emit || stage0_valid || stage1_valid || stage2_valid || stage3_valid || stage4_valid ||
+            pixel_taken || credit_fault || frame_abort || !reset_n)),
+        .test_enable(scan_en),
+        .gated_clk(clock_flow)
+    );
+
     // Form the horizontal differences
-    always @(posedge clock_front or negedge reset_n) begin
+    always @(posedge clock_flow or negedge reset_n) begin
         if (!reset_n) begin
             stage0_valid <= 1'b0;
             stage1_valid <= 1'b0;
@@ -743,15 +885,20 @@ module fde_scaler (
     wire [7:0] pixel_value = stage4_top + pixel_rounded[15:8];
 
     // Queue the output pixels
-    wire pixel_taken = pixel_valid && pixel_ready;
+    wire clock_queue;
 
-    always @(posedge clock_front) begin
-        if (stage4_valid) begin
-            queue_memory[queue_write] <= {stage4_marks, pixel_value};
-        end
+    fde_clock_gate u_gate_queue (
+        .clk(clk),
+        .enable(front_enable && stage4_valid),
+        .test_enable(scan_en),
+        .gated_clk(clock_queue)
+    );
+
+    always @(posedge clock_queue) begin
+        queue_memory[queue_write] <= {stage4_marks, pixel_value};
     end
 
-    always @(posedge clock_front or negedge reset_n) begin
+    always @(posedge clock_flow or negedge reset_n) begin
         if (!reset_n) begin
             queue_write <= 3'd0;
             queue_read <= 3'd0;
