@@ -56,7 +56,7 @@ Data flows west to east through one module per unit.
      -
    * - weight store
      - ``fde_weight_store``
-     - weight SRAMs, read every cycle, written from the register port
+     - weight SRAMs, read in every cycle that can issue a column, written from the register port
      - 2 x 64x64
    * - suppression
      - ``fde_nms``
@@ -463,9 +463,104 @@ eco-2) the floorplan check found seven ``clk`` chains of about 1,107 flip-flops 
 (3,435 flip-flops with its read-ahead) and the gradient's line staging (about 1,400) exceed their estimates. The limit of 600
 stands, so the chain count was raised to 16 rather than the register count cut.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``fde_clock_gate``, with the test enable on ``scan_en``. The column store, the weight
-capture registers, the feature staging, the configuration registers and the front end while idle are gated. The gates of registers that have a reset also open while their domain's reset is asserted, so that the reset clears them on
-the clock edges of the reset, whatever state the gate was in.
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``fde_clock_gate``, with the test enable on ``scan_en``. In release 1.1 sixteen gates
+covered the column store, the weight capture registers, the feature staging, the configuration registers and the front end while
+idle. From release 2.0 every register group of eight or more flip-flops that holds its value in most cycles sits behind a gate of
+its own, whose enable is the group's own load condition (section "Power"). The gates of registers that have a reset also open while
+their domain's reset is asserted, and for every clear that acts on the group (frame start, abort, fault), so that the reset clears
+them on the clock edges of the reset, whatever state the gate was in. Inside a gated group the register loads on every edge that
+the gate passes, so synthesis keeps no hold multiplexer. No gate enable carries the cascade's accumulate and compare decision.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 is a new base and carries spare cells for metal-only changes: groups of 15 cells (two ``sg13g2_inv_2``, a
+``sg13g2_buf_4``, two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_1`` and ``sg13g2_o21ai_1``, one
+``sg13g2_mux2_2``, ``sg13g2_xor2_1`` and ``sg13g2_nand3_1``, and one ``sg13g2_sdfrbpq_1``) with one ``sg13g2_tielo`` each, about 1% of
+the logic cells. Each unit gets groups in proportion to its cells, spread over its area from west to east, and the cells of the top
+(the scoring array among them) count as a unit. The flow places them after global placement at the median cell of each slice and
+legalizes them with the rest. Their inputs are tied low and their outputs left open, and every gate is kept by ``dont_touch``. The
+spare flip-flop's clock pin joins the ``clk`` tree, so it is not ``dont_touch``, and its reset is tied low, so it never leaves reset
+and joins no scan chain. doc/integration.rst lists the groups by unit and place.
+
+Power
+-----
+
+Release 2.0 must take at most 47.0 mW in sign-off's power check (typical corner, ``func``, the whole ``workload`` run of the
+testbench), 20% below release 1.1's 58.71 mW. The function, the ports and the abstract stay those of 1.1. In 1.1 the clock tree
+took 23.37 mW and the flip-flops 20.07 mW (run record "Power of release 1.1"). A flip-flop that is clocked and holds its value costs
+about 42 fJ a cycle in that check, so the power follows the clocked flip-flops and the leaf buffers that drive them. The two front
+end gates were open in 79% and 85% of the cycles, while most of their register groups load in 0% to 8% of the cycles, and 1,928
+flip-flops had no gate at all.
+
+Each change below gives its expected gain, taken from that record's figures for the group (its flip-flops and its leaf cells) and
+the share of cycles in which the new gates open on the workload, measured on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - 1.1 figure (mW)
+     - clocked share, 1.1 to 2.0
+     - expected gain (mW)
+   * - gradient: 43 gates by load condition (datapath stages on their valid bits, the six held and next words on their reads,
+       the queue entries on their writes)
+     - 9.66
+     - 79% to about 7% (flop weighted)
+     - 7.5
+   * - scaler: 14 gates (control, divider and sizes, positions, input entries, line memory port and queue, output queue)
+     - 6.75
+     - 85% to 24%
+     - 4.3
+   * - suppression, box output and the counters and read data of the register block: 25 gates
+     - 6.5 of 8.5
+     - 100% to 0% to 8% (the cycle counter 82%)
+     - 6.0
+   * - scoring datapath: products and column sum, weight access and result, feature buffer and column store registers; weight
+       SRAMs selected only in cycles that can issue a column
+     - 3.2 and 8.01 (SRAM)
+     - 100% to 0.5% to 82%; SRAM enable 85.7% to 82.2%
+     - 1.5
+   * - clock tree: ``sg13g2_buf_8`` leaves in place of ``sg13g2_buf_16``, no balancing loads
+     - 1.2 (loads) and the leaves' internal power
+     - leaf energy about halved
+     - 3.0
+
+The gains overlap a little, since a leaf buffer shared by two groups stays on while either is open, and the new gates and their
+leaves take some back. Their sum, about 22 mW, leaves a margin of about 10 mW to the goal, which covers the overlap. The gain of the
+tree is the least certain, because its leaves also drive the new gated branches.
+
+These were considered and left out. The reads of the columns that a stage pass kills (0.37 mW) would need the loop's decision on
+the SRAM enable. The trunk from the port to the gates (5.2 mW) only a tree of another shape could reduce, within the insertion
+window of 1.65 to 2.7 ns. Gating the scaler's arithmetic stages on their valid bits would save about 1.5 mW more, but those
+registers would no longer follow 1.1 register by register (they keep their last value between pixels), which the proof against
+1.1 needs. The column store's gated branches stay spread over the core, because their gates open in only 1% and 4% of the cycles
+and together take 1.3 mW.
+
+The flow estimates the power at placement and after the clock tree on the workload's activity (``make power-estimate``) and
+starts detailed routing only when that estimate is below the goal with timing nearly met.
+
+Bounds of release 2.0, set before its deciding run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bound
+   * - power on the workload (sign-off's ``power_mw``)
+     - at most 47.0 mW
+   * - locked limits, frame rate, scoring cycles
+     - as for 1.1 (limits file), 30 frames a second or more on the full pyramid
+   * - outline, ports, pin shapes, layers and order
+     - equal to 1.1's final database (sign-off's ``frozen``)
+   * - function
+     - equal to 1.1 at every port in every cycle on every bench run (``make lockstep``), and 2.0's netlist equal to 1.1's RTL
+       register by register (``make same-function``)
+   * - clock tree
+     - insertion at most 2.7 ns and skew within 0.6 ns at every pin, corner and mode; mean ``clk`` insertion 2.2 ns within
+       0.25 ns at the slow corner
+   * - spare cells
+     - 0.8% to 1.5% of the logic cells, at least one group in every unit of 200 cells or more
 
 Memories
 --------
