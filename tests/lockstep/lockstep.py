@@ -161,6 +161,12 @@ def state_of(folder, files, defines, out, label):
         if port["direction"] == "output":
             read.update(bit for bit in port["bits"] if isinstance(bit, int))
 
+    # Name the functions and tasks, whose locals hold no state from one call to the next
+    routines = set()
+    for name in files:
+        routines |= set(re.findall(r"^\s*(?:function|task)\b(?:\s+automatic)?(?:\s*\[[^]]*\])?\s+(\w+)\s*[;(]",
+                                   (folder / name).read_text(), re.M))
+
     # Skip flip-flops that nothing reads, such as the locals of a function called in a clocked block
     variables = {}
     unread = 0
@@ -174,6 +180,8 @@ def state_of(folder, files, defines, out, label):
             # A flip-flop of part of a variable is named with its bits
             name = re.sub(r"\[\d+(:\d+)?\]$", "", cell_name[len("$driver$"):]) \
                 if cell_name[len("$driver$"):] not in top["netnames"] else cell_name[len("$driver$"):]
+            if name not in top["netnames"] and set(name.split(".")[:-1]) & routines:
+                continue
             if name not in top["netnames"]:
                 raise CannotRun(f"{label}: flip-flop {cell_name} drives no named variable")
             variables[name] = ("register", len(top["netnames"][name]["bits"]))
@@ -192,10 +200,6 @@ def state_of(folder, files, defines, out, label):
             continue
         variables[name] = ("memory", (memory["width"], memory["size"]))
     # Leave out the locals of functions and tasks, which hold no state from one call to the next
-    routines = set()
-    for name in files:
-        routines |= set(re.findall(r"^\s*(?:function|task)\b(?:\s+automatic)?(?:\s*\[[^]]*\])?\s+(\w+)\s*[;(]",
-                                   (folder / name).read_text(), re.M))
     locals_ = [name for name in variables if set(name.split(".")[:-1]) & routines]
     for name in locals_:
         del variables[name]
