@@ -41,6 +41,7 @@ include tests/tests.mk
 include tests/netlist/netlist.mk
 include scripts/integration.mk
 include scripts/mission.mk
+include scripts/power_estimate.mk
 include eco/eco1/eco1.mk
 
 # Continuous integration
