@@ -371,6 +371,13 @@ def body():
         say(f"{branch['name']:<40} {branch['ratio']:>6.3f} {branch['tree']:>5} {branch['sinks']:>6} "
             f"{branch['total_w'] * 1e3:>8.3f}")
 
+    # Note a database without a tree
+    # Before the tree is built the clock nets are ideal, so the clock group holds the gates alone and the flip-flops
+    # see ideal clock edges. The figure then leaves out the tree and part of the flip-flops' clock power.
+    if not any(branch["tree"] for branch in branches):
+        say("no clock tree in this database: the clock group holds the gates only and the clock edges are ideal, so "
+            "the tree and part of the flip-flops' clock power are left out")
+
     # Give the figures
     share = unannotated / pins
     summary = {"odb": str(odb), "test": arguments.test, "window_ns": window_ns, "pins": pins,
