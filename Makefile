@@ -46,6 +46,7 @@ include tests/unused_state/unused_state.mk
 include scripts/reference.mk
 include scripts/same_function.mk
 include scripts/power.mk
+include scripts/power_estimate.mk
 
 # Continuous integration
 ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault
