@@ -1,7 +1,9 @@
 Violet-FDE interface
 ====================
 
-This is what you see at the ports and registers of ``fde``. The plan gives the arithmetic behind it.
+This is what you see at the ports and registers of ``fde``. The plan gives the arithmetic behind it. It holds for releases 1.1 and
+2.0, which behave exactly alike at every port and register in every cycle, because 2.0 changes only the clock gating, the weight
+SRAMs' selects and the layout. Where release 1.0 differs, the text says so.
 
 Ports
 -----
@@ -386,6 +388,6 @@ as 1.1 has the fix.
 In release 1.0 only the cascade controller's ``state`` is checked. Any other unused code of the table is not detected,
 and in mid-frame it can stop the engine. ``busy`` then stays high, ``pix_tready`` stays low and a new start is refused, until
 ``rst_n`` clears the engine. Other control registers, listed in the run record "Unused state codes in release 1.0", have
-unused codes that spoil at most the records of a frame. They are not checked in either release. The engine has no version register, so
-software cannot tell release 1.0 from 1.1. Keep a time-out on ``busy`` and use ``rst_n`` as the last resort on either
+unused codes that spoil at most the records of a frame. They are not checked in any release. The engine has no version register, so
+software cannot tell releases 1.0, 1.1 and 2.0 apart. Keep a time-out on ``busy`` and use ``rst_n`` as the last resort on every
 release, since an upset can also leave a register at a legal but wrong value that no check can see.
