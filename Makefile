@@ -49,7 +49,7 @@ include scripts/power.mk
 include scripts/power_estimate.mk
 
 # Continuous integration
-ci: model-check bench coverage mutants scenario fault xcheck filelist flow-ci netlist-fault
+ci: model-check bench coverage mutants scenario fault xcheck filelist lockstep flow-ci netlist-fault
 
 # CI's netlist comes from its own synthesis, which flow-ci runs first
 ci: FAULT_NETLIST = build/flow/results/ihp-sg13g2/fde/ci/1_2_yosys.v

@@ -68,3 +68,14 @@ scenario:
 
 fault:
 	tests/fault/run.sh --out build/fault
+
+# Unit runs of release 2.0's gating against release 1.1
+# The scaler's shadow runs and its register-by-register proof, the gradient's lockstep with its broken copies, and
+# the top-level lockstep with the scoring datapath's registers and enable duties, each with its self-test.
+.PHONY: unit-lockstep
+unit-lockstep:
+	tests/scaler/run.sh --out build/scaler-shadow
+	tests/scaler/equiv.sh --out build/scaler-equiv
+	tests/gradient/run.sh --out build/gradient
+	tests/power/run.sh --out build/power
+	tests/power/run.sh --self-test --out build/power-self-test
