@@ -241,17 +241,50 @@ foreach net [$block getNets] {
 verdict [expr {$signal_layers == 0}] "no signal wire above Metal5 ($signal_layers found)"
 
 # Scan flops and chains
+# A spare flip-flop stays out of the chains. It must hold its reset, data and scan inputs on its group's tie-low net,
+# so that it never leaves reset.
+proc held_spare {inst} {
+    if {![regexp {^spare_} [$inst getName]]} {
+        return 0
+    }
+    foreach pin {RESET_B D SCD SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || ![regexp {^spare_.*_low$} [$net getName]]} {
+            return 0
+        }
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            return 0
+        }
+    }
+    return 1
+}
 set plain 0
 set scan_flops {}
+set spares 0
+set loose_spares {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_sdf} $master]} {
+    if {[regexp {^sg13g2_sdf} $master] && [regexp {^spare_} [$inst getName]]} {
+        if {[held_spare $inst]} {
+            incr spares
+        } else {
+            lappend loose_spares [$inst getName]
+        }
+    } elseif {[regexp {^sg13g2_sdf} $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^sg13g2_df} $master]} {
         incr plain
     }
 }
 verdict [expr {$plain == 0 && [llength $scan_flops] > 0}] "every flop is a scan flop ([llength $scan_flops] scan, $plain plain)"
+verdict [expr {[llength $loose_spares] == 0}] \
+    "spare flops hold reset, data and scan inputs on a tie-low net ($spares held[expr {[llength $loose_spares] ? ", not held: [lrange $loose_spares 0 4]" : ""}])"
 # Follow a net through buffers and delay cells to its scan inputs and ports
 proc scan_loads {net} {
     set loads {}
@@ -331,7 +364,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
         scan_chain_length
     incr chained $length
 }
-verdict [expr {$chained == [llength $scan_flops]}] "chains hold all [llength $scan_flops] scan flops ($chained)"
+verdict [expr {$chained == [llength $scan_flops]}] "chains hold all [llength $scan_flops] scan flops but the spares ($chained)"
 
 # Hold the list to what still fails
 foreach key {scan_chain_length} {

@@ -52,9 +52,14 @@ proc scan_loads {net} {
 # Trace each chain from scan_in to scan_out
 set table [open $out_dir/chains.tsv w]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[regexp {^spare_} [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 set chains 0
@@ -109,7 +114,7 @@ for {set index 0} {$index < $chains} {incr index} {
     incr chained $length
 }
 close $table
-puts "scan: $chained of $scan_flops scan flops on the traced chains"
+puts "scan: $chained of $scan_flops scan flops on the traced chains, $spare_flops spare flops off them"
 
 # Break one chain on request
 # SCAN_BREAK names a chain whose middle flop takes its scan enable from pix_tvalid, which the bench holds low. The

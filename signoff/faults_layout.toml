@@ -53,3 +53,11 @@ command = "signoff run signoff/fde.toml --only ir --out build/signoff-full -j 4 
 says = "power_grid_em: FAIL VDD/Metal1"
 needs = ["build/flow/results/ihp-sg13g2/fde/base/6_final.odb", "build/flow/results/ihp-sg13g2/fde/base/1_2_yosys.v"]
 release = true
+
+# Spare flip-flops stay in reset
+[[fault]]
+name = "spare_reset_live"
+build = "openroad -no_init -threads 4 -exit tests/faults/spare_reset_live.tcl"
+command = "env CHECK_ODB=build/flow/results/ihp-sg13g2/fde/base/6_final.odb openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl"
+says = "check_floorplan: FAIL spare flops hold reset, data and scan inputs on a tie-low net"
+needs = ["build/flow/results/ihp-sg13g2/fde/base/6_final.odb"]

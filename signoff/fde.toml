@@ -6,6 +6,7 @@ include = [
     "signoff/views.toml",
     "signoff/faults_bench.toml",
     "signoff/faults_layout.toml",
+    "signoff/faults_states.toml",
 ]
 design = "design.json"
 patience = 4
