@@ -303,3 +303,55 @@ from 14x14 to part of a 320x240 frame, and the weight access recovery performed 
        the text did not say.
      - The specification now says that the held access is performed once, and that this fault ends a running frame too.
      - documentation; the reviewer's simulation saw one access and one acknowledge
+
+Review of release 2.0
+---------------------
+
+The power plan of release 2.0 (plan, section "Power") and its RTL changes against release 1.1 were reviewed before the layout
+run by a reviewer who had no part in them and read the specification, the plan, the interface specification and the change. The
+reviewer traced each new gate's enable against the 1.1 code, timed the clock tree database of the first 2.0 run with placement
+parasitics, and found no wrong function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - DR-31
+     - serious
+     - The spare flip-flops are added after the chains are stitched, and the floorplan check counted every scan flip-flop as
+       one that a chain must hold. On the first placed database it failed with 7,870 scan flip-flops against 7,843 on the
+       chains, in CI and in sign-off alike. A spare cannot join a chain, since its reset is tied low.
+     - The floorplan check counts a spare apart and requires its reset, data and scan inputs on its group's tie-low net. Every
+       other scan flip-flop must still be on a chain.
+     - ``scripts/check_floorplan.tcl`` passes on the placed database (27 spares held, 7,843 flip-flops chained), and the
+       planted fault ``spare_reset_live`` moves one spare's reset onto the core reset and fails it.
+   * - DR-32
+     - moderate
+     - The plan asked for 2.0's netlist to equal 1.1's RTL register by register. On lines 0 to 2 of a level the gradient's
+       token stages are empty while its unit gate is open, so 1.1 reloads ``taps`` in every cycle and 2.0, whose ``taps`` gate
+       follows the token, holds it. The same holds for the gradient's arithmetic stages, ``u_mac.products`` and
+       ``column_sum``, ``u_weights.captured_a/b``, the column store's read request and suppression's ``score_word``.
+     - The bound is restated as equality at every port in every cycle on every bench run (``make lockstep``), the units'
+       lockstep runs and the scaler's register proof. ``make same-function`` stays as a record of the registers that
+       differ.
+     - ``make lockstep``, ``make unit-lockstep``; the result of ``make same-function`` on the 2.0 layout is kept in the release
+       record
+   * - DR-33
+     - moderate
+     - On the first 2.0 tree the estimate after the tree runs from 2.316 to 2.808 ns at the slow corner with a mean of
+       2.51 ns, over the cap of 2.7 ns and the window's top of 2.45 ns. The latest sinks are the new small gated branches and
+       the SRAMs, and the 108 gates' clock pins now share the macro tree. 1.1's estimate at that stage read 0.37 to 0.39 ns
+       above its sign-off values, and the same offset gives 2.0 about 2.42 ns latest, so no miss is shown.
+     - The routed tree is judged by ``make clock-tree`` and sign-off, and the stage's offset is recorded.
+     - ``make clock-tree`` and sign-off's ``clocks`` on the final layout (release record)
+   * - DR-34
+     - minor
+     - The plan's clock paragraph still gave release 1.1's branches (gradient 1,350 flip-flops, scaler 748), and "every
+       flip-flop is a scan flip-flop on 16 chains" contradicted the spare flip-flops.
+     - Both paragraphs now describe release 2.0.
+     - documentation

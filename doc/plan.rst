@@ -453,8 +453,8 @@ Scan and clock gating
 ---------------------
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are low. In ``shift`` mode ``test_mode`` is high, ``scan_en`` is timed as an input,
-and both clocks run at 20 ns. Every flip-flop is a scan flip-flop, on 16 chains from ``scan_in[15:0]`` on the west edge to
-``scan_out[15:0]`` on the east edge, of at most 600 flip-flops each. Chains 0 to 14 hold the ``clk`` flip-flops, about 520 each, and
+and both clocks run at 20 ns. Every flip-flop but the spare ones (section "Spare cells") is a scan flip-flop, on 16 chains from ``scan_in[15:0]`` on the west
+edge to ``scan_out[15:0]`` on the east edge, of at most 600 flip-flops each. Chains 0 to 14 hold the ``clk`` flip-flops, about 520 each, and
 chain 15 holds the ``pclk`` side of the register port. No chain mixes ``clk`` and ``pclk`` or ends on a synchronizer's first stage.
 The scan ports stand in the RTL with ``scan_out`` tied low, and the flow stitches the chains.
 
@@ -524,11 +524,19 @@ the share of cycles in which the new gates open on the workload, measured on the
    * - clock tree: ``sg13g2_buf_8`` leaves in place of ``sg13g2_buf_16``, no balancing loads
      - 1.2 (loads) and the leaves' internal power
      - leaf energy about halved
-     - 3.0
+     - 3.0, not kept
 
 The gains overlap a little, since a leaf buffer shared by two groups stays on while either is open, and the new gates and their
-leaves take some back. Their sum, about 22 mW, leaves a margin of about 10 mW to the goal, which covers the overlap. The gain of the
-tree is the least certain, because its leaves also drive the new gated branches.
+leaves take some back. Their sum without the tree, about 19 mW, leaves a margin of about 7 mW to the goal, which covers the
+overlap. The smaller leaves were tried on 1.1's RTL (variant p2): the estimate after the tree fell from 58.3 mW (release 1.0's layout at the same stage) to 51.5 mW, but the
+routed tree had 0.85 ns of skew against the limit of 0.6, because the ungated branch then arrived up to 0.5 ns after the column
+store's. The gates leave most leaves of 2.0 idle, so the tree keeps the builder's ``sg13g2_buf_16`` and its balancing loads.
+
+The function bound first asked for 2.0's netlist to equal 1.1's RTL register by register. Several gated registers of 2.0 hold
+their last value in cycles in which 1.1 loads a value that nothing reads (the gradient's token and arithmetic stages between
+rows, the products and captured weights between columns, suppression's read word), so that proof cannot hold, while the ports
+stay equal (DR-32). The bound was restated before the deciding run. ``make same-function`` runs that proof, and its list of
+differing registers is kept in the release record.
 
 These were considered and left out. The reads of the columns that a stage pass kills (0.37 mW) would need the loop's decision on
 the SRAM enable. The trunk from the port to the gates (5.2 mW) only a tree of another shape could reduce, within the insertion
@@ -554,8 +562,8 @@ Bounds of release 2.0, set before its deciding run:
    * - outline, ports, pin shapes, layers and order
      - equal to 1.1's final database (sign-off's ``frozen``)
    * - function
-     - equal to 1.1 at every port in every cycle on every bench run (``make lockstep``), and 2.0's netlist equal to 1.1's RTL
-       register by register (``make same-function``)
+     - equal to 1.1 at every port in every cycle on every bench run and seven more seeds (``make lockstep``), and in the
+       units' own lockstep runs (``make unit-lockstep``), where the scaler is also proved equal to 1.1 register by register
    * - clock tree
      - insertion at most 2.7 ns and skew within 0.6 ns at every pin, corner and mode; mean ``clk`` insertion 2.2 ns within
        0.25 ns at the slow corner
@@ -630,8 +638,9 @@ scan flops in, and is recorded with the flow runs.
 The clock enters at the middle of the west edge, and the flow's tree builder balances one tree for all of ``clk``. Its root
 buffer stands near the middle of the core, between the two macro rows. The SRAM clock pins hang on a macro tree of their own
 behind a delay buffer near the port, balanced against the registers, so no SRAM gets useful skew. Every clock gate heads a branch
-of its own, the largest being the column store's read-ahead and store branches (1,568 flip-flops each), the gradient's (1,350)
-and the scaler's (748), and the builder balances them with delay buffers at the branch entries. Leaves drive at
+of its own. In release 2.0 the 108 gates leave 448 flip-flops ungated, the largest branches are the column store's read-ahead and
+store branches (1,568 flip-flops each), and most of the others hold 8 to 200. The gates' clock pins hang on the macro tree with the
+SRAMs, and the builder balances the branches with delay buffers at their entries. Leaves drive at
 most 8 loads, because the kit's fanout limit of 8 binds the clock too, and repeaters stand 250 um apart. After routing, a chain of
 ``sg13g2_buf_16`` beside the port raises the mean insertion delay to the target below, which shifts every sink alike. Insertion
 delay must stay at or below 2.7 ns at every flip-flop and SRAM clock pin and skew within 0.6 ns, at every corner and in both modes.

@@ -17,8 +17,8 @@ FINAL_RESULTS = build/flow/results/ihp-sg13g2/fde/$(LAYOUT)
 
 # Build the 1.1 reference, the 2.0 layout and its views, then sign 2.0 off
 # The reference layout is release 1.1's final database, which sign-off's frozen check compares 2.0 with. The
-# unused-state runs, the lockstep runs against 1.1 and the proof of the layout against 1.1's RTL follow the layout's
-# checks, and the target fails if any step did.
+# unused-state runs and the lockstep runs against 1.1 follow the layout's checks, and the target fails if any step
+# did.
 SIGNOFF_JOBS ?= 12
 signoff:
 	$(MAKE) reference
@@ -28,7 +28,7 @@ signoff:
 	status=0; failed=""; \
 	echo "signoff.mk: signing off release 2.0 (base)"; \
 	$(MAKE) --no-print-directory signoff-layout || { status=1; failed="$$failed release-2.0"; }; \
-	for check in unused-state lockstep unit-lockstep same-function; do \
+	for check in unused-state lockstep unit-lockstep; do \
 		echo "signoff.mk: running $$check"; \
 		if $(MAKE) --no-print-directory $$check; then echo "signoff.mk: $$check passed"; \
 		else echo "signoff.mk: $$check FAILED"; status=1; failed="$$failed $$check"; fi; \
