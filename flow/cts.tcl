@@ -108,7 +108,6 @@ while {[llength $queue]} {
 puts "fde cts: $held loop nets into the weight addresses held"
 
 # Repair setup and hold, then legalize
-# Load splitting would move loads off the held loop nets, which stops the resizer (ODB-0372), so it is left out.
-repair_timing_helper -sequence unbuffer,sizeup,swap,buffer,clone
+repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -396,7 +396,8 @@ report_state "after round 1"
 
 # Mend what the new routing left
 # The wires of new cells are unknown while they are placed, which left 5 ps of hold behind a split clock leaf
-# and 5 ps of setup at a clock gate. Up to two more rounds repair the extracted layout with small margins.
+# and 5 ps of setup at a clock gate. Up to two more rounds repair the extracted layout with small margins, without
+# load splitting, as in every repair.
 for {set round 2} {$round <= 3} {incr round} {
     if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
         break
@@ -404,7 +405,8 @@ for {set round 2} {$round <= 3} {incr round} {
     remove_fillers
     global_route -start_incremental
     set before [masters]
-    repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+        -sequence $::env(SETUP_MOVE_SEQUENCE)
     repair_timing -hold -hold_margin 0.03
     set edited {}
     dict for {name master} [masters] {

@@ -11,6 +11,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
+
+# Timing repair
+# Load splitting would move loads off the loop nets that the tree step holds, which stops the resizer (ODB-0372), so
+# every repair leaves it out.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,buffer,clone
 export POST_CTS_TCL = $(FDE_ROOT)/flow/cts.tcl
 
 # Routing
