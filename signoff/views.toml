@@ -1,7 +1,7 @@
 # Hand-off views against a fresh build
 # make signoff builds the views from the final layout before the sign-off step, so each committed view must
-# equal the one just built there from the ECO 1 layout of release 1.1. The GDS, the SPEF and the netlists are not
-# committed, and release 1.0's views are rebuilt from its own commit.
+# equal the one just built there from the 2.0 layout. The GDS, the SPEF and the netlists are not committed, and the
+# views of releases 1.0 and 1.1 are rebuilt from their own commits.
 
 [[rebuilt]]
 committed = "views/fde.lef"
