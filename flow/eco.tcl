@@ -396,8 +396,8 @@ report_state "after round 1"
 
 # Mend what the new routing left
 # The wires of new cells are unknown while they are placed, which left 5 ps of hold behind a split clock leaf
-# and 5 ps of setup at a clock gate. Up to two more rounds repair the extracted layout with small margins, without
-# load splitting, as in every repair.
+# and 5 ps of setup at a clock gate. Up to two more rounds repair the extracted layout with small margins, with the
+# moves of every setup repair.
 for {set round 2} {$round <= 3} {incr round} {
     if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
         break

@@ -13,9 +13,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 
 # Timing repair
-# Load splitting would move loads off the loop nets that the tree step holds, which stops the resizer (ODB-0372), so
-# every repair leaves it out.
-export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,buffer,clone
+# Buffering, cloning and load splitting move loads off the loop nets that the tree step holds, which stops the
+# resizer (ODB-0372, at global route of the first 2.0 run), so setup repair only sizes, swaps pins and removes
+# buffers. Hold repair still buffers.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap
 export POST_CTS_TCL = $(FDE_ROOT)/flow/cts.tcl
 
 # Routing
