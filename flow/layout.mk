@@ -13,10 +13,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 
 # Timing repair
-# Buffering, cloning and load splitting move loads off the loop nets that the tree step holds, which stops the
-# resizer (ODB-0372, at global route of the first 2.0 run), so setup repair only sizes, swaps pins and removes
+# Buffering, cloning, load splitting and pin swaps reconnect pins of the loop nets that the tree step holds, which
+# stops the resizer (ODB-0372, at global route of the first 2.0 runs), so setup repair only sizes and removes
 # buffers. Hold repair still buffers.
-export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup
+export SKIP_PIN_SWAP = 1
 export POST_CTS_TCL = $(FDE_ROOT)/flow/cts.tcl
 
 # Routing
