@@ -77,6 +77,8 @@ if {$clock_net eq "NULL"} {
     error "fde spares: no clk net"
 }
 set created 0
+set kept {}
+set kept_nets {}
 set report [open $::env(REPORTS_DIR)/3_spares.txt w]
 puts $report "group\tunit\tx_um\ty_um\tcells"
 foreach entry $plan {
@@ -102,7 +104,7 @@ foreach entry $plan {
         $tie setPlacementStatus PLACED
         set tie_net [odb::dbNet_create $block "${name}_low"]
         [$tie findITerm L_LO] connect $tie_net
-        $tie setDoNotTouch 1
+        lappend kept $tie
 
         set index 0
         foreach cell $group_cells {
@@ -124,16 +126,25 @@ foreach entry $plan {
                 }
             }
             if {![regexp {^sg13g2_sdf} $cell]} {
-                $inst setDoNotTouch 1
+                lappend kept $inst
             }
             incr index
             incr created
         }
-        $tie_net setDoNotTouch 1
+        lappend kept_nets $tie_net
         puts $report [format "%s\t%s\t%.1f\t%.1f\t%d" $name $unit [expr {$x / 1000.0}] [expr {$y / 1000.0}] $group_size]
     }
 }
 close $report
 puts [format "fde spares: %d cells in groups of %d for %d logic cells (%.2f%%)" $created $group_size $total_logic \
     [expr {100.0 * $created / $total_logic}]]
+
+# Connect the supplies, then keep the cells
+# A dont_touch instance takes no new connection, so the supply pins are connected first.
 global_connect
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
