@@ -78,7 +78,7 @@ place: floorplan
 cts: place
 	$(call run_stage,cts,place)
 
-route: cts
+route: cts power-gate
 	$(call run_stage,route,cts)
 
 gds: route
