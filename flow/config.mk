@@ -38,6 +38,9 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
 export FDE_UTILIZATION = 0.53
+# Release 2.0 replaces 1.1 in the SoC and keeps its outline, which 1.0's first synthesis sized at 53%. 2.0's cells
+# alone would give a die of 2,098.08 x 1,398.60 um.
+export FDE_DIE = 2120.64 1413.72
 export FDE_ASPECT = 1.5
 export FDE_MARGIN = 20.16
 export FDE_HALO = 10

@@ -57,6 +57,18 @@ puts [format "fde floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilizatio
     $core_width $core_height $die_width $die_height \
     [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
 
+# Keep the released outline
+# A derivative that replaces a released block keeps its outline, so a set FDE_DIE overrides the derived die, and the
+# core keeps the same margins.
+if {[info exists ::env(FDE_DIE)] && $::env(FDE_DIE) ne ""} {
+    lassign $::env(FDE_DIE) die_width die_height
+    set core_width [expr {$die_width - 2.0 * $margin_x}]
+    set core_height [expr {$die_height - 2.0 * $margin_y}]
+    puts [format "fde floorplan: die kept at %.2f x %.2f um, core %.2f x %.2f um, utilization %.3f" \
+        $die_width $die_height $core_width $core_height \
+        [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -140,6 +140,7 @@ if {$floating > 0} {
 # is then traced from the block pins to every macro pin.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
     }
 }
