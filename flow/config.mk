@@ -58,6 +58,8 @@ export FASTROUTE_TCL = $(FDE_ROOT)/flow/fastroute.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FDE_ROOT)/flow/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FDE_ROOT)/flow/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FDE_ROOT)/flow/pins.tcl
+# Release 2.0 keeps release 1.1's pins (scripts/pin_table.py writes the table from 1.1's abstract).
+export FDE_PIN_TABLE = $(FDE_ROOT)/flow/pins_1.1.tsv
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -25,7 +25,7 @@ STAGE_INPUTS_synth = $(FDE_VERILOG_FILES) $(FDE_ROOT)/design.json $(wildcard $(F
 	$(FLOW_DIR)/config.mk
 STAGE_INPUTS_floorplan = $(addprefix $(FLOW_DIR)/,setup.tcl floorplan.tcl scan.tcl macros.tcl tapcell.tcl pdn.tcl \
 	tracks.tcl fastroute.tcl)
-STAGE_INPUTS_place = $(addprefix $(FLOW_DIR)/,stitch.tcl spares.tcl pins.tcl parasitics.mk setrc.tcl)
+STAGE_INPUTS_place = $(addprefix $(FLOW_DIR)/,stitch.tcl spares.tcl pins.tcl pins_1.1.tsv parasitics.mk setrc.tcl)
 STAGE_INPUTS_cts = $(addprefix $(FLOW_DIR)/,layout.mk clock_report.tcl cts.tcl)
 STAGE_INPUTS_route = $(addprefix $(FLOW_DIR)/,route.tcl)
 STAGE_INPUTS_finish = $(addprefix $(FLOW_DIR)/,eco.tcl extract.tcl final_timing.tcl clock_report.tcl finish.mk)
