@@ -11,6 +11,36 @@ lassign [fde_box [[dict get $macros weights_a] getBBox]] weights_x0 weights_y0 w
 lassign [fde_box [[dict get $macros scores] getBBox]] scores_x0 scores_y0 scores_x1 scores_y1
 lassign [fde_box [[dict get $macros feature_b] getBBox]] feature_x0 feature_y0
 
+# Keep the released pins
+# A derivative that replaces a released block keeps its pins, so with FDE_PIN_TABLE set every signal pin is placed at
+# its released box, and the placer leaves placed pins where they are. The edge constraints below are then left out,
+# since the pin placer stops on constraints whose pins are all placed.
+if {[info exists ::env(FDE_PIN_TABLE)] && $::env(FDE_PIN_TABLE) ne ""} {
+    set table [open $::env(FDE_PIN_TABLE)]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line] || $line eq ""} {
+            continue
+        }
+        lassign [split $line \t] name layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    close $table
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+        }
+    }
+    if {$placed != $signal_pins} {
+        error "fde pins: the table places $placed pins, the design has $signal_pins signal pins"
+    }
+    puts "fde pins: $placed pins placed from $::env(FDE_PIN_TABLE)"
+    return
+}
+
 # Enter the clock at the middle of the west edge
 set middle [expr {($die_bottom + $die_top) / 2.0}]
 set_io_pin_constraint -pin_names {clk} -region [format "left:%.2f-%.2f" [expr {$middle - 10}] [expr {$middle + 10}]]
@@ -35,30 +65,3 @@ set register_pins {reg_* irq pclk prst_n}
 set_io_pin_constraint -pin_names [get_ports $register_pins] \
     -region [format "bottom:%.2f-%.2f" [expr {$die_left + $halo}] [expr {$weights_x0 - $halo}]]
 
-# Keep the released pins
-# A derivative that replaces a released block keeps its pins, so with FDE_PIN_TABLE set every signal pin is placed at
-# its released box, and the placer leaves placed pins where they are.
-if {[info exists ::env(FDE_PIN_TABLE)] && $::env(FDE_PIN_TABLE) ne ""} {
-    set table [open $::env(FDE_PIN_TABLE)]
-    set placed 0
-    while {[gets $table line] >= 0} {
-        if {[string match "#*" $line] || $line eq ""} {
-            continue
-        }
-        lassign [split $line \t] name layer x0 y0 x1 y1
-        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-        incr placed
-    }
-    close $table
-    set signal_pins 0
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] ni {POWER GROUND}} {
-            incr signal_pins
-        }
-    }
-    if {$placed != $signal_pins} {
-        error "fde pins: the table places $placed pins, the design has $signal_pins signal pins"
-    }
-    puts "fde pins: $placed pins placed from $::env(FDE_PIN_TABLE)"
-}
