@@ -5,6 +5,10 @@ ECO 1 gives the scaler's and the gradient's phase registers, and every count who
 unit fault contract of the interface specification (section "Unit fault"), on the routed layout of release 1.0. Its result is release 1.1. The RTL of release 1.0 stays as it is, so that
 ``make final`` still builds the 1.0 layout exactly, and the change lives in ``eco/eco1/``.
 
+From release 2.0 on, rtl/ holds the 1.1 RTL with the patch folded in, and ``eco/eco1/`` with its make targets stands only in
+the release commit ``f1db2a3``, which ``make reference`` checks out in ``build/ref-1.1`` and builds. The paths and targets below
+are those of that commit.
+
 The change
 ----------
 
