@@ -138,6 +138,9 @@ if {$floating > 0} {
 # Reach every SRAM supply pin from the grid
 # The cells are dropped from this session's copy, because unlegalized cells sit off their rails, and the grid
 # is then traced from the block pins to every macro pin.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         $inst setDoNotTouch 0

@@ -7,57 +7,40 @@ suppresses non-maxima and sends 64-bit box records out on AXI4-Stream. Threshold
 acknowledge port on a 50 MHz peripheral clock. The block holds about 37,000 logic cells and seven SRAM macros on a
 2,120.64 x 1,413.72 um die.
 
-**Release 1.1** is commit `f1db2a3`, built from an empty build folder and signed off by run release-1.1-4
-(runs/release-1.1-4.rst). It is the routed layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). Synthesis of 1.0 had recoded the scaler's and the gradient's phase
-registers as one-hot, and an upset to a code that the RTL cannot name hung the engine until `rst_n` (runs/unused-states-1.rst).
-The same record found more counts whose unused values can stop the engine. In 1.1 the scaler, the gradient, the column store,
-the cascade controller and the register block flag every such code, and the engine ends the frame with the unit fault contract
-of doc/interface.rst ("Unit fault") that 1.0 gave the cascade controller's state alone. A decision that falls in the abort
-cycle is dropped, so no record of the ended frame follows the abort (DR-28, runs/unused-states-3.rst). The ECO added 540 cells,
-removed 187, sized 8 cells of the scoring loop in place, and kept every pin, the outline, the placement of every other cell,
-the scan chains and the clock tree. The views in views/ are 1.1's and include timing models of the shift mode.
+**Release 2.0** is a power derivative of release 1.1: a new all-layer base with the function of 1.1, the same outline, pins
+and abstract, and finer clock gating. Release 1.1 took 58.71 mW on the bench's workload run, and most of it went to flip-flops
+that were clocked while they held their value (runs/power-1.rst). 2.0 puts every register group of eight or more flip-flops
+that holds its value in most cycles behind a clock gate of its own (108 gates against 16), selects the weight SRAMs only in
+cycles that can issue a column, and carries spare cells for later metal-only changes (doc/plan.rst, "Power"). It behaves
+exactly as 1.1 at every port in every cycle (`make lockstep` runs every bench case on both designs side by side), and the
+interface specification (doc/interface.rst) holds for both.
 
-Run release-1.1-4 ran `make signoff` from an empty build folder in a new clone at `f1db2a3` (the 1.0 layout, ECO 1, the
-views, both layouts signed off with every own check, the unused-state runs), then `signoff run signoff/fde-eco1.toml --release`
-in the same folder: SIGNOFF PASS for fde and for fde-eco1, `signoff.mk: PASS`, and a release run with 33 checks passed, in
-2 hours 37 minutes. It gave the netlist and DEF of run release-1.1-3, which had signed off the same design files at `6afe816`
-from a copied 1.0 layout, and every figure of the two runs is the same. Between `6afe816` and `f1db2a3` only documents and
-records changed. Two earlier cuts are withdrawn: the first, `e2b2a01` (run release-1.1), checked the phase registers
-only, and the second, `d420679` (run release-1.1-2), let a decision through after a unit fault (DR-28) and came from an ECO
-stage that did not repeat across build folders. The commits after `f1db2a3` change only documents and records.
+@@STATUS@@
 
-In a checkout of this commit, `make signoff` builds the 1.0 layout (`make final`), applies ECO 1 (`make eco1`), writes the 1.1
-views (`make views`), signs off both layouts with every own check, and shows 1.0's known miss (`make unused-state-1.0`). Release
-1.0 is commit `43060a1` (run release-1.0, runs/release-1.0.rst). Its RTL, constraints and flow are unchanged here, so
-`make final` still gives its layout exactly, and a checkout of `43060a1` rebuilds its views. doc/release.rst lists both
-releases with their figures, what was run and what is open, and doc/integration.rst tells you how to place, connect and time the
-block.
+Release 1.1 is commit `f1db2a3` (run release-1.1-4, runs/release-1.1-4.rst), the routed layout of release 1.0 with functional
+ECO 1 applied (doc/eco1.rst). Release 1.0 is commit `43060a1` (run release-1.0). Both stay buildable from their commits:
+`make reference` checks out `f1db2a3` in a worktree at build/ref-1.1 and runs `make final eco1` there, which builds the 1.0
+layout and then 1.1's, and `make signoff` does so first, since sign-off's `frozen` check holds 2.0 to 1.1's final database.
+For 1.0's or 1.1's views, run `make views` in a checkout of its commit. doc/release.rst lists the releases with their figures,
+and doc/integration.rst tells you how to place, connect and time the block.
 
-| hand-off item (release 1.1) | file | how to rebuild it |
+| hand-off item (release 2.0) | file | how to rebuild it |
 |---|---|---|
-| abstract | `views/fde.lef` | `make eco1` and `make views`, then `make views-commit` to copy the text views into views/ |
+| abstract, equal to 1.1's in size and every pin | `views/fde.lef` | `make final` and `make views` (with `make views-abstract`), then `make views-commit` to copy the text views into views/ |
 | timing models of `func` at three corners | `views/fde_slow_1p08V_125C.lib`, `views/fde_typ_1p20V_25C.lib`, `views/fde_fast_1p32V_m40C.lib` | `make views` |
 | timing models of `shift` at three corners | `views/fde_shift_slow_1p08V_125C.lib`, `views/fde_shift_typ_1p20V_25C.lib`, `views/fde_shift_fast_1p32V_m40C.lib` | `make views` |
 | constraints of `func` and `shift` for flat timing | `views/fde_func.sdc`, `views/fde_shift.sdc` | `make views` |
-| layout | `build/views/fde.gds` | `make final`, `make eco1`, then `make views` |
+| layout | `build/views/fde.gds` | `make final`, then `make views` |
 | netlists without and with supplies | `build/views/fde.v`, `build/views/fde_power.v` | `make views` |
 | parasitics at three corners | `build/views/fde_<corner>.spef` | `make views` |
-| RTL and its source list | `build/eco1/src/rtl/`, `build/eco1/src/rtl/fde.f` (rtl/ with `eco/eco1/rtl.patch`) | `make eco1-src` |
+| RTL and its source list | `rtl/`, `rtl/fde.f` | |
 | constraints by mode as the flow reads them | `constraints/func.sdc`, `constraints/shift.sdc`, `constraints/fde.sdc` | |
 
-The GDS, netlists and SPEF are build products, not committed. The flow and the ECO stage repeat exactly on their 8 threads, in
-any build folder since the stage sorts its nets by name (two folders gave the same netlist and DEF), so `make eco1` and `make views` in a checkout of the release commit
-give the files of runs release-1.1-3 and release-1.1-4, and sign-off's `rebuilt` check holds the committed views to those just built.
+The GDS, netlists and SPEF are build products, not committed. The flow repeats exactly on its 8 threads.
 
 ![routed layout](doc/routed.png)
 
-The picture shows the routed layout of run release-1.1-3, which run release-1.1-4 built again with the same DEF: the three SRAM rows, the north logic band (scaler, gradient, feature
-buffer) and the south band (column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by
-unit, and doc/congestion.png gives the global route of the 1.0 layout, which the ECO routed only incrementally.
-
-The figures below come from run release-1.1-4 (runs/release-1.1-4.rst) at commit `f1db2a3`, equal to those of run
-release-1.1-3, unless a row names
-release-1.0.
+@@PICTURE@@
 
 ## Targets and results
 
@@ -137,22 +120,26 @@ with the IHP SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Ica
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`, about 13 minutes): model check, bench, coverage, mutants, scenario coverage, the fault run, four-state check, the file list check, the flow through placement with its gate, the early sign-off run and the floorplan check, the fault run on CI's synthesized netlist, and lock, design and bench of signoff/fde-eco1.toml on the 1.1 RTL |
+| `make ci` | what CI runs (`.ci/run`, about 15 minutes): model check, bench, coverage, mutants, scenario coverage, the fault run, four-state check, the file list check, the lockstep run against 1.1, the flow through placement with its gate, the early sign-off run and the floorplan check, and the fault run on CI's synthesized netlist |
 | `make model` | regenerates tests/cases/ from the reference model |
 | `make bench`, `make coverage`, `make mutants` | sign-off's function checks |
+| `make lockstep`, `make unit-lockstep` | 2.0 against 1.1 at every port in every cycle, on every bench case and seven more seeds, with its self-test; the units' own runs against 1.1 (tests/README.rst) |
 | `make scenario` | cascade unit bench, scenario checker and its self-tests |
 | `make fault`, `make netlist-fault` | the cascade fault run on the RTL, and on the synthesized netlist |
+| `make unused-state`, `make unused-state-rtl`, `make unused-state-synth`, `make unused-state-final`, `make unused-state-self-test` | the forced-state run of every register that can stop the engine (156 cases) on the RTL and both netlists, and its self-test |
 | `make xcheck` | four-state simulation: no output unknown after reset |
 | `make frame-rate` | full QVGA pyramid on the RTL, cycles per level and frames a second |
-| `make synth`, `make place`, `make cts`, `make route`, `make gds` | the physical flow into build/flow/, each stage redone when its inputs change |
-| `make final` | the final layout of release 1.0: the finish stage runs the sizing ECO on the routed base, then fill, report and GDS |
-| `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1` | ECO 1: the patched sources in build/eco1/src, their synthesis, the cone plan, and the stage that applies it to the 1.0 layout (build/flow/results/ihp-sg13g2/fde/eco1/) |
-| `make unused-state-all`, `make unused-state-1.0`, `make unused-state-mutant` | the unused-state run on the 1.1 RTL and both 1.1 netlists, on the 1.0 netlist, where every checked code must fail, and on a copy with mutant 110, which it must catch |
-| `make signoff` | rebuilds both layouts and the 1.1 views, signs off each layout with every own check side by side, and runs the unused-state runs; from an empty build folder the 1.0 layout took 41 minutes, the ECO stage 15, the views 6, both sign-offs 48 and the unused-state runs 23 (run release-1.1-4) (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make views` | hand-off views from the 1.1 layout: GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC by mode, with their check |
+| `make synth`, `make place`, `make cts`, `make route`, `make gds` | the physical flow into build/flow/, each stage redone when its inputs change; `make route` first runs `make power-gate` |
+| `make power-estimate`, `make power-gate` | the workload's power of any placed or routed database (own estimate, runs/power-2.rst); the gate before routing, which fails above 47.0 mW after the tree |
+| `make final` | the final layout: the finish stage runs the sizing ECO on the routed base, then fill, report and GDS |
+| `make reference`, `make reference-power` | release 1.1's layout, built from `f1db2a3` in build/ref-1.1, and sign-off's power run on it |
+| `make rtl-activity`, `make power-1`, `make power-1-check` | the RTL's clock gate enables and register loads on the workload, and the tables of runs/power-1.rst |
+| `make same-function` | proves a layout register by register against 1.1's RTL with sign-off's `rtl` check (signoff/fde-same.toml) |
+| `make signoff` | builds the 1.1 reference, the 2.0 layout and its views, signs 2.0 off with every own check, then the unused-state, lockstep and unit runs (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make views`, `make views-abstract` | hand-off views from the 2.0 layout with their check, and the abstract against 1.1's |
 | `make views-commit`, `make views-flat` | copy the text views into views/, and time the netlist flat with the views alone |
+| `make spare-table` | the spare cell groups of the final database, for doc/integration.rst |
 | `make filelist`, `make integration-tables` | elaborate the RTL source list, and write the pin, supply and chain tables of doc/integration.rst |
-| `make mission` | loop slack, frame rate and scenario coverage again, then the tables of runs/mission-1.rst |
 | `make port-timing`, `make loop-slack`, `make clock-tree`, `make antenna-strict` | own checks of the final layout (also run by `make signoff`) |
 | `make placed-picture`, `make routed-picture`, `make congestion-picture`, `make hold-report` | pictures and reports of the final layout for review |
 
