@@ -2,8 +2,14 @@ Releases of fde
 ===============
 
 ``fde`` is the face detection engine of the camera SoC, handed to chip integration as one flat hard macro on IHP SG13G2:
-2,120.64 x 1,413.72 um, about 37,000 logic cells and seven SRAM macros, ``clk`` at 118 MHz and ``pclk`` at 50 MHz. Release 1.1
-is the current release. Release 1.0 stays buildable from its own commit.
+2,120.64 x 1,413.72 um, about 35,000 logic cells and seven SRAM macros, ``clk`` at 118 MHz and ``pclk`` at 50 MHz. Release 2.0
+is the current release, a power derivative that replaces 1.1 in the SoC with the same abstract and function. Releases 1.0 and
+1.1 stay buildable from their own commits.
+
+Release 2.0
+-----------
+
+@@RELEASE20@@
 
 Release 1.1
 -----------

@@ -74,3 +74,15 @@ puts "fde route: $count diodes on SRAM nets"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Route the clock without non-default rules
+# The maze router stopped on a tree net with the builder's rule (GRT-0183, heap underflow, on delaynet_60_clk in the
+# first 2.0 run), so every clock net takes the default width and spacing.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "fde route: non-default rules taken off $cleared nets"
