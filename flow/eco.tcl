@@ -226,28 +226,60 @@ dict for {name iterms} $leaves {
         puts "fde eco: [$feed getName] already drives 8 loads, $name left as it is"
         continue
     }
-    set sum_x 0
-    set sum_y 0
+
+    # Group the slow pins by place
+    # One copy among pins that lie far apart keeps a long wire, as a copy for the column store's staging pins did
+    # over 600 um in the first 2.0 run, so pins within 150 um (half the box's perimeter) share a copy.
+    set sorted {}
     foreach iterm $iterms {
         lassign [$iterm getAvgXY] ok x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        lappend sorted [list $x $y $iterm]
     }
-    set count [llength $iterms]
-    set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_[llength $inserted]]
-    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $feed
-    # A net named as its driver would make the SPEF's node names ambiguous to the reader
-    set copy_net [odb::dbNet_create $block [$copy getName]_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm X] connect $copy_net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $copy_net
+    set groups {}
+    set group {}
+    foreach item [lsort -integer -index 0 $sorted] {
+        set trial [concat $group [list $item]]
+        set xs [lmap member $trial {lindex $member 0}]
+        set ys [lmap member $trial {lindex $member 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] > 0 && $span > 150 * $dbu} {
+            lappend groups $group
+            set group [list $item]
+        } else {
+            set group $trial
+        }
     }
-    lappend inserted [$copy getName]
-    puts "fde eco: [$copy getName] ([[$driver getMaster] getName]) takes $count clock pins of $name from [$driver getName]"
+    lappend groups $group
+    if {[llength [$feed getITerms]] + [llength $groups] > 9} {
+        puts "fde eco: [$feed getName] can't take [llength $groups] more loads, $name left as it is"
+        continue
+    }
+
+    # Copy the driver into each group
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            set sum_x [expr {$sum_x + [lindex $item 0]}]
+            set sum_y [expr {$sum_y + [lindex $item 1]}]
+        }
+        set count [llength $group]
+        set copy [odb::dbInst_create $block [$driver getMaster] eco_clock_[llength $inserted]]
+        $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $feed
+        # A net named as its driver would make the SPEF's node names ambiguous to the reader
+        set copy_net [odb::dbNet_create $block [$copy getName]_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm X] connect $copy_net
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lappend inserted [$copy getName]
+        puts "fde eco: [$copy getName] ([[$driver getMaster] getName]) takes $count clock pins of $name from [$driver getName]"
+    }
 }
 
 # Repair hold at the fast corner

@@ -75,12 +75,13 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Route the clock without non-default rules
-# The maze router stopped on a tree net with the builder's rule (GRT-0183, heap underflow, on delaynet_60_clk in the
-# first 2.0 run), so every clock net takes the default width and spacing.
+# Route the tree's delay nets without non-default rules
+# The maze router stopped on a delay net of the tree with the builder's rule (GRT-0183, heap underflow, on
+# delaynet_60_clk in the first 2.0 run). With the rule off every clock net the latest clock pin routed at 2.811 ns
+# against the limit of 2.7, so only the delay nets lose it.
 set cleared 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" && [string match delaynet_* [$net getName]]} {
         $net setNonDefaultRule NULL
         incr cleared
     }
