@@ -347,8 +347,11 @@ parasitics, and found no wrong function.
        2.51 ns, over the cap of 2.7 ns and the window's top of 2.45 ns. The latest sinks are the new small gated branches and
        the SRAMs, and the 108 gates' clock pins now share the macro tree. 1.1's estimate at that stage read 0.37 to 0.39 ns
        above its sign-off values, and the same offset gives 2.0 about 2.42 ns latest, so no miss is shown.
-     - The routed tree is judged by ``make clock-tree`` and sign-off, and the stage's offset is recorded.
-     - ``make clock-tree`` and sign-off's ``clocks`` on the final layout (release record)
+     - The routed tree is judged by ``make clock-tree`` and sign-off, and the stage's offset is recorded. The miss showed: with
+       the tree's non-default rules taken off every clock net, the first routed layout ran to 2.811 ns with 0.627 ns of skew,
+       and with the rules kept but on the delay nets the second read 2.045 to 2.652 ns (0.607 ns of skew) in the flow's report,
+       and 1.948 to 2.526 ns (0.579 ns) in ``make clock-tree`` on sign-off's parasitics, which judges the limit.
+     - ``make clock-tree`` on layouts 2.0-1 and 2.0-2 (runs/layout-2.0-1.rst)
    * - DR-34
      - minor
      - The plan's clock paragraph still gave release 1.1's branches (gradient 1,350 flip-flops, scaler 748), and "every

@@ -7,12 +7,12 @@ supply on TopMetal1. You place it beside the frame DMA with the pixel stream on 
 the register port on its south edge. The plan (doc/plan.rst) gives the function and the floorplan, and the interface
 specification (doc/interface.rst) gives every port, register and handshake.
 
-Release 1.1 is the layout of release 1.0 with functional ECO 1 applied (doc/eco1.rst). The ECO keeps every pin, the outline,
-the placement of every cell that it did not replace, the scan chains, the clock tree and the supplies, so the pin, supply and
-chain tables below are the same for both releases (``make integration-tables`` on the 1.1 layout writes them unchanged). The
-committed views are release 1.1's. Figures of timing and power that the ECO moved are given for 1.1 in doc/release.rst. Every
-other figure in this guide comes from run release-1.0 (runs/release-1.0.rst), and each table or paragraph that holds one names
-the run.
+Release 2.0 (layout-2.0-2, runs/layout-2.0-1.rst) replaces release 1.1 with the same outline, pins, pin order, supply pins and
+abstract, and with 1.1's function at every port. Its cells, clock tree and scan chains are new, so the chain table and the
+spare cells below, and the figures of the sections Clocks, Port timing and Power, are 2.0's. The committed views are 2.0's. The
+pin and supply tables are the same for every release, as ``make integration-tables`` writes them from 2.0's layout, and the
+figures of the other sections come from run release-1.0 (runs/release-1.0.rst), as each names. doc/release.rst gives 1.1's
+figures.
 
 Hand-off files
 --------------
@@ -163,13 +163,12 @@ Clocks
 DMA and the ISP close their clock trees to the same mean insertion delay as ``fde``, so that the pixel and box budgets hold
 without retiming. The target for all three blocks is a mean ``clk`` insertion delay of 2.2 ns at the slow corner, within 0.25 ns.
 The specification limits the insertion delay to 2.7 ns at every flip-flop and SRAM clock pin, with skew within 0.6 ns, at every
-corner and in both modes. In run release-1.0 ``make clock-tree`` found the latest pin at 2.455 ns (an SRAM clock pin) and a skew of
-0.482 ns at the slow corner.
+corner and in both modes. On layout-2.0-2 ``make clock-tree`` found the latest pin at 2.526 ns (a register of the cascade
+controller) and a skew of 0.579 ns at the slow corner, and 1.123 ns and 0.275 ns at the fast corner.
 
-The table gives the mean clock arrival at the registers of ``fde`` in run release-1.0 (sign-off's clocks check, the same in
-``func`` and ``shift``), counted from the clock pin with ``sg13g2_buf_4`` driving it, as the constraints assume. Counted from the
-pin itself, the slow-corner ``clk`` mean is 2.120 ns. A chain of four ``sg13g2_buf_16`` beside the ``clk`` pin brings the mean to
-the target and delays every register and SRAM alike.
+The table gives the mean clock arrival at the registers of ``fde`` on layout-2.0-2 (``make views``, the same in ``func`` and
+``shift``), counted from the clock pin with ``sg13g2_buf_4`` driving it, as the constraints assume. The flow's root chain adds
+stages beside the ``clk`` pin only while the mean lies under the target and the latest pin allows, and on 2.0 it added none.
 
 .. list-table::
    :header-rows: 1
@@ -178,14 +177,14 @@ the target and delays every register and SRAM alike.
      - ``clk`` mean (ns)
      - ``pclk`` mean (ns)
    * - slow_1p08V_125C
-     - 2.193
-     - 0.413
+     - 2.184
+     - 0.444
    * - typ_1p20V_25C
-     - 1.424
-     - 0.266
+     - 1.397
+     - 0.285
    * - fast_1p32V_m40C
-     - 0.995
-     - 0.180
+     - 0.955
+     - 0.191
 
 ``make views`` prints these figures again for the database that it reads (``build/views/work/clock_*.txt``).
 
@@ -227,27 +226,27 @@ The budgets hold exactly only when the register of the DMA or the ISP that faces
 neighbour that meets the same window and the skew limit of 0.6 ns may clock it anywhere from 1.65 to 2.7 ns at the slow corner
 (the window's 1.95 to 2.45 ns widened by half the skew limit, capped at the insertion limit), and from 0.749 to 1.225 ns at the
 fast corner, scaled by the ratio of this block's two means (0.454). ``make port-timing`` times the pixel and box ports against a
-neighbour at both ends of that range, with the budgets and the uncertainty of the specification, and passed all 12 items on run
-release-1.0 (runs/release-1.0.rst). The neighbour's late end binds every worst case.
+neighbour at both ends of that range, with the budgets and the uncertainty of the specification, and passed all 12 items on
+layout-2.0-2 (runs/layout-2.0-1.rst). The neighbour's late end binds every setup case.
 
 .. list-table::
    :header-rows: 1
 
-   * - check (run release-1.0)
+   * - check (layout-2.0-2)
      - worst slack (ns)
      - at
    * - pixel setup, slow corner
-     - +0.448
+     - +1.106
      - ``pix_tvalid``
    * - box setup, slow corner
-     - +0.173
+     - +0.199
      - ``box_tready``
    * - pixel hold, fast corner
-     - +0.165
-     - ``pix_tready``
+     - +0.234
+     - ``pix_tdata[14]``
    * - box hold, fast corner
-     - +0.066
-     - ``box_tdata[49]``
+     - +0.099
+     - ``box_tdata[13]``
 
 The flow times these ports with that spread on top of the budgets, so a later layout keeps it.
 
@@ -294,36 +293,225 @@ and ``rst_n`` 7 ``clk`` cycles later, and finds no output unknown afterwards.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. There are sixteen chains from ``scan_in[n]`` to ``scan_out[n]``, each of at most 600
+Every flip-flop but the 27 spare ones is a scan flip-flop on a chain. There are sixteen chains from ``scan_in[n]`` to ``scan_out[n]``, each of at most 600
 flip-flops. Chains 0 to 14 run on ``clk`` and chain 15 on ``pclk``, no chain mixes the clocks, and no chain ends on a
 synchronizer's first stage. To shift, hold ``test_mode`` high, which takes each domain's reset straight from its port, hold
 ``rst_n`` and ``prst_n`` high, raise ``scan_en`` and run both clocks at 20 ns or slower. ``scan_en`` and ``test_mode`` change only
 while both clocks are stopped. In functional use, tie ``test_mode`` and ``scan_en`` low.
 
-The flow stitches the chains after global placement. The table gives each chain of run release-1.0 as ``make integration-tables``
+The flow stitches the chains after global placement. The table gives each chain of layout-2.0-2 as ``make integration-tables``
 traced it in the layout, and ``make scan-shift`` shifted a pattern through each of them on the final netlist. No chain inverts.
 Instance names are those of ``fde.v``, where they stand as escaped identifiers.
 
-=====  ===============  ================  =====  ==========  =======  ==============================================  ======================================
-chain  scan in          scan out          clock  flip-flops  inverts  first flip-flop                                 last flip-flop
-=====  ===============  ================  =====  ==========  =======  ==============================================  ======================================
-0      ``scan_in[0]``   ``scan_out[0]``   clk    516         no       ``u_columns.ahead[627]$_DFF_P_``                ``u_box.offer_record[27]$_DFFE_PN0P_``
-1      ``scan_in[1]``   ``scan_out[1]``   clk    517         no       ``u_columns.ahead[1075]$_DFF_P_``               ``u_box.offer_record[23]$_DFFE_PN0P_``
-2      ``scan_in[2]``   ``scan_out[2]``   clk    517         no       ``u_reset_core.stage1$_DFF_P_``                 ``u_box.offer_record[34]$_DFFE_PN0P_``
-3      ``scan_in[3]``   ``scan_out[3]``   clk    516         no       ``u_regs/stage_evals[25]$_DFFE_PN0P_``          ``u_box.offer_record[38]$_DFFE_PN0P_``
-4      ``scan_in[4]``   ``scan_out[4]``   clk    517         no       ``u_regs/stage_evals[11]$_DFFE_PN0P_``          ``u_box.offer_record[21]$_DFFE_PN0P_``
-5      ``scan_in[5]``   ``scan_out[5]``   clk    517         no       ``u_regs/stage_evals[5]$_DFFE_PN0P_``           ``u_columns.ahead[326]$_DFF_P_``
-6      ``scan_in[6]``   ``scan_out[6]``   clk    517         no       ``u_cascade.eval_pulse$_DFF_PN0_``              ``u_columns.store[435]$_DFF_P_``
-7      ``scan_in[7]``   ``scan_out[7]``   clk    516         no       ``u_scaler/div_remainder[7]$_SDFFCE_PN0P_``     ``u_columns.store[511]$_DFF_P_``
-8      ``scan_in[8]``   ``scan_out[8]``   clk    517         no       ``u_scaler/step[3]$_DFFE_PP_``                  ``u_columns.store[375]$_DFF_P_``
-9      ``scan_in[9]``   ``scan_out[9]``   clk    517         no       ``u_scaler/column_position_next[2]$_DFFE_PP_``  ``u_columns.store[26]$_DFF_P_``
-10     ``scan_in[10]``  ``scan_out[10]``  clk    517         no       ``u_scaler/column_position_next[7]$_DFFE_PP_``  ``u_feature/captured_b[63]$_DFF_P_``
-11     ``scan_in[11]``  ``scan_out[11]``  clk    516         no       ``u_scaler/stage0_fx[3]$_DFF_P_``               ``u_feature/captured_b[61]$_DFF_P_``
-12     ``scan_in[12]``  ``scan_out[12]``  clk    517         no       ``u_scaler/stage1_bottom_product[7]$_DFF_P_``   ``u_columns.ahead[618]$_DFF_P_``
-13     ``scan_in[13]``  ``scan_out[13]``  clk    517         no       ``u_scaler/input_entry1[0]$_DFFE_PP_``          ``u_feature/captured_a[15]$_DFF_P_``
-14     ``scan_in[14]``  ``scan_out[14]``  clk    517         no       ``u_scaler/memory_write_data[0]$_DFFE_PP_``     ``u_feature/captured_a[36]$_DFF_P_``
-15     ``scan_in[15]``  ``scan_out[15]``  pclk   88          no       ``u_regs/held_wdata[0]$_DFFE_PP_``              ``u_regs/held_wdata[28]$_DFFE_PP_``
-=====  ===============  ================  =====  ==========  =======  ==============================================  ======================================
+=====  ===============  ================  =====  ==========  =======  ============================================  ======================================
+chain  scan in          scan out          clock  flip-flops  inverts  first flip-flop                               last flip-flop
+=====  ===============  ================  =====  ==========  =======  ============================================  ======================================
+0      ``scan_in[0]``   ``scan_out[0]``   clk    517         no       ``u_weights.captured_b[5]$_DFF_P_``           ``u_nms/score_word[48]$_DFF_P_``
+1      ``scan_in[1]``   ``scan_out[1]``   clk    517         no       ``u_cascade.threshold[0]$_DFF_PN0_``          ``u_box.offer_record[37]$_DFFE_PN0P_``
+2      ``scan_in[2]``   ``scan_out[2]``   clk    517         no       ``u_regs/threshold2[9]$_DFF_PN0_``            ``u_columns.store[557]$_DFF_P_``
+3      ``scan_in[3]``   ``scan_out[3]``   clk    517         no       ``u_regs/row_ends[16]$_DFF_PN0_``             ``u_columns.ahead[555]$_DFF_P_``
+4      ``scan_in[4]``   ``scan_out[4]``   clk    517         no       ``u_regs/row_ends[18]$_DFF_PN0_``             ``u_columns.store[545]$_DFF_P_``
+5      ``scan_in[5]``   ``scan_out[5]``   clk    517         no       ``u_regs/row_ends[26]$_DFF_PN0_``             ``u_columns.store[645]$_DFF_P_``
+6      ``scan_in[6]``   ``scan_out[6]``   clk    517         no       ``u_regs/row_ends[2]$_DFF_PN0_``              ``u_columns.store[717]$_DFF_P_``
+7      ``scan_in[7]``   ``scan_out[7]``   clk    517         no       ``u_regs/width[0]$_DFF_PN0_``                 ``u_columns.ahead[504]$_DFF_P_``
+8      ``scan_in[8]``   ``scan_out[8]``   clk    517         no       ``u_scaler/row_position_next[1]$_DFF_P_``     ``u_columns.store[387]$_DFF_P_``
+9      ``scan_in[9]``   ``scan_out[9]``   clk    517         no       ``u_scaler/row_position_next[2]$_DFF_P_``     ``u_columns.store[145]$_DFF_P_``
+10     ``scan_in[10]``  ``scan_out[10]``  clk    517         no       ``u_scaler/column_position_next[6]$_DFF_P_``  ``u_feature/captured_b[62]$_DFF_P_``
+11     ``scan_in[11]``  ``scan_out[11]``  clk    517         no       ``u_scaler/stage0_fx[0]$_DFF_P_``             ``u_feature/captured_b[59]$_DFF_P_``
+12     ``scan_in[12]``  ``scan_out[12]``  clk    517         no       ``u_scaler/stage0_top_delta[8]$_DFF_P_``      ``u_feature/captured_a[61]$_DFF_P_``
+13     ``scan_in[13]``  ``scan_out[13]``  clk    517         no       ``u_scaler/input_entry1[0]$_DFF_P_``          ``u_feature/captured_a[39]$_DFF_P_``
+14     ``scan_in[14]``  ``scan_out[14]``  clk    517         no       ``u_scaler/input_entry1[6]$_DFF_P_``          ``u_feature/captured_a[45]$_DFF_P_``
+15     ``scan_in[15]``  ``scan_out[15]``  pclk   88          no       ``u_regs/held_wdata[0]$_DFFE_PP_``            ``u_regs/held_wdata[30]$_DFFE_PP_``
+=====  ===============  ================  =====  ==========  =======  ============================================  ======================================
+
+Spare cells
+-----------
+
+Release 2.0 carries 27 groups of spare cells for metal-only changes, about 1% of its logic cells. Each group holds two
+``sg13g2_inv_2``, one ``sg13g2_buf_4``, two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_1`` and
+``sg13g2_o21ai_1``, one each of ``sg13g2_mux2_2``, ``sg13g2_xor2_1`` and ``sg13g2_nand3_1``, one ``sg13g2_sdfrbpq_1`` and a
+``sg13g2_tielo`` whose net ``spare_<unit>_<n>_low`` ties every input of the group. Outputs are left open. The gates and the tie
+cell are ``dont_touch``. The flip-flop's clock pin is on the ``clk`` tree and its reset on the tie net, so it holds zero, joins no
+scan chain and costs about 5 uW of clock power. Cell names are ``spare_<unit>_<n>_<index>``, with the tie cell as
+``spare_<unit>_<n>_tie``. To use a gate, move its inputs off the tie net. To use the flip-flop, move its reset, data and scan
+inputs too, since the floorplan check holds an unused spare to its tie net.
+
+The table gives each group's unit and the centre of its cells in the final database of layout-2.0-2, as ``make spare-table``
+wrote it.
+
+.. Generated by scripts/spare_table.tcl (make spare-table) from the final database. Do not edit.
+
+.. list-table:: Spare cell groups
+   :header-rows: 1
+
+   * - group
+     - unit
+     - x (um)
+     - y (um)
+     - cells
+     - flip-flops
+   * - spare_top_0
+     - top
+     - 420
+     - 505
+     - 15
+     - 1
+   * - spare_top_1
+     - top
+     - 542
+     - 395
+     - 15
+     - 1
+   * - spare_top_2
+     - top
+     - 626
+     - 365
+     - 15
+     - 1
+   * - spare_top_3
+     - top
+     - 714
+     - 429
+     - 15
+     - 1
+   * - spare_top_4
+     - top
+     - 806
+     - 499
+     - 15
+     - 1
+   * - spare_top_5
+     - top
+     - 882
+     - 495
+     - 15
+     - 1
+   * - spare_top_6
+     - top
+     - 1030
+     - 516
+     - 15
+     - 1
+   * - spare_top_7
+     - top
+     - 1320
+     - 548
+     - 15
+     - 1
+   * - spare_top_8
+     - top
+     - 1761
+     - 524
+     - 15
+     - 1
+   * - spare_u_box_0
+     - u_box
+     - 1557
+     - 361
+     - 15
+     - 1
+   * - spare_u_cascade_0
+     - u_cascade
+     - 833
+     - 624
+     - 15
+     - 1
+   * - spare_u_columns_0
+     - u_columns
+     - 909
+     - 597
+     - 15
+     - 1
+   * - spare_u_columns_1
+     - u_columns
+     - 1566
+     - 580
+     - 15
+     - 1
+   * - spare_u_feature_0
+     - u_feature
+     - 1550
+     - 951
+     - 15
+     - 1
+   * - spare_u_gradient_0
+     - u_gradient
+     - 514
+     - 1024
+     - 15
+     - 1
+   * - spare_u_gradient_1
+     - u_gradient
+     - 733
+     - 1017
+     - 15
+     - 1
+   * - spare_u_gradient_2
+     - u_gradient
+     - 927
+     - 1022
+     - 15
+     - 1
+   * - spare_u_gradient_3
+     - u_gradient
+     - 1187
+     - 1049
+     - 15
+     - 1
+   * - spare_u_mac_0
+     - u_mac
+     - 645
+     - 429
+     - 15
+     - 1
+   * - spare_u_nms_0
+     - u_nms
+     - 1220
+     - 244
+     - 15
+     - 1
+   * - spare_u_nms_1
+     - u_nms
+     - 1665
+     - 268
+     - 15
+     - 1
+   * - spare_u_regs_0
+     - u_regs
+     - 254
+     - 353
+     - 15
+     - 1
+   * - spare_u_scaler_0
+     - u_scaler
+     - 86
+     - 975
+     - 15
+     - 1
+   * - spare_u_scaler_1
+     - u_scaler
+     - 175
+     - 951
+     - 15
+     - 1
+   * - spare_u_scaler_2
+     - u_scaler
+     - 264
+     - 900
+     - 15
+     - 1
+   * - spare_u_scaler_3
+     - u_scaler
+     - 349
+     - 973
+     - 15
+     - 1
+   * - spare_u_weights_0
+     - u_weights
+     - 572
+     - 431
+     - 15
+     - 1
 
 Timing models
 -------------
@@ -382,36 +570,37 @@ Limits of the models
 Power
 -----
 
-Sign-off's power check of run release-1.0 ran the workload of the top-level testbench (``+test=workload``, 356.3 us on the 64x48
+Sign-off's power check of layout-2.0-2 ran the workload of the top-level testbench (``+test=workload``, 356.3 us on the 64x48
 test level at 118 MHz). It computed the power on the final layout with its typical parasitics, in ``func``, with every pin
 annotated from that run.
 
 .. list-table::
    :header-rows: 1
 
-   * - power at typ_1p20V_25C (run release-1.0)
+   * - power at typ_1p20V_25C (layout-2.0-2)
      - mW
    * - total
-     - 58.66
+     - 37.20
    * - clock network
-     - 23.34
+     - 14.12
    * - sequential cells
-     - 20.07
+     - 8.19
    * - SRAM macros
-     - 11.25
+     - 10.94
    * - combinational cells
-     - 4.00
+     - 3.95
    * - leakage (included above)
-     - 0.015
+     - 0.016
 
-The workload took 20.9 uJ in all.
+The workload took 13.3 uJ in all (release 1.1: 20.9 uJ).
 
 Sign-off
 --------
 
-Run release-1.0 gave SIGNOFF PASS, with the release bars too, and passed every own check (runs/release-1.0.rst). The views
-above come from its layout, which equals that of the earlier run signoff-3. doc/release.rst gives the state against each
-target.
+Layout-2.0-2 was signed off in the working build folder: 31 checks passed, and ``faults`` failed on two planted faults that had
+not kept up with 2.0, which a faults-only run then caught after they were mended (runs/layout-2.0-1.rst). Every own check passed.
+The views above come from that layout. No sign-off from an empty build folder and no release run were made yet, so release 2.0
+is not released. doc/release.rst gives the state against each target.
 
 Pin positions
 -------------

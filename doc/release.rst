@@ -9,7 +9,83 @@ is the current release, a power derivative that replaces 1.1 in the SoC with the
 Release 2.0
 -----------
 
-@@RELEASE20@@
+Release 2.0 is not released yet. Its design is commit ``da169d4`` and later ones that change only documents and records. The
+layout of that commit (layout-2.0-2, runs/layout-2.0-1.rst) was signed off in the working build folder, not from an empty one, and
+no release run was made. The open items are listed below and in signoff/pending.
+
+2.0 replaces 1.1 in the SoC with the same outline, pins, pin order, layers and abstract, and with 1.1's function at every port
+in every cycle (doc/interface.rst). It is a new all-layer base, built by the flow from the RTL (``make final``), with these
+changes against 1.1 (doc/plan.rst, "Power"):
+
+* 108 clock gates in place of 16, each register group of eight or more flip-flops that holds its value in most cycles behind a
+  gate of its own, whose enable is the group's load condition, so that synthesis keeps no hold multiplexer;
+* the weight SRAMs selected only in cycles that can issue a column;
+* 27 groups of spare cells (405 cells, 1.15% of the logic cells), listed in doc/integration.rst;
+* the flow keeps 1.1's outline and pins (``FDE_DIE``, flow/pins_1.1.tsv), judges the power after the clock tree before it routes
+  (``make power-gate``), and repairs setup without moves that reconnect the held loop nets.
+
+.. list-table:: 1.1 against 2.0 (2.0: layout-2.0-2, signed off in the working folder)
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (run release-1.1-4)
+     - 2.0 (layout-2.0-2)
+   * - power on the workload at the typical corner (mW)
+     - 58.71
+     - 37.20
+   * - of it clock network / sequential / SRAM macros / combinational (mW)
+     - 23.37 / 20.07 / 11.25 / 4.02
+     - 14.12 / 8.19 / 10.94 / 3.95
+   * - energy of the workload run (uJ)
+     - 20.92
+     - 13.25
+   * - static IR drop (worst rail)
+     - 0.072%
+     - 0.075%
+   * - power after the tree, own estimate (mW)
+     - 58.32 (1.0's layout)
+     - 36.67
+   * - flip-flops on chains / spare flip-flops
+     - 7,839 / 0
+     - 7,843 / 27
+   * - clock gates
+     - 16
+     - 108
+   * - spare cells
+     - none
+     - 27 groups, 405 cells
+   * - setup at the slow corner / hold at the fast corner, ``func`` (ns)
+     - +0.096 / +0.050 (sign-off)
+     - +0.171 / +0.014 (flow's final timing; sign-off slack passes)
+   * - port timing against a neighbour, box setup / box hold (ns)
+     - +0.173 / +0.065
+     - +0.199 / +0.099
+   * - scoring loop, worst end / pending row (ns)
+     - +0.096 / +0.726
+     - +0.171 / +0.229
+   * - latest clock pin and skew, slow corner (ns)
+     - 2.456, 0.485
+     - 2.526, 0.579
+   * - mean ``clk`` insertion, slow corner (ns)
+     - 2.199
+     - 2.184
+   * - worst grid segment against its DC limit (Metal1)
+     - 11.9%
+     - 13.3%
+   * - stricter antenna deck, highest ratio listed
+     - 198.2 of 200
+     - none listed up to 220
+   * - frame rate on a QVGA pyramid (frames a second)
+     - 32.42
+     - 32.42
+
+The flip-flops of 2.0 are clocked in far fewer cycles: their power fell from 20.07 to 8.19 mW and the clock network's from 23.37
+to 14.12 mW. The margins that shrank are hold at the fast corner (+0.014 ns in the flow's report), the loop's pending row (0.5 ns
+less) and the clock skew (0.579 of 0.6 ns); each is written down in runs/layout-2.0-1.rst.
+
+To rebuild 2.0, run ``make final`` and ``make views`` in a checkout of its commit. ``make signoff`` first builds 1.1's layout
+from ``f1db2a3`` in a worktree (``make reference``), which the ``frozen`` check compares 2.0 with.
+
 
 Release 1.1
 -----------

@@ -49,3 +49,6 @@ eco1-trial-11,ECO 1 stage sorted by name in two folders from two 1.0 layouts bui
 unused-states-3,decision cases of the unused-state run (12 of 24 fail on the second cut; 156 of 156 pass on the third cut's RTL and synthesized netlist; 141 known misses on 1.0; the review's bench 0 late decisions in 166 runs),,,,,,
 release-1.1-3,make signoff with --record at d782866 in a folder holding a copy of the 1.0 layout built from empty then signoff run --release at 6afe816 (SIGNOFF PASS fde and fde-eco1; signoff.mk PASS; release 33 passed with 21 of 21 faults; not one from-empty run),0.096,0.00,0.050,0,0,992094
 release-1.1-4,make signoff from an empty build folder at f1db2a3 then signoff run --release in the same folder (SIGNOFF PASS fde 31 and fde-eco1 33 with lock and record; signoff.mk PASS; release 33 passed with 21 of 21 faults; same netlist and DEF as release-1.1-3),0.096,0.00,0.050,0,0,992094
+power-2,estimate after the tree of the 2.0 base (36.52 mW with 1.1's tree; 34.22 mW with sg13g2_buf_8 leaves; 51.48 mW for those leaves on 1.1's RTL as p2),,,,,,
+layout-2.0-1,first routed 2.0 layout with no non-default rule on any clock net (tree 2.184 to 2.811 ns skew 0.627; sign-off clocks failed on 263 ps of slew at four staging pins; stopped before drc and faults),0.203,0.00,0.040,0,,
+layout-2.0-2,2.0 layout of da169d4 signed off in the working folder with --record (SIGNOFF FAIL: 31 passed and faults 13 of 15 with two planted faults that had not kept up with 2.0; every own check passed; power 37.20 mW),0.171,0.00,0.014,0,0,978577

@@ -19,9 +19,10 @@ set flop [lindex $flops [expr {[llength $flops] / 2}]]
 puts "scan_enable_tied: chain $index holds [llength $flops] flops, breaking [$flop getName]"
 
 # Find a tie-low output
+# The spare cells' tie nets are kept by dont_touch and take no new load, so a functional tie cell is taken.
 set low ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
+    if {[[$inst getMaster] getName] eq "sg13g2_tielo" && ![string match spare_* [$inst getName]]} {
         set low [[$inst findITerm L_LO] getNet]
         break
     }

@@ -15,7 +15,10 @@ cycles that can issue a column, and carries spare cells for later metal-only cha
 exactly as 1.1 at every port in every cycle (`make lockstep` runs every bench case on both designs side by side), and the
 interface specification (doc/interface.rst) holds for both.
 
-@@STATUS@@
+Release 2.0 is **not released yet**. Its design is commit `da169d4`: the 2.0 RTL, the flow that keeps 1.1's outline and pins,
+the tree's root rules kept but on its delay nets, and the spare cells. Its layout, layout-2.0-2 (runs/layout-2.0-1.rst), was
+built in stages in the working build folder and signed off there with every own check: SIGNOFF FAIL on one check, `faults`, whose planted faults `scan_enable_tied` and `cascade_stale_tags` had not kept up with 2.0 (a spare's tie net and ECO 1's abort term); with both mended, a faults-only run caught 15 of 15, and the other 31 checks passed, among them power (37.20 mW, goal 47.0), `frozen` against 1.1, DRC, LVS, equiv and rtl; every own check passed. The full sign-off was not run again after the mend. What stays open is a
+`make signoff` from an empty build folder and the release run (signoff/pending).
 
 Release 1.1 is commit `f1db2a3` (run release-1.1-4, runs/release-1.1-4.rst), the routed layout of release 1.0 with functional
 ECO 1 applied (doc/eco1.rst). Release 1.0 is commit `43060a1` (run release-1.0). Both stay buildable from their commits:
@@ -40,78 +43,64 @@ The GDS, netlists and SPEF are build products, not committed. The flow repeats e
 
 ![routed layout](doc/routed.png)
 
-@@PICTURE@@
+The picture shows layout-2.0-2: the three SRAM rows, the north logic band (scaler, gradient, feature buffer) and the south band
+(column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by unit. The views in views/
+were built from the same layout, and their first line names run release-2.0, the release run that is to build them again.
 
 ## Targets and results
 
-| target (specification) | result (run release-1.1-4) | source |
-|---|---|---|
-| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.096 ns at the slow corner in `func` (1.0: +0.091), +1.095 ns in `shift` (1.0: +1.295); hold +0.050 ns at the fast corner, +0.115 ns typical, +0.207 ns slow, both modes | runs/release-1.1-4.rst |
-| register port clock 50 MHz, asynchronous; crossings bounded at 8 ns | met; crossings check passes | runs/release-1.1-4.rst |
-| modes `func` and `shift`, full scan and clock gating | both modes timed at three corners; every flip-flop is a scan flip-flop; 16 clock gates | runs/release-1.1-4.rst |
-| pixel 3.4 ns, box 4.2 ns, register port 9 ns budgets | in the constraints, from the mean clock arrival; port skew 0.147 ns | constraints/, runs/release-1.1-4.rst |
-| pixel and box ports against a neighbour anywhere in the insertion window (1.65 to 2.7 ns at the slow corner) | met: worst +0.173 ns of setup (`box_tready`) and +0.065 ns of hold (`box_tdata`) | runs/release-1.1-4.rst, `make port-timing` |
-| insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns, every corner and mode | met: 2.456 ns at most (an SRAM clock pin), skew 0.485 ns at the slow corner; 1.175 ns and 0.286 ns at the fast corner; both modes | `make clock-tree` |
-| mean `clk` insertion 2.2 ns within 0.25 ns at the slow corner, with 50 ps to each edge | met: 2.199 ns (1.429 ns typical, 0.999 ns fast), 0.24 ns inside either edge | sign-off clocks, `make clock-tree` |
-| 3:2 outline at 53% starting utilization, die at most 3,000,000 um2 | met: 2,120.64 x 1,413.72 um (2,997,991 um2, 2,009 um2 under the goal), sized at 0.530 in release 1.0 and kept | sign-off goals, `frozen` |
-| pixels west, boxes east, register port and interrupt south, scan in west and out east | met | `scripts/check_floorplan.tcl` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the SoC | met; no TopMetal2 shape in the GDS | `make topmetal2`, sign-off routing |
-| static IR drop at most 3% per rail, within the LEF's DC current limits | met: 0.072% drop on each rail; worst grid segment (Metal1) at 11.9% of its DC limit | sign-off ir, `make power-grid-em` |
-| DRC with no waiver, LVS, antennas | met: 0 DRC markers, LVS passes, sign-off's antenna check passes, and the kit's stricter antenna deck finds no item | runs/release-1.1-4.rst, `make antenna-strict` |
-| 30 frames a second on a QVGA pyramid with 10% first-stage passes | 32.42 measured on the 1.1 RTL (every record equal to the model); 32.42 on 1.0 | runs/release-1.1-4.rst, `make frame-rate` |
-| 14 cycles a stage, plus at most 6 a pass or row end, on the 64x48 level | 34,429 scoring cycles for 2,340 evaluations, 740 passes and 34 row ends, 2,975 under the limit | bench run `test=workload`, runs/mission-1.rst |
-| 16 scan chains of at most 600 flip-flops, none mixing clocks | 15 `clk` chains of 516 or 517 and one `pclk` chain of 88 (7,839 flip-flops), each shifted in simulation | `make scan-shift`, check_floorplan |
-| about 36,000 logic cells after synthesis (the plan's estimate) | 1.0 has 37,378 logic cells (40,008 from synthesis with ABC's buffers); the ECO added 540 cells, removed 187 and sized 8 | runs/synth-lanes.rst, runs/release-1.1-4.rst |
-| hand-off views | abstract, timing models of `func` and `shift` at three corners and two mode constraints committed and equal to those rebuilt (sign-off `rebuilt`, 9 of 9); GDS, netlists and SPEF built by `make views`; the views check passes at every corner and mode | runs/release-1.1-4.rst, `make views` |
-| bench, coverage and mutants | 12 runs pass on the 1.1 RTL; lines 99.2%, branches 98.8%; mutants 27 of 30 and 15 of 20 caught, the rest argued in tb/README.rst (two new arguments in `eco/eco1/tb.patch`, one of them a mutant that `make unused-state-mutant` catches) | `make eco1-bench`, sign-off of signoff/fde-eco1.toml |
-| scoring loop's routed slack at the slow corner, recorded | +0.096 ns at the loop's worst end, the enable of the column store's clock gate, over 190 ends in 13 groups found by query (1.0: +0.091); 0.726 ns to the pending row, 0.824 ns to the column index, 2.134 ns to the weight address, with sign-off's parasitics | `make loop-slack`, runs/loop-slack.rst |
-| cascade scenario coverage and illegal-state recovery | 7 of 7 states, 13 of 13 transitions, 9 of 9 ordered sequences; the fault run passes on the RTL and on the synthesized netlist; the unused-state run passes 156 of 156 cases on the 1.1 RTL, its synthesized netlist and its final netlist, 24 of them ahead of a window's decision, and shows 141 known misses on 1.0 | `make scenario`, `make fault`, `make netlist-fault`, `make unused-state-all`, runs/mission-1.rst |
+Figures of release 2.0 come from layout-2.0-2 (commit `da169d4`, runs/layout-2.0-1.rst), signed off in the working build folder
+(not yet from an empty one), and those of 1.1 from run release-1.1-4.
+
+| target (specification) | 2.0, layout-2.0-2 | 1.1, run release-1.1-4 | source |
+|---|---|---|---|
+| power on the workload at most 47.0 mW (2.0's goal, 20% below 1.1) | met: 37.20 mW, 36.6% below 1.1 (clock network 14.12, sequential 8.19, SRAM macros 10.94, combinational 3.95); 13.25 uJ for the workload against 20.92 | 58.71 mW | sign-off power and goals |
+| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: sign-off slack passes at every corner and mode; the flow's final timing gives setup +0.171 ns at the slow corner in `func` and hold +0.014 ns at the fast corner | setup +0.096 ns, hold +0.050 ns | sign-off slack |
+| pixel and box ports against a neighbour anywhere in the insertion window (1.65 to 2.7 ns at the slow corner) | met: +0.199 ns of setup (`box_tready`) and +0.099 ns of hold (`box_tdata`) | +0.173 ns setup, +0.065 ns hold | `make port-timing` |
+| insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns, every corner and mode | met: 2.526 ns at most, skew 0.579 ns at the slow corner; 1.123 ns and 0.275 ns at the fast corner; both modes | 2.456 ns, skew 0.485 ns | `make clock-tree` |
+| mean `clk` insertion 2.2 ns within 0.25 ns at the slow corner | met: 2.184 ns (1.397 ns typical, 0.955 ns fast) | 2.199 ns | sign-off clocks, views |
+| outline 2,120.64 x 1,413.72 um, pins, pin order and layers of 1.1 (drop-in replacement) | equal to 1.1's final database (sign-off `frozen`), abstract equal in size and every pin (`make views-abstract`) | | sign-off frozen |
+| same function as 1.1 | every bench case and seven more seeds equal at every port in every cycle; the units' lockstep runs and the scaler's register proof pass | | `make lockstep`, `make unit-lockstep` |
+| static IR drop at most 3% per rail, within the LEF's DC current limits | met: 0.075% drop; worst grid segment (Metal1) at 13.3% of its DC limit | 0.072%, 11.9% | sign-off ir, `make power-grid-em` |
+| DRC with no waiver, LVS, antennas | met: DRC and LVS pass, sign-off's antenna check passes, and the stricter deck lists no net up to 110% of its limit | met; strict deck 198.2 of 200 | sign-off, `make antenna-strict` |
+| signals on Metal1 to Metal5, TopMetal2 left to the SoC | met; no TopMetal2 shape | met | `make topmetal2` |
+| 30 frames a second on a QVGA pyramid | 32.42 (RTL unchanged in function) | 32.42 | `make frame-rate` |
+| 16 scan chains of at most 600 flip-flops, none mixing clocks | 15 `clk` chains of 517 and one `pclk` chain of 88 (7,843 flip-flops), each shifted in simulation; 27 spare flip-flops held in reset off the chains | 516 or 517, and 88 | `make scan-shift`, check_floorplan |
+| bench, coverage and mutants | 12 runs pass on the RTL, the synthesized and the final netlist; lines 99.2%, branches 98.8%; mutant bars pass, survivors argued in tb/README.rst | same bars | sign-off bench, gatesim, coverage, mutants |
+| cascade scenario coverage, illegal-state recovery, unit faults | scenario coverage complete; the fault run passes on the RTL and the synthesized netlist; the unused-state run passes 156 of 156 cases on the RTL and both netlists | same | `make scenario`, `make fault`, `make netlist-fault`, `make unused-state` |
+| clock gates and spare cells | 108 gates (1.1: 16); 27 spare groups of 15 cells, 1.15% of the logic cells | | doc/plan.rst, doc/integration.rst |
 
 ## What is closed and what is open
 
-Closed: release 1.0 and release 1.1 (run release-1.1-4, built from an empty build folder). The specification (doc/plan.rst, doc/interface.rst, with the unit
-fault of each release), the review table (doc/design_review.rst, DR-1 to DR-30, the reviews of ECO 1 included, DR-28 fixed in
-the third cut), the bit-exact reference model with its generated cases, the RTL with all seven SRAMs at full size and its
-source list, the top-level bench under `signoff`, the cascade scenario coverage and its fault recovery, constraints for `func`
-and `shift`, the flow from synthesis to GDS, ECO 1 as a scripted stage that repeats in any build folder, with its own sign-off
-configuration (signoff/fde-eco1.toml, with a `[frozen]` table and bounds on its size), the forced-state run of every register
-that can stop the engine (156 cases, with the frame's last cycle and the cycles ahead of a decision), planted faults of the 1.1
-patch and layout (signoff/faults_eco1.toml), the hand-off views with shift-mode models, the integration notes, the project's
-own checks with a planted fault for each (tests/README.rst), and the release records (doc/release.rst, runs/release-1.0.rst,
-runs/release-1.1.rst, runs/release-1.1-2.rst, runs/release-1.1-3.rst, runs/release-1.1-4.rst). signoff/pending is empty: no
-item of sign-off or of the project's own is open.
+Closed: release 1.0 (`43060a1`) and release 1.1 (`f1db2a3`, run release-1.1-4), which stay buildable from their commits. Of
+release 2.0: the analysis of 1.1's power (runs/power-1.rst, generated by `make power-1` from the reference build), the plan with
+its expected gains and bounds (doc/plan.rst, "Power"), the review of the plan and the RTL (doc/design_review.rst, DR-31 to
+DR-34), the 2.0 RTL with 108 clock gates and the weight SRAMs' select, the lockstep runs against 1.1 at the ports and in each
+gated unit, the unused-state run as a test of the head (tests/unused_state/), the flow with the kept outline and pins, the spare
+cells, the power gate before routing (runs/power-2.rst), the views of layout-2.0-2, and its sign-off in the working folder:
+SIGNOFF FAIL on one check, `faults`, whose planted faults `scan_enable_tied` and `cascade_stale_tags` had not kept up with 2.0 (a spare's tie net and ECO 1's abort term); with both mended, a faults-only run caught 15 of 15, and the other 31 checks passed, among them power (37.20 mW, goal 47.0), `frozen` against 1.1, DRC, LVS, equiv and rtl; every own check passed. The full sign-off was not run again after the mend.
 
-Open: no item of release 1.1. The limits and weaknesses that stay with the design are listed below and in doc/release.rst.
+Open:
 
-Margins to watch: setup at the slow corner is +0.096 ns, hold at the fast corner +0.050 ns, hold at the box outputs against a late
-neighbour +0.065 ns (1 ps under 1.0's), and the die lies 2,009 um2 under the outline goal. The layouts of 1.0 and 1.1 hold no
-spare cells, so any later fix is again an ECO on all layers. The items that are allowed by name, the limits of the models and
-the weaknesses found are listed in doc/release.rst.
+- `release_from_empty`: no `make signoff` from an empty build folder and no `signoff run signoff/fde.toml --release` were run on
+  2.0, so runs/release-2.0.rst does not exist yet. The layout was built in stages in the working folder, where the first
+  routing attempts failed and were mended (runs/layout-2.0-1.rst).
 
-Checks that do not apply: flat timing across levels, because `fde` is one flat macro, and an own clock-slew check, because the
-constraints set no `set_max_transition` on clock paths (sign-off's clocks check judges the clock-pin slew).
+Margins to watch on layout-2.0-2: setup +0.171 ns at the slow corner (flow timing; 1.1: +0.096), hold +0.014 ns at the fast corner (1.1: +0.050), box hold against a late neighbour +0.099 ns, the loop's store gate enable +0.171 ns, the loop's pending row +0.229 ns (1.1: +0.726), clock skew 0.579 ns of 0.6 at the slow corner (1.1: 0.485).
 
 Noticed and left as they are:
 
-- Five groups of the scoring loop's ends lost slack against 1.0 while the loop's worst end gained 5 ps: the controller state
-  (553 ps) and the unit tags (186 ps), whose cones are the patch's own, the column fetch (36 ps), the accumulator (12 ps) and
-  the scoring counters (7 ps). Each keeps over 0.4 ns (runs/loop-slack.rst). The worst end lost 28 ps against the second cut,
-  where the DR-28 fix reads the decision's net.
-- The eight mutant survivors of the 1.1 RTL are argued in tb/README.rst (two in the 1.1 copy only). Two of the arguments
-  (`u_nms.center_middle`, `u_gradient.read_stage1`) rest on the kit's behavioural SRAM model holding `A_DOUT` through a write,
-  which its datasheet does not promise.
-- The fault and unused-state runs need a force inside `dut`, which sign-off's bench may not contain, so they run in their own
-  builds and sign-off's coverage and mutants do not count them. The unused-state run uses one seed and cells of no delay.
-- Registers whose unused codes spoil at most the records of a frame (the scaler's input count and read queue, the gradient's
-  slots, the feature queue, the suppression queue, the box queue and pointers, the register block's settle count) are not
-  checked in either release. An upset to a legal but wrong value is not seen by any check, so software keeps a time-out on
-  `busy` with `rst_n` as the last resort (doc/interface.rst, "Unit fault").
-- The ECO stage puts a drive buffer on every new gate with a net of over 300 um (64 in 1.1), more than timing needs.
-- The bounds on cells removed and nets routed again were raised after the third cut's runs (176 to 187, 1,300 to 1,340), since
-  resynthesis of the flat cascade controller matched 11 fewer 1.0 gates (doc/eco1.rst).
-- The decision cases of the unused-state run judge the decision that reaches suppression. On the 17-record workload frame no
-  late decision of the second cut kept a box, so no case saw a late record on the port (runs/unused-states-3.rst).
-- The benches under tests/cascade/ share about 80 lines of DUT hookup.
+- 2.0's clock tree keeps 1.1's `sg13g2_buf_16` leaves and balancing loads. Smaller leaves took 6.9 mW off 1.1's tree in the
+  estimate but routed with 0.85 ns of skew (runs/power-2.rst).
+- `make same-function` proves a layout against 1.1's RTL register by register. It passes on 1.1's layout and fails on 1.0's
+  (2,165 registers differ), and it cannot pass on 2.0, whose gated registers hold values that 1.1 reloads and nobody reads
+  (DR-32). The function bound is the lockstep at the ports instead.
+- The new mutant survivor `u_cascade.queued_width` is argued by reasoning only (tb/README.rst).
+- The lockstep starts the 113 variables that only 2.0 holds (gate latches, renamed queues) at random values, and a
+  mismatch they caused would fail it, never pass it silently (tests/README.rst).
+- The locked bench passes with a weight SRAM select that misses each level's first column; only the lockstep runs catch it
+  (tests/power/README.rst).
+- The power estimate of a placed database has no clock tree, so the gate before routing judges the database after the tree.
 
 ## Using it
 
