@@ -85,6 +85,10 @@ Open:
 - `release_from_empty`: no `make signoff` from an empty build folder and no `signoff run signoff/fde.toml --release` were run on
   2.0, so runs/release-2.0.rst does not exist yet. The layout was built in stages in the working folder, where the first
   routing attempts failed and were mended (runs/layout-2.0-1.rst).
+- `release_table`: the table of 1.1 against 2.0 in doc/release.rst gives power by group, workload energy, flip-flops, gates,
+  spare cells, timing, ports, loop, tree, drop, grid current, antennas and frame rate, but not yet the share of flip-flop cycles
+  gated off (a `make rtl-activity` run on the 2.0 RTL) nor the clock tree's cells by level for 2.0; runs/release-2.0.rst, which
+  is to hold the full table, waits for the release run.
 
 Margins to watch on layout-2.0-2: setup +0.171 ns at the slow corner (flow timing; 1.1: +0.096), hold +0.014 ns at the fast corner (1.1: +0.050), box hold against a late neighbour +0.099 ns, the loop's store gate enable +0.171 ns, the loop's pending row +0.229 ns (1.1: +0.726), clock skew 0.579 ns of 0.6 at the slow corner (1.1: 0.485).
 
