@@ -114,14 +114,16 @@ def structure(design, models, out):
                 group = strip_index(cell_name[len("$driver$"):])
             else:
                 group = strip_index(net_name(pins["Q"][0]))
-            register = registers.setdefault(group, {"bits": 0, "clock": pins["CLK"][0], "mask": {}})
-            if pins["CLK"][0] != register["clock"]:
-                raise Failure(f"register {group} has flops on two clocks")
+            # Keep each clock's flops of a vector apart, since gates may cover parts of it
+            register = registers.setdefault((group, pins["CLK"][0]), {"name": group, "bits": 0, "clock": pins["CLK"][0],
+                                                                     "mask": {}, "parts": defaultdict(set)})
             register["bits"] += len(pins["Q"])
             for bit in pins["Q"]:
                 for name, index in names.get(bit, []):
                     if name == group:
                         register["mask"][index] = True
+                    if strip_index(name) == group:
+                        register["parts"][name].add(index)
         elif kind == "$mem_v2":
             if int(cell["parameters"]["WR_PORTS"], 2) == 0:
                 continue
@@ -129,8 +131,9 @@ def structure(design, models, out):
             clocks = set(pins["WR_CLK"])
             if len(clocks) != 1:
                 raise Failure(f"memory {group} is written on {len(clocks)} clocks")
-            registers[group] = {"bits": int(cell["parameters"]["SIZE"], 2) * int(cell["parameters"]["WIDTH"], 2),
-                                "clock": pins["WR_CLK"][0], "mask": None}
+            registers[(group, pins["WR_CLK"][0])] = {
+                "name": group, "bits": int(cell["parameters"]["SIZE"], 2) * int(cell["parameters"]["WIDTH"], 2),
+                "clock": pins["WR_CLK"][0], "mask": None, "parts": {}}
         elif kind.startswith("$") and ("dff" in kind or "latch" in kind or "mem" in kind):
             raise Failure(f"unhandled storage cell {cell_name} of type {kind}")
 
@@ -150,10 +153,21 @@ def structure(design, models, out):
 
     for name, gate in gates.items():
         gate["root"], gate["chain"] = chain(gate["clk"])
-    for name, register in registers.items():
+    for register in registers.values():
         register["root"], register["chain"] = chain(register["clock"])
         register["gate"] = register["chain"][0] if register["chain"] else ""
-    return gates, registers, macros, roots
+
+    # Name a vector's part by its gate where the vector spans several clocks
+    parts = defaultdict(int)
+    for group, clock in registers:
+        parts[group] += 1
+    named = {}
+    for (group, clock), register in registers.items():
+        key = group if parts[group] == 1 else f"{group}@{register['gate'] or register['root']}"
+        if key in named:
+            raise Failure(f"register {group} has two parts on {key}")
+        named[key] = register
+    return gates, named, macros, roots
 
 
 # Build the locked bench on the RTL with a dump of the design
@@ -204,6 +218,7 @@ def count(vcd, design, gates, registers, macros, roots):
     dut = f"{design['bench']['top']}.dut"
     scope = []
     variables = defaultdict(list)
+    signals = defaultdict(list)
     with open(vcd) as stream:
         for line in iter(stream.readline, ""):
             words = line.split()
@@ -219,12 +234,14 @@ def count(vcd, design, gates, registers, macros, roots):
                     local = path[len(dut) + 1:]
                     name = words[4] if not local else f"{local}.{words[4]}"
                     variables[strip_index(name)].append((words[3], int(words[2]), name))
+                    signals[name].append((words[3], int(words[2])))
             elif words[0] == "$enddefinitions":
                 break
         body = stream.tell()
 
+    # Look up a one-bit signal by its full name, generate indices included
     def single(name):
-        found = variables.get(name)
+        found = signals.get(name)
         if not found or len(found) != 1 or found[0][1] != 1:
             raise Failure(f"no one-bit signal {name} in the dump")
         return found[0][0]
@@ -237,16 +254,26 @@ def count(vcd, design, gates, registers, macros, roots):
     pin_id = {name: {pin: single(f"{name}.{pin}") for pin in SRAM_PINS} for name in macros}
     watched = defaultdict(list)
     for group, register in registers.items():
-        found = variables.get(group)
+        found = variables.get(register["name"])
         if not found:
-            raise Failure(f"register {group} is not in the dump")
-        register["vars"] = found
+            raise Failure(f"register {register['name']} is not in the dump")
         register["loads"] = 0
         register["last"] = -1
         register["toggles"] = 0
         register["bit_counts"] = {}
+        if group != register["name"]:
+            # Watch only this part's bits of each vector that it shares with other clocks
+            for name, indices in sorted(register["parts"].items()):
+                matches = signals.get(name)
+                if not matches or len(matches) != 1:
+                    raise Failure(f"register {group}: no single signal {name} in the dump")
+                code, width = matches[0]
+                watched[code].append((group, sum(1 << i for i in indices if i < width), name))
+            if not register["parts"]:
+                raise Failure(f"register {group} names no bits of its vector")
+            continue
         mask = register["mask"]
-        exact = mask is not None and len(found) == 1 and found[0][2] == group
+        exact = mask is not None and len(found) == 1 and found[0][2] == register["name"]
         for code, width, name in found:
             bits = (1 << width) - 1
             if exact:
