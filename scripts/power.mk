@@ -52,3 +52,18 @@ SPARE_OUT ?= build/spares.rst
 .PHONY: spare-table
 spare-table:
 	SPARE_ODB=$(SPARE_ODB) SPARE_OUT=$(SPARE_OUT) openroad -no_init -threads 4 -exit scripts/spare_table.tcl
+
+# The same tables for release 2.0, from the head's sign-off run and RTL
+# They give the share of flop cycles gated off and the tree by level in the release record.
+POWER_2_OUT ?= build/power-2.0
+POWER_2_RTL_ACTIVITY ?= build/rtl-activity-2.0
+POWER_2_RUN ?= release-2.0
+.PHONY: power-2.0
+$(POWER_2_RTL_ACTIVITY)/registers.tsv: design.json
+	$(MAKE) rtl-activity RTL_ACTIVITY_OUT=$(POWER_2_RTL_ACTIVITY)
+
+power-2.0: $(POWER_2_RTL_ACTIVITY)/registers.tsv
+	$(PYTHON) scripts/power_analysis.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+		--activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
+		--odb $(abspath $(FINAL_RESULTS)/6_final.odb) --liberty $(POWER_LIBERTY) \
+		--rtl-activity $(POWER_2_RTL_ACTIVITY) --run $(POWER_2_RUN) --out $(POWER_2_OUT)
