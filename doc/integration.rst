@@ -7,7 +7,7 @@ supply on TopMetal1. You place it beside the frame DMA with the pixel stream on 
 the register port on its south edge. The plan (doc/plan.rst) gives the function and the floorplan, and the interface
 specification (doc/interface.rst) gives every port, register and handshake.
 
-Release 2.0 (layout-2.0-2, runs/layout-2.0-1.rst) replaces release 1.1 with the same outline, pins, pin order, supply pins and
+Release 2.0 (run release-2.0, runs/release-2.0.rst) replaces release 1.1 with the same outline, pins, pin order, supply pins and
 abstract, and with 1.1's function at every port. Its cells, clock tree and scan chains are new, so the chain table and the
 spare cells below, and the figures of the sections Clocks, Port timing and Power, are 2.0's. The committed views are 2.0's. The
 pin and supply tables are the same for every release, as ``make integration-tables`` writes them from 2.0's layout, and the
@@ -597,10 +597,9 @@ The workload took 13.3 uJ in all (release 1.1: 20.9 uJ).
 Sign-off
 --------
 
-Layout-2.0-2 was signed off in the working build folder: 31 checks passed, and ``faults`` failed on two planted faults that had
-not kept up with 2.0, which a faults-only run then caught after they were mended (runs/layout-2.0-1.rst). Every own check passed.
-The views above come from that layout. No sign-off from an empty build folder and no release run were made yet, so release 2.0
-is not released. doc/release.rst gives the state against each target.
+Run release-2.0 built release 2.0 from an empty build folder and signed it off with every own check, the release run included
+(runs/release-2.0.rst). Its final netlist and DEF equal those of layout-2.0-2, from which the tables of this document were
+written, and the views above are its own. doc/release.rst gives the state against each target.
 
 Pin positions
 -------------

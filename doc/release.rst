@@ -9,9 +9,9 @@ is the current release, a power derivative that replaces 1.1 in the SoC with the
 Release 2.0
 -----------
 
-Release 2.0 is not released yet. Its design is commit ``da169d4`` and later ones that change only documents and records. The
-layout of that commit (layout-2.0-2, runs/layout-2.0-1.rst) was signed off in the working build folder, not from an empty one, and
-no release run was made. The open items are listed below and in signoff/pending.
+Release 2.0 is commit ``2452b8a``, whose design is that of ``da169d4``. Run release-2.0 built it from an empty build folder
+and signed it off, the release run included (runs/release-2.0.rst). Every 2.0 figure below comes from that run. Its layout equals
+layout-2.0-2 of the working folder (runs/layout-2.0-1.rst), where the flow's first routing attempts were mended.
 
 2.0 replaces 1.1 in the SoC with the same outline, pins, pin order, layers and abstract, and with 1.1's function at every port
 in every cycle (doc/interface.rst). It is a new all-layer base, built by the flow from the RTL (``make final``), with these
@@ -24,12 +24,12 @@ changes against 1.1 (doc/plan.rst, "Power"):
 * the flow keeps 1.1's outline and pins (``FDE_DIE``, flow/pins_1.1.tsv), judges the power after the clock tree before it routes
   (``make power-gate``), and repairs setup without moves that reconnect the held loop nets.
 
-.. list-table:: 1.1 against 2.0 (2.0: layout-2.0-2, signed off in the working folder)
+.. list-table:: 1.1 against 2.0
    :header-rows: 1
 
    * - figure
      - 1.1 (run release-1.1-4)
-     - 2.0 (layout-2.0-2)
+     - 2.0 (run release-2.0)
    * - power on the workload at the typical corner (mW)
      - 58.71
      - 37.20
@@ -51,12 +51,21 @@ changes against 1.1 (doc/plan.rst, "Power"):
    * - clock gates
      - 16
      - 108
+   * - flip-flop cycles gated off on the RTL's workload run
+     - 48.6%
+     - 83.1%
+   * - clock tree cells, gates included
+     - 2,413
+     - 2,815
+   * - logic cells / cell area (um2)
+     - 36,570 / 992,094
+     - 33,526 / 978,577
    * - spare cells
      - none
      - 27 groups, 405 cells
    * - setup at the slow corner / hold at the fast corner, ``func`` (ns)
-     - +0.096 / +0.050 (sign-off)
-     - +0.171 / +0.014 (flow's final timing; sign-off slack passes)
+     - +0.096 / +0.050
+     - +0.171 / +0.014
    * - port timing against a neighbour, box setup / box hold (ns)
      - +0.173 / +0.065
      - +0.199 / +0.099
@@ -66,22 +75,25 @@ changes against 1.1 (doc/plan.rst, "Power"):
    * - latest clock pin and skew, slow corner (ns)
      - 2.456, 0.485
      - 2.526, 0.579
+   * - latest clock pin and skew, fast corner (ns)
+     - 1.175, 0.286
+     - 1.123, 0.275
    * - mean ``clk`` insertion, slow corner (ns)
      - 2.199
      - 2.184
    * - worst grid segment against its DC limit (Metal1)
      - 11.9%
      - 13.3%
-   * - stricter antenna deck, highest ratio listed
-     - 198.2 of 200
-     - none listed up to 220
+   * - stricter antenna deck, nets listed (limit 200, 220 may stand)
+     - none (its worst signal net read 198.2 in runs/antenna-2.rst)
+     - none
    * - frame rate on a QVGA pyramid (frames a second)
      - 32.42
      - 32.42
 
 The flip-flops of 2.0 are clocked in far fewer cycles: their power fell from 20.07 to 8.19 mW and the clock network's from 23.37
-to 14.12 mW. The margins that shrank are hold at the fast corner (+0.014 ns in the flow's report), the loop's pending row (0.5 ns
-less) and the clock skew (0.579 of 0.6 ns); each is written down in runs/layout-2.0-1.rst.
+to 14.12 mW. The margins that shrank are hold at the fast corner (+0.014 ns), the loop's pending row (0.5 ns less) and the clock
+skew (0.579 of 0.6 ns). runs/release-2.0.rst gives the cause of each, the loop slack of every group and the tree by level.
 
 To rebuild 2.0, run ``make final`` and ``make views`` in a checkout of its commit. ``make signoff`` first builds 1.1's layout
 from ``f1db2a3`` in a worktree (``make reference``), which the ``frozen`` check compares 2.0 with.

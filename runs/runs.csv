@@ -52,3 +52,4 @@ release-1.1-4,make signoff from an empty build folder at f1db2a3 then signoff ru
 power-2,estimate after the tree of the 2.0 base (36.52 mW with 1.1's tree; 34.22 mW with sg13g2_buf_8 leaves; 51.48 mW for those leaves on 1.1's RTL as p2),,,,,,
 layout-2.0-1,first routed 2.0 layout with no non-default rule on any clock net (tree 2.184 to 2.811 ns skew 0.627; sign-off clocks failed on 263 ps of slew at four staging pins; stopped before drc and faults),0.203,0.00,0.040,0,,
 layout-2.0-2,2.0 layout of da169d4 signed off in the working folder with --record (SIGNOFF FAIL: 31 passed and faults 13 of 15 with two planted faults that had not kept up with 2.0; every own check passed; power 37.20 mW),0.171,0.00,0.014,0,0,978577
+release-2.0,make signoff from an empty build folder at 2452b8a (SIGNOFF PASS fde 32; signoff.mk PASS) and the release run (SIGNOFF PASS fde 33); final netlist and DEF equal to layout-2.0-2; power 37.20 mW,0.171,0.00,0.014,0,0,978577

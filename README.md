@@ -15,16 +15,19 @@ cycles that can issue a column, and carries spare cells for later metal-only cha
 exactly as 1.1 at every port in every cycle (`make lockstep` runs every bench case on both designs side by side), and the
 interface specification (doc/interface.rst) holds for both.
 
-Release 2.0 is **not released yet**. Its design is commit `da169d4`: the 2.0 RTL, the flow that keeps 1.1's outline and pins,
-the tree's root rules kept but on its delay nets, and the spare cells. Its layout, layout-2.0-2 (runs/layout-2.0-1.rst), was
-built in stages in the working build folder and signed off there with every own check: SIGNOFF FAIL on one check, `faults`, whose planted faults `scan_enable_tied` and `cascade_stale_tags` had not kept up with 2.0 (a spare's tie net and ECO 1's abort term); with both mended, a faults-only run caught 15 of 15, and the other 31 checks passed, among them power (37.20 mW, goal 47.0), `frozen` against 1.1, DRC, LVS, equiv and rtl; every own check passed. The full sign-off was not run again after the mend. What stays open is a
-`make signoff` from an empty build folder and the release run (signoff/pending).
+Release 2.0 is commit `2452b8a` (run release-2.0, runs/release-2.0.rst), whose design is that of `da169d4`; the commits
+between them change only documents, records and sign-off's planted faults. In a clean clone with an empty build folder,
+`make signoff` built 1.1's layout from `f1db2a3`, the 2.0 layout and its views, and ended in SIGNOFF PASS for fde (32 checks,
+power 37.20 mW against the goal of 47.0, `frozen` against 1.1) and in `signoff.mk: PASS` with every own check, the unused-state,
+lockstep and unit runs. `signoff run signoff/fde.toml --release` passed in the same folder. The layout equals layout-2.0-2
+of the working folder (runs/layout-2.0-1.rst) in its final netlist and DEF, and the views built there equal the committed ones.
 
 Release 1.1 is commit `f1db2a3` (run release-1.1-4, runs/release-1.1-4.rst), the routed layout of release 1.0 with functional
 ECO 1 applied (doc/eco1.rst). Release 1.0 is commit `43060a1` (run release-1.0). Both stay buildable from their commits:
 `make reference` checks out `f1db2a3` in a worktree at build/ref-1.1 and runs `make final eco1` there, which builds the 1.0
 layout and then 1.1's, and `make signoff` does so first, since sign-off's `frozen` check holds 2.0 to 1.1's final database.
-For 1.0's or 1.1's views, run `make views` in a checkout of its commit. doc/release.rst lists the releases with their figures,
+To rebuild 2.0, run `make final` and `make views` in a checkout of its commit, or `make signoff` for the whole run. For 1.0's or
+1.1's views, run `make views` in a checkout of its commit. doc/release.rst lists the releases with their figures,
 and doc/integration.rst tells you how to place, connect and time the block.
 
 | hand-off item (release 2.0) | file | how to rebuild it |
@@ -43,19 +46,19 @@ The GDS, netlists and SPEF are build products, not committed. The flow repeats e
 
 ![routed layout](doc/routed.png)
 
-The picture shows layout-2.0-2: the three SRAM rows, the north logic band (scaler, gradient, feature buffer) and the south band
+The picture shows the layout of run release-2.0 (equal to layout-2.0-2): the three SRAM rows, the north logic band (scaler, gradient, feature buffer) and the south band
 (column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by unit. The views in views/
-were built from the same layout, and their first line names run release-2.0, the release run that is to build them again.
+were built from the same layout, and their first line names run release-2.0, which built them again byte for byte.
 
 ## Targets and results
 
-Figures of release 2.0 come from layout-2.0-2 (commit `da169d4`, runs/layout-2.0-1.rst), signed off in the working build folder
-(not yet from an empty one), and those of 1.1 from run release-1.1-4.
+Figures of release 2.0 come from run release-2.0 (commit `2452b8a`, runs/release-2.0.rst), and those of 1.1 from run
+release-1.1-4.
 
-| target (specification) | 2.0, layout-2.0-2 | 1.1, run release-1.1-4 | source |
+| target (specification) | 2.0, run release-2.0 | 1.1, run release-1.1-4 | source |
 |---|---|---|---|
 | power on the workload at most 47.0 mW (2.0's goal, 20% below 1.1) | met: 37.20 mW, 36.6% below 1.1 (clock network 14.12, sequential 8.19, SRAM macros 10.94, combinational 3.95); 13.25 uJ for the workload against 20.92 | 58.71 mW | sign-off power and goals |
-| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: sign-off slack passes at every corner and mode; the flow's final timing gives setup +0.171 ns at the slow corner in `func` and hold +0.014 ns at the fast corner | setup +0.096 ns, hold +0.050 ns | sign-off slack |
+| core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.171 ns at the slow corner in `func` (+1.443 ns in `shift`), hold +0.014 ns at the fast corner | setup +0.096 ns, hold +0.050 ns | sign-off slack |
 | pixel and box ports against a neighbour anywhere in the insertion window (1.65 to 2.7 ns at the slow corner) | met: +0.199 ns of setup (`box_tready`) and +0.099 ns of hold (`box_tdata`) | +0.173 ns setup, +0.065 ns hold | `make port-timing` |
 | insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns, every corner and mode | met: 2.526 ns at most, skew 0.579 ns at the slow corner; 1.123 ns and 0.275 ns at the fast corner; both modes | 2.456 ns, skew 0.485 ns | `make clock-tree` |
 | mean `clk` insertion 2.2 ns within 0.25 ns at the slow corner | met: 2.184 ns (1.397 ns typical, 0.955 ns fast) | 2.199 ns | sign-off clocks, views |
@@ -66,33 +69,31 @@ Figures of release 2.0 come from layout-2.0-2 (commit `da169d4`, runs/layout-2.0
 | signals on Metal1 to Metal5, TopMetal2 left to the SoC | met; no TopMetal2 shape | met | `make topmetal2` |
 | 30 frames a second on a QVGA pyramid | 32.42 (RTL unchanged in function) | 32.42 | `make frame-rate` |
 | 16 scan chains of at most 600 flip-flops, none mixing clocks | 15 `clk` chains of 517 and one `pclk` chain of 88 (7,843 flip-flops), each shifted in simulation; 27 spare flip-flops held in reset off the chains | 516 or 517, and 88 | `make scan-shift`, check_floorplan |
-| bench, coverage and mutants | 12 runs pass on the RTL, the synthesized and the final netlist; lines 99.2%, branches 98.8%; mutant bars pass, survivors argued in tb/README.rst | same bars | sign-off bench, gatesim, coverage, mutants |
+| bench, coverage and mutants | 12 runs pass on the RTL, the synthesized and the final netlist; lines 99.4%, branches 98.9%; mutants 90% caught, control mutants 85%, survivors argued in tb/README.rst | lines 99.2%, branches 98.8%, mutants 90%, control 75% | sign-off bench, gatesim, coverage, mutants |
 | cascade scenario coverage, illegal-state recovery, unit faults | scenario coverage complete; the fault run passes on the RTL and the synthesized netlist; the unused-state run passes 156 of 156 cases on the RTL and both netlists | same | `make scenario`, `make fault`, `make netlist-fault`, `make unused-state` |
 | clock gates and spare cells | 108 gates (1.1: 16); 27 spare groups of 15 cells, 1.15% of the logic cells | | doc/plan.rst, doc/integration.rst |
 
 ## What is closed and what is open
 
-Closed: release 1.0 (`43060a1`) and release 1.1 (`f1db2a3`, run release-1.1-4), which stay buildable from their commits. Of
-release 2.0: the analysis of 1.1's power (runs/power-1.rst, generated by `make power-1` from the reference build), the plan with
-its expected gains and bounds (doc/plan.rst, "Power"), the review of the plan and the RTL (doc/design_review.rst, DR-31 to
-DR-34), the 2.0 RTL with 108 clock gates and the weight SRAMs' select, the lockstep runs against 1.1 at the ports and in each
-gated unit, the unused-state run as a test of the head (tests/unused_state/), the flow with the kept outline and pins, the spare
-cells, the power gate before routing (runs/power-2.rst), the views of layout-2.0-2, and its sign-off in the working folder:
-SIGNOFF FAIL on one check, `faults`, whose planted faults `scan_enable_tied` and `cascade_stale_tags` had not kept up with 2.0 (a spare's tie net and ECO 1's abort term); with both mended, a faults-only run caught 15 of 15, and the other 31 checks passed, among them power (37.20 mW, goal 47.0), `frozen` against 1.1, DRC, LVS, equiv and rtl; every own check passed. The full sign-off was not run again after the mend.
+Closed: release 1.0 (`43060a1`), release 1.1 (`f1db2a3`, run release-1.1-4) and release 2.0 (`2452b8a`, run release-2.0),
+each buildable from its commit. Release 2.0 holds the analysis of 1.1's power (runs/power-1.rst, generated by `make power-1`
+from the reference build), the plan with its expected gains and bounds (doc/plan.rst, "Power"), the review of the plan and the
+RTL (doc/design_review.rst, DR-31 to DR-34), the 2.0 RTL with 108 clock gates and the weight SRAMs' select, the lockstep runs
+against 1.1 at the ports and in each gated unit, the unused-state run as a test of the head (tests/unused_state/), the flow
+with the kept outline and pins, the spare cells, the power gate before routing (runs/power-2.rst), the views, the sign-off from
+an empty build folder and the release run (runs/release-2.0.rst, with the table of 1.1 against 2.0 and the tree by level).
 
-Open:
+Open: nothing. signoff/pending is empty.
 
-- `release_from_empty`: no `make signoff` from an empty build folder and no `signoff run signoff/fde.toml --release` were run on
-  2.0, so runs/release-2.0.rst does not exist yet. The layout was built in stages in the working folder, where the first
-  routing attempts failed and were mended (runs/layout-2.0-1.rst).
-- `release_table`: the table of 1.1 against 2.0 in doc/release.rst gives power by group, workload energy, flip-flops, gates,
-  spare cells, timing, ports, loop, tree, drop, grid current, antennas and frame rate, but not yet the share of flip-flop cycles
-  gated off (a `make rtl-activity` run on the 2.0 RTL) nor the clock tree's cells by level for 2.0; runs/release-2.0.rst, which
-  is to hold the full table, waits for the release run.
-
-Margins to watch on layout-2.0-2: setup +0.171 ns at the slow corner (flow timing; 1.1: +0.096), hold +0.014 ns at the fast corner (1.1: +0.050), box hold against a late neighbour +0.099 ns, the loop's store gate enable +0.171 ns, the loop's pending row +0.229 ns (1.1: +0.726), clock skew 0.579 ns of 0.6 at the slow corner (1.1: 0.485).
+Margins to watch: hold +0.014 ns at the fast corner (1.1: +0.050), the loop's pending row +0.229 ns (1.1: +0.726) and clock
+skew 0.579 ns of 0.6 at the slow corner (1.1: 0.485). runs/release-2.0.rst gives the cause of each. Setup at the slow corner
+(+0.171 ns), box hold against a late neighbour (+0.099 ns) and the loop's store gate enable (+0.171 ns) are larger than 1.1's.
 
 Noticed and left as they are:
+
+- The loop's pending row runs through three `sg13g2_buf_1` cells that placement inserted (the first drives 214 fF in 1.11 ns),
+  which repair left as they are because the path meets timing. Larger cells there would give most of 1.1's margin back in a
+  later layout run.
 
 - 2.0's clock tree keeps 1.1's `sg13g2_buf_16` leaves and balancing loads. Smaller leaves took 6.9 mW off 1.1's tree in the
   estimate but routed with 0.85 ns of skew (runs/power-2.rst).
@@ -126,7 +127,7 @@ with the IHP SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Ica
 | `make power-estimate`, `make power-gate` | the workload's power of any placed or routed database (own estimate, runs/power-2.rst); the gate before routing, which fails above 47.0 mW after the tree |
 | `make final` | the final layout: the finish stage runs the sizing ECO on the routed base, then fill, report and GDS |
 | `make reference`, `make reference-power` | release 1.1's layout, built from `f1db2a3` in build/ref-1.1, and sign-off's power run on it |
-| `make rtl-activity`, `make power-1`, `make power-1-check` | the RTL's clock gate enables and register loads on the workload, and the tables of runs/power-1.rst |
+| `make rtl-activity`, `make power-1`, `make power-1-check`, `make power-2.0` | the RTL's clock gate enables and register loads on the workload, the tables of runs/power-1.rst, and the same tables for 2.0 from the head's sign-off run |
 | `make same-function` | proves a layout register by register against 1.1's RTL with sign-off's `rtl` check (signoff/fde-same.toml) |
 | `make signoff` | builds the 1.1 reference, the 2.0 layout and its views, signs 2.0 off with every own check, then the unused-state, lockstep and unit runs (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make views`, `make views-abstract` | hand-off views from the 2.0 layout with their check, and the abstract against 1.1's |
