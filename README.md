@@ -21,6 +21,8 @@ between them change only documents, records and sign-off's planted faults. In a 
 power 37.20 mW against the goal of 47.0, `frozen` against 1.1) and in `signoff.mk: PASS` with every own check, the unused-state,
 lockstep and unit runs. `signoff run signoff/fde.toml --release` passed in the same folder. The layout equals layout-2.0-2
 of the working folder (runs/layout-2.0-1.rst) in its final netlist and DEF, and the views built there equal the committed ones.
+The commits after `2452b8a` add the run's record and two analysis targets (`make rtl-activity` for 2.0, `make power-2.0`),
+and change no input of the layout or of sign-off.
 
 Release 1.1 is commit `f1db2a3` (run release-1.1-4, runs/release-1.1-4.rst), the routed layout of release 1.0 with functional
 ECO 1 applied (doc/eco1.rst). Release 1.0 is commit `43060a1` (run release-1.0). Both stay buildable from their commits:
