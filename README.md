@@ -67,7 +67,7 @@ release-1.1-4.
 | outline 2,120.64 x 1,413.72 um, pins, pin order and layers of 1.1 (drop-in replacement) | equal to 1.1's final database (sign-off `frozen`), abstract equal in size and every pin (`make views-abstract`) | | sign-off frozen |
 | same function as 1.1 | every bench case and seven more seeds equal at every port in every cycle; the units' lockstep runs and the scaler's register proof pass | | `make lockstep`, `make unit-lockstep` |
 | static IR drop at most 3% per rail, within the LEF's DC current limits | met: 0.075% drop; worst grid segment (Metal1) at 13.3% of its DC limit | 0.072%, 11.9% | sign-off ir, `make power-grid-em` |
-| DRC with no waiver, LVS, antennas | met: DRC and LVS pass, sign-off's antenna check passes, and the stricter deck lists no net up to 110% of its limit | met; strict deck 198.2 of 200 | sign-off, `make antenna-strict` |
+| DRC with no waiver, LVS, antennas | met: DRC and LVS pass, sign-off's antenna check passes, and the stricter deck lists no net up to 110% of its limit | met; the strict deck lists no net (its worst signal net read 198.2 of 200 in runs/antenna-2.rst) | sign-off, `make antenna-strict` |
 | signals on Metal1 to Metal5, TopMetal2 left to the SoC | met; no TopMetal2 shape | met | `make topmetal2` |
 | 30 frames a second on a QVGA pyramid | 32.42 (RTL unchanged in function) | 32.42 | `make frame-rate` |
 | 16 scan chains of at most 600 flip-flops, none mixing clocks | 15 `clk` chains of 517 and one `pclk` chain of 88 (7,843 flip-flops), each shifted in simulation; 27 spare flip-flops held in reset off the chains | 516 or 517, and 88 | `make scan-shift`, check_floorplan |
@@ -94,9 +94,8 @@ skew 0.579 ns of 0.6 at the slow corner (1.1: 0.485). runs/release-2.0.rst gives
 Noticed and left as they are:
 
 - The loop's pending row runs through three `sg13g2_buf_1` cells that placement inserted (the first drives 214 fF in 1.11 ns),
-  which repair left as they are because the path meets timing. Larger cells there would give most of 1.1's margin back in a
-  later layout run.
-
+  which repair left as they are because the path meets timing. Larger cells there are the first change to try for that
+  margin in a later layout run.
 - 2.0's clock tree keeps 1.1's `sg13g2_buf_16` leaves and balancing loads. Smaller leaves took 6.9 mW off 1.1's tree in the
   estimate but routed with 0.85 ns of skew (runs/power-2.rst).
 - `make same-function` proves a layout against 1.1's RTL register by register. It passes on 1.1's layout and fails on 1.0's
