@@ -84,6 +84,108 @@ proc driver_of {pin_name} {
     return ""
 }
 
+# Nets that the extraction leaves open
+# The extraction orders each routed net from its driver and has left parts of a net, joined on the layout,
+# without resistors to the rest: on layout-2.1-5 three spare tie-low nets, one of them with its tie cell cut
+# off from all 35 loads, while LVS found every net whole. Sign-off then has no parasitics for those loads.
+# flow/spef_opens.py lists the parts of every such net in a SPEF.
+proc open_nets {spef} {
+    set lines [split [string trim [exec python3 [file join [file dirname $::fde_extract_script] spef_opens.py] $spef]] "\n"]
+    if {![regexp {^nets (\d+) open (\d+)$} [lindex $lines end] -> nets count]} {
+        error "fde eco: spef_opens.py gave no summary for $spef"
+    }
+    set parts {}
+    foreach line [lrange $lines 0 end-1] {
+        lassign [split $line "\t"] net part kind pins
+        dict lappend parts $net [list $kind [split $pins " "]]
+    }
+    if {[dict size $parts] != $count} {
+        error "fde eco: spef_opens.py counted $count open nets in $spef but listed [dict size $parts]"
+    }
+    return $parts
+}
+
+# Give each cut-off part of a spare tie-low net a tie cell of its own
+# A part without the tie cell moves to a new tie-low net, driven by a new tie cell at the middle of its pins;
+# a tie cell left without loads goes with its net. The new net keeps the group's name with _low at the end,
+# which the floorplan check asks of every spare flip-flop's inputs. Any other open net is an error, since no
+# repair here is known to be right for it. Gives the cells to place and route again.
+set mend_count 0
+proc mend_opens {spef} {
+    global block db mend_count
+    set edited {}
+    set parts_of [open_nets $spef]
+    dict for {name parts} $parts_of {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || ![regexp {^spare_.*_low$} $name]} {
+            error "fde eco: $name is open in $spef and is no spare tie-low net: $parts"
+        }
+        set tie ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie [$iterm getInst]
+            }
+        }
+        if {$tie eq "" || [[$tie getMaster] getName] ne "sg13g2_tielo"} {
+            error "fde eco: $name has no tie-low driver"
+        }
+        # A dont_touch net gives up no pin, so the mark is lifted while the pins move
+        $net setDoNotTouch 0
+        foreach part $parts {
+            lassign $part kind pins
+            if {$kind eq "driver"} {
+                continue
+            }
+            incr mend_count
+            set new_net [odb::dbNet_create $block [regsub {_low$} $name "_eco${mend_count}_low"]]
+            set new_tie [odb::dbInst_create $block [$tie getMaster] [regsub {_low$} $name "_eco${mend_count}_tie"]]
+            set sum_x 0
+            set sum_y 0
+            foreach pin $pins {
+                set split [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+                set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+                lassign [$iterm getAvgXY] ok x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $new_net
+                $inst setDoNotTouch $kept
+            }
+            $new_tie setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+            $new_tie setPlacementStatus PLACED
+            [$new_tie findITerm L_LO] connect $new_net
+            lappend edited [$new_tie getName]
+            puts "fde eco: [llength $pins] pins of $name cut off in its extraction move to [$new_net getName]"
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            puts "fde eco: [$tie getName] drives nothing now and goes with $name"
+            $tie setDoNotTouch 0
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        } else {
+            $net setDoNotTouch 1
+            lappend edited [$tie getName]
+        }
+    }
+    global_connect
+    foreach name $edited {
+        set inst [$block findInst $name]
+        $inst setDoNotTouch 1
+        [[$inst findITerm L_LO] getNet] setDoNotTouch 1
+    }
+    return $edited
+}
+set mended [mend_opens $::env(OBJECTS_DIR)/6_0_eco_before.spef]
+
 # Size up weak drivers on the failing paths
 # A stage is weak when its output slew passes 0.4 ns at the slow corner. Each round sizes the weak stages of
 # every path under the target once, and timing is updated before the next.
@@ -125,9 +227,60 @@ proc violators {check scene} {
     return $pins
 }
 
+# SRAM inputs near their slew limit
+# An SRAM input allows 0.5952 ns of slew at the slow corner, a quarter of a standard cell's, and layout-2.1-5
+# left two data inputs 0.5 ps over it after the ECO had routed its neighbours again. Every SRAM input within
+# FDE_SRAM_SLEW_MARGIN of the smallest limit in the slow SRAM views counts as over it, so that the ECO sizes
+# its driver up.
+proc sram_slew_limit {} {
+    set limit ""
+    foreach file $::env(SLOW_LIB_FILES) {
+        if {![string match *RM_IHPSG13* [file tail $file]]} {
+            continue
+        }
+        set stream [open $file]
+        foreach {all value} [regexp -all -inline {\smax_transition\s*:\s*"?([\d.]+)"?\s*;} [read $stream]] {
+            if {$limit eq "" || $value < $limit} {
+                set limit $value
+            }
+        }
+        close $stream
+    }
+    if {$limit eq ""} {
+        error "fde eco: no max_transition in the slow SRAM views of SLOW_LIB_FILES"
+    }
+    return $limit
+}
+set sram_slew_bound [expr {[sram_slew_limit] - $::env(FDE_SRAM_SLEW_MARGIN)}]
+proc sram_slow_inputs {} {
+    global block sram_slew_bound
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -quiet "[$inst getName]/A_*"] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew > $sram_slew_bound} {
+                lappend found [get_full_name $pin] $slew
+            }
+        }
+    }
+    return $found
+}
+
 # Size up drivers over slew or capacitance
 set macro_pins {}
 set strong_pins {}
+foreach {pin slew} [sram_slow_inputs] {
+    set iterm [driver_of $pin]
+    if {$iterm ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
+        size_up [$iterm getInst] "slew [format %.4f $slew] ns at $pin, within [format %.3f $::env(FDE_SRAM_SLEW_MARGIN)] ns of the SRAM limit"
+    }
+}
 foreach check {max_slew max_capacitance} {
     foreach scene {slow typ} {
         foreach pin [violators $check $scene] {
@@ -421,7 +574,7 @@ proc masters {} {
     return $found
 }
 
-route_edits [concat [dict keys $changed] $inserted] 1
+route_edits [concat [dict keys $changed] $inserted $mended] 1
 puts [format "fde eco: mean clk insertion %.3f ns at the slow corner after the ECO" [mean_insertion]]
 fde_clock_report $::env(REPORTS_DIR)/6_0_eco_clock.txt
 report_state "after round 1"
@@ -429,17 +582,27 @@ report_state "after round 1"
 # Mend what the new routing left
 # The wires of new cells are unknown while they are placed, which left 5 ps of hold behind a split clock leaf
 # and 5 ps of setup at a clock gate. Up to two more rounds repair the extracted layout with small margins, with the
-# moves of every setup repair.
+# moves of every setup repair, size up the drivers of SRAM inputs that the new routing took near their slew
+# limit, and give a tie cell to each part of a spare tie-low net that the new extraction cuts off.
+set last_spef $::env(OBJECTS_DIR)/6_0_eco_round1.spef
 for {set round 2} {$round <= 3} {incr round} {
-    if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    set slow_inputs [sram_slow_inputs]
+    set open_count [dict size [open_nets $last_spef]]
+    set setup_met [expr {[sta::worst_slack_cmd max] >= 0}]
+    set hold_met [expr {[sta::worst_slack_cmd min] >= 0}]
+    if {$setup_met && $hold_met && ![llength $slow_inputs] && $open_count == 0} {
         break
     }
     remove_fillers
     global_route -start_incremental
     set before [masters]
-    repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-        -sequence $::env(SETUP_MOVE_SEQUENCE)
-    repair_timing -hold -hold_margin 0.03
+    if {!$setup_met} {
+        repair_timing -setup -setup_margin 0.03 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+            -sequence $::env(SETUP_MOVE_SEQUENCE)
+    }
+    if {!$hold_met} {
+        repair_timing -hold -hold_margin 0.03
+    }
     set edited {}
     dict for {name master} [masters] {
         if {![dict exists $before $name] || [dict get $before $name] ne $master} {
@@ -447,6 +610,19 @@ for {set round 2} {$round <= 3} {incr round} {
             puts "fde eco: round $round, $name $master"
         }
     }
+    foreach {pin slew} $slow_inputs {
+        set iterm [driver_of $pin]
+        if {$iterm eq "" || [[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] getName] in $edited} {
+            continue
+        }
+        set master [stronger [$iterm getInst]]
+        if {$master ne ""} {
+            puts "fde eco: round $round, [[$iterm getInst] getName] -> $master (slew [format %.4f $slew] ns at $pin)"
+            replace_cell [[$iterm getInst] getName] $master
+            lappend edited [[$iterm getInst] getName]
+        }
+    }
+    lappend edited {*}[mend_opens $last_spef]
     if {![llength $edited]} {
         puts "fde eco: round $round changed no cell"
         global_route -end_incremental
@@ -455,6 +631,17 @@ for {set round 2} {$round <= 3} {incr round} {
         break
     }
     route_edits $edited $round
+    set last_spef $::env(OBJECTS_DIR)/6_0_eco_round$round.spef
     report_state "after round $round"
+}
+
+# Stop on an open net
+# Sign-off would find the same open nets in its own extraction.
+set left [open_nets $last_spef]
+if {[dict size $left]} {
+    error "fde eco: [dict size $left] nets stay open in $last_spef: [dict keys $left]"
+}
+foreach {pin slew} [sram_slow_inputs] {
+    puts "fde eco: $pin keeps a slew of [format %.4f $slew] ns at the slow corner, within the margin of its limit"
 }
 fde_clock_report $::env(REPORTS_DIR)/6_0_eco_clock.txt

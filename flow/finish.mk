@@ -12,5 +12,9 @@ export FDE_CLOCK_STAGE = 0.065
 # The ECO times sign-off's own parasitics, so the margin covers only the small changes of its own routing.
 export FDE_HOLD_MARGIN = 0.05
 
+# Slew margin of the ECO at the SRAM inputs, at the slow corner
+# The ECO's routing of its own edits moved two SRAM data inputs of layout-2.1-5 0.5 ps over their 0.5952 ns limit.
+export FDE_SRAM_SLEW_MARGIN = 0.015
+
 # Fill cells for the ECO's own fill, which the final stage's variable list leaves out
 export FDE_FILL_CELLS = $(FILL_CELLS)
