@@ -32,6 +32,9 @@ which run it comes from.
      - abstract: size, pins and obstructions
    * - ``views/fde_slow_1p08V_125C.lib``, ``views/fde_typ_1p20V_25C.lib``, ``views/fde_fast_1p32V_m40C.lib``
      - timing models of the functional mode at each corner, with ``VDD`` and ``VSS`` as supply pins
+   * - ``views/fde_slow_1p08V_125C_early.lib``, ``views/fde_typ_1p20V_25C_early.lib``, ``views/fde_fast_1p32V_m40C_early.lib``
+     - early copies of the functional models (libraries ``fde_<corner>_early``, cell ``fde``), new in 2.1: read each with
+       ``read_liberty -min`` beside its functional model (``-max``). See the note below the table.
    * - ``views/fde_shift_slow_1p08V_125C.lib``, ``views/fde_shift_typ_1p20V_25C.lib``, ``views/fde_shift_fast_1p32V_m40C.lib``
      - timing models of the scan shift mode at each corner (libraries ``fde_shift_<corner>``, cell ``fde``), from release 1.1
    * - ``views/fde_func.sdc``, ``views/fde_shift.sdc``
@@ -47,6 +50,15 @@ which run it comes from.
        by 12% at the fast one, as sign-off does
    * - ``rtl/fde.f``
      - the RTL source list for simulation (see RTL)
+
+A timing model gives each output one arc per clock, and OpenSTA's ``write_timing_model`` takes its delays from the latest path.
+Since 2.1 two paths of different length reach every box port (the offer register and the synchronized core reset meet at the
+gate in front of it, see Resets), so the arc of ``box_tdata`` and ``box_tvalid`` is later than their earliest change, by up to
+0.29 ns at the slow corner on layout-2.1-5. The early model is the same model with each output arc's delays taken from the
+earliest path at every load of its table (``flow/views_early.tcl``); setup and hold checks, transitions and clock arcs are
+those of the functional model. A top level that reads the functional model alone times hold at the box port that much
+optimistically. ``make views`` measures the latest path at every load as well and stops where it differs from the functional
+model by more than 1% or 5 ps, and the model check times ``box_tdata[0]`` early on the early model.
 
 The constraints of each mode are written with all three corners loaded, so that the port budgets count from a register near the
 mean clock arrival at every corner. Flat timing of ``fde.v`` with them and each corner's SPEF (``make views-flat``) gives the

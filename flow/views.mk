@@ -9,7 +9,9 @@ VIEWS_MODES = func shift
 # Timing models
 # The functional models keep the names fde_<corner>.lib, which integrators already use. The shift models are
 # fde_shift_<corner>.lib, and each library is named as its file.
-VIEWS_MODELS = $(VIEWS_CORNERS:%=fde_%.lib) $(VIEWS_CORNERS:%=fde_shift_%.lib)
+# Each functional model has an early copy, fde_<corner>_early.lib, whose output arcs follow the earliest path,
+# for a top level's min analysis (flow/views_early.tcl).
+VIEWS_MODELS = $(VIEWS_CORNERS:%=fde_%.lib) $(VIEWS_CORNERS:%=fde_%_early.lib) $(VIEWS_CORNERS:%=fde_shift_%.lib)
 
 # Origin line of the text views
 # It names no date, path or commit, so that a view built again equals the committed copy.
@@ -81,12 +83,17 @@ $(VIEWS_DIR)/fde.lef $(VIEWS_DIR)/fde.v $(VIEWS_DIR)/fde_power.v &: $(VIEWS_DIR)
 # Extract each corner and write its functional timing model
 # Each corner has a session of its own, because with several corners loaded the fast model gets the slow
 # clock-to-output.
-$(VIEWS_DIR)/fde_%.lib: $(VIEWS_DIR)/database.txt $(VIEWS_LOAD) flow/views_corner.tcl $(VIEWS_SDC_func)
+$(VIEWS_DIR)/fde_%.lib: $(VIEWS_DIR)/database.txt $(VIEWS_LOAD) flow/views_corner.tcl flow/views_early.tcl $(VIEWS_SDC_func)
 	set -o pipefail; VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC="$(VIEWS_SDC_func)" $(VIEWS_OPENROAD) \
 		flow/views_corner.tcl 2>&1 | tee $(VIEWS_DIR)/work/corner_$*.log \
 		&& $(call views_stamp,$@,/* $(VIEWS_ORIGIN) */) \
+		&& $(call views_stamp,$(VIEWS_DIR)/fde_$*_early.lib,/* $(VIEWS_ORIGIN) */) \
 		&& if [ -f $(VIEWS_DIR)/fde_$*.spef ]; then $(call views_stamp,$(VIEWS_DIR)/fde_$*.spef,// $(VIEWS_ORIGIN)); fi \
-		|| { rm -f $@ $(VIEWS_DIR)/fde_$*.spef; exit 1; }
+		|| { rm -f $@ $(VIEWS_DIR)/fde_$*_early.lib $(VIEWS_DIR)/fde_$*.spef; exit 1; }
+
+# The early model is written in the same session
+$(VIEWS_DIR)/fde_%_early.lib: $(VIEWS_DIR)/fde_%.lib
+	@if [ ! -f $@ ]; then echo "views: no $@ was written beside $<"; exit 1; fi
 
 # Write the shift model of each corner
 # It reads the parasitics that the functional session extracted, again in a session of one corner.
@@ -130,8 +137,13 @@ endef
 $(VIEWS_DIR)/work/check_fast_1p32V_m40C.txt: $(VIEWS_DIR)/work/check_slow_1p08V_125C.txt
 $(VIEWS_DIR)/work/check_shift_fast_1p32V_m40C.txt: $(VIEWS_DIR)/work/check_shift_slow_1p08V_125C.txt
 
-$(VIEWS_DIR)/work/check_%.txt: $(VIEWS_DIR)/fde_%.lib $(VIEWS_CHECK_INPUTS)
+$(VIEWS_DIR)/work/check_%.txt: $(VIEWS_DIR)/fde_%.lib $(VIEWS_DIR)/fde_%_early.lib $(VIEWS_CHECK_INPUTS)
 	$(call views_check,func,$*)
+	@yosys -q -p 'read_liberty -lib $(VIEWS_DIR)/fde_$*_early.lib' > $(VIEWS_DIR)/work/yosys_$*_early.log 2>&1 \
+		|| { cat $(VIEWS_DIR)/work/yosys_$*_early.log; rm -f $@; exit 1; }
+	@if [ -s $(VIEWS_DIR)/work/yosys_$*_early.log ]; then cat $(VIEWS_DIR)/work/yosys_$*_early.log; \
+		echo "views: Yosys gave messages on fde_$*_early.lib"; rm -f $@; exit 1; fi
+	@echo "views: fde_$*_early.lib read by Yosys"
 
 $(VIEWS_DIR)/work/check_shift_%.txt: $(VIEWS_DIR)/fde_shift_%.lib $(VIEWS_CHECK_INPUTS)
 	$(call views_check,shift,shift_$*)

@@ -168,7 +168,17 @@ if {[dict size $signals] == 0} {
 }
 
 # Read the model
-read_liberty $model
+# A functional model comes with its early copy, which the top level reads for min analysis, and so does this.
+if {$mode eq "func"} {
+    set early $views_dir/fde_${corner}_early.lib
+    if {![file exists $early]} {
+        error "views check: no early model $early"
+    }
+    read_liberty -max $model
+    read_liberty -min $early
+} else {
+    read_liberty $model
+}
 if {[llength [get_lib_cells -quiet $library/fde]] != 1} {
     error "views check: $model holds no cell fde in library $library"
 }

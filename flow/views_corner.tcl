@@ -79,6 +79,12 @@ puts -nonewline $output $text
 close $output
 puts "views: wrote $model"
 
+# Write the early model beside the functional one
+if {$mode eq "func"} {
+    source [file join [file dirname [info script]] views_early.tcl]
+    write_early_model $model $views_dir/fde_${corner}_early.lib fde_${corner}_early
+}
+
 # Record the mean clock arrival at the registers
 # The model counts from the clock pins, but the port budgets count from the arrival with the SDC's port driver.
 # The dropped lines are therefore put back and the arrival measured again.

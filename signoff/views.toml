@@ -1,6 +1,6 @@
 # Hand-off views against a fresh build
 # make signoff builds the views from the final layout before the sign-off step, so each committed view must
-# equal the one just built there from the 2.0 layout. The GDS, the SPEF and the netlists are not committed, and the
+# equal the one just built there from the layout. The GDS, the SPEF and the netlists are not committed, and the
 # views of releases 1.0 and 1.1 are rebuilt from their own commits.
 
 [[rebuilt]]
@@ -12,12 +12,24 @@ committed = "views/fde_slow_1p08V_125C.lib"
 built = "build/views/fde_slow_1p08V_125C.lib"
 
 [[rebuilt]]
+committed = "views/fde_slow_1p08V_125C_early.lib"
+built = "build/views/fde_slow_1p08V_125C_early.lib"
+
+[[rebuilt]]
 committed = "views/fde_typ_1p20V_25C.lib"
 built = "build/views/fde_typ_1p20V_25C.lib"
 
 [[rebuilt]]
+committed = "views/fde_typ_1p20V_25C_early.lib"
+built = "build/views/fde_typ_1p20V_25C_early.lib"
+
+[[rebuilt]]
 committed = "views/fde_fast_1p32V_m40C.lib"
 built = "build/views/fde_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/fde_fast_1p32V_m40C_early.lib"
+built = "build/views/fde_fast_1p32V_m40C_early.lib"
 
 [[rebuilt]]
 committed = "views/fde_shift_slow_1p08V_125C.lib"
