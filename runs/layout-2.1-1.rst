@@ -50,6 +50,11 @@ run, with 8 threads each, and what each one decided. Each was started by ``make 
      - +0.383
      - 0.00
      - setup +0.110 ns slow, hold +0.050 ns fast, slew 0.596 ns against 0.595 ns at ``u_feature/u_feature_b`` ``A_DIN[49]``
+   * - layout-2.1-6
+     - ``8f70a25``: layout-2.1-5's routed database, finish stage again with the ECO's open-net mend and SRAM slew margin
+     - +0.383
+     - 0.00
+     - setup +0.104 ns slow, hold +0.050 ns fast, worst slew 0.536 ns against 0.595 ns, no open net in the extraction
 
 The worst path at global route and after routing in layout-2.1-1 and layout-2.1-3 is the loop's store gate enable, from
 ``u_cascade.acc`` through the add, saturation and compare to ``u_columns.u_gate_store``, whose clock pin sits 1.5 ns ahead of
@@ -168,4 +173,25 @@ folder drew it from that layout's 6_final.def, and doc/routed.png stays the pict
 
 The failed sign-off checks of layout-2.1-5 (parasitics, electrical, ``rebuilt``, faults) have no rows in signoff/pending, since the
 lock allows the project's copy only its own locked rows and 'tool:' rows. They are open items of the next layout run.
+
+layout-2.1-6: the finish stage again
+------------------------------------
+
+The flow's stages are redone when the content of their inputs changes, and only the finish stage's inputs changed from
+layout-2.1-5 (flow/eco.tcl, flow/spef_opens.py, flow/finish.mk, at ``8f70a25``). ``make gds`` in a copy of layout-2.1-5's
+working folder found synthesis to routing up to date and ran the finish stage alone. The flow repeats exactly on its 8 threads,
+so a build from an empty folder at that commit reaches the same routed database.
+
+- flow/spef_opens.py lists, for each net of a SPEF, the parts that the resistor network leaves apart. On sign-off's slow SPEF
+  of layout-2.1-5 it lists exactly the three nets of sign-off's parasitics check: ``spare_u_cascade_0_low`` with the tie cell
+  alone in one part and its 35 loads in the other, ``spare_u_scaler_0_low`` with the three inputs of ``spare_u_scaler_0_8``
+  cut off, and ``spare_u_scaler_1_low`` in parts of 19 and 17 pins. The flow's own extraction of the routed database gave the
+  same three.
+- The ECO gave each cut-off part a new tie-low net and tie cell (``spare_u_cascade_0_eco1_low``, ``spare_u_scaler_0_eco2_low``,
+  ``spare_u_scaler_1_eco3_low``) and removed the cascade group's old tie cell, which drove nothing then. Its two rounds of
+  routing and extraction left no open net, and the final extraction lists none of 49,388 nets.
+- The SRAM slew margin sized the driver of ``u_feature/u_feature_a`` ``A_DIN[23]`` (0.615 ns before the ECO). The worst slew at
+  the slow corner after the ECO is 0.536 ns at ``u_weights.u_weights_a`` ``A_BM[16]``, against 0.595 ns, and the two data pins
+  of layout-2.1-5 are under it.
+- Setup after the ECO's rounds +0.031 ns, and +0.104 ns slow, hold +0.050 ns fast in the final timing of both modes.
 
