@@ -151,6 +151,7 @@ module fde #(
     fde_scaler u_scaler (
         .clk(clk),
         .reset_n(reset_n),
+        .port_reset_n(reset_synchronized_n),
         .scan_en(scan_en),
         .pix_tdata(pix_tdata),
         .pix_tvalid(pix_tvalid),

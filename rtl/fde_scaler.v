@@ -2,6 +2,7 @@
 module fde_scaler (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         port_reset_n,
     input  wire         scan_en,
     input  wire [15:0]  pix_tdata,
     input  wire         pix_tvalid,
@@ -596,17 +597,25 @@ module fde_scaler (
     always @(posedge clock_front or negedge reset_n) begin
         if (!reset_n) begin
             port_running <= 1'b0;
-            ready <= 1'b0;
             input_count <= 2'd0;
         end else if (frame_abort) begin
             port_running <= 1'b0;
-            ready <= 1'b0;
             input_count <= 2'd0;
         end else begin
             port_running <= running_next;
-            ready <= running_next && (input_count_next <= 2'd1);
             input_count <= input_count_next;
         end
+    end
+
+    // The register behind pix_tready clears through its input, one edge after the reset reaches the domain, and
+    // the port is held low by the synchronized reset from the edge on which the domain clears. A clear through the
+    // reset tree reached the port up to 7 ns after the clk edge at the slow corner, later than the pixel budget.
+    // The gate's enable holds during reset, so the register sees that edge.
+    always @(posedge clock_front) begin
+        if (!reset_n || frame_abort)
+            ready <= 1'b0;
+        else
+            ready <= running_next && (input_count_next <= 2'd1);
     end
 
     // Count the accepted beats
@@ -931,7 +940,7 @@ module fde_scaler (
     wire [9:0] queue_head = queue_memory[queue_read];
 
     // Drive the outputs
-    assign pix_tready = ready;
+    assign pix_tready = ready & port_reset_n;
     assign stream_done = done;
     assign stream_error = error_pulse;
     assign level_valid = level_offer;
