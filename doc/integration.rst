@@ -323,9 +323,11 @@ are free then. A register that the same reset clears is still held clear at the 
 a reset holds an undefined value after every reset, which the design loads again before it reads it, and a clock-gate enable only
 decides whether such a register loads.
 
-The box port does not wait for the tree. ``box_tvalid`` and ``box_tdata`` are the offer register ANDed with the synchronized reset,
-so they fall through an ordinary timed path after the second ``clk`` edge, and the offer register clears through its D input on the
-third.
+The stream ports do not wait for the tree. ``box_tvalid`` and ``box_tdata`` are the offer register, and ``pix_tready`` the scaler's
+ready register, ANDed with a synchronizer stage of their own that falls on the same edge as the domain's reset (from release 2.1;
+``pix_tready`` from layout-2.1-7 on). They fall through an ordinary timed path after the second ``clk`` edge, and their registers
+clear through their D inputs on the third. The stage rises one edge after the domain leaves reset, when those registers are
+still clear.
 
 On the layout of release 2.0 the check fails on the box outputs alone, which 2.1 takes off the clear path. No layout of release
 2.1 has been timed yet.

@@ -188,7 +188,11 @@ set mended [mend_opens $::env(OBJECTS_DIR)/6_0_eco_before.spef]
 
 # Size up weak drivers on the failing paths
 # A stage is weak when its output slew passes 0.4 ns at the slow corner. Each round sizes the weak stages of
-# every path under the target once, and timing is updated before the next.
+# every path under the target once, and timing is updated before the next. A weak stage without a stronger
+# size and with a slew of FDE_BUFFER_SLEW or more gets a buffer behind it below: on layout-2.1-7 a nor2_2, the
+# largest nor2, drove 0.235 pF in 1.3 ns with 1.5 ns of slew on the worst path (-0.434 ns into
+# u_cascade.window_y).
+set weak_pins {}
 for {set round 1} {$round <= 4} {incr round} {
     set swaps 0
     foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
@@ -203,6 +207,14 @@ for {set round 1} {$round <= 4} {incr round} {
                 continue
             }
             set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[stronger $inst] eq "" && $slew >= $::env(FDE_BUFFER_SLEW) && ![[$inst getMaster] isBlock]} {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm ne "NULL" && [lsearch -exact $weak_pins $iterm] < 0} {
+                    lappend weak_pins $iterm
+                    puts "fde eco: [$inst getName] ([[$inst getMaster] getName]) has no stronger size, slew [format %.2f $slew] ns on a path at [format %.3f [get_property $path slack]] ns"
+                }
+                continue
+            }
             incr swaps [size_up $inst "slew [format %.2f $slew] ns on a path at [format %.3f [get_property $path slack]] ns"]
         }
     }
@@ -332,8 +344,8 @@ foreach net [lsort -unique $macro_pins] {
     puts "fde eco: $name after [$macro getName]/[[$pin getMTerm] getName]"
 }
 
-# Buffer drivers over capacitance that have no stronger size
-foreach iterm [lsort -unique $strong_pins] {
+# Buffer drivers over capacitance, and weak stages of failing paths, that have no stronger size
+foreach iterm [lsort -unique [concat $strong_pins $weak_pins]] {
     lassign [$iterm getAvgXY] ok x y
     set name eco_buffer_[llength $inserted]
     insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_8 \

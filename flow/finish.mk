@@ -16,5 +16,8 @@ export FDE_HOLD_MARGIN = 0.05
 # The ECO's routing of its own edits moved two SRAM data inputs of layout-2.1-5 0.5 ps over their 0.5952 ns limit.
 export FDE_SRAM_SLEW_MARGIN = 0.015
 
+# Output slew above which the ECO buffers a stage of a failing path that has no stronger size, at the slow corner
+export FDE_BUFFER_SLEW = 0.8
+
 # Fill cells for the ECO's own fill, which the final stage's variable list leaves out
 export FDE_FILL_CELLS = $(FILL_CELLS)

@@ -18,20 +18,72 @@ proc loads {net} {
     return $cells
 }
 
-# Follow the stage's output to the multiplexer and its buffers
+# Give the cell that drives a net, or NULL
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Tell whether a net lies within three gates after a given net
+proc follows {net source depth} {
+    if {$net eq $source} {
+        return 1
+    }
+    set cell [driver $net]
+    if {$depth == 0 || $cell eq "NULL" || [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [follows [$iterm getNet] $source [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Find the multiplexer's output and its buffers
+# Synthesis has mapped the test mode multiplexer to a mux2 cell (2.0) and to three gates (2.1). From every clear
+# pin the tree's buffers are followed back to the first other cell, and the one that lies within three gates
+# after the stage's output is the multiplexer's output.
 set stage [$block findInst {u_reset_core.stage2$_DFF_P_}]
 if {$stage eq "NULL"} {
     error "reset_tree_delay: no u_reset_core.stage2"
 }
-set buffers {}
-foreach mux [loads [[$stage findITerm Q] getNet]] {
-    if {![string match sg13g2_mux2* [[$mux getMaster] getName]]} {
+set stage_net [[$stage findITerm Q] getNet]
+set roots {}
+foreach inst [$block getInsts] {
+    set clear [$inst findITerm RESET_B]
+    if {$clear eq "NULL" || [$clear getNet] eq "NULL"} {
         continue
     }
-    foreach cell [loads [[$mux findITerm X] getNet]] {
-        if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-            lappend buffers $cell
-        }
+    set net [$clear getNet]
+    set cell [driver $net]
+    while {$cell ne "NULL" && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        set net [[$cell findITerm A] getNet]
+        set cell [driver $net]
+    }
+    if {$cell ne "NULL" && [lsearch -exact $roots $net] < 0} {
+        lappend roots $net
+    }
+}
+set mux_net ""
+foreach net $roots {
+    if {[follows $net $stage_net 3]} {
+        set mux_net $net
+    }
+}
+if {$mux_net eq ""} {
+    error "reset_tree_delay: no clear tree within three gates after u_reset_core.stage2"
+}
+puts "reset_tree_delay: the multiplexer drives [$mux_net getName]"
+set buffers {}
+foreach cell [loads $mux_net] {
+    if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        lappend buffers $cell
     }
 }
 if {[llength $buffers] == 0} {
