@@ -55,6 +55,11 @@ run, with 8 threads each, and what each one decided. Each was started by ``make 
      - +0.383
      - 0.00
      - setup +0.104 ns slow, hold +0.050 ns fast, worst slew 0.536 ns against 0.595 ns, no open net in the extraction
+   * - layout-2.1-7
+     - ``a4f46ae``: ``pix_tready`` cleared through D and held by its own synchronizer stage, which also drives the box gates
+     - +0.151
+     - -0.289
+     - setup -0.434 ns slow at ``u_cascade.window_y[1]``, hold +0.010 ns fast
 
 The worst path at global route and after routing in layout-2.1-1 and layout-2.1-3 is the loop's store gate enable, from
 ``u_cascade.acc`` through the add, saturation and compare to ``u_columns.u_gate_store``, whose clock pin sits 1.5 ns ahead of
@@ -194,4 +199,48 @@ so a build from an empty folder at that commit reaches the same routed database.
   the slow corner after the ECO is 0.536 ns at ``u_weights.u_weights_a`` ``A_BM[16]``, against 0.595 ns, and the two data pins
   of layout-2.1-5 are under it.
 - Setup after the ECO's rounds +0.031 ns, and +0.104 ns slow, hold +0.050 ns fast in the final timing of both modes.
+
+Sign-off on layout-2.1-6
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` ran in a clone of ``f8c856c`` whose build folder held layout-2.1-6's
+flow results (every stage up to date by content) and the 1.1 reference. It built the views again, which equalled the
+committed ones (``rebuilt`` 12 of 12), and ended as follows (excerpt of its log):
+
+::
+
+   PASS  rebuilt, lock, design, size, structure, equiv, crossings, placement, antenna, grid, coverage, parasitics,
+         electrical, corners, slack, bench, frozen, clocks, exceptions, sdc, power, gatesim, macros, constrained,
+         routing, ir, rtl, mutants, lvs, drc, goals
+   ERROR faults       reset_tree_delay: no buffer behind the reset multiplexer (the planted fault's own script)
+   SIGNOFF FAIL fde (not signed off): 31 passed; failed: faults; not applicable: levels, record
+   signoff.mk: base: clock-tree FAILED   skew 0.664 ns at the slow corner (limit 0.6), u_columns.store[1511] at 1.984 ns
+                                         to u_regs/height[1] at 2.648 ns
+   port_timing: pass, 13 items           setup +0.103 ns (box_tready), hold +0.084 ns (box_tdata[38]), +0.134 ns (pix_tvalid)
+   reset_assertion: OPEN                 pix_tready -0.937 ns, u_weights.u_weights_b A_MEN -0.109 ns (listed in signoff/pending)
+   scan-shift, loop-slack, power-grid-em, topmetal2, antenna-strict, check-floorplan, xcheck, fault, netlist-fault: passed
+
+Its figures: setup +0.104 ns at the slow corner in ``func`` (+0.683 ns in ``shift``), hold +0.050 ns at the fast corner, power
+36.54 mW on the workload (goal at most 47.0), static IR drop 0.065%, clock skew 0.664 ns and mean ``clk`` arrival 2.247 ns at
+the slow corner, 33,056 logic cells. The planted fault's script looked for a ``sg13g2_mux2`` after ``u_reset_core.stage2``, and
+synthesis maps the test mode multiplexer of 2.1 to three gates; ``3caa5f0`` finds the tree's root from the clear pins instead
+(it finds ``place17645`` and ``place17569`` on layout-2.1-6). The clock skew of 0.664 ns holds for layout-2.1-5 as well, whose
+tree is the same: the ``clocks`` check of sign-off passed on it, and the project's own check, which holds the tree to the
+specification's 0.6 ns, failed. ``make signoff`` in this clone therefore ended in FAIL.
+
+layout-2.1-7: the stream ports and a stage of their own
+-------------------------------------------------------
+
+On layout-2.1-6 the reset reached ``pix_tready`` through the tree 0.937 ns after the pixel budget, and a weight SRAM's
+``A_MEN`` 0.109 ns after the macro's setup. The root of the core reset tree was slow: ``u_reset_core.stage2`` drove the box
+gates too, 0.142 pF with 0.738 ns of slew. ``a4f46ae`` clears ``pix_tready``'s register through its D input and ANDs the port
+with the synchronized reset, as the box port is, and gives that reset a second stage of its own (``port_stage``), so that the
+tree's root drives the test mode multiplexer alone. On the RTL: the bench, coverage, mutants (90% and 90%), ``make lockstep``
+(19 of 19), ``make unit-lockstep`` (the scaler's proof against 1.1 with the same change in its reference copy: 1,200 points),
+``make xcheck`` and ``make unused-state-rtl`` (156 of 156) passed.
+
+The layout placed at +0.151 ns, reached -0.289 ns at global route at the loop's store gate enable, and after routing and the
+finish stage missed setup by 0.434 ns into ``u_cascade.window_y[1]``, behind ``_26274_``, a ``sg13g2_nor2_2`` (the largest
+nor2) that drove 0.235 pF with 1.5 ns of slew (1.316 ns of delay). The ECO's sizing found no stronger size for it and left it.
+Hold +0.010 ns at the fast corner. ``3caa5f0`` lets the ECO put a buffer behind such a stage.
 
