@@ -53,12 +53,17 @@ which run it comes from.
 
 A timing model gives each output one arc per clock, and OpenSTA's ``write_timing_model`` takes its delays from the latest path.
 Since 2.1 two paths of different length reach every box port (the offer register and the synchronized core reset meet at the
-gate in front of it, see Resets), so the arc of ``box_tdata`` and ``box_tvalid`` is later than their earliest change, by up to
-0.29 ns at the slow corner on layout-2.1-5. The early model is the same model with each output arc's delays taken from the
+gate in front of it, see Resets), so the arc of ``box_tdata`` and ``box_tvalid`` is later than their earliest change: on
+layout-2.1-8 ``box_tdata[0]`` changes from 3.765 ns to 3.987 ns after the ``clk`` edge at the slow corner at 20 fF, and the
+early model's table points lie up to 1.029 ns below the functional model's (``make views``, layout-2.1-8). The early model is the same model with each output arc's delays taken from the
 earliest path at every load of its table (``flow/views_early.tcl``); setup and hold checks, transitions and clock arcs are
 those of the functional model. A top level that reads the functional model alone times hold at the box port that much
-optimistically. ``make views`` measures the latest path at every load as well and stops where it differs from the functional
-model by more than 1% or 5 ps, and the model check times ``box_tdata[0]`` early on the early model.
+optimistically. ``make views`` takes each early delay as the functional model's less the spread between the latest and the
+earliest path, timed at the same load in the session that wrote the model, and the model check times ``box_tdata[0]`` early on
+the early model against the netlist (3.765 ns on both at the slow corner). The functional model's own arcs of the ``pclk``
+outputs lie below the latest path on the netlist, by up to 0.16 ns for ``reg_rdata[0]`` at 20 fF at the slow corner (timed by
+hand on layout-2.1-5; the cause was not found). The model check times ``box_tdata[0]`` alone and does not see it, so take
+``reg_rdata`` and ``reg_ack`` from flat timing of ``fde.v`` (``make views-flat``) where their 9 ns budget is tight.
 
 The constraints of each mode are written with all three corners loaded, so that the port budgets count from a register near the
 mean clock arrival at every corner. Flat timing of ``fde.v`` with them and each corner's SPEF (``make views-flat``) gives the
@@ -248,27 +253,27 @@ uncertainty of the specification. The flow adds to the budgets of these ports th
 end of the window that binds each direction, for setup at the slow corner and for hold at the fast one (constraints/fde.sdc,
 "Neighbour spread"), so a later layout keeps that margin.
 
-On the layout of release 2.0 (layout-2.1-head, runs/layout-2.1-1.rst) the check passes all 12 items against these windows. No
-layout of release 2.1 has been timed against them yet.
+On layout-2.1-8, the layout of release 2.1 in work (runs/layout-2.1-1.rst), the check passes all 12 items against these
+windows, and so it did on the layout of release 2.0 (layout-2.1-head).
 
 .. list-table::
    :header-rows: 1
 
-   * - check (layout of release 2.0)
-     - worst slack (ns)
-     - at
+   * - check
+     - layout-2.1-8 (ns)
+     - layout of release 2.0 (ns)
    * - pixel setup, slow corner
-     - +1.106
-     - ``pix_tvalid``
+     - +0.904 (``pix_tvalid``)
+     - +1.106 (``pix_tvalid``)
    * - box setup, slow corner
-     - +0.199
-     - ``box_tready``
+     - +0.134 (``box_tready``)
+     - +0.199 (``box_tready``)
    * - pixel hold, fast corner
-     - +0.109
-     - ``pix_tdata[14]``
+     - +0.113 (``pix_tvalid``)
+     - +0.109 (``pix_tdata[14]``)
    * - box hold, fast corner
-     - +0.025
-     - ``box_tready``
+     - +0.020 (``box_tdata[33]``)
+     - +0.025 (``box_tready``)
 
 Resets
 ------
@@ -329,33 +334,34 @@ ready register, ANDed with a synchronizer stage of their own that falls on the s
 clear through their D inputs on the third. The stage rises one edge after the domain leaves reset, when those registers are
 still clear.
 
-On the layout of release 2.0 the check fails on the box outputs alone, which 2.1 takes off the clear path. No layout of release
-2.1 has been timed yet.
+On the layout of release 2.0 the check fails on the box outputs alone. On layout-2.1-6, with the box port gated, ``pix_tready``
+still cleared through the tree and missed by 0.937 ns, and a weight SRAM's ``A_MEN`` by 0.109 ns behind a slow tree root. On
+layout-2.1-8, with ``pix_tready`` gated as well and the ports' gates on a stage of their own, every judged end passes.
 
 .. list-table::
    :header-rows: 1
 
-   * - judged endpoints (layout of release 2.0)
-     - setup at the slow corner (ns)
-     - hold at the fast corner (ns)
+   * - judged endpoints
+     - layout-2.1-8, setup slow / hold fast (ns)
+     - layout of release 2.0, setup slow / hold fast (ns)
    * - box stream outputs
-     - -1.928 (``box_tdata[7]``)
-     - +0.767
+     - on no clear path
+     - -1.928 (``box_tdata[7]``) / +0.767
    * - ``pix_tready``
-     - +0.384
-     - +0.790
+     - on no clear path
+     - +0.384 / +0.790
    * - register port outputs and ``irq``
-     - +7.900
-     - +0.459
+     - +8.081 / +0.440
+     - +7.900 / +0.459
    * - SRAM controls
-     - +1.507 (``A_MEN`` of a weight SRAM)
-     - +0.867
+     - +1.422 (``A_MEN`` of a feature SRAM) / +0.967
+     - +1.507 (``A_MEN`` of a weight SRAM) / +0.867
    * - D inputs of the other domain's registers
-     - +4.506
-     - none, the crossings have no hold relation
+     - +4.403 / none, the crossings have no hold relation
+     - +4.506 / none
 
-There the core reset's tree takes 0.670 to 3.466 ns from the stage's clock pin to a clear pin at the slow corner and 0.250 to
-1.225 ns at the fast corner.
+On layout-2.1-8 the core reset's tree takes 1.440 to 3.869 ns from the stage's clock pin to a clear pin at the slow corner and
+0.483 to 1.326 ns at the fast corner. On the layout of release 2.0 it took 0.670 to 3.466 ns and 0.250 to 1.225 ns.
 
 Scan
 ----

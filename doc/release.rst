@@ -10,8 +10,8 @@ Release 2.1
 -----------
 
 Release 2.1 mends three faults of 2.0 on a new all-layer layout with 2.0's outline, pins and abstract. It is in work at the head
-and not signed off yet: layout-2.1-5 (runs/layout-2.1-1.rst) was built and checked in a working folder, and the run of
-``make signoff`` from an empty build folder is still to come.
+and not signed off yet: layout-2.1-8 (runs/layout-2.1-1.rst) was built and checked in a working folder, its clock tree misses the
+skew limit, and the run of ``make signoff`` from an empty build folder is still to come.
 
 * A frame started right after a frame whose last level has no windows took the gradient's last rows of the ended frame as its
   first. From 2.1 a start clears the gradient's pipeline and output queue as an abort does (doc/plan.rst, "Frame sequence"), and
@@ -20,16 +20,18 @@ and not signed off yet: layout-2.1-5 (runs/layout-2.1-1.rst) was built and check
 * The pixel and box ports are timed against a neighbour clocked anywhere from 1.35 to 2.7 ns at the slow corner and from 0.59 to
   1.23 ns at the fast corner (doc/integration.rst, "Port timing"), fixed figures of the neighbours in place of the narrower window
   of 2.0 and its ratio of this block's own tree.
-* The reset assertion is timed through the clear arcs (``make reset-assertion``). The box port follows the reset through an
-  ordinary path, because ``box_tvalid`` and ``box_tdata`` are the offer register ANDed with the synchronized reset.
+* The reset assertion is timed through the clear arcs (``make reset-assertion``). The stream ports follow the reset through an
+  ordinary path: ``box_tvalid``, ``box_tdata`` and ``pix_tready`` are their registers ANDed with a synchronizer stage of their
+  own, and those registers clear through their D inputs on the next edge.
+* Each functional timing model has an early copy (``views/fde_<corner>_early.lib``) whose output arcs follow the earliest path,
+  for a top level's min analysis, since two paths of different length now reach each stream port (doc/integration.rst).
 
-The layout so far is layout-2.1-5 of commit ``97557ce``, built in a working folder. It meets setup (+0.110 ns at the slow
-corner) and hold (+0.050 ns at the fast corner) in the flow's final timing, and the flow's power estimate after the tree is
-35.98 mW. It is not sign-off ready: sign-off's parasitics check fails on three tie-low nets of the spare groups, one feature SRAM
-data pin sees 0.596 ns of slew against its limit of 0.595 ns, and the check of ``make views`` finds the box port's early
-clock-to-output 0.29 ns later in the model than on the netlist. Sign-off on it in the working folder passed 28 checks, among them
-slack, ``frozen``, power (36.54 mW on the workload), LVS and DRC, and failed parasitics, electrical, ``rebuilt`` and faults.
-runs/layout-2.1-1.rst gives every trial layout and what it decided. The views in views/ are still those of 2.0.
+The layout so far is layout-2.1-8, built in a working folder from ``3caa5f0``, whose RTL, flow and constraints equal the head's.
+In the flow's final timing it meets setup (+0.157 ns at the slow corner) and hold (+0.010 ns at the fast corner). On sign-off's
+parasitics of it the port timing against the fixed windows passes (box hold +0.020 ns), and so does the reset assertion (SRAM
+controls +1.422 ns). Its clock tree has 0.667 ns of skew at the slow corner, over the limit of 0.6 ns, which the next layout run
+must balance. runs/layout-2.1-1.rst gives every trial layout, the sign-off runs in working folders and what each decided. The
+views in views/ are layout-2.1-8's.
 
 Release 2.0
 -----------

@@ -60,6 +60,11 @@ run, with 8 threads each, and what each one decided. Each was started by ``make 
      - +0.151
      - -0.289
      - setup -0.434 ns slow at ``u_cascade.window_y[1]``, hold +0.010 ns fast
+   * - layout-2.1-8
+     - ``3caa5f0``: layout-2.1-7's routed database, finish stage again with a buffer behind weak stages without a stronger size
+     - +0.151
+     - -0.289
+     - setup +0.157 ns slow, hold +0.010 ns fast; clock skew 0.667 ns at the slow corner
 
 The worst path at global route and after routing in layout-2.1-1 and layout-2.1-3 is the loop's store gate enable, from
 ``u_cascade.acc`` through the add, saturation and compare to ``u_columns.u_gate_store``, whose clock pin sits 1.5 ns ahead of
@@ -243,4 +248,23 @@ The layout placed at +0.151 ns, reached -0.289 ns at global route at the loop's 
 finish stage missed setup by 0.434 ns into ``u_cascade.window_y[1]``, behind ``_26274_``, a ``sg13g2_nor2_2`` (the largest
 nor2) that drove 0.235 pF with 1.5 ns of slew (1.316 ns of delay). The ECO's sizing found no stronger size for it and left it.
 Hold +0.010 ns at the fast corner. ``3caa5f0`` lets the ECO put a buffer behind such a stage.
+
+layout-2.1-8: a buffer behind the weak stage
+--------------------------------------------
+
+The finish stage ran again on layout-2.1-7's routed database (``make gds`` found synthesis to routing up to date). The ECO found
+two stages without a stronger size on failing paths, ``_26274_`` (slew 1.52 ns, path at -0.504 ns) and ``_20351_`` (1.03 ns,
+-0.312 ns), both ``sg13g2_nor2_2``, and put an ``sg13g2_buf_8`` behind each. After its first round of routing and extraction
+setup was +0.084 ns. It also gave the three cut-off pins of ``spare_top_2_low`` a tie cell of their own and sized five feature
+SRAM data drivers for slew. Final timing in both modes: setup +0.157 ns slow (``shift`` +0.736 ns), hold +0.010 ns fast, worst
+slew 0.536 ns against 0.595 ns at a feature SRAM data pin, no open net in the extraction.
+
+On sign-off's parasitics of it (``signoff run signoff/fde.toml --only parasitics``, passed), ``make port-timing`` passed 12 of
+12 items (box hold +0.020 ns at ``box_tdata[33]``) and ``make reset-assertion`` passed every judged end (SRAM controls +1.422 ns
+at the slow corner, the core reset tree 1.440 to 3.869 ns), so both rows left signoff/pending. ``make clock-tree`` fails:
+skew 0.667 ns at the slow corner in both modes against the specification's 0.6 ns, from ``u_columns.store[1283]`` at 1.944 ns
+to ``u_cascade.window_row[5]`` at 2.612 ns. 74 pins lie more than 0.58 ns after the earliest, on ``clk_regs`` leaves and the
+gradient's flush and slot trees, and 10 pins of the column store's ``store`` and ``ahead`` trees more than 0.58 ns before the
+latest. Layouts 2.1-5 and 2.1-6 have 0.664 ns on their own tree, and release 2.0 had 0.579 ns. Insertion is within the cap
+(2.612 ns at most). The tree needs balancing in the next layout run; no ECO for it was tried.
 

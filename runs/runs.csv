@@ -60,3 +60,6 @@ layout-2.1-3,2.0's RTL with spreads of 0.85 and 0.4 ns (stopped after global rou
 release-2.1-try,make signoff from an empty build folder at 96e46ec (stopped at detailed route: test_mode and rst_n reached box_tdata through the reset gate in the flow's timing at -0.97 ns),-0.97,-184.91,,,,
 layout-2.1-4,box port held by the synchronized reset and the flow's 2.3 ns reset-tree bound (stopped at global route: repair held at -0.97 ns on 1005 clear pins),-0.97,-497.6,,,,
 layout-2.1-5,97557ce in a working folder: routed and signed off there (SIGNOFF FAIL: 28 passed; parasitics on three spare tie nets; slew 1 ps over at two feature SRAM data pins; rebuilt; the reset_tree_delay fault; power 36.54 mW; views check fails at box_tdata[0]),0.110,0.00,0.050,0,0,982470
+layout-2.1-6,8f70a25: layout-2.1-5 routed with the ECO's open-net mend and SRAM slew margin (sign-off at f8c856c: 31 passed; the reset-tree fault's script; clock skew 0.664 ns; reset assertion pix_tready -0.937 ns),0.104,0.00,0.050,0,0,982490
+layout-2.1-7,a4f46ae: pix_tready and the box gates on a synchronizer stage of their own (setup miss behind a nor2_2 without a stronger size),-0.434,,0.010,,,
+layout-2.1-8,3caa5f0: layout-2.1-7 routed with a buffer behind weak stages (port timing and reset assertion pass; clock skew 0.667 ns),0.157,,0.010,,,

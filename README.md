@@ -17,17 +17,17 @@ outline, pins and abstract:
 - The pixel and box ports are timed against a neighbour clocked anywhere from 1.35 to 2.7 ns at the slow corner and from 0.59 to
   1.23 ns at the fast corner, fixed figures of the DMA and the ISP (doc/integration.rst, "Port timing"), and the flow's spreads
   follow from that window.
-- The reset assertion is timed through the clear arcs by `make reset-assertion`, which `make signoff` runs. The box port now
-  follows the reset through an ordinary path, since `box_tvalid` and `box_tdata` are the offer register ANDed with the
-  synchronized reset.
+- The reset assertion is timed through the clear arcs by `make reset-assertion`, which `make signoff` runs. The stream ports
+  follow the reset through an ordinary path: `box_tvalid`, `box_tdata` and `pix_tready` are their registers ANDed with a
+  synchronizer stage of their own, and those registers clear through their D inputs.
 
-2.1 is not signed off. Its RTL, benches, constraints, flow and checks are at the head, and layout-2.1-5, built at `97557ce`
-in a working folder (runs/layout-2.1-1.rst), meets setup (+0.110 ns) and hold (+0.050 ns) in the flow's own final timing. That
-layout still fails sign-off's parasitics check on three spare tie-low nets, misses a feature SRAM data pin's slew limit by 1 ps,
-and fails the check of `make views` on the box port's early clock-to-output, so neither the views nor the port-timing and
-reset-assertion figures of 2.1 exist yet. Sign-off on it in the working folder ended in SIGNOFF FAIL with 28 checks passed
-(slack, frozen, power 36.54 mW, LVS and DRC among them) and parasitics, electrical, rebuilt and faults failed. The run of
-`make signoff` from an empty build folder is still to come. The figures below are those of release 2.0 unless a line names 2.1.
+The layout of the head is layout-2.1-8 (runs/layout-2.1-1.rst), built in a working folder from `3caa5f0`, whose RTL, flow and
+constraints equal the head's. In the flow's final timing it meets setup (+0.157 ns at the slow corner) and hold (+0.010 ns at
+the fast corner). On sign-off's parasitics of it, `make port-timing` passes 12 of 12 items and `make reset-assertion` passes
+every judged end, so signoff/pending is empty. It is not signed off: its clock tree has 0.667 ns of skew at the slow corner
+against the specification's 0.6 ns (`make clock-tree`), and no run of `make signoff` from an empty build folder has been made at
+a 2.1 commit. The views in views/ are layout-2.1-8's, with a new early copy of each functional timing model for a top level's
+min analysis (doc/integration.rst). The figures below are those of release 2.0 unless a line names 2.1.
 
 **Release 2.0** is a power derivative of release 1.1: a new all-layer base with the function of 1.1, the same outline, pins
 and abstract, and finer clock gating. Release 1.1 took 58.71 mW on the bench's workload run, and most of it went to flip-flops
@@ -54,10 +54,11 @@ To rebuild 2.0, run `make final` and `make views` in a checkout of its commit, o
 1.1's views, run `make views` in a checkout of its commit. doc/release.rst lists the releases with their figures,
 and doc/integration.rst tells you how to place, connect and time the block.
 
-| hand-off item (release 2.0) | file | how to rebuild it |
+| hand-off item | file | how to rebuild it |
 |---|---|---|
 | abstract, equal to 1.1's in size and every pin | `views/fde.lef` | `make final` and `make views` (with `make views-abstract`), then `make views-commit` to copy the text views into views/ |
 | timing models of `func` at three corners | `views/fde_slow_1p08V_125C.lib`, `views/fde_typ_1p20V_25C.lib`, `views/fde_fast_1p32V_m40C.lib` | `make views` |
+| early copies of the `func` models, for min analysis (2.1, layout-2.1-8) | `views/fde_<corner>_early.lib` | `make views` |
 | timing models of `shift` at three corners | `views/fde_shift_slow_1p08V_125C.lib`, `views/fde_shift_typ_1p20V_25C.lib`, `views/fde_shift_fast_1p32V_m40C.lib` | `make views` |
 | constraints of `func` and `shift` for flat timing | `views/fde_func.sdc`, `views/fde_shift.sdc` | `make views` |
 | layout | `build/views/fde.gds` | `make final`, then `make views` |
@@ -71,8 +72,9 @@ The GDS, netlists and SPEF are build products, not committed. The flow repeats e
 ![routed layout](doc/routed.png)
 
 The picture shows the layout of run release-2.0 (equal to layout-2.0-2): the three SRAM rows, the north logic band (scaler, gradient, feature buffer) and the south band
-(column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by unit. The views in views/
-were built from the same layout, and their first line names run release-2.0, which built them again byte for byte.
+(column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by unit. The views of release
+2.0 stand at its commit `2452b8a`. The views in views/ at the head are those of layout-2.1-8, 2.1's layout in work, which is not
+signed off; their first line names run release-2.1, and `make views` in layout-2.1-8's working folder wrote them.
 
 ## Targets and results
 
@@ -107,25 +109,25 @@ against 1.1 at the ports and in each gated unit, the unused-state run as a test 
 with the kept outline and pins, the spare cells, the power gate before routing (runs/power-2.rst), the views, the sign-off from
 an empty build folder and the release run (runs/release-2.0.rst, with the table of 1.1 against 2.0 and the tree by level).
 
-Closed in 2.1 at the head, each run on the RTL: the start clear and the restart bench (fails on 2.0's RTL at widths 320, 160,
-96 and 40, passes now), the locked bench, coverage and mutants with the restart bench as an extra bench, `make lockstep` (19 of
-19 against 1.1, with its self-test), the units' lockstep runs, `make xcheck` with the SRAM selects held low in reset, and the
-unused-state run on the RTL (156 of 156). CI passed locally at `97557ce` and at `b1ea82e`. The interface specification and the plan state the
-outcome of the seven cases they had left open (a register access across either reset, `stream_error`, the `SCORE_CYCLES` bound,
-access times, writes to read-only registers and the clock range).
+Closed in 2.1 at the head, each run on the RTL of `a4f46ae` (the head's): the start clear and the restart bench (fails on 2.0's
+RTL at widths 320, 160, 96 and 40, passes now), the locked bench, coverage and mutants (90% and 90%) with the restart bench as an
+extra bench, `make lockstep` (19 of 19 against 1.1, with its self-test), `make unit-lockstep` (the scaler's register proof against
+1.1 with the port clear given to its reference copy, 1,200 points), `make xcheck` with the SRAM selects held low in reset, and
+the unused-state run on the RTL (156 of 156). The interface specification and the plan state the outcome of the seven cases
+they had left open. On layout-2.1-8: the fixed neighbour windows (`make port-timing`, 12 of 12; box hold +0.020 ns at
+`box_tdata[33]`), the reset assertion (`make reset-assertion`: SRAM controls +1.422 ns, the stream ports on no clear path), the
+views with their model check at every corner and mode, and the finish stage's mends of layout-2.1-5's sign-off failures (three
+spare tie-low nets that the extraction left open, a feature SRAM data pin 1 ps over its slew limit).
 
 Open, all of release 2.1:
 
-- one run of `make signoff` from an empty build folder, with SIGNOFF PASS and `signoff.mk: PASS`, and README, doc/release.rst,
-  doc/integration.rst and runs/ quoting it;
-- layout-2.1-5's three spare tie-low nets, whose tie cell the extraction leaves unconnected although LVS passes, its 1 ps of
-  slew over at `u_feature/u_feature_b` `A_DIN[49]` and `[41]`, and the views check on `box_tdata[0]` (model 3.791 ns early
-  against 3.501 ns on the netlist);
-- `port_timing` and `reset_assertion` on a 2.1 layout, listed in signoff/pending with their figures on 2.0's layout;
-- the views of 2.1 (views/ still holds 2.0's).
-
-The failed sign-off checks of layout-2.1-5 have no rows in signoff/pending, which the lock limits to its own rows. Its wiring
-is drawn in runs/layout-2.1-5.png.
+- the clock skew of layout-2.1-8, 0.667 ns at the slow corner against 0.6 ns (74 late pins on `clk_regs` leaves and the
+  gradient's flush and slot trees, 10 early ones on the column store's trees); 2.1-5 and 2.1-6 had 0.664 ns, release 2.0
+  0.579 ns. The tree needs balancing in a new layout run;
+- one run of `make signoff` from an empty build folder at the commit that closes the skew, with SIGNOFF PASS and
+  `signoff.mk: PASS`, and README, doc/release.rst, doc/integration.rst and runs/ quoting it. The sign-off run on layout-2.1-8 in
+  its working folder is recorded in runs/layout-2.1-1.rst;
+- hold at the fast corner is +0.010 ns on layout-2.1-8 (2.0: +0.014 ns), and box hold against the fixed window +0.020 ns.
 
 Margins of 2.0 to watch: hold +0.014 ns at the fast corner (1.1: +0.050), the loop's pending row +0.229 ns (1.1: +0.726),
 clock skew 0.579 ns of 0.6 at the slow corner (1.1: 0.485) and box hold against the fixed neighbour window, +0.025 ns at
@@ -155,6 +157,14 @@ Noticed and left as they are:
 - The locked bench passes with a weight SRAM select that misses each level's first column; only the lockstep runs catch it
   (tests/power/README.rst).
 - The power estimate of a placed database has no clock tree, so the gate before routing judges the database after the tree.
+- The functional timing models' arcs of the `pclk` outputs lie below the latest path on the netlist, by up to 0.16 ns at
+  `reg_rdata[0]` at 20 fF at the slow corner (timed by hand on layout-2.1-5; cause not found). The views' model check times
+  `box_tdata[0]` alone and does not see it (doc/integration.rst).
+- The lockstep now starts 115 variables that only the head holds at random values, the two new `port_stage` registers among
+  them.
+- The flow's extraction leaves a net open now and then where LVS finds it whole (three spare tie-low nets of layout-2.1-5, one
+  of layout-2.1-7). The finish stage gives each cut-off part a tie cell of its own and stops on any other open net; it has not
+  been seen on a signal net.
 
 ## Using it
 
@@ -179,7 +189,7 @@ with the IHP SG13G2 kit at `$PDK_ROOT`, Yosys, OpenROAD, KLayout, Verilator, Ica
 | `make rtl-activity`, `make power-1`, `make power-1-check`, `make power-2.0` | the RTL's clock gate enables and register loads on the workload, the tables of runs/power-1.rst, and the same tables for 2.0 from the head's sign-off run |
 | `make same-function` | proves a layout register by register against 1.1's RTL with sign-off's `rtl` check (signoff/fde-same.toml) |
 | `make signoff` | builds the 1.1 reference beside the head's layout, then the views, signs the head off with every own check, then the unused-state, lockstep and unit runs (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
-| `make views`, `make views-abstract` | hand-off views from the 2.0 layout with their check, and the abstract against 1.1's |
+| `make views`, `make views-abstract` | hand-off views from the final layout with their check, and the abstract against 1.1's |
 | `make views-commit`, `make views-flat` | copy the text views into views/, and time the netlist flat with the views alone |
 | `make spare-table` | the spare cell groups of the final database, for doc/integration.rst |
 | `make filelist`, `make integration-tables` | elaborate the RTL source list, and write the pin, supply and chain tables of doc/integration.rst |
