@@ -268,3 +268,6 @@ gradient's flush and slot trees, and 10 pins of the column store's ``store`` and
 latest. Layouts 2.1-5 and 2.1-6 have 0.664 ns on their own tree, and release 2.0 had 0.579 ns. Insertion is within the cap
 (2.612 ns at most). The tree needs balancing in the next layout run; no ECO for it was tried.
 
+runs/layout-2.1-8.png shows the signal wiring of layout-2.1-8, drawn from its 6_final.def by flow/picture.py with the arguments of
+``make routed-picture`` (title and output path changed) in its working folder.
+
