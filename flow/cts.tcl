@@ -107,6 +107,24 @@ while {[llength $queue]} {
 }
 puts "fde cts: $held loop nets into the weight addresses held"
 
+# Strengthen the reset synchronizers' second stage
+# It drives the test mode multiplexer in front of the reset tree and the gates that hold the stream ports low. As
+# sg13g2_sdfrbpq_1 on layout-2.1-6 it drove 0.142 pF with 0.738 ns of slew, which delayed every clear by about
+# 0.4 ns and left a weight SRAM's select 0.109 ns late in the reset assertion check. The flow's own timing leaves
+# the clear arcs off, so no repair sees it.
+foreach name {u_reset_core.stage2$_DFF_P_ u_reset_periph.stage2$_DFF_P_} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "fde cts: no $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regsub {_1$} $master _2 stronger]} {
+        error "fde cts: $name is $master, which has no _2 size named here"
+    }
+    puts "fde cts: $name $master -> $stronger"
+    replace_cell $name $stronger
+}
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 detailed_placement
