@@ -120,12 +120,13 @@ module fde #(
     `include "lockstep_start_state.svh"
 
     // Compare every output at every edge of both clocks
-    // A synchronizer that starts in reset clears 1.1's offer register only at the first clk edge in simulation,
-    // whereas the head's reset masks box_tvalid and box_tdata at once, so both are compared from that edge on.
+    // A synchronizer that starts in reset clears 1.1's offer and ready registers only at the first clk edge in
+    // simulation, whereas the head's reset masks box_tvalid, box_tdata and pix_tready at once, so the three are
+    // compared from that edge on.
     bit clk_risen = 1'b0;
 
     task automatic compare(input string clock_edge);
-        if (head_pix_tready !== ref_pix_tready)
+        if (clk_risen && head_pix_tready !== ref_pix_tready)
             $fatal(1, "lockstep: MISMATCH at %0.3f ns (%s): pix_tready head %b, release 1.1 %b",
                    $realtime, clock_edge, head_pix_tready, ref_pix_tready);
         if (clk_risen && head_box_tdata !== ref_box_tdata)
