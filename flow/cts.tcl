@@ -124,6 +124,7 @@ foreach name {u_reset_core.stage2$_DFF_P_ u_reset_periph.stage2$_DFF_P_} {
     puts "fde cts: $name $master -> $stronger"
     replace_cell $name $stronger
 }
+estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
 repair_timing_helper
