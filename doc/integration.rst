@@ -329,14 +329,15 @@ a reset holds an undefined value after every reset, which the design loads again
 decides whether such a register loads.
 
 The stream ports do not wait for the tree. ``box_tvalid`` and ``box_tdata`` are the offer register, and ``pix_tready`` the scaler's
-ready register, ANDed with a synchronizer stage of their own that falls on the same edge as the domain's reset (from release 2.1;
-``pix_tready`` from layout-2.1-7 on). They fall through an ordinary timed path after the second ``clk`` edge, and their registers
-clear through their D inputs on the third. The stage rises one edge after the domain leaves reset, when those registers are
-still clear.
+ready register, ANDed with the synchronizer's second stage itself (from release 2.1). They fall through an ordinary timed path
+after the second ``clk`` edge, and their registers clear through their D inputs on the third. The flow sizes each synchronizer's
+second stage up after the clock tree (flow/cts.tcl), since it drives the reset tree's root and these gates.
 
 On the layout of release 2.0 the check fails on the box outputs alone. On layout-2.1-6, with the box port gated, ``pix_tready``
 still cleared through the tree and missed by 0.937 ns, and a weight SRAM's ``A_MEN`` by 0.109 ns behind a slow tree root. On
-layout-2.1-8, with ``pix_tready`` gated as well and the ports' gates on a stage of their own, every judged end passes.
+layout-2.1-8, with ``pix_tready`` gated as well and the ports' gates on a synchronizer stage of their own, every judged end
+passes. That stage took the first stage's output beside the second and failed sign-off's crossings check, so the head drives the
+gates from the second stage again and sizes it up instead; no layout of the head has been timed yet.
 
 .. list-table::
    :header-rows: 1

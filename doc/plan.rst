@@ -396,10 +396,9 @@ Each reset port is active low. ``fde_reset_sync`` passes it through two flip-flo
 alike, and the result drives the reset pins of that domain. Every register of a domain is therefore cleared in the same cycle, two
 edges after the port falls, and none changes between clock edges. This keeps the read data, the acknowledge and the SRAM inputs
 consistent when a reset meets a transfer. The registers behind the stream ports are the exception from release 2.1: the box
-output's offer flag and record and the scaler's ``pix_tready`` register clear through their D inputs on the third edge, and a
-second synchronizer stage of their own (``port_stage`` in ``fde_reset_sync``, which falls on the same edge as the domain's reset
-and rises one edge after it) holds ``box_tvalid``, ``box_tdata`` and ``pix_tready`` low from the second, so that the stream
-ports follow the reset through an ordinary timed path rather than the reset tree. ``make reset-assertion``
+output's offer flag and record and the scaler's ``pix_tready`` register clear through their D inputs on the third edge, and the
+synchronizer's second stage itself holds ``box_tvalid``, ``box_tdata`` and ``pix_tready`` low from the second, so that the
+stream ports follow the reset through an ordinary timed path rather than the reset tree. ``make reset-assertion``
 times the assertion through every clear pin to the ports, the SRAM controls and the registers of the other domain on the final
 layout. In ``shift`` mode (``test_mode`` high) the internal reset is taken straight from the port,
 so that shifting cannot reset the chains.

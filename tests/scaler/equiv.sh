@@ -33,11 +33,11 @@ python3 tests/scaler/ungate.py "$design" "$out_dir/gate.v" fde_scaler_gate || fa
 
 # Hold pix_tready with the domain's reset
 # From 2.1 the register behind pix_tready clears through its input, one edge later, and the port is ANDed with the
-# synchronized reset, which falls on the edge on which reset_n does and rises one edge later. The reference copy
+# synchronized reset, the synchronizer's second stage, which reset_n follows outside test mode. The reference copy
 # gets the same change (tests/scaler/port_clear.py), as the gradient's lockstep gives its reference the start
 # clear, so that the proof still compares every other register with release 1.1's. The design's port_reset_n is
-# taken as reset_n, since the reference has no such port; the cycle after the release, in which the two differ,
-# is left to the lockstep runs, which compare the ports in every cycle of the reset cases.
+# taken as reset_n, since the reference has no such port; the lockstep runs compare the ports in every cycle of the
+# reset cases.
 if grep -q "port_reset_n" "$out_dir/gate.v"; then
     python3 tests/scaler/port_clear.py "$out_dir/gold.v" || fail "cannot give the reference the port clear"
     sed -i -e '/^ *input  *wire  *port_reset_n,$/d' -e 's/\bport_reset_n\b/reset_n/g' "$out_dir/gate.v"

@@ -18,8 +18,8 @@ outline, pins and abstract:
   1.23 ns at the fast corner, fixed figures of the DMA and the ISP (doc/integration.rst, "Port timing"), and the flow's spreads
   follow from that window.
 - The reset assertion is timed through the clear arcs by `make reset-assertion`, which `make signoff` runs. The stream ports
-  follow the reset through an ordinary path: `box_tvalid`, `box_tdata` and `pix_tready` are their registers ANDed with a
-  synchronizer stage of their own, and those registers clear through their D inputs.
+  follow the reset through an ordinary path: `box_tvalid`, `box_tdata` and `pix_tready` are their registers ANDed with the
+  synchronized reset, and those registers clear through their D inputs.
 
 The layout of the head is layout-2.1-8 (runs/layout-2.1-1.rst), built in a working folder from `3caa5f0`, whose RTL, flow and
 constraints equal the head's. In the flow's final timing it meets setup (+0.157 ns at the slow corner) and hold (+0.010 ns at
@@ -160,8 +160,6 @@ Noticed and left as they are:
 - The functional timing models' arcs of the `pclk` outputs lie below the latest path on the netlist, by up to 0.16 ns at
   `reg_rdata[0]` at 20 fF at the slow corner (timed by hand on layout-2.1-5; cause not found). The views' model check times
   `box_tdata[0]` alone and does not see it (doc/integration.rst).
-- The lockstep now starts 115 variables that only the head holds at random values, the two new `port_stage` registers among
-  them.
 - The flow's extraction leaves a net open now and then where LVS finds it whole (three spare tie-low nets of layout-2.1-5, one
   of layout-2.1-7). The finish stage gives each cut-off part a tie cell of its own and stops on any other open net; it has not
   been seen on a signal net.
