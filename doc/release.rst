@@ -21,16 +21,16 @@ skew limit, and the run of ``make signoff`` from an empty build folder is still 
   1.23 ns at the fast corner (doc/integration.rst, "Port timing"), fixed figures of the neighbours in place of the narrower window
   of 2.0 and its ratio of this block's own tree.
 * The reset assertion is timed through the clear arcs (``make reset-assertion``). The stream ports follow the reset through an
-  ordinary path: ``box_tvalid``, ``box_tdata`` and ``pix_tready`` are their registers ANDed with a synchronizer stage of their
-  own, and those registers clear through their D inputs on the next edge.
+  ordinary path: ``box_tvalid``, ``box_tdata`` and ``pix_tready`` are their registers ANDed with the synchronized reset, and
+  those registers clear through their D inputs on the next edge.
 * Each functional timing model has an early copy (``views/fde_<corner>_early.lib``) whose output arcs follow the earliest path,
   for a top level's min analysis, since two paths of different length now reach each stream port (doc/integration.rst).
 
-The layout so far is layout-2.1-8, built in a working folder from ``3caa5f0``, whose RTL, flow and constraints equal the head's.
-In the flow's final timing it meets setup (+0.157 ns at the slow corner) and hold (+0.010 ns at the fast corner). On sign-off's
+The latest complete layout is layout-2.1-8, built in a working folder from ``3caa5f0``. In the flow's final timing it meets setup (+0.157 ns at the slow corner) and hold (+0.010 ns at the fast corner). On sign-off's
 parasitics of it the port timing against the fixed windows passes (box hold +0.020 ns), and so does the reset assertion (SRAM
 controls +1.422 ns). Its clock tree has 0.667 ns of skew at the slow corner, over the limit of 0.6 ns, which the next layout run
-must balance. runs/layout-2.1-1.rst gives every trial layout, the sign-off runs in working folders and what each decided. The
+must balance, and the synchronizer stage of its ports failed sign-off's ``crossings`` check, so the head drives the port gates
+from the synchronizer's second stage and sizes that stage up in the flow. runs/layout-2.1-1.rst gives every trial layout, the sign-off runs in working folders and what each decided. The
 views in views/ are layout-2.1-8's.
 
 Release 2.0

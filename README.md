@@ -21,13 +21,16 @@ outline, pins and abstract:
   follow the reset through an ordinary path: `box_tvalid`, `box_tdata` and `pix_tready` are their registers ANDed with the
   synchronized reset, and those registers clear through their D inputs.
 
-The layout of the head is layout-2.1-8 (runs/layout-2.1-1.rst), built in a working folder from `3caa5f0`, whose RTL, flow and
-constraints equal the head's. In the flow's final timing it meets setup (+0.157 ns at the slow corner) and hold (+0.010 ns at
-the fast corner). On sign-off's parasitics of it, `make port-timing` passes 12 of 12 items and `make reset-assertion` passes
-every judged end, so signoff/pending is empty. It is not signed off: its clock tree has 0.667 ns of skew at the slow corner
-against the specification's 0.6 ns (`make clock-tree`), and no run of `make signoff` from an empty build folder has been made at
-a 2.1 commit. The views in views/ are layout-2.1-8's, with a new early copy of each functional timing model for a top level's
-min analysis (doc/integration.rst). The figures below are those of release 2.0 unless a line names 2.1.
+The latest complete layout is layout-2.1-8 (runs/layout-2.1-1.rst), built in a working folder from `3caa5f0`. In the flow's final
+timing it meets setup (+0.157 ns at the slow corner) and hold (+0.010 ns at the fast corner). On sign-off's parasitics of it,
+`make port-timing` passes 12 of 12 items and `make reset-assertion` passes every judged end, so signoff/pending is empty. It is
+not signed off: its clock tree has 0.667 ns of skew at the slow corner against the specification's 0.6 ns (`make clock-tree`),
+and its ports' separate synchronizer stage failed sign-off's `crossings` check. The head (`10f4e63` on) therefore gates the
+ports with the synchronizer's second stage again and lets the flow size that stage up; layout-2.1-9 of the head is recorded in
+runs/layout-2.1-1.rst as far as it got. No run of `make signoff` from an empty build folder has been made at a 2.1 commit. The
+views in views/ are layout-2.1-8's, with a new early copy of each functional timing model for a top level's min analysis
+(doc/integration.rst); they stand for the RTL of `3caa5f0`, not the head's. The figures below are those of release 2.0 unless
+a line names 2.1.
 
 **Release 2.0** is a power derivative of release 1.1: a new all-layer base with the function of 1.1, the same outline, pins
 and abstract, and finer clock gating. Release 1.1 took 58.71 mW on the bench's workload run, and most of it went to flip-flops
@@ -109,17 +112,20 @@ against 1.1 at the ports and in each gated unit, the unused-state run as a test 
 with the kept outline and pins, the spare cells, the power gate before routing (runs/power-2.rst), the views, the sign-off from
 an empty build folder and the release run (runs/release-2.0.rst, with the table of 1.1 against 2.0 and the tree by level).
 
-Closed in 2.1 at the head, each run on the RTL of `a4f46ae` (the head's): the start clear and the restart bench (fails on 2.0's
-RTL at widths 320, 160, 96 and 40, passes now), the locked bench, coverage and mutants (90% and 90%) with the restart bench as an
-extra bench, `make lockstep` (19 of 19 against 1.1, with its self-test), `make unit-lockstep` (the scaler's register proof against
-1.1 with the port clear given to its reference copy, 1,200 points), `make xcheck` with the SRAM selects held low in reset, and
-the unused-state run on the RTL (156 of 156). The interface specification and the plan state the outcome of the seven cases
+Closed in 2.1 at the head, each run on the head's RTL (`10f4e63`): the start clear and the restart bench (fails on 2.0's
+RTL at widths 320, 160, 96 and 40, passes), the locked bench, `make lockstep` (19 of 19 against 1.1, with its self-test),
+`make unit-lockstep` (the scaler's register proof against 1.1 with the port clear given to its reference copy, 1,200 points),
+`make xcheck` with the SRAM selects held low in reset, and the unused-state run on the RTL (156 of 156). Coverage and mutants
+(90% and 90%, the restart bench as an extra bench) passed on `a4f46ae`'s RTL, which differs from the head's in the port stage. The interface specification and the plan state the outcome of the seven cases
 they had left open. On layout-2.1-8: the fixed neighbour windows (`make port-timing`, 12 of 12; box hold +0.020 ns at
 `box_tdata[33]`), the reset assertion (`make reset-assertion`: SRAM controls +1.422 ns, the stream ports on no clear path), the
 views with their model check at every corner and mode, and the finish stage's mends of layout-2.1-5's sign-off failures (three
 spare tie-low nets that the extraction left open, a feature SRAM data pin 1 ps over its slew limit).
 
 Open, all of release 2.1:
+
+- a layout of the head's RTL and flow (layout-2.1-9 was in work at this commit) with its views committed, since views/ holds
+  layout-2.1-8's, whose ports had a synchronizer stage of their own that failed sign-off's `crossings` check;
 
 - the clock skew of layout-2.1-8, 0.667 ns at the slow corner against 0.6 ns (74 late pins on `clk_regs` leaves and the
   gradient's flush and slot trees, 10 early ones on the column store's trees); 2.1-5 and 2.1-6 had 0.664 ns, release 2.0
