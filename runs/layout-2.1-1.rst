@@ -271,3 +271,27 @@ latest. Layouts 2.1-5 and 2.1-6 have 0.664 ns on their own tree, and release 2.0
 runs/layout-2.1-8.png shows the signal wiring of layout-2.1-8, drawn from its 6_final.def by flow/picture.py with the arguments of
 ``make routed-picture`` (title and output path changed) in its working folder.
 
+Sign-off on layout-2.1-8
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in layout-2.1-8's working folder after it was brought to ``c0aa20e``, whose RTL and
+flow equal ``3caa5f0``'s (every stage up to date by content; the views up to date and equal to the committed ones). Excerpt:
+
+::
+
+   PASS  rebuilt, lock, design, size, structure, placement, bench, antenna, grid, parasitics, electrical, corners, slack,
+         equiv, clocks, exceptions, sdc, macros, coverage, constrained, frozen, gatesim, power, ir, routing, mutants, rtl,
+         lvs, drc, goals, faults (16 of 16, the reset tree fault among them)
+   FAIL  crossings    9 of 10 items passed: reset/rst_n: stage 1 of 2 (u_reset_core.stage1) must feed one flip-flop of its
+                      own clock and nothing else, and feeds u_reset_core.port_stage, u_reset_core.stage2
+   SIGNOFF FAIL fde (not signed off): 31 passed; failed: crossings; not applicable: levels, record
+   signoff.mk: base: clock-tree FAILED   skew 0.667 ns at the slow corner (limit 0.6)
+
+Its figures: setup +0.157 ns at the slow corner in ``func`` (+0.737 ns in ``shift``), hold +0.010 ns at the fast corner, power
+37.34 mW on the workload (goal at most 47.0), static IR drop 0.065%, mean ``clk`` arrival 2.223 ns, 33,289 logic cells, no DRC
+violation, lines 99.4% and branches 98.9% covered, mutants 90% and control mutants 90% caught. The own checks after
+``clock-tree`` were still running when this record was written. The ``crossings`` failure is a design fault of ``a4f46ae``: the
+ports' stage sampled the synchronizer's first stage beside the second, so a metastable first stage could resolve differently in
+the two. ``10f4e63`` takes the ports' gate from the second stage again, and the flow sizes that stage up after the clock tree,
+which was the aim of the separate stage. The run's --record wrote runs/signoff.csv in the working folder only.
+
