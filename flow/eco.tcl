@@ -447,6 +447,91 @@ dict for {name iterms} $leaves {
     }
 }
 
+# Feed the latest clock leaves one stage higher
+# The specification holds clk's skew to 0.6 ns. On layout-2.1-9 seven of the eight registers of one leaf of the
+# ungated register tree (clkbuf_leaf_27_clk_regs) were the only pins more than 0.58 ns after the earliest, and the
+# skew came out at 0.619 ns. A leaf buffer with a pin later than FDE_SKEW_TARGET after the earliest clk register
+# pin at the slow corner takes the input of its own driver instead, when that driver is a plain buffer, which
+# takes one buffer stage (about 0.12 ns) out of its pins' insertion. A leaf whose earliest pin lies within 0.15 ns
+# of the earliest stays, so that no pin becomes the new earliest, and clock gates are never passed.
+set clk_pins {}
+set pin_arrival {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    lappend clk_pins [list $arrival $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+        dict set pin_arrival $iterm $arrival
+    }
+}
+set clk_pins [lsort -real -index 0 $clk_pins]
+set earliest [lindex $clk_pins 0 0]
+set late_bound [expr {$earliest + 1.05 * $::env(FDE_SKEW_TARGET)}]
+set late_leaves {}
+foreach item $clk_pins {
+    lassign $item arrival pin
+    if {$arrival <= $late_bound} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    dict set late_leaves [[$iterm getNet] getName] 1
+}
+foreach name [dict keys $late_leaves] {
+    set net [$block findNet $name]
+    set leaf ""
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set leaf [$candidate getInst]
+        }
+    }
+    if {$leaf eq "" || ![regexp {^sg13g2_buf_} [[$leaf getMaster] getName]]} {
+        puts "fde eco: $name has no buffer driving it, left as it is"
+        continue
+    }
+    set feed [[$leaf findITerm A] getNet]
+    set parent ""
+    foreach candidate [$feed getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set parent [$candidate getInst]
+        }
+    }
+    if {$parent eq "" || ![regexp {^sg13g2_buf_} [[$parent getMaster] getName]]} {
+        puts "fde eco: [$leaf getName] is fed by no plain buffer, left as it is"
+        continue
+    }
+    set upper [[$parent findITerm A] getNet]
+    if {[llength [$upper getITerms]] >= 9} {
+        puts "fde eco: [$upper getName] already drives 8 loads, [$leaf getName] left as it is"
+        continue
+    }
+    set early_pins 0
+    set leaf_earliest ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $pin_arrival $iterm]} {
+            set arrival [dict get $pin_arrival $iterm]
+            if {$arrival <= $late_bound} {
+                incr early_pins
+            }
+            if {$leaf_earliest eq "" || $arrival < $leaf_earliest} {
+                set leaf_earliest $arrival
+            }
+        }
+    }
+    if {$leaf_earliest eq "" || $leaf_earliest - 0.15 < $earliest} {
+        puts "fde eco: [$leaf getName] has a pin too early to take a stage off, left as it is"
+        continue
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $upper
+    # Both buffers go on the list, so that the nets on either side of them are routed again
+    lappend inserted [$leaf getName] [$parent getName]
+    puts [format "fde eco: %s moves from %s to %s (%d of its pins within %.3f ns of the earliest at %.3f ns)" \
+        [$leaf getName] [$feed getName] [$upper getName] $early_pins [expr {$late_bound - $earliest}] $earliest]
+}
+
 # Repair hold at the fast corner
 # The scoring loop's nets into the weight addresses stay held, as the tree stage left them. New cells are
 # found by name, since repair_timing reports none.

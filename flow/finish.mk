@@ -19,5 +19,8 @@ export FDE_SRAM_SLEW_MARGIN = 0.015
 # Output slew above which the ECO buffers a stage of a failing path that has no stronger size, at the slow corner
 export FDE_BUFFER_SLEW = 0.8
 
+# Skew target of the ECO's clock leaf move, at the slow corner, under the specification's 0.6 ns
+export FDE_SKEW_TARGET = 0.58
+
 # Fill cells for the ECO's own fill, which the final stage's variable list leaves out
 export FDE_FILL_CELLS = $(FILL_CELLS)
