@@ -65,6 +65,11 @@ run, with 8 threads each, and what each one decided. Each was started by ``make 
      - +0.151
      - -0.289
      - setup +0.157 ns slow, hold +0.010 ns fast; clock skew 0.667 ns at the slow corner
+   * - layout-2.1-9
+     - ``e7b9fdc``: the ports gated by the synchronizer's second stage, sized up after the tree
+     - -0.293
+     - +0.015
+     - setup +0.237 ns slow, hold +0.010 ns fast; clock skew 0.619 ns at the slow corner
 
 The worst path at global route and after routing in layout-2.1-1 and layout-2.1-3 is the loop's store gate enable, from
 ``u_cascade.acc`` through the add, saturation and compare to ``u_columns.u_gate_store``, whose clock pin sits 1.5 ns ahead of
@@ -294,4 +299,21 @@ violation, lines 99.4% and branches 98.9% covered, mutants 90% and control mutan
 ports' stage sampled the synchronizer's first stage beside the second, so a metastable first stage could resolve differently in
 the two. ``10f4e63`` takes the ports' gate from the second stage again, and the flow sizes that stage up after the clock tree,
 which was the aim of the separate stage. The run's --record wrote runs/signoff.csv in the working folder only.
+
+layout-2.1-9: the head's RTL
+----------------------------
+
+``10f4e63`` takes the ports' gate from the synchronizer's second stage again, since the separate stage of layout-2.1-8 failed the
+``crossings`` check, and ``e7b9fdc`` has the flow size both synchronizers' second stage to ``sg13g2_sdfrbpq_2`` after the tree
+(the first attempt stopped on EST-0104, as the parasitics were not estimated again after the swap). The layout placed at -0.293
+ns, reached +0.015 ns after the global route's repair, and met setup at +0.061 ns after routing; the ECO mended one open spare
+tie-low net (``spare_u_nms_0_low``, 29 pins) and buffered two nor2 stages. Final timing: setup +0.237 ns slow, hold +0.010 ns
+fast, worst slew 0.569 ns against 0.595 ns.
+
+``signoff run signoff/fde.toml --only parasitics,crossings,electrical,slack,clocks`` passed all five on it, ``crossings`` among
+them, and ``make port-timing`` passed 12 of 12 (box hold +0.031 ns at ``box_tdata[33]``). ``make clock-tree`` failed on 0.619 ns
+of skew at the slow corner, from ``u_columns.ahead[315]`` at 1.945 ns to ``u_cascade.start_width[7]`` at 2.564 ns. Seven pins
+lie more than 0.58 ns after the earliest, all on one leaf of the ungated register tree (``clkbuf_leaf_27_clk_regs``), and 17
+more than 0.58 ns before the latest, on the column store's and the scoring array's trees. ``4a132fb`` lets the ECO feed such a
+leaf from its driver's input, which takes one buffer stage off its pins, and the finish stage ran again as layout-2.1-10.
 
