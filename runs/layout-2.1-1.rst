@@ -70,6 +70,11 @@ run, with 8 threads each, and what each one decided. Each was started by ``make 
      - -0.293
      - +0.015
      - setup +0.237 ns slow, hold +0.010 ns fast; clock skew 0.619 ns at the slow corner
+   * - layout-2.1-10
+     - ``4a132fb``: layout-2.1-9's routed database, finish stage again with the clock leaf move
+     - -0.293
+     - +0.015
+     - setup +0.244 ns slow, hold +0.033 ns fast; clock skew 0.529 ns at the slow corner
 
 The worst path at global route and after routing in layout-2.1-1 and layout-2.1-3 is the loop's store gate enable, from
 ``u_cascade.acc`` through the add, saturation and compare to ``u_columns.u_gate_store``, whose clock pin sits 1.5 ns ahead of
@@ -316,4 +321,26 @@ of skew at the slow corner, from ``u_columns.ahead[315]`` at 1.945 ns to ``u_cas
 lie more than 0.58 ns after the earliest, all on one leaf of the ungated register tree (``clkbuf_leaf_27_clk_regs``), and 17
 more than 0.58 ns before the latest, on the column store's and the scoring array's trees. ``4a132fb`` lets the ECO feed such a
 leaf from its driver's input, which takes one buffer stage off its pins, and the finish stage ran again as layout-2.1-10.
+
+layout-2.1-10: the latest leaves one stage higher
+-------------------------------------------------
+
+The finish stage ran again on layout-2.1-9's routed database. On its own extraction the ECO found pins more than 0.58 ns (0.609 ns
+with the late derate) after the earliest ``clk`` register pin on four leaves, and fed each from its driver's input:
+``clkbuf_leaf_27_clk_regs`` and three leaves of the column store's ``store`` tree (``clkbuf_leaf_244``, ``_16`` and ``_59``).
+Final timing: setup +0.244 ns slow (``shift`` +0.814 ns), hold +0.033 ns fast, worst slew 0.569 ns against 0.595 ns.
+
+Checks on it in its working folder (at ``4a132fb``, then at ``96a2ff8`` with its views committed):
+
+- ``signoff run signoff/fde.toml --only parasitics,crossings,electrical,slack,clocks``: all five passed;
+- ``make clock-tree``: PASS, skew 0.529 ns at the slow corner (``u_columns.ahead[315]`` at 1.944 ns to
+  ``u_columns.staging[65]`` at 2.473 ns), 0.410 ns typical, 0.325 ns fast, insertion 2.473 ns at most;
+- ``make port-timing``: PASS, 12 of 12 (pixel setup +1.036 ns, box setup +0.105 ns at ``box_tready``, pixel hold +0.161 ns,
+  box hold +0.030 ns at ``box_tdata[33]``);
+- ``make reset-assertion``: PASS, 16 items (SRAM controls +0.079 ns at a weight SRAM's ``A_MEN`` at the slow corner and
+  +1.022 ns hold at the fast one, register port +7.977 / +0.465 ns, ``irq`` +8.867 / +0.619 ns, the other domain's registers
+  +3.654 ns; the stream ports on no clear path; the core tree 1.881 to 4.646 ns slow, 0.596 to 1.588 ns fast);
+- ``make views``: every model check passed (``box_tdata[0]`` early 3.537 ns in the early model, 3.538 ns on the netlist), the
+  abstract equals 1.1's, and ``make views-commit`` gave views/ of ``96a2ff8``; ``signoff run signoff/fde.toml --only rebuilt``
+  then passed 12 of 12.
 

@@ -64,3 +64,4 @@ layout-2.1-6,8f70a25: layout-2.1-5 routed with the ECO's open-net mend and SRAM 
 layout-2.1-7,a4f46ae: pix_tready and the box gates on a synchronizer stage of their own (setup miss behind a nor2_2 without a stronger size),-0.434,,0.010,,,
 layout-2.1-8,3caa5f0: layout-2.1-7 routed with a buffer behind weak stages (port timing and reset assertion pass; clock skew 0.667 ns),0.157,,0.010,,,
 layout-2.1-9,e7b9fdc: the ports gated by the synchronizer's second stage sized up after the tree (crossings pass; clock skew 0.619 ns),0.237,,0.010,,,
+layout-2.1-10,4a132fb: layout-2.1-9 routed with the latest clock leaves fed one stage higher (clock skew 0.529 ns; crossings; port timing and reset assertion pass),0.244,,0.033,,,
