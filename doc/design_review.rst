@@ -129,9 +129,8 @@ These cases came from a second reading of the plan and the requirements.
        assertion itself, through the reset tree and the clear arcs, to the outputs, the SRAM controls and the other domain's
        registers, and ``make xcheck`` requires every SRAM select low during the core reset. On the layout of release 2.0 the
        check fails at the box outputs alone (doc/integration.rst, Resets). 2.1 holds the box port and ``pix_tready`` low with the
-       synchronized reset and clears their registers through D; on layout-2.1-8, whose ports had a synchronizer stage of their
-       own, every judged end passed (SRAM controls +1.422 ns at the slow corner), and that stage failed sign-off's crossings
-       check, so the head takes the synchronizer's own second stage, sized up by the flow
+       synchronized reset and clears their registers through D. On layout-2.1-10 every judged end passes (SRAM controls
+       +0.079 ns at the slow corner); layout-2.1-8's separate port stage, which also passed, failed sign-off's crossings check
    * - DR-16
      - moderate
      - Port budgets count from each block's own mean clock arrival. A neighbour whose tree meets the same cap and skew but arrives

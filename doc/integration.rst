@@ -54,13 +54,13 @@ which run it comes from.
 A timing model gives each output one arc per clock, and OpenSTA's ``write_timing_model`` takes its delays from the latest path.
 Since 2.1 two paths of different length reach every box port (the offer register and the synchronized core reset meet at the
 gate in front of it, see Resets), so the arc of ``box_tdata`` and ``box_tvalid`` is later than their earliest change: on
-layout-2.1-8 ``box_tdata[0]`` changes from 3.765 ns to 3.987 ns after the ``clk`` edge at the slow corner at 20 fF, and the
-early model's table points lie up to 1.029 ns below the functional model's (``make views``, layout-2.1-8). The early model is the same model with each output arc's delays taken from the
+layout-2.1-10 ``box_tdata[0]`` changes from 3.538 ns to 3.814 ns after the ``clk`` edge at the slow corner at 20 fF, and the
+early model's table points lie up to 0.562 ns below the functional model's (``make views``, layout-2.1-10). The early model is the same model with each output arc's delays taken from the
 earliest path at every load of its table (``flow/views_early.tcl``); setup and hold checks, transitions and clock arcs are
 those of the functional model. A top level that reads the functional model alone times hold at the box port that much
 optimistically. ``make views`` takes each early delay as the functional model's less the spread between the latest and the
 earliest path, timed at the same load in the session that wrote the model, and the model check times ``box_tdata[0]`` early on
-the early model against the netlist (3.765 ns on both at the slow corner). The functional model's own arcs of the ``pclk``
+the early model against the netlist (3.537 ns in the model and 3.538 ns on the netlist at the slow corner on layout-2.1-10). The functional model's own arcs of the ``pclk``
 outputs lie below the latest path on the netlist, by up to 0.16 ns for ``reg_rdata[0]`` at 20 fF at the slow corner (timed by
 hand on layout-2.1-5; the cause was not found). The model check times ``box_tdata[0]`` alone and does not see it, so take
 ``reg_rdata`` and ``reg_ack`` from flat timing of ``fde.v`` (``make views-flat``) where their 9 ns budget is tight.
@@ -253,26 +253,26 @@ uncertainty of the specification. The flow adds to the budgets of these ports th
 end of the window that binds each direction, for setup at the slow corner and for hold at the fast one (constraints/fde.sdc,
 "Neighbour spread"), so a later layout keeps that margin.
 
-On layout-2.1-8, the layout of release 2.1 in work (runs/layout-2.1-1.rst), the check passes all 12 items against these
+On layout-2.1-10, the layout of release 2.1 in work (runs/layout-2.1-1.rst), the check passes all 12 items against these
 windows, and so it did on the layout of release 2.0 (layout-2.1-head).
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - layout-2.1-8 (ns)
+     - layout-2.1-10 (ns)
      - layout of release 2.0 (ns)
    * - pixel setup, slow corner
-     - +0.904 (``pix_tvalid``)
+     - +1.036 (``pix_tvalid``)
      - +1.106 (``pix_tvalid``)
    * - box setup, slow corner
-     - +0.134 (``box_tready``)
+     - +0.105 (``box_tready``)
      - +0.199 (``box_tready``)
    * - pixel hold, fast corner
-     - +0.113 (``pix_tvalid``)
+     - +0.161 (``pix_tlast``)
      - +0.109 (``pix_tdata[14]``)
    * - box hold, fast corner
-     - +0.020 (``box_tdata[33]``)
+     - +0.030 (``box_tdata[33]``)
      - +0.025 (``box_tready``)
 
 Resets
@@ -336,14 +336,14 @@ second stage up after the clock tree (flow/cts.tcl), since it drives the reset t
 On the layout of release 2.0 the check fails on the box outputs alone. On layout-2.1-6, with the box port gated, ``pix_tready``
 still cleared through the tree and missed by 0.937 ns, and a weight SRAM's ``A_MEN`` by 0.109 ns behind a slow tree root. On
 layout-2.1-8, with ``pix_tready`` gated as well and the ports' gates on a synchronizer stage of their own, every judged end
-passes. That stage took the first stage's output beside the second and failed sign-off's crossings check, so the head drives the
-gates from the second stage again and sizes it up instead; no layout of the head has been timed yet.
+passed, but that stage took the first stage's output beside the second and failed sign-off's crossings check. The head drives the
+gates from the second stage again and sizes it up, and on its layout-2.1-10 every judged end passes.
 
 .. list-table::
    :header-rows: 1
 
    * - judged endpoints
-     - layout-2.1-8, setup slow / hold fast (ns)
+     - layout-2.1-10, setup slow / hold fast (ns)
      - layout of release 2.0, setup slow / hold fast (ns)
    * - box stream outputs
      - on no clear path
@@ -352,17 +352,17 @@ gates from the second stage again and sizes it up instead; no layout of the head
      - on no clear path
      - +0.384 / +0.790
    * - register port outputs and ``irq``
-     - +8.081 / +0.440
+     - +7.977 / +0.465
      - +7.900 / +0.459
    * - SRAM controls
-     - +1.422 (``A_MEN`` of a feature SRAM) / +0.967
+     - +0.079 (``A_MEN`` of a weight SRAM) / +1.022
      - +1.507 (``A_MEN`` of a weight SRAM) / +0.867
    * - D inputs of the other domain's registers
-     - +4.403 / none, the crossings have no hold relation
+     - +3.654 / none, the crossings have no hold relation
      - +4.506 / none
 
-On layout-2.1-8 the core reset's tree takes 1.440 to 3.869 ns from the stage's clock pin to a clear pin at the slow corner and
-0.483 to 1.326 ns at the fast corner. On the layout of release 2.0 it took 0.670 to 3.466 ns and 0.250 to 1.225 ns.
+On layout-2.1-10 the core reset's tree takes 1.881 to 4.646 ns from the stage's clock pin to a clear pin at the slow corner and
+0.596 to 1.588 ns at the fast corner, so the SRAM controls' margin is thin (+0.079 ns). On the layout of release 2.0 it took 0.670 to 3.466 ns and 0.250 to 1.225 ns.
 
 Scan
 ----

@@ -10,8 +10,8 @@ Release 2.1
 -----------
 
 Release 2.1 mends three faults of 2.0 on a new all-layer layout with 2.0's outline, pins and abstract. It is in work at the head
-and not signed off yet: layout-2.1-8 (runs/layout-2.1-1.rst) was built and checked in a working folder, its clock tree misses the
-skew limit, and the run of ``make signoff`` from an empty build folder is still to come.
+and not signed off yet: layout-2.1-10 (runs/layout-2.1-1.rst) was built and checked in a working folder, and the run of
+``make signoff`` from an empty build folder is still to come.
 
 * A frame started right after a frame whose last level has no windows took the gradient's last rows of the ended frame as its
   first. From 2.1 a start clears the gradient's pipeline and output queue as an abort does (doc/plan.rst, "Frame sequence"), and
@@ -26,12 +26,13 @@ skew limit, and the run of ``make signoff`` from an empty build folder is still 
 * Each functional timing model has an early copy (``views/fde_<corner>_early.lib``) whose output arcs follow the earliest path,
   for a top level's min analysis, since two paths of different length now reach each stream port (doc/integration.rst).
 
-The latest complete layout is layout-2.1-8, built in a working folder from ``3caa5f0``. In the flow's final timing it meets setup (+0.157 ns at the slow corner) and hold (+0.010 ns at the fast corner). On sign-off's
-parasitics of it the port timing against the fixed windows passes (box hold +0.020 ns), and so does the reset assertion (SRAM
-controls +1.422 ns). Its clock tree has 0.667 ns of skew at the slow corner, over the limit of 0.6 ns, which the next layout run
-must balance, and the synchronizer stage of its ports failed sign-off's ``crossings`` check, so the head drives the port gates
-from the synchronizer's second stage and sizes that stage up in the flow. runs/layout-2.1-1.rst gives every trial layout, the sign-off runs in working folders and what each decided. The
-views in views/ are layout-2.1-8's.
+The layout of the head is layout-2.1-10, built in a working folder from ``4a132fb``, whose RTL, flow and constraints equal the
+head's. In the flow's final timing it meets setup (+0.244 ns at the slow corner) and hold (+0.033 ns at the fast corner). On
+sign-off's parasitics of it the port timing against the fixed windows passes (box hold +0.030 ns), the reset assertion passes
+(SRAM controls +0.079 ns), the clock tree's skew is 0.529 ns at the slow corner, and sign-off's ``crossings`` check passes.
+Earlier layouts of 2.1 failed on the extraction of spare tie-low nets, the slew of an SRAM data pin, the reset assertion at
+``pix_tready``, a separate synchronizer stage for the ports (``crossings``) and the clock skew; runs/layout-2.1-1.rst gives
+each of them and the mend. The views in views/ are layout-2.1-10's.
 
 Release 2.0
 -----------

@@ -21,16 +21,15 @@ outline, pins and abstract:
   follow the reset through an ordinary path: `box_tvalid`, `box_tdata` and `pix_tready` are their registers ANDed with the
   synchronized reset, and those registers clear through their D inputs.
 
-The latest complete layout is layout-2.1-8 (runs/layout-2.1-1.rst), built in a working folder from `3caa5f0`. In the flow's final
-timing it meets setup (+0.157 ns at the slow corner) and hold (+0.010 ns at the fast corner). On sign-off's parasitics of it,
-`make port-timing` passes 12 of 12 items and `make reset-assertion` passes every judged end, so signoff/pending is empty. It is
-not signed off: its clock tree has 0.667 ns of skew at the slow corner against the specification's 0.6 ns (`make clock-tree`),
-and its ports' separate synchronizer stage failed sign-off's `crossings` check. The head (`10f4e63` on) therefore gates the
-ports with the synchronizer's second stage again and lets the flow size that stage up; layout-2.1-9 of the head is recorded in
-runs/layout-2.1-1.rst as far as it got. No run of `make signoff` from an empty build folder has been made at a 2.1 commit. The
-views in views/ are layout-2.1-8's, with a new early copy of each functional timing model for a top level's min analysis
-(doc/integration.rst); they stand for the RTL of `3caa5f0`, not the head's. The figures below are those of release 2.0 unless
-a line names 2.1.
+The layout of the head is layout-2.1-10 (runs/layout-2.1-1.rst), built in a working folder from `4a132fb`, whose RTL, flow and
+constraints equal the head's (the later commits change only views/, documents and records). In the flow's final timing it meets
+setup (+0.244 ns at the slow corner) and hold (+0.033 ns at the fast corner). On it, sign-off's parasitics, crossings,
+electrical, slack, clocks and rebuilt checks pass, and so do the project's `make clock-tree` (skew 0.529 ns at the slow
+corner), `make port-timing` (12 of 12) and `make reset-assertion`, so signoff/pending is empty. The views in views/ are
+layout-2.1-10's, with a new early copy of each functional timing model for a top level's min analysis (doc/integration.rst).
+2.1 is not signed off: no run of `make signoff` from an empty build folder has been made at a 2.1 commit, and the full sign-off
+run on layout-2.1-10 in its working folder is recorded in runs/layout-2.1-1.rst as far as it got. The figures below are those of
+release 2.0 unless a line names 2.1.
 
 **Release 2.0** is a power derivative of release 1.1: a new all-layer base with the function of 1.1, the same outline, pins
 and abstract, and finer clock gating. Release 1.1 took 58.71 mW on the bench's workload run, and most of it went to flip-flops
@@ -61,7 +60,7 @@ and doc/integration.rst tells you how to place, connect and time the block.
 |---|---|---|
 | abstract, equal to 1.1's in size and every pin | `views/fde.lef` | `make final` and `make views` (with `make views-abstract`), then `make views-commit` to copy the text views into views/ |
 | timing models of `func` at three corners | `views/fde_slow_1p08V_125C.lib`, `views/fde_typ_1p20V_25C.lib`, `views/fde_fast_1p32V_m40C.lib` | `make views` |
-| early copies of the `func` models, for min analysis (2.1, layout-2.1-8) | `views/fde_<corner>_early.lib` | `make views` |
+| early copies of the `func` models, for min analysis (2.1, layout-2.1-10) | `views/fde_<corner>_early.lib` | `make views` |
 | timing models of `shift` at three corners | `views/fde_shift_slow_1p08V_125C.lib`, `views/fde_shift_typ_1p20V_25C.lib`, `views/fde_shift_fast_1p32V_m40C.lib` | `make views` |
 | constraints of `func` and `shift` for flat timing | `views/fde_func.sdc`, `views/fde_shift.sdc` | `make views` |
 | layout | `build/views/fde.gds` | `make final`, then `make views` |
@@ -76,8 +75,8 @@ The GDS, netlists and SPEF are build products, not committed. The flow repeats e
 
 The picture shows the layout of run release-2.0 (equal to layout-2.0-2): the three SRAM rows, the north logic band (scaler, gradient, feature buffer) and the south band
 (column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by unit. The views of release
-2.0 stand at its commit `2452b8a`. The views in views/ at the head are those of layout-2.1-8, 2.1's layout in work, which is not
-signed off; their first line names run release-2.1, and `make views` in layout-2.1-8's working folder wrote them.
+2.0 stand at its commit `2452b8a`. The views in views/ at the head are those of layout-2.1-10, 2.1's layout in work, which is not
+signed off; their first line names run release-2.1, and `make views` in layout-2.1-10's working folder wrote them.
 
 ## Targets and results
 
@@ -112,28 +111,24 @@ against 1.1 at the ports and in each gated unit, the unused-state run as a test 
 with the kept outline and pins, the spare cells, the power gate before routing (runs/power-2.rst), the views, the sign-off from
 an empty build folder and the release run (runs/release-2.0.rst, with the table of 1.1 against 2.0 and the tree by level).
 
-Closed in 2.1 at the head, each run on the head's RTL (`10f4e63`): the start clear and the restart bench (fails on 2.0's
-RTL at widths 320, 160, 96 and 40, passes), the locked bench, `make lockstep` (19 of 19 against 1.1, with its self-test),
-`make unit-lockstep` (the scaler's register proof against 1.1 with the port clear given to its reference copy, 1,200 points),
-`make xcheck` with the SRAM selects held low in reset, and the unused-state run on the RTL (156 of 156). Coverage and mutants
-(90% and 90%, the restart bench as an extra bench) passed on `a4f46ae`'s RTL, which differs from the head's in the port stage. The interface specification and the plan state the outcome of the seven cases
-they had left open. On layout-2.1-8: the fixed neighbour windows (`make port-timing`, 12 of 12; box hold +0.020 ns at
-`box_tdata[33]`), the reset assertion (`make reset-assertion`: SRAM controls +1.422 ns, the stream ports on no clear path), the
-views with their model check at every corner and mode, and the finish stage's mends of layout-2.1-5's sign-off failures (three
-spare tie-low nets that the extraction left open, a feature SRAM data pin 1 ps over its slew limit).
+Closed in 2.1 at the head, each run on the head's RTL (`10f4e63`, unchanged since): the start clear and the restart bench (fails
+on 2.0's RTL at widths 320, 160, 96 and 40, passes), the locked bench, coverage (in sign-off's run on layout-2.1-10), `make
+lockstep` (19 of 19 against 1.1, with its self-test), `make unit-lockstep` (the scaler's register proof against 1.1 with the
+port clear given to its reference copy, 1,200 points), `make xcheck` with the SRAM selects held low in reset, the unused-state
+run on the RTL (156 of 156), and CI (.ci/run) in a clean clone with an empty HOME at `0c61579`. On layout-2.1-10: the fixed
+neighbour windows (`make port-timing`, box hold +0.030 ns at `box_tdata[33]`), the reset assertion (SRAM controls +0.079 ns,
+the stream ports on no clear path), the clock tree (skew 0.529 ns), crossings, the views with their model check at every corner
+and mode, and the finish stage's mends of the earlier layouts' failures (spare tie-low nets that the extraction left open, SRAM
+data slew, weak stages without a stronger size, the latest clock leaves).
 
 Open, all of release 2.1:
 
-- a layout of the head's RTL and flow (layout-2.1-9 was in work at this commit) with its views committed, since views/ holds
-  layout-2.1-8's, whose ports had a synchronizer stage of their own that failed sign-off's `crossings` check;
-
-- the clock skew of layout-2.1-8, 0.667 ns at the slow corner against 0.6 ns (74 late pins on `clk_regs` leaves and the
-  gradient's flush and slot trees, 10 early ones on the column store's trees); 2.1-5 and 2.1-6 had 0.664 ns, release 2.0
-  0.579 ns. The tree needs balancing in a new layout run;
-- one run of `make signoff` from an empty build folder at the commit that closes the skew, with SIGNOFF PASS and
-  `signoff.mk: PASS`, and README, doc/release.rst, doc/integration.rst and runs/ quoting it. The sign-off run on layout-2.1-8 in
-  its working folder is recorded in runs/layout-2.1-1.rst;
-- hold at the fast corner is +0.010 ns on layout-2.1-8 (2.0: +0.014 ns), and box hold against the fixed window +0.020 ns.
+- one run of `make signoff` from an empty build folder at the head, with SIGNOFF PASS and `signoff.mk: PASS`, and README,
+  doc/release.rst, doc/integration.rst and runs/ quoting it. The run on layout-2.1-10 in its working folder is in
+  runs/layout-2.1-1.rst;
+- the thin margins of layout-2.1-10: the reset assertion at a weight SRAM's `A_MEN` (+0.079 ns; the core reset tree takes up
+  to 4.646 ns at the slow corner even with the synchronizer's second stage sized up), box hold against the fixed window
+  (+0.030 ns) and hold at the fast corner (+0.033 ns).
 
 Margins of 2.0 to watch: hold +0.014 ns at the fast corner (1.1: +0.050), the loop's pending row +0.229 ns (1.1: +0.726),
 clock skew 0.579 ns of 0.6 at the slow corner (1.1: 0.485) and box hold against the fixed neighbour window, +0.025 ns at
