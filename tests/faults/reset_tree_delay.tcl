@@ -28,17 +28,23 @@ proc driver {net} {
     return NULL
 }
 
-# Tell whether a net lies within three gates after a given net
+# Tell whether a net lies within three gates after a given net, buffers aside
 proc follows {net source depth} {
     if {$net eq $source} {
         return 1
     }
     set cell [driver $net]
-    if {$depth == 0 || $cell eq "NULL" || [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+    if {$cell eq "NULL" || [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
         return 0
     }
+    # A buffer that placement put after the stage does not count as a gate
+    set buffer [string match sg13g2_buf_* [[$cell getMaster] getName]]
+    if {$depth == 0 && !$buffer} {
+        return 0
+    }
+    set next [expr {$buffer ? $depth : $depth - 1}]
     foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [follows [$iterm getNet] $source [expr {$depth - 1}]]} {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [follows [$iterm getNet] $source $next]} {
             return 1
         }
     }
@@ -48,7 +54,7 @@ proc follows {net source depth} {
 # Find the multiplexer's output and its buffers
 # Synthesis has mapped the test mode multiplexer to a mux2 cell (2.0) and to three gates (2.1). From every clear
 # pin the tree's buffers are followed back to the first other cell, and the one that lies within three gates
-# after the stage's output is the multiplexer's output.
+# after the stage's output is the multiplexer's output. On layout-2.1-10 placement put two buffers after the stage.
 set stage [$block findInst {u_reset_core.stage2$_DFF_P_}]
 if {$stage eq "NULL"} {
     error "reset_tree_delay: no u_reset_core.stage2"
