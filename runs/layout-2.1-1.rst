@@ -344,3 +344,26 @@ Checks on it in its working folder (at ``4a132fb``, then at ``96a2ff8`` with its
   abstract equals 1.1's, and ``make views-commit`` gave views/ of ``96a2ff8``; ``signoff run signoff/fde.toml --only rebuilt``
   then passed 12 of 12.
 
+``signoff run signoff/fde.toml -j 10`` ran on layout-2.1-10 in its working folder at ``4a132fb``, started before its views were
+committed. Excerpt:
+
+::
+
+   PASS  lock, design, size, structure, bench, placement, equiv, parasitics, antenna, electrical, corners, slack, grid,
+         crossings, coverage, clocks, exceptions, sdc, frozen, gatesim, macros, constrained, power, routing, ir, mutants, rtl,
+         lvs, drc, goals
+   FAIL  rebuilt      1 of 12 items passed (views/ still held layout-2.1-8's; --only rebuilt after 96a2ff8 passed 12 of 12)
+   ERROR faults       15 of 16 items passed: reset_tree_delay: no clear tree within three gates after u_reset_core.stage2
+   FAIL  record       18 of 20 items passed: power_mw 36.071 and excepted_endpoints 19788 against release 2.0's record
+                      (37.199, 19796); the run was not made with --record
+   SIGNOFF FAIL fde (not signed off): 30 passed; failed: rebuilt, faults, record; not applicable: levels
+
+Its figures: setup +0.244 ns at the slow corner in ``func`` (+0.817 ns in ``shift``), hold +0.033 ns at the fast corner, power
+36.07 mW on the workload (goal at most 47.0), static IR drop 0.076%, clock skew 0.529 ns and mean ``clk`` arrival 2.181 ns at the
+slow corner, 33,217 logic cells, no DRC violation, lines 99.4% and branches 98.9% covered, mutants 90% and control mutants 90%
+caught. Placement put two buffers after ``u_reset_core.stage2``, which the planted fault's search did not pass; ``ebfb477`` lets it
+pass buffers. The project's own checks on the same layout: scan-shift, topmetal2, unused-state-synth, unused-state-final,
+check-floorplan, netlist-fault, antenna-strict (no net listed up to 110% of its limit), loop-slack (+0.244 ns), power-grid-em,
+clock-tree, port-timing and reset-assertion passed (run one by one with the commands of scripts/signoff.mk, not by
+``make signoff``).
+

@@ -27,9 +27,12 @@ setup (+0.244 ns at the slow corner) and hold (+0.033 ns at the fast corner). On
 electrical, slack, clocks and rebuilt checks pass, and so do the project's `make clock-tree` (skew 0.529 ns at the slow
 corner), `make port-timing` (12 of 12) and `make reset-assertion`, so signoff/pending is empty. The views in views/ are
 layout-2.1-10's, with a new early copy of each functional timing model for a top level's min analysis (doc/integration.rst).
-2.1 is not signed off: no run of `make signoff` from an empty build folder has been made at a 2.1 commit, and the full sign-off
-run on layout-2.1-10 in its working folder is recorded in runs/layout-2.1-1.rst as far as it got. The figures below are those of
-release 2.0 unless a line names 2.1.
+2.1 is not signed off: no run of `make signoff` from an empty build folder has been made at a 2.1 commit. A full `signoff run`
+on layout-2.1-10 in its working folder passed 30 checks (power 36.07 mW on the workload, DRC and LVS among them) and failed
+`rebuilt` (started before its views were committed; passed 12 of 12 alone afterwards), `faults` (the planted reset-tree fault's
+own search, mended in `ebfb477`) and `record` (compared with 2.0's record, as the run was not made with --record); each of the
+project's own checks passed on that layout, run one by one (runs/layout-2.1-1.rst). The figures below are those of release 2.0
+unless a line names 2.1.
 
 **Release 2.0** is a power derivative of release 1.1: a new all-layer base with the function of 1.1, the same outline, pins
 and abstract, and finer clock gating. Release 1.1 took 58.71 mW on the bench's workload run, and most of it went to flip-flops
