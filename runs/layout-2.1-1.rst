@@ -362,7 +362,8 @@ Its figures: setup +0.244 ns at the slow corner in ``func`` (+0.817 ns in ``shif
 36.07 mW on the workload (goal at most 47.0), static IR drop 0.076%, clock skew 0.529 ns and mean ``clk`` arrival 2.181 ns at the
 slow corner, 33,217 logic cells, no DRC violation, lines 99.4% and branches 98.9% covered, mutants 90% and control mutants 90%
 caught. Placement put two buffers after ``u_reset_core.stage2``, which the planted fault's search did not pass; ``ebfb477`` lets it
-pass buffers. The project's own checks on the same layout: scan-shift, topmetal2, unused-state-synth, unused-state-final,
+pass buffers, and ``signoff run signoff/fde.toml --only faults`` at ``ebfb477`` then passed 16 of 16 on the same layout (the
+reset tree fault made ``make reset-assertion`` fail, as it must). The project's own checks on the same layout: scan-shift, topmetal2, unused-state-synth, unused-state-final,
 check-floorplan, netlist-fault, antenna-strict (no net listed up to 110% of its limit), loop-slack (+0.244 ns), power-grid-em,
 clock-tree, port-timing and reset-assertion passed (run one by one with the commands of scripts/signoff.mk, not by
 ``make signoff``).

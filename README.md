@@ -30,7 +30,7 @@ layout-2.1-10's, with a new early copy of each functional timing model for a top
 2.1 is not signed off: no run of `make signoff` from an empty build folder has been made at a 2.1 commit. A full `signoff run`
 on layout-2.1-10 in its working folder passed 30 checks (power 36.07 mW on the workload, DRC and LVS among them) and failed
 `rebuilt` (started before its views were committed; passed 12 of 12 alone afterwards), `faults` (the planted reset-tree fault's
-own search, mended in `ebfb477`) and `record` (compared with 2.0's record, as the run was not made with --record); each of the
+own search; at `ebfb477` `--only faults` passed 16 of 16) and `record` (compared with 2.0's record, as the run was not made with --record); each of the
 project's own checks passed on that layout, run one by one (runs/layout-2.1-1.rst). The figures below are those of release 2.0
 unless a line names 2.1.
 
