@@ -22,7 +22,7 @@ outline, pins and abstract:
   synchronized reset, and those registers clear through their D inputs.
 
 The layout of the head is layout-2.1-10 (runs/layout-2.1-1.rst), built in a working folder from `4a132fb`, whose RTL, flow and
-constraints equal the head's (the later commits change only views/, documents and records). In the flow's final timing it meets
+constraints equal the head's (the later commits change only views/, the planted reset-tree fault's script, documents and records). In the flow's final timing it meets
 setup (+0.244 ns at the slow corner) and hold (+0.033 ns at the fast corner). On it, sign-off's parasitics, crossings,
 electrical, slack, clocks and rebuilt checks pass, and so do the project's `make clock-tree` (skew 0.529 ns at the slow
 corner), `make port-timing` (12 of 12) and `make reset-assertion`, so signoff/pending is empty. The views in views/ are
