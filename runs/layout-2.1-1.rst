@@ -368,3 +368,6 @@ check-floorplan, netlist-fault, antenna-strict (no net listed up to 110% of its 
 clock-tree, port-timing and reset-assertion passed (run one by one with the commands of scripts/signoff.mk, not by
 ``make signoff``).
 
+runs/layout-2.1-10.png shows the signal wiring of layout-2.1-10, the layout of the head, drawn from its 6_final.def by
+flow/picture.py with the arguments of ``make routed-picture`` (title and output path changed) in its working folder.
+

@@ -62,6 +62,6 @@ layout-2.1-4,box port held by the synchronized reset and the flow's 2.3 ns reset
 layout-2.1-5,97557ce in a working folder: routed and signed off there (SIGNOFF FAIL: 28 passed; parasitics on three spare tie nets; slew 1 ps over at two feature SRAM data pins; rebuilt; the reset_tree_delay fault; power 36.54 mW; views check fails at box_tdata[0]),0.110,0.00,0.050,0,0,982470
 layout-2.1-6,8f70a25: layout-2.1-5 routed with the ECO's open-net mend and SRAM slew margin (sign-off at f8c856c: 31 passed; the reset-tree fault's script; clock skew 0.664 ns; reset assertion pix_tready -0.937 ns),0.104,0.00,0.050,0,0,982490
 layout-2.1-7,a4f46ae: pix_tready and the box gates on a synchronizer stage of their own (setup miss behind a nor2_2 without a stronger size),-0.434,,0.010,,,
-layout-2.1-8,3caa5f0: layout-2.1-7 routed with a buffer behind weak stages (port timing and reset assertion pass; clock skew 0.667 ns),0.157,,0.010,,,
+layout-2.1-8,3caa5f0: layout-2.1-7 routed with a buffer behind weak stages (port timing and reset assertion pass; clock skew 0.667 ns),0.157,,0.010,0,0,976829
 layout-2.1-9,e7b9fdc: the ports gated by the synchronizer's second stage sized up after the tree (crossings pass; clock skew 0.619 ns),0.237,,0.010,,,
-layout-2.1-10,4a132fb: layout-2.1-9 routed with the latest clock leaves fed one stage higher (clock skew 0.529 ns; crossings; port timing and reset assertion pass),0.244,,0.033,,,
+layout-2.1-10,4a132fb: layout-2.1-9 routed with the latest clock leaves fed one stage higher (clock skew 0.529 ns; crossings; port timing and reset assertion pass),0.244,,0.033,0,0,974333

@@ -76,6 +76,8 @@ The GDS, netlists and SPEF are build products, not committed. The flow repeats e
 
 ![routed layout](doc/routed.png)
 
+release 2.1 in work, layout-2.1-10 (the head's layout, not signed off): runs/layout-2.1-10.png.
+
 The picture shows the layout of run release-2.0 (equal to layout-2.0-2): the three SRAM rows, the north logic band (scaler, gradient, feature buffer) and the south band
 (column store, scoring array, cascade, suppression, box output). doc/placed.png colours its cells by unit. The views of release
 2.0 stand at its commit `2452b8a`. The views in views/ at the head are those of layout-2.1-10, 2.1's layout in work, which is not
@@ -129,6 +131,7 @@ Open, all of release 2.1:
 - one run of `make signoff` from an empty build folder at the head, with SIGNOFF PASS and `signoff.mk: PASS`, and README,
   doc/release.rst, doc/integration.rst and runs/ quoting it. The run on layout-2.1-10 in its working folder is in
   runs/layout-2.1-1.rst;
+- signoff/pending is empty because no check fails on layout-2.1-10; the open items here are runs not yet made and margins;
 - the thin margins of layout-2.1-10: the reset assertion at a weight SRAM's `A_MEN` (+0.079 ns; the core reset tree takes up
   to 4.646 ns at the slow corner even with the synchronizer's second stage sized up), box hold against the fixed window
   (+0.030 ns) and hold at the fast corner (+0.033 ns).
