@@ -53,6 +53,8 @@ parser.add_argument("--budgets", default="",
                     help="'GROUP OUT_MIN OUT_MAX ...' in ns, in place of the limits' output budgets")
 parser.add_argument("--top", type=int, default=10, help="failing paths listed at each corner")
 parser.add_argument("--out", default=str(ROOT / "build/own/reset_assertion"))
+parser.add_argument("--tables", default="",
+                    help="judge the result tables of an earlier run in this folder again, without timing")
 arguments = parser.parse_args()
 check = Check("reset_assertion", ["reset_assertion"])
 
@@ -172,8 +174,8 @@ def read_table(path):
     return table
 
 
-def label(row):
-    """The endpoint class as reported, and whether a miss there breaks the reset."""
+def label(row, check_kind):
+    """The endpoint class as reported, and whether a miss there breaks the reset at this check."""
     klass, kind, clear, stage = row["class"], row["kind"], row["clear"], row["stage"]
 
     # Ports with a budget in the limits
@@ -181,13 +183,15 @@ def label(row):
     if klass == "port":
         return f"port {kind}", kind in FACING
     # SRAM inputs
-    # A macro takes no access at an edge where its enable is low, and every select is low while the core reset holds,
-    # with every register without reset unknown (make xcheck asserts it). Address, data and mask then matter only
-    # through the controls, which are judged.
+    # The controls are judged at both checks. Address, data and mask are judged for hold: the macro samples them at
+    # the edge that launches the clears, and an access under way at that edge (a weight write the core had already
+    # answered, say) must take the values from before it, which no later reset repairs. At the next edge every select
+    # is low while the core reset holds, with every register without reset unknown (make xcheck asserts it), so no
+    # access is taken there and setup at those pins is not judged.
     if klass == "sram":
         if kind.split("[")[0] in SRAM_CONTROLS:
             return "SRAM control", True
-        return "SRAM address, data and mask", False
+        return "SRAM address, data and mask", check_kind == "hold"
 
     # Scan inputs
     # In func scan_en is held low, so a register takes D and never SCD.
@@ -246,7 +250,7 @@ def judge(corner, table):
     # Give the worst end of each class, the full set first
     worst = {}
     for row in table["ends"]:
-        name, judged = label(row)
+        name, judged = label(row, kind)
         group = (row["stage"], name, judged)
         if group not in worst:
             worst[group] = [set(), row]
@@ -264,15 +268,27 @@ def judge(corner, table):
                        f"({len(pins)} ends)", key)
 
     # List the worst failing ends
-    failing = sorted((row for row in table["ends"] if label(row)[1] and row["slack"] < 0.0), key=lambda row: row["slack"])
+    failing = sorted((row for row in table["ends"] if label(row, kind)[1] and row["slack"] < 0.0), key=lambda row: row["slack"])
     check.say(f"{corner} {kind}: {len(failing)} judged ends fail"
               + (f", the worst {min(len(failing), arguments.top)}:" if failing else ""))
     for row in failing[:arguments.top]:
-        check.say(f"  {row['slack']:+.3f} ns {row['pin']} ({label(row)[0]}, from {row['stage']}, "
+        check.say(f"  {row['slack']:+.3f} ns {row['pin']} ({label(row, kind)[0]}, from {row['stage']}, "
                   f"arrival {row['arrival']:.3f}, required {row['required']:.3f})")
 
 
 def body():
+    # Judge an earlier run's tables again
+    # This judges what the tables hold and times nothing; tests/reset_assertion plants failing rows in a copy.
+    if arguments.tables:
+        tables = Path(arguments.tables)
+        check.say(f"note: judging the tables in {tables} again, without timing")
+        for corner in CORNERS:
+            if not (tables / f"{corner}.tsv").exists():
+                raise CannotRun(f"no table {tables / corner}.tsv")
+        for corner in CORNERS:
+            judge(corner, read_table(tables / f"{corner}.tsv"))
+        return
+
     for path in (arguments.odb, arguments.slow_spef, arguments.fast_spef):
         if not Path(path).exists():
             raise CannotRun(f"no file {path}")

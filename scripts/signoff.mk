@@ -63,6 +63,7 @@ signoff-layout:
 	step reset-assertion $(MAKE) --no-print-directory reset-assertion RESET_ODB=$(FINAL_RESULTS)/6_final.odb \
 		RESET_SLOW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef RESET_FAST_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		RESET_OUT=$(OWN_OUT)/reset_assertion; \
+	step reset-assertion-judge tests/reset_assertion/sram_hold.sh $(CURDIR)/$(OWN_OUT)/reset_assertion; \
 	step loop-slack $(MAKE) --no-print-directory loop-slack FLOW_VARIANT=$(LAYOUT) \
 		LOOP_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
 	step power-grid-em $(MAKE) --no-print-directory power-grid-em LAYOUT=$(LAYOUT); \
