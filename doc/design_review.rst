@@ -126,11 +126,12 @@ These cases came from a second reading of the plan and the requirements.
      - Each reset is synchronized for assertion as well as release, and that reset drives every register of its domain, so all clear
        on one edge. The minimum reset length counts the two synchronizer cycles.
      - bench runs ``resets`` and the recovery and removal checks of sign-off timing: passed. ``make reset-assertion`` times the
-       assertion itself, through the reset tree and the clear arcs, to the outputs, the SRAM controls and the other domain's
-       registers, and ``make xcheck`` requires every SRAM select low during the core reset. On the layout of release 2.0 the
+       assertion itself, through the reset tree and the clear arcs, to the outputs, the SRAM controls, the hold of the SRAM
+       address, data and mask pins, and the other domain's registers, and ``make xcheck`` requires every SRAM select low during
+       the core reset. On the layout of release 2.0 the
        check fails at the box outputs alone (doc/integration.rst, Resets). 2.1 holds the box port and ``pix_tready`` low with the
        synchronized reset and clears their registers through D. On layout-2.1-10 every judged end passes (SRAM controls
-       +0.079 ns at the slow corner); layout-2.1-8's separate port stage, which also passed, failed sign-off's crossings check
+       +0.079 ns at the slow corner, SRAM address hold +0.973 ns at the fast corner)
    * - DR-16
      - moderate
      - Port budgets count from each block's own mean clock arrival. A neighbour whose tree meets the same cap and skew but arrives

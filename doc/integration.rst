@@ -254,7 +254,8 @@ end of the window that binds each direction, for setup at the slow corner and fo
 "Neighbour spread"), so a later layout keeps that margin.
 
 On layout-2.1-10, the layout of release 2.1 in work (runs/layout-2.1-1.rst), the check passes all 12 items against these
-windows, and so it did on the layout of release 2.0 (layout-2.1-head).
+windows, and so it does on the layouts of release 2.0 (layout-2.1-head) and release 1.1 (runs/port-timing-3.rst). Each column
+was timed against the same windows, on the sign-off parasitics of its own layout.
 
 .. list-table::
    :header-rows: 1
@@ -262,18 +263,23 @@ windows, and so it did on the layout of release 2.0 (layout-2.1-head).
    * - check
      - layout-2.1-10 (ns)
      - layout of release 2.0 (ns)
+     - layout of release 1.1 (ns)
    * - pixel setup, slow corner
      - +1.036 (``pix_tvalid``)
      - +1.106 (``pix_tvalid``)
+     - +0.414 (``pix_tvalid``)
    * - box setup, slow corner
      - +0.105 (``box_tready``)
      - +0.199 (``box_tready``)
+     - +0.173 (``box_tready``)
    * - pixel hold, fast corner
      - +0.161 (``pix_tlast``)
      - +0.109 (``pix_tdata[14]``)
+     - +0.137 (``pix_tdata[9]``)
    * - box hold, fast corner
      - +0.030 (``box_tdata[33]``)
      - +0.025 (``box_tready``)
+     - +0.045 (``box_tready``)
 
 Resets
 ------
@@ -320,24 +326,27 @@ Sign-off times only the release of each reset, as recovery and removal checks. T
 tree and the register's clear-to-output arc, which the timer leaves off unless told. ``make reset-assertion`` turns these arcs on
 and times every path from the clock pin of ``u_reset_core.stage2`` or ``u_reset_periph.stage2`` through a clear pin, in ``func`` on
 sign-off's parasitics, setup at the slow corner and hold at the fast one. It judges the outputs against their budgets, the pixel and
-box outputs against a neighbour anywhere in the windows of Port timing. It also judges the SRAM controls (``A_MEN``, ``A_WEN``,
-``A_REN``) against the macro's own setup and hold, and the D inputs and clock-gate enables of the other domain's registers. What
-reaches the rest is reported but not judged. A macro takes no access while its enable is low, and ``make xcheck`` shows every
-select low from the third edge of the core reset with every register without reset unknown, so the address, data and mask pins
-are free then. A register that the same reset clears is still held clear at the next edge. A register of the same clock without
-a reset holds an undefined value after every reset, which the design loads again before it reads it, and a clock-gate enable only
-decides whether such a register loads.
+box outputs against a neighbour anywhere in the windows of Port timing. It judges the SRAM controls (``A_MEN``, ``A_WEN``,
+``A_REN``) against the macro's own setup and hold, the SRAM address, data and mask pins against the macro's own hold, and the D
+inputs and clock-gate enables of the other domain's registers. What reaches the rest is reported but not judged:
+
+- SRAM address, data and mask pins, setup: the macro samples them at the edge that launches the clears, and an access under way
+  at that edge (a weight write that the core had already answered, say) must take the values from before it, which the hold
+  check covers. At the next edge every select is low while the core reset holds, and ``make xcheck`` shows every select low from
+  the third edge of the core reset with every register without reset unknown, so no access is taken there.
+- A register that the same reset clears: it is still held clear at the next edge.
+- A register of the same clock without a reset, and a clock-gate enable in front of one: such a register holds an undefined
+  value after every reset, which the design loads again before it reads it, and the enable only decides whether it loads.
+
+``tests/reset_assertion/sram_hold.sh``, which ``make signoff`` runs after the check, judges the check's tables again with a hold
+miss of -0.010 ns planted at the worst SRAM address, data or mask pin, and fails unless the check fails there.
 
 The stream ports do not wait for the tree. ``box_tvalid`` and ``box_tdata`` are the offer register, and ``pix_tready`` the scaler's
 ready register, ANDed with the synchronizer's second stage itself (from release 2.1). They fall through an ordinary timed path
 after the second ``clk`` edge, and their registers clear through their D inputs on the third. The flow sizes each synchronizer's
 second stage up after the clock tree (flow/cts.tcl), since it drives the reset tree's root and these gates.
 
-On the layout of release 2.0 the check fails on the box outputs alone. On layout-2.1-6, with the box port gated, ``pix_tready``
-still cleared through the tree and missed by 0.937 ns, and a weight SRAM's ``A_MEN`` by 0.109 ns behind a slow tree root. On
-layout-2.1-8, with ``pix_tready`` gated as well and the ports' gates on a synchronizer stage of their own, every judged end
-passed, but that stage took the first stage's output beside the second and failed sign-off's crossings check. The head drives the
-gates from the second stage again and sizes it up, and on its layout-2.1-10 every judged end passes.
+On the layout of release 2.0 the check fails on the box outputs alone. On layout-2.1-10 every judged end passes.
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +366,9 @@ gates from the second stage again and sizes it up, and on its layout-2.1-10 ever
    * - SRAM controls
      - +0.079 (``A_MEN`` of a weight SRAM) / +1.022
      - +1.507 (``A_MEN`` of a weight SRAM) / +0.867
+   * - SRAM address, data and mask (hold only; 30 pins reached by a clear)
+     - not judged / +0.973 (``A_ADDR[3]`` of a weight SRAM)
+     - not judged / +0.682 (``A_ADDR[4]`` of a weight SRAM)
    * - D inputs of the other domain's registers
      - +3.654 / none, the crossings have no hold relation
      - +4.506 / none

@@ -94,9 +94,10 @@ changes against 1.1 (doc/plan.rst, "Power"):
    * - setup at the slow corner / hold at the fast corner, ``func`` (ns)
      - +0.096 / +0.050
      - +0.171 / +0.014
-   * - port timing against a neighbour in the window of 2.0 (1.65 to 2.7 ns slow), box setup / box hold (ns)
-     - +0.173 / +0.065
-     - +0.199 / +0.099
+   * - port timing against the fixed neighbour windows of 2.1 (1.35 to 2.7 ns slow, 0.59 to 1.23 ns fast), box setup / box
+       hold (ns), runs/port-timing-3.rst
+     - +0.173 / +0.045
+     - +0.199 / +0.025
    * - scoring loop, worst end / pending row (ns)
      - +0.096 / +0.726
      - +0.171 / +0.229
@@ -204,7 +205,8 @@ holds the 1.1 views. For the views of release 1.0, check out ``43060a1`` and run
      - +0.091 / +0.288 / +0.814
      - +0.124 / +0.722 / +0.844
      - +0.096 / +0.726 / +0.824
-   * - ports against a late neighbour in the window of 2.0 (2.7 ns slow): box setup / box hold (ns)
+   * - ports against a late neighbour (2.7 ns slow; at the fast corner 1.225 or 1.226 ns, 1.1's own ratio of 0.454): box
+       setup / box hold (ns)
      - +0.173 / +0.066
      - +0.173 / +0.065
      - +0.173 / +0.065
@@ -381,7 +383,8 @@ Targets and results
    * - pixel input 3.4 ns, box output 4.2 ns, register port 9 ns
      - in the constraints, counted from the mean clock arrival; port skew 0.159 ns
      - release-1.0
-   * - pixel and box ports against a neighbour anywhere in the window of 2.0 (1.65 to 2.7 ns slow)
+   * - pixel and box ports against a neighbour anywhere from 1.65 to 2.7 ns slow and 0.749 to 1.225 ns fast (1.0's own ratio
+       of 0.454)
      - +0.173 ns of setup (``box_tready``) and +0.066 ns of hold (``box_tdata``) at worst
      - release-1.0, ``make port-timing``
    * - insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns

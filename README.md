@@ -92,7 +92,7 @@ release-1.1-4.
 |---|---|---|---|
 | power on the workload at most 47.0 mW (2.0's goal, 20% below 1.1) | met: 37.20 mW, 36.6% below 1.1 (clock network 14.12, sequential 8.19, SRAM macros 10.94, combinational 3.95); 13.25 uJ for the workload against 20.92 | 58.71 mW | sign-off power and goals |
 | core clock 118 MHz at the slow corner with 5% OCV and 0.25 ns uncertainty, hold at the fast corner too | met: setup +0.171 ns at the slow corner in `func` (+1.443 ns in `shift`), hold +0.014 ns at the fast corner | setup +0.096 ns, hold +0.050 ns | sign-off slack |
-| pixel and box ports against a neighbour anywhere in 2.0's window (1.65 to 2.7 ns at the slow corner) | met: +0.199 ns of setup (`box_tready`) and +0.099 ns of hold (`box_tdata`); against the fixed window of 2.1 (1.35 to 2.7 ns slow, 0.59 to 1.23 ns fast) +0.199 ns and +0.025 ns (`box_tready`, layout-2.1-head) | +0.173 ns setup, +0.065 ns hold, in 2.0's window | `make port-timing` |
+| pixel and box ports against a neighbour anywhere in the fixed windows (1.35 to 2.7 ns slow, 0.59 to 1.23 ns fast), each layout on its own sign-off parasitics | met: +0.199 ns of setup and +0.025 ns of hold, both at `box_tready` (layout-2.1-head, 2.0's layout) | +0.173 ns of setup and +0.045 ns of hold, both at `box_tready` (runs/port-timing-3.rst) | `make port-timing` |
 | insertion delay at most 2.7 ns at every flip-flop and SRAM clock pin, skew within 0.6 ns, every corner and mode | met: 2.526 ns at most, skew 0.579 ns at the slow corner; 1.123 ns and 0.275 ns at the fast corner; both modes | 2.456 ns, skew 0.485 ns | `make clock-tree` |
 | mean `clk` insertion 2.2 ns within 0.25 ns at the slow corner | met: 2.184 ns (1.397 ns typical, 0.955 ns fast) | 2.199 ns | sign-off clocks, views |
 | outline 2,120.64 x 1,413.72 um, pins, pin order and layers of 1.1 (drop-in replacement) | equal to 1.1's final database (sign-off `frozen`), abstract equal in size and every pin (`make views-abstract`) | | sign-off frozen |
@@ -147,8 +147,8 @@ Noticed and left as they are:
 
 - `make reset-assertion` reports but does not judge the D inputs of same-clock registers without reset and the clock gates in
   front of them, which miss by up to 2.6 ns on 2.0's layout because their paths run from a cleared loop register through the
-  whole loop, nor the SRAMs' address, data and mask pins. doc/integration.rst ("Resets") gives the reasons, and `make xcheck`
-  holds every SRAM select low during the core reset.
+  whole loop, nor setup at the SRAMs' address, data and mask pins (their hold is judged). doc/integration.rst ("Resets") gives
+  the reasons, and `make xcheck` holds every SRAM select low during the core reset.
 
 - The loop's pending row runs through three `sg13g2_buf_1` cells that placement inserted (the first drives 214 fF in 1.11 ns),
   which repair left as they are because the path meets timing. Larger cells there are the first change to try for that
