@@ -1,5 +1,5 @@
 # Buffer in place of a box hold delay
-# Plants a deliberate test bug: the hold delay cell before box_tdata[49] is sized down to a buffer.
+# Plants a deliberate test bug: the hold delay cell on the data path of box_tdata[49] is sized down to a buffer.
 
 set odb_file build/flow/results/ihp-sg13g2/fde/base/6_final.odb
 puts "box_hold_buffer: reading $odb_file"
@@ -16,12 +16,26 @@ proc driver {net} {
     return ""
 }
 
-# Find the delay cell behind the output buffer of the port
-set output [driver [[$block findBTerm "box_tdata\[49\]"] getNet]]
-set delay [driver [[$output findITerm A] getNet]]
-if {$delay eq "" || ![string match sg13g2_dlygate* [[$delay getMaster] getName]]} {
-    error "box_hold_buffer: no delay cell before the output buffer of box_tdata\[49\]"
+# Find the hold delay cell on the port's data path
+# Follows the A input back from the port through the output buffer and, from release 2.1, the inverter and the gate
+# that the synchronized reset joins at B, up to six cells, and stops at the first delay cell.
+set delay ""
+set inst [driver [[$block findBTerm "box_tdata\[49\]"] getNet]]
+for {set stage 0} {$stage < 6 && $inst ne ""} {incr stage} {
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        set delay $inst
+        break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+    }
+    set inst [driver [$input getNet]]
 }
+if {$delay eq ""} {
+    error "box_hold_buffer: no delay cell within six cells before box_tdata\[49\]"
+}
+puts "box_hold_buffer: [$delay getName] is the delay cell, $stage cells before box_tdata\[49\]"
 
 # Swap its master for the smallest buffer, which fits in its place
 set_routing_layers -signal Metal2-Metal5
