@@ -130,7 +130,7 @@ These cases came from a second reading of the plan and the requirements.
        address, data and mask pins, and the other domain's registers, and ``make xcheck`` requires every SRAM select low during
        the core reset. On the layout of release 2.0 the
        check fails at the box outputs alone (doc/integration.rst, Resets). 2.1 holds the box port and ``pix_tready`` low with the
-       synchronized reset and clears their registers through D. On layout-2.1-10 every judged end passes (SRAM controls
+       synchronized reset and clears their registers through D. In run release-2.1 every judged end passes (SRAM controls
        +0.079 ns at the slow corner, SRAM address hold +0.973 ns at the fast corner)
    * - DR-16
      - moderate

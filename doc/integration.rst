@@ -7,12 +7,13 @@ supply on TopMetal1. You place it beside the frame DMA with the pixel stream on 
 the register port on its south edge. The plan (doc/plan.rst) gives the function and the floorplan, and the interface
 specification (doc/interface.rst) gives every port, register and handshake.
 
-Release 2.0 (run release-2.0, runs/release-2.0.rst) replaces release 1.1 with the same outline, pins, pin order, supply pins and
-abstract, and with 1.1's function at every port. Its cells, clock tree and scan chains are new, so the chain table and the
-spare cells below, and the figures of the sections Clocks, Port timing and Power, are 2.0's. The committed views are 2.0's. The
-pin and supply tables are the same for every release, as ``make integration-tables`` writes them from 2.0's layout, and the
-figures of the other sections come from run release-1.0 (runs/release-1.0.rst), as each names. doc/release.rst gives 1.1's
-figures.
+Release 2.1 (run release-2.1, runs/release-2.1.rst) replaces release 2.0 with the same outline, pins, pin order, supply pins and
+abstract, and with 2.0's function at every port apart from a frame started right after a frame whose last level has no windows,
+which 2.0 gave wrong records for (doc/release.rst). Its cells, clock tree and scan chains are new, so the chain table and the
+spare cells below, and the figures of the sections Clocks, Port timing, Resets and Power, are 2.1's, and so are the committed
+views. The pin and supply tables are the same for every release, as ``make integration-tables`` writes them from 2.1's layout,
+and the figures of the other sections come from run release-1.0 (runs/release-1.0.rst), as each names. doc/release.rst gives
+the figures of the earlier releases.
 
 Hand-off files
 --------------
@@ -54,13 +55,13 @@ which run it comes from.
 A timing model gives each output one arc per clock, and OpenSTA's ``write_timing_model`` takes its delays from the latest path.
 Since 2.1 two paths of different length reach every box port (the offer register and the synchronized core reset meet at the
 gate in front of it, see Resets), so the arc of ``box_tdata`` and ``box_tvalid`` is later than their earliest change: on
-layout-2.1-10 ``box_tdata[0]`` changes from 3.538 ns to 3.814 ns after the ``clk`` edge at the slow corner at 20 fF, and the
-early model's table points lie up to 0.562 ns below the functional model's (``make views``, layout-2.1-10). The early model is the same model with each output arc's delays taken from the
+run release-2.1 ``box_tdata[0]`` changes from 3.538 ns to 3.814 ns after the ``clk`` edge at the slow corner at 20 fF, and the
+early model's table points lie up to 0.562 ns below the functional model's (``make views``, run release-2.1). The early model is the same model with each output arc's delays taken from the
 earliest path at every load of its table (``flow/views_early.tcl``); setup and hold checks, transitions and clock arcs are
 those of the functional model. A top level that reads the functional model alone times hold at the box port that much
 optimistically. ``make views`` takes each early delay as the functional model's less the spread between the latest and the
 earliest path, timed at the same load in the session that wrote the model, and the model check times ``box_tdata[0]`` early on
-the early model against the netlist (3.537 ns in the model and 3.538 ns on the netlist at the slow corner on layout-2.1-10). The functional model's own arcs of the ``pclk``
+the early model against the netlist (3.537 ns in the model and 3.538 ns on the netlist at the slow corner in run release-2.1). The functional model's own arcs of the ``pclk``
 outputs lie below the latest path on the netlist, by up to 0.16 ns for ``reg_rdata[0]`` at 20 fF at the slow corner (timed by
 hand on layout-2.1-5; the cause was not found). The model check times ``box_tdata[0]`` alone and does not see it, so take
 ``reg_rdata`` and ``reg_ack`` from flat timing of ``fde.v`` (``make views-flat``) where their 9 ns budget is tight.
@@ -180,12 +181,12 @@ Clocks
 DMA and the ISP close their clock trees to the same mean insertion delay as ``fde``, so that the pixel and box budgets hold
 without retiming. The target for all three blocks is a mean ``clk`` insertion delay of 2.2 ns at the slow corner, within 0.25 ns.
 The specification limits the insertion delay to 2.7 ns at every flip-flop and SRAM clock pin, with skew within 0.6 ns, at every
-corner and in both modes. On layout-2.0-2 ``make clock-tree`` found the latest pin at 2.526 ns (a register of the cascade
-controller) and a skew of 0.579 ns at the slow corner, and 1.123 ns and 0.275 ns at the fast corner.
+corner and in both modes. In run release-2.1 ``make clock-tree`` found the latest pin at 2.473 ns (a staging register of the
+column store) and a skew of 0.529 ns at the slow corner, and 1.169 ns and 0.325 ns at the fast corner.
 
-The table gives the mean clock arrival at the registers of ``fde`` on layout-2.0-2 (``make views``, the same in ``func`` and
+The table gives the mean clock arrival at the registers of ``fde`` in run release-2.1 (``make views``, the same in ``func`` and
 ``shift``), counted from the clock pin with ``sg13g2_buf_4`` driving it, as the constraints assume. The flow's root chain adds
-stages beside the ``clk`` pin only while the mean lies under the target and the latest pin allows, and on 2.0 it added none.
+stages beside the ``clk`` pin only while the mean lies under the target and the latest pin allows, and on 2.1 it added none.
 
 .. list-table::
    :header-rows: 1
@@ -194,14 +195,14 @@ stages beside the ``clk`` pin only while the mean lies under the target and the 
      - ``clk`` mean (ns)
      - ``pclk`` mean (ns)
    * - slow_1p08V_125C
-     - 2.184
-     - 0.444
+     - 2.181
+     - 0.422
    * - typ_1p20V_25C
-     - 1.397
-     - 0.285
+     - 1.394
+     - 0.270
    * - fast_1p32V_m40C
-     - 0.955
-     - 0.191
+     - 0.952
+     - 0.181
 
 ``make views`` prints these figures again for the database that it reads (``build/views/work/clock_*.txt``).
 
@@ -253,7 +254,7 @@ uncertainty of the specification. The flow adds to the budgets of these ports th
 end of the window that binds each direction, for setup at the slow corner and for hold at the fast one (constraints/fde.sdc,
 "Neighbour spread"), so a later layout keeps that margin.
 
-On layout-2.1-10, the layout of release 2.1 in work (runs/layout-2.1-1.rst), the check passes all 12 items against these
+In run release-2.1 the check passes all 12 items against these
 windows, and so it does on the layouts of release 2.0 (layout-2.1-head) and release 1.1 (runs/port-timing-3.rst). Each column
 was timed against the same windows, on the sign-off parasitics of its own layout.
 
@@ -261,7 +262,7 @@ was timed against the same windows, on the sign-off parasitics of its own layout
    :header-rows: 1
 
    * - check
-     - layout-2.1-10 (ns)
+     - release 2.1 (ns)
      - layout of release 2.0 (ns)
      - layout of release 1.1 (ns)
    * - pixel setup, slow corner
@@ -346,13 +347,13 @@ ready register, ANDed with the synchronizer's second stage itself (from release 
 after the second ``clk`` edge, and their registers clear through their D inputs on the third. The flow sizes each synchronizer's
 second stage up after the clock tree (flow/cts.tcl), since it drives the reset tree's root and these gates.
 
-On the layout of release 2.0 the check fails on the box outputs alone. On layout-2.1-10 every judged end passes.
+On the layout of release 2.0 the check fails on the box outputs alone. In run release-2.1 every judged end passes.
 
 .. list-table::
    :header-rows: 1
 
    * - judged endpoints
-     - layout-2.1-10, setup slow / hold fast (ns)
+     - release 2.1, setup slow / hold fast (ns)
      - layout of release 2.0, setup slow / hold fast (ns)
    * - box stream outputs
      - on no clear path
@@ -373,47 +374,48 @@ On the layout of release 2.0 the check fails on the box outputs alone. On layout
      - +3.654 / none, the crossings have no hold relation
      - +4.506 / none
 
-On layout-2.1-10 the core reset's tree takes 1.881 to 4.646 ns from the stage's clock pin to a clear pin at the slow corner and
+In run release-2.1 the core reset's tree takes 1.881 to 4.646 ns from the stage's clock pin to a clear pin at the slow corner and
 0.596 to 1.588 ns at the fast corner, so the SRAM controls' margin is thin (+0.079 ns). On the layout of release 2.0 it took 0.670 to 3.466 ns and 0.250 to 1.225 ns.
 
 Scan
 ----
 
-Every flip-flop but the 27 spare ones is a scan flip-flop on a chain. There are sixteen chains from ``scan_in[n]`` to ``scan_out[n]``, each of at most 600
+Every flip-flop but the 26 spare ones is a scan flip-flop on a chain. There are sixteen chains from ``scan_in[n]`` to ``scan_out[n]``, each of at most 600
 flip-flops. Chains 0 to 14 run on ``clk`` and chain 15 on ``pclk``, no chain mixes the clocks, and no chain ends on a
 synchronizer's first stage. To shift, hold ``test_mode`` high, which takes each domain's reset straight from its port, hold
 ``rst_n`` and ``prst_n`` high, raise ``scan_en`` and run both clocks at 20 ns or slower. ``scan_en`` and ``test_mode`` change only
 while both clocks are stopped. In functional use, tie ``test_mode`` and ``scan_en`` low.
 
-The flow stitches the chains after global placement. The table gives each chain of layout-2.0-2 as ``make integration-tables``
+The flow stitches the chains after global placement. The table gives each chain of run release-2.1 as ``make integration-tables``
 traced it in the layout, and ``make scan-shift`` shifted a pattern through each of them on the final netlist. No chain inverts.
 Instance names are those of ``fde.v``, where they stand as escaped identifiers.
 
-=====  ===============  ================  =====  ==========  =======  ============================================  ======================================
-chain  scan in          scan out          clock  flip-flops  inverts  first flip-flop                               last flip-flop
-=====  ===============  ================  =====  ==========  =======  ============================================  ======================================
-0      ``scan_in[0]``   ``scan_out[0]``   clk    517         no       ``u_weights.captured_b[5]$_DFF_P_``           ``u_nms/score_word[48]$_DFF_P_``
-1      ``scan_in[1]``   ``scan_out[1]``   clk    517         no       ``u_cascade.threshold[0]$_DFF_PN0_``          ``u_box.offer_record[37]$_DFFE_PN0P_``
-2      ``scan_in[2]``   ``scan_out[2]``   clk    517         no       ``u_regs/threshold2[9]$_DFF_PN0_``            ``u_columns.store[557]$_DFF_P_``
-3      ``scan_in[3]``   ``scan_out[3]``   clk    517         no       ``u_regs/row_ends[16]$_DFF_PN0_``             ``u_columns.ahead[555]$_DFF_P_``
-4      ``scan_in[4]``   ``scan_out[4]``   clk    517         no       ``u_regs/row_ends[18]$_DFF_PN0_``             ``u_columns.store[545]$_DFF_P_``
-5      ``scan_in[5]``   ``scan_out[5]``   clk    517         no       ``u_regs/row_ends[26]$_DFF_PN0_``             ``u_columns.store[645]$_DFF_P_``
-6      ``scan_in[6]``   ``scan_out[6]``   clk    517         no       ``u_regs/row_ends[2]$_DFF_PN0_``              ``u_columns.store[717]$_DFF_P_``
-7      ``scan_in[7]``   ``scan_out[7]``   clk    517         no       ``u_regs/width[0]$_DFF_PN0_``                 ``u_columns.ahead[504]$_DFF_P_``
-8      ``scan_in[8]``   ``scan_out[8]``   clk    517         no       ``u_scaler/row_position_next[1]$_DFF_P_``     ``u_columns.store[387]$_DFF_P_``
-9      ``scan_in[9]``   ``scan_out[9]``   clk    517         no       ``u_scaler/row_position_next[2]$_DFF_P_``     ``u_columns.store[145]$_DFF_P_``
-10     ``scan_in[10]``  ``scan_out[10]``  clk    517         no       ``u_scaler/column_position_next[6]$_DFF_P_``  ``u_feature/captured_b[62]$_DFF_P_``
-11     ``scan_in[11]``  ``scan_out[11]``  clk    517         no       ``u_scaler/stage0_fx[0]$_DFF_P_``             ``u_feature/captured_b[59]$_DFF_P_``
-12     ``scan_in[12]``  ``scan_out[12]``  clk    517         no       ``u_scaler/stage0_top_delta[8]$_DFF_P_``      ``u_feature/captured_a[61]$_DFF_P_``
-13     ``scan_in[13]``  ``scan_out[13]``  clk    517         no       ``u_scaler/input_entry1[0]$_DFF_P_``          ``u_feature/captured_a[39]$_DFF_P_``
-14     ``scan_in[14]``  ``scan_out[14]``  clk    517         no       ``u_scaler/input_entry1[6]$_DFF_P_``          ``u_feature/captured_a[45]$_DFF_P_``
-15     ``scan_in[15]``  ``scan_out[15]``  pclk   88          no       ``u_regs/held_wdata[0]$_DFFE_PP_``            ``u_regs/held_wdata[30]$_DFFE_PP_``
-=====  ===============  ================  =====  ==========  =======  ============================================  ======================================
+=====  ===============  ================  =====  ==========  =======  ==============================================  ====================================
+chain  scan in          scan out          clock  flip-flops  inverts  first flip-flop                                 last flip-flop
+=====  ===============  ================  =====  ==========  =======  ==============================================  ====================================
+0      ``scan_in[0]``   ``scan_out[0]``   clk    517         no       ``u_cascade.threshold[5]$_DFF_PN0_``            ``u_nms/score_word[48]$_DFF_P_``
+1      ``scan_in[1]``   ``scan_out[1]``   clk    517         no       ``u_columns.ahead[1075]$_DFF_P_``               ``u_columns.store[332]$_DFF_P_``
+2      ``scan_in[2]``   ``scan_out[2]``   clk    517         no       ``u_regs/row_ends[13]$_DFF_PN0_``               ``u_columns.ahead[445]$_DFF_P_``
+3      ``scan_in[3]``   ``scan_out[3]``   clk    517         no       ``u_regs/row_ends[26]$_DFF_PN0_``               ``u_columns.store[442]$_DFF_P_``
+4      ``scan_in[4]``   ``scan_out[4]``   clk    517         no       ``u_regs/row_ends[5]$_DFF_PN0_``                ``u_columns.store[764]$_DFF_P_``
+5      ``scan_in[5]``   ``scan_out[5]``   clk    517         no       ``u_regs/row_ends[2]$_DFF_PN0_``                ``u_columns.ahead[315]$_DFF_P_``
+6      ``scan_in[6]``   ``scan_out[6]``   clk    517         no       ``u_columns.ahead[1023]$_DFF_P_``               ``u_columns.ahead[285]$_DFF_P_``
+7      ``scan_in[7]``   ``scan_out[7]``   clk    517         no       ``u_scaler/port_line[4]$_DFFE_PN0P_``           ``u_columns.store[614]$_DFF_P_``
+8      ``scan_in[8]``   ``scan_out[8]``   clk    517         no       ``u_scaler/step[10]$_DFFE_PP_``                 ``u_columns.store[726]$_DFF_P_``
+9      ``scan_in[9]``   ``scan_out[9]``   clk    517         no       ``u_scaler/row_position_next[2]$_DFF_P_``       ``u_columns.store[28]$_DFF_P_``
+10     ``scan_in[10]``  ``scan_out[10]``  clk    517         no       ``u_scaler/column_position_next[10]$_DFF_P_``   ``u_feature/captured_b[58]$_DFF_P_``
+11     ``scan_in[11]``  ``scan_out[11]``  clk    517         no       ``u_scaler/stage0_fx[6]$_DFF_P_``               ``u_feature/captured_a[62]$_DFF_P_``
+12     ``scan_in[12]``  ``scan_out[12]``  clk    517         no       ``u_scaler/stage1_top_product[15]$_DFF_P_``     ``u_feature/captured_a[60]$_DFF_P_``
+13     ``scan_in[13]``  ``scan_out[13]``  clk    517         no       ``u_scaler/stage1_bottom_product[14]$_DFF_P_``  ``u_feature/captured_a[56]$_DFF_P_``
+14     ``scan_in[14]``  ``scan_out[14]``  clk    517         no       ``u_scaler/input_entry1[3]$_DFF_P_``            ``u_feature/captured_a[53]$_DFF_P_``
+15     ``scan_in[15]``  ``scan_out[15]``  pclk   88          no       ``u_regs/held_wdata[5]$_DFFE_PP_``              ``u_regs/held_wdata[26]$_DFFE_PP_``
+=====  ===============  ================  =====  ==========  =======  ==============================================  ====================================
 
 Spare cells
 -----------
 
-Release 2.0 carries 27 groups of spare cells for metal-only changes, about 1% of its logic cells. Each group holds two
+Release 2.1 carries 26 groups of spare cells for metal-only changes, 390 cells or 1.12% of its logic cells (2.0: 27 groups).
+The flow gives each unit about 1% of its logic cells in groups, rounded, and 2.1's top unit rounds to one group fewer. Each group holds two
 ``sg13g2_inv_2``, one ``sg13g2_buf_4``, two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_a21oi_1`` and
 ``sg13g2_o21ai_1``, one each of ``sg13g2_mux2_2``, ``sg13g2_xor2_1`` and ``sg13g2_nand3_1``, one ``sg13g2_sdfrbpq_1`` and a
 ``sg13g2_tielo`` whose net ``spare_<unit>_<n>_low`` ties every input of the group. Outputs are left open. The gates and the tie
@@ -422,7 +424,7 @@ scan chain and costs about 5 uW of clock power. Cell names are ``spare_<unit>_<n
 ``spare_<unit>_<n>_tie``. To use a gate, move its inputs off the tie net. To use the flip-flop, move its reset, data and scan
 inputs too, since the floorplan check holds an unused spare to its tie net.
 
-The table gives each group's unit and the centre of its cells in the final database of layout-2.0-2, as ``make spare-table``
+The table gives each group's unit and the centre of its cells in the final database of run release-2.1, as ``make spare-table``
 wrote it.
 
 .. Generated by scripts/spare_table.tcl (make spare-table) from the final database. Do not edit.
@@ -438,164 +440,158 @@ wrote it.
      - flip-flops
    * - spare_top_0
      - top
-     - 420
-     - 505
+     - 438
+     - 499
      - 15
      - 1
    * - spare_top_1
      - top
-     - 542
-     - 395
+     - 559
+     - 376
      - 15
      - 1
    * - spare_top_2
      - top
-     - 626
-     - 365
+     - 656
+     - 384
      - 15
      - 1
    * - spare_top_3
      - top
-     - 714
-     - 429
+     - 746
+     - 418
      - 15
      - 1
    * - spare_top_4
      - top
-     - 806
-     - 499
+     - 859
+     - 455
      - 15
      - 1
    * - spare_top_5
      - top
-     - 882
-     - 495
+     - 966
+     - 559
      - 15
      - 1
    * - spare_top_6
      - top
-     - 1030
-     - 516
+     - 1278
+     - 542
      - 15
      - 1
    * - spare_top_7
      - top
-     - 1320
-     - 548
-     - 15
-     - 1
-   * - spare_top_8
-     - top
-     - 1761
-     - 524
+     - 1752
+     - 533
      - 15
      - 1
    * - spare_u_box_0
      - u_box
-     - 1557
-     - 361
+     - 1588
+     - 365
      - 15
      - 1
    * - spare_u_cascade_0
      - u_cascade
-     - 833
-     - 624
+     - 910
+     - 590
      - 15
      - 1
    * - spare_u_columns_0
      - u_columns
-     - 909
-     - 597
+     - 857
+     - 595
      - 15
      - 1
    * - spare_u_columns_1
      - u_columns
-     - 1566
-     - 580
+     - 1595
+     - 576
      - 15
      - 1
    * - spare_u_feature_0
      - u_feature
-     - 1550
-     - 951
+     - 1508
+     - 937
      - 15
      - 1
    * - spare_u_gradient_0
      - u_gradient
-     - 514
-     - 1024
+     - 503
+     - 1026
      - 15
      - 1
    * - spare_u_gradient_1
      - u_gradient
-     - 733
+     - 717
      - 1017
      - 15
      - 1
    * - spare_u_gradient_2
      - u_gradient
-     - 927
-     - 1022
+     - 913
+     - 1013
      - 15
      - 1
    * - spare_u_gradient_3
      - u_gradient
-     - 1187
-     - 1049
+     - 1166
+     - 1028
      - 15
      - 1
    * - spare_u_mac_0
      - u_mac
-     - 645
-     - 429
+     - 644
+     - 412
      - 15
      - 1
    * - spare_u_nms_0
      - u_nms
-     - 1220
-     - 244
+     - 1224
+     - 249
      - 15
      - 1
    * - spare_u_nms_1
      - u_nms
-     - 1665
-     - 268
+     - 1652
+     - 265
      - 15
      - 1
    * - spare_u_regs_0
      - u_regs
-     - 254
-     - 353
+     - 285
+     - 355
      - 15
      - 1
    * - spare_u_scaler_0
      - u_scaler
-     - 86
-     - 975
+     - 84
+     - 966
      - 15
      - 1
    * - spare_u_scaler_1
      - u_scaler
-     - 175
-     - 951
+     - 165
+     - 898
      - 15
      - 1
    * - spare_u_scaler_2
      - u_scaler
-     - 264
-     - 900
+     - 247
+     - 902
      - 15
      - 1
    * - spare_u_scaler_3
      - u_scaler
-     - 349
-     - 973
+     - 334
+     - 1013
      - 15
      - 1
    * - spare_u_weights_0
      - u_weights
-     - 572
-     - 431
+     - 593
+     - 395
      - 15
      - 1
 
@@ -656,36 +652,36 @@ Limits of the models
 Power
 -----
 
-Sign-off's power check of layout-2.0-2 ran the workload of the top-level testbench (``+test=workload``, 356.3 us on the 64x48
+Sign-off's power check of run release-2.1 ran the workload of the top-level testbench (``+test=workload``, 356.3 us on the 64x48
 test level at 118 MHz). It computed the power on the final layout with its typical parasitics, in ``func``, with every pin
 annotated from that run.
 
 .. list-table::
    :header-rows: 1
 
-   * - power at typ_1p20V_25C (layout-2.0-2)
+   * - power at typ_1p20V_25C (run release-2.1)
      - mW
    * - total
-     - 37.20
+     - 36.07
    * - clock network
-     - 14.12
+     - 12.98
    * - sequential cells
      - 8.19
    * - SRAM macros
-     - 10.94
+     - 10.93
    * - combinational cells
-     - 3.95
+     - 3.97
    * - leakage (included above)
-     - 0.016
+     - 0.015
 
-The workload took 13.3 uJ in all (release 1.1: 20.9 uJ).
+The workload took 12.9 uJ in all (release 2.0: 13.3 uJ, release 1.1: 20.9 uJ).
 
 Sign-off
 --------
 
-Run release-2.0 built release 2.0 from an empty build folder and signed it off with every own check, the release run included
-(runs/release-2.0.rst). Its final netlist and DEF equal those of layout-2.0-2, from which the tables of this document were
-written, and the views above are its own. doc/release.rst gives the state against each target.
+Run release-2.1 built release 2.1 from an empty build folder and signed it off with every own check (runs/release-2.1.rst). Its layout is layout-2.1-10 of the working folder, with two finish-stage buffers' names swapped, and
+the tables of this document were written from the run's own final database. The committed views agree with the run's within
+0.05 ps. doc/release.rst gives the state against each target.
 
 Pin positions
 -------------

@@ -2,37 +2,70 @@ Releases of fde
 ===============
 
 ``fde`` is the face detection engine of the camera SoC, handed to chip integration as one flat hard macro on IHP SG13G2:
-2,120.64 x 1,413.72 um, about 35,000 logic cells and seven SRAM macros, ``clk`` at 118 MHz and ``pclk`` at 50 MHz. Release 2.0
-is the current signed-off release, a power derivative that replaces 1.1 in the SoC with the same abstract and function, and
-release 2.1, which mends three of its faults, is in work. Releases 1.0 and 1.1 stay buildable from their own commits.
+2,120.64 x 1,413.72 um, about 35,000 logic cells and seven SRAM macros, ``clk`` at 118 MHz and ``pclk`` at 50 MHz. Release 2.1
+is the current signed-off release. It mends three faults of release 2.0, the power derivative that replaced 1.1 in the SoC with
+the same abstract and function. Releases 1.0, 1.1 and 2.0 stay buildable from their own commits.
 
 Release 2.1
 -----------
 
-Release 2.1 mends three faults of 2.0 on a new all-layer layout with 2.0's outline, pins and abstract. It is in work at the head
-and not signed off yet: layout-2.1-10 (runs/layout-2.1-1.rst) was built and checked in a working folder, and the run of
-``make signoff`` from an empty build folder is still to come.
+Release 2.1 is commit ``c130de5``. Run release-2.1 built it from an empty build folder and signed it off
+(runs/release-2.1.rst), and every 2.1 figure below comes from that run. Its layout is layout-2.1-10 of the working folder
+(runs/layout-2.1-1.rst), where the trial layouts' failures were mended, with the names of two finish-stage buffers swapped. 2.1 keeps 2.0's outline, pins, pin order, layers and
+abstract, and mends three faults of 2.0 on a new all-layer layout:
 
 * A frame started right after a frame whose last level has no windows took the gradient's last rows of the ended frame as its
   first. From 2.1 a start clears the gradient's pipeline and output queue as an abort does (doc/plan.rst, "Frame sequence"), and
   the restart bench holds such a frame to the same frame after reset. Releases 1.0 to 2.0 keep this fault, so 2.1 differs from
   1.1 at the ports in that case and in no other bench case.
 * The pixel and box ports are timed against a neighbour clocked anywhere from 1.35 to 2.7 ns at the slow corner and from 0.59 to
-  1.23 ns at the fast corner (doc/integration.rst, "Port timing"), fixed figures of the neighbours in place of the narrower window
-  of 2.0 and its ratio of this block's own tree.
-* The reset assertion is timed through the clear arcs (``make reset-assertion``). The stream ports follow the reset through an
-  ordinary path: ``box_tvalid``, ``box_tdata`` and ``pix_tready`` are their registers ANDed with the synchronized reset, and
-  those registers clear through their D inputs on the next edge.
+  1.23 ns at the fast corner (doc/integration.rst, "Port timing"), fixed figures of the neighbours in place of 2.0's narrower
+  window and its ratio of this block's own tree.
+* The reset assertion is timed through the clear arcs (``make reset-assertion``), against the output budgets and the SRAMs' own
+  checks. The stream ports follow the reset through an ordinary path: ``box_tvalid``, ``box_tdata`` and ``pix_tready`` are
+  their registers ANDed with the synchronized reset, and those registers clear through their D inputs on the next edge.
 * Each functional timing model has an early copy (``views/fde_<corner>_early.lib``) whose output arcs follow the earliest path,
   for a top level's min analysis, since two paths of different length now reach each stream port (doc/integration.rst).
 
-The layout of the head is layout-2.1-10, built in a working folder from ``4a132fb``, whose RTL, flow and constraints equal the
-head's. In the flow's final timing it meets setup (+0.244 ns at the slow corner) and hold (+0.033 ns at the fast corner). On
-sign-off's parasitics of it the port timing against the fixed windows passes (box hold +0.030 ns), the reset assertion passes
-(SRAM controls +0.079 ns), the clock tree's skew is 0.529 ns at the slow corner, and sign-off's ``crossings`` check passes.
-Earlier layouts of 2.1 failed on the extraction of spare tie-low nets, the slew of an SRAM data pin, the reset assertion at
-``pix_tready``, a separate synchronizer stage for the ports (``crossings``) and the clock skew; runs/layout-2.1-1.rst gives
-each of them and the mend. The views in views/ are layout-2.1-10's.
+.. list-table:: 2.0 against 2.1
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (run release-2.0)
+     - 2.1 (run release-2.1)
+   * - power on the workload at the typical corner (mW)
+     - 37.20
+     - 36.07
+   * - of it clock network / sequential / SRAM macros / combinational (mW)
+     - 14.12 / 8.19 / 10.94 / 3.95
+     - 12.98 / 8.19 / 10.93 / 3.97
+   * - energy of the workload run (uJ)
+     - 13.25
+     - 12.85
+   * - static IR drop (worst rail)
+     - 0.075%
+     - 0.076%
+   * - logic cells / cell area (um2)
+     - 33,526 / 978,577
+     - 33,217 / 974,333
+   * - setup at the slow corner / hold at the fast corner, ``func`` (ns)
+     - +0.171 / +0.014
+     - +0.244 / +0.033
+   * - port timing against the fixed neighbour windows, box setup / box hold (ns)
+     - +0.199 / +0.025 (layout-2.1-head)
+     - +0.105 / +0.030
+   * - reset assertion, worst judged end (ns)
+     - -1.928 (``box_tdata[7]``, setup)
+     - +0.079 (weight SRAM ``A_MEN``, setup)
+   * - scoring loop, worst end (ns)
+     - +0.171
+     - +0.244
+   * - latest clock pin and skew, slow corner (ns)
+     - 2.526, 0.579
+     - 2.473, 0.529
+   * - mean ``clk`` insertion, slow / typical / fast (ns)
+     - 2.184 / 1.397 / 0.955
+     - 2.181 / 1.394 / 0.952
 
 Release 2.0
 -----------

@@ -3,20 +3,20 @@ fde,bench_row_ends,34
 fde,bench_scoring_cycles,34429
 fde,bench_stage_evaluations,2340
 fde,bench_stage_passes,740
-fde,cell_area_um2,978577
+fde,cell_area_um2,974333
 fde,core_area_um2,2.84663e+06
 fde,die_area_um2,2.99799e+06
-fde,excepted_endpoints,19796
+fde,excepted_endpoints,19788
 fde,exceptions,11
-fde,hold_slack_ns,0.013763
+fde,hold_slack_ns,0.033036
 fde,max_delays_ns,8
 fde,period_ns,8.474
-fde,power_mw,37.1986
+fde,power_mw,36.0712
 fde,scoring_overrun_cycles,-2975
-fde,setup_slack_ns,0.170589
-fde,synth_cells,35684
-fde,timed_endpoints,43422
-fde,wire_length_um,2.61022e+06
+fde,setup_slack_ns,0.244143
+fde,synth_cells,35399
+fde,timed_endpoints,43322
+fde,wire_length_um,2.6295e+06
 fde-eco1,bench_row_ends,34
 fde-eco1,bench_scoring_cycles,34429
 fde-eco1,bench_stage_evaluations,2340
