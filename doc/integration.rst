@@ -679,7 +679,8 @@ The workload took 12.9 uJ in all (release 2.0: 13.3 uJ, release 1.1: 20.9 uJ).
 Sign-off
 --------
 
-Run release-2.1 built release 2.1 from an empty build folder and signed it off with every own check (runs/release-2.1.rst). Its layout is layout-2.1-10 of the working folder, with two finish-stage buffers' names swapped, and
+Run release-2.1 built release 2.1 from an empty build folder and signed it off with every own check, the release run included
+(runs/release-2.1.rst). Its layout is layout-2.1-10 of the working folder, with two finish-stage buffers' names swapped, and
 the tables of this document were written from the run's own final database. The committed views agree with the run's within
 0.05 ps. doc/release.rst gives the state against each target.
 

@@ -9,8 +9,8 @@ the same abstract and function. Releases 1.0, 1.1 and 2.0 stay buildable from th
 Release 2.1
 -----------
 
-Release 2.1 is commit ``c130de5``. Run release-2.1 built it from an empty build folder and signed it off
-(runs/release-2.1.rst), and every 2.1 figure below comes from that run. Its layout is layout-2.1-10 of the working folder
+Release 2.1 is commit ``c130de5``. Run release-2.1 built it from an empty build folder and signed it off, the release run
+included once the script of one planted fault was mended (runs/release-2.1.rst), and every 2.1 figure below comes from that run. Its layout is layout-2.1-10 of the working folder
 (runs/layout-2.1-1.rst), where the trial layouts' failures were mended, with the names of two finish-stage buffers swapped. 2.1 keeps 2.0's outline, pins, pin order, layers and
 abstract, and mends three faults of 2.0 on a new all-layer layout:
 

@@ -57,7 +57,7 @@ What was run
      - 09:07 (15 minutes)
    * - ``signoff run signoff/fde.toml --release --out build/signoff-release`` (``-j 8``), beside the own checks
      - 07:57
-     - 08:39 (42 minutes)
+     - 08:39 (42 minutes); again at ``b9f77f2`` from 09:43 to 10:29
 
 On the same machine and in the same hours, and not in the run's folder, CI (.ci/run) ran in a clean clone of ``5bb32d5`` with
 an empty HOME (05:58 to 06:18, passed), sign-off's parasitics and ``make port-timing`` ran on 1.1's layout (runs/port-timing-3.rst),
@@ -128,7 +128,22 @@ follow the data input back up to six cells; on this run's database it found ``ho
 ``sg13g2_buf_1``. The design, the layout and every other input are unchanged. In the same folder, with the checkout moved to
 ``b9f77f2`` after ``make signoff`` had ended::
 
-    (the release run again: not yet ended when this record was written)
+    signoff run signoff/fde.toml --release --out build/signoff-release-2 -j 12   (09:43 to 10:29)
+    PASS  rebuilt      12 of 12 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  frozen       4 of 4 items passed, 312 s
+    PASS  power        4 of 4 items passed, 539 s
+    PASS  lvs          12 of 12 items passed, 977 s
+    PASS  drc          3 of 3 items passed, 1017 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       19 of 19 items passed, 1761 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fde: 33 passed; not applicable: levels
+
+Before it, the mended script was run by hand on a copy of this run's final database: it found ``hold20908`` three cells before
+``box_tdata[49]``, swapped it and routed its two nets again (11 minutes). CI (.ci/run) passed in a clean clone of ``61dc695``
+with an empty HOME during the release run.
 
 The own checks gave, among others::
 

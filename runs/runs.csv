@@ -65,4 +65,4 @@ layout-2.1-7,a4f46ae: pix_tready and the box gates on a synchronizer stage of th
 layout-2.1-8,3caa5f0: layout-2.1-7 routed with a buffer behind weak stages (port timing and reset assertion pass; clock skew 0.667 ns),0.157,,0.010,0,0,976829
 layout-2.1-9,e7b9fdc: the ports gated by the synchronizer's second stage sized up after the tree (crossings pass; clock skew 0.619 ns),0.237,,0.010,,,
 layout-2.1-10,4a132fb: layout-2.1-9 routed with the latest clock leaves fed one stage higher (clock skew 0.529 ns; crossings; port timing and reset assertion pass),0.244,,0.033,0,0,974333
-release-2.1,make signoff from an empty build folder at c130de5 (SIGNOFF PASS fde 32; signoff.mk PASS; release run 32 passed, faults failed in the box_hold_buffer fault's build); layout-2.1-10 with two finish-stage buffer names swapped; power 36.07 mW,0.244,0.00,0.033,0,0,974333
+release-2.1,make signoff from an empty build folder at c130de5 (SIGNOFF PASS fde 32; signoff.mk PASS; release run at c130de5 failed only in the box_hold_buffer fault's build, at b9f77f2 SIGNOFF PASS fde 33); layout-2.1-10 with two finish-stage buffer names swapped; power 36.07 mW,0.244,0.00,0.033,0,0,974333

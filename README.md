@@ -24,7 +24,10 @@ release 2.0 on a new all-layer layout with 2.0's outline, pins and abstract:
 In a clean clone of `c130de5` with an empty build folder, `make signoff SIGNOFF_FLAGS=--record` built 1.1's layout from
 `f1db2a3`, the 2.1 layout and its views, and ended in SIGNOFF PASS for fde (32 checks, power 36.07 mW against the goal of
 47.0, `frozen` against 1.1) and in `signoff.mk: PASS` with every own check (the port timing against the fixed windows and the
-reset assertion among them), the unused-state, lockstep and unit runs. The release run (`signoff run signoff/fde.toml --release`) in the same folder passed 32 checks, `record` among them, and failed `faults` in the build of one planted fault, `box_hold_buffer`, whose script looked for 2.0's hold delay cell; `b9f77f2` mends the script, and the release run is being made again. The layout is layout-2.1-10 of the
+reset assertion among them), the unused-state, lockstep and unit runs. The release run (`signoff run signoff/fde.toml --release`) in the same folder at `c130de5` passed 32 checks, `record` among them,
+and failed `faults` in the build of one planted fault, `box_hold_buffer`, whose script looked for 2.0's hold delay cell. With
+the script mended (`b9f77f2`) and nothing else changed, the release run passed in the same folder: SIGNOFF PASS fde, 33 checks,
+faults 19 of 19, record 20 of 20. The layout is layout-2.1-10 of the
 working folder (runs/layout-2.1-1.rst): its DEF has the same cells, places and wires, with two ECO buffers' names swapped (see
 below), and the views built in the run agree with the committed ones within 0.05 ps (sign-off `rebuilt`, 12 of 12).
 The commits after `c130de5` change only documents, records and the script of the planted fault `box_hold_buffer`
