@@ -2,7 +2,7 @@ Releases of fde
 ===============
 
 ``fde`` is the face detection engine of the camera SoC, handed to chip integration as one flat hard macro on IHP SG13G2:
-2,120.64 x 1,413.72 um, about 35,000 logic cells and seven SRAM macros, ``clk`` at 118 MHz and ``pclk`` at 50 MHz. Release 2.1
+2,120.64 x 1,413.72 um, about 33,000 logic cells and seven SRAM macros, ``clk`` at 118 MHz and ``pclk`` at 50 MHz. Release 2.1
 is the current signed-off release. It mends three faults of release 2.0, the power derivative that replaced 1.1 in the SoC with
 the same abstract and function. Releases 1.0, 1.1 and 2.0 stay buildable from their own commits.
 

@@ -103,10 +103,10 @@ Figures of release 2.1 come from run release-2.1 (commit `c130de5`, runs/release
 | DRC with no waiver, LVS, antennas | met: DRC and LVS pass, sign-off's antenna check passes, and the stricter deck lists no net up to 110% of its limit | same | met | sign-off, `make antenna-strict` |
 | signals on Metal1 to Metal5, TopMetal2 left to the SoC | met; no TopMetal2 shape | met | met | `make topmetal2` |
 | 30 frames a second on a QVGA pyramid | 32.42 | 32.42 | 32.42 | `make frame-rate` |
-| 16 scan chains of at most 600 flip-flops, none mixing clocks | 15 `clk` chains of 517 and one `pclk` chain of 88 (7,843 flip-flops), each shifted in simulation; 27 spare flip-flops held in reset off the chains | same | 516 or 517, and 88 | `make scan-shift`, check_floorplan |
+| 16 scan chains of at most 600 flip-flops, none mixing clocks | 15 `clk` chains of 517 and one `pclk` chain of 88 (7,843 flip-flops), each shifted in simulation; 26 spare flip-flops held in reset off the chains | 15 `clk` chains of 517 and one `pclk` chain of 88 (7,843 flip-flops); 27 spare flip-flops held in reset off the chains | 516 or 517, and 88 | `make scan-shift`, check_floorplan |
 | bench, coverage and mutants | the locked bench and the restart bench pass on the RTL, gate-level runs on the synthesized and the final netlist pass; lines 99.4%, branches 98.9%; mutants 90% caught, control mutants 90%, survivors argued in tb/README.rst | lines 99.4%, branches 98.9%, mutants 90%, control 85% | lines 99.2%, branches 98.8%, mutants 90%, control 75% | sign-off bench, gatesim, coverage, mutants |
 | cascade scenario coverage, illegal-state recovery, unit faults | scenario coverage complete; the fault run passes on the RTL and the synthesized netlist; the unused-state run passes 156 of 156 cases on the RTL and both netlists | same | same | `make scenario`, `make fault`, `make netlist-fault`, `make unused-state` |
-| clock gates and spare cells | 108 gates (1.1: 16); 27 spare groups of 15 cells | same | 16 gates, no spares | doc/plan.rst, doc/integration.rst |
+| clock gates and spare cells | 108 gates (1.1: 16); 26 spare groups of 15 cells | 108 gates; 27 spare groups of 15 cells | 16 gates, no spares | doc/plan.rst, doc/integration.rst |
 
 ## What is closed and what is open
 
